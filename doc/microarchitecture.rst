@@ -56,28 +56,28 @@ Records
 
 .. table:: Records between units
 
-   ============== ================= ================================== =========================
-   Record         From              To                                 When
-   ============== ================= ================================== =========================
-   beat_t         rx_ingress        rx_fcs, hdr_extract, csum_unit,     each accepted beat, the
-                                    egress                             cycle after acceptance
-   hdr_t          hdr_extract       flow_hash, reasm, csum_unit,        once a frame, at most 2
-                                    egress                             cycles after the beat that
-                                                                       completes the headers, and
-                                                                       never after the frame's
-                                                                       fend_t
-   lookup_req_t   flow_hash         flow_lookup                        1 cycle after hdr_t, or
-                                                                       for a datagram when the
-                                                                       input is free
-   frag result    reasm             flow_lookup                        at most 3 cycles after the
-                                                                       fragment's hdr_t
-   lookup_res_t   flow_lookup       ctx_engine, egress                 one a request, in order
-   fend_t         rx_fcs/csum_unit  ctx_engine, reasm                  at most 4 cycles after the
-                                                                       last beat
-   descriptor     ctx_engine        egress                             frames that are delivered
-   datagram done  ctx_engine        reasm                              each reassembled datagram
-   reasm delivery reasm             egress                             descriptor, then lines
-   ============== ================= ================================== =========================
+   ============== =========== ==================== ==========================
+   Record         From        To                   When
+   ============== =========== ==================== ==========================
+   beat_t         rx_ingress  rx_fcs, hdr_extract, each accepted beat, the
+                              csum_unit, egress    cycle after acceptance
+   hdr_t          hdr_extract flow_hash, reasm,    once a frame, at most 2
+                              csum_unit, egress,   cycles after the beat that
+                              ctx_engine           completes the headers, and
+                                                   never after the frame's
+                                                   fend_t
+   lookup_req_t   flow_hash   flow_lookup          1 cycle after hdr_t, or
+                                                   for a datagram when the
+                                                   input is free
+   frag result    reasm       flow_lookup          at most 3 cycles after the
+                                                   fragment's hdr_t
+   lookup_res_t   flow_lookup ctx_engine, egress   one a request, in order
+   fend_t         csum_unit   ctx_engine, reasm    at most 4 cycles after the
+                                                   last beat
+   descriptor     ctx_engine  egress               frames that are delivered
+   datagram done  ctx_engine  reasm                each reassembled datagram
+   reasm delivery reasm       egress               descriptor, then lines
+   ============== =========== ==================== ==========================
 
 A request with ``lookup`` clear (non-IP, ``other``, local miss, fragment,
 short headers) makes no probe. Its result still takes its place in the order,
@@ -118,14 +118,14 @@ Memories
 
 .. table:: Macros
 
-   =============== ================== ===== ===========================================
-   Instance        Macro              Count Use
-   =============== ================== ===== ===========================================
-   key address     palmas_sram_256x128 4    remote address, one a way, address = bucket
-   key word        palmas_sram_256x64 4     key word, one a way
-   context         palmas_sram_256x64 4     context word, one bank a way
-   reassembly      palmas_sram_256x64 8     two banks of four, 256-bit lines
-   =============== ================== ===== ===========================================
+   =============== =================== ===== ===========================================
+   Instance        Macro               Count Use
+   =============== =================== ===== ===========================================
+   key address     palmas_sram_256x128 4     remote address, one a way, address = bucket
+   key word        palmas_sram_256x64  4     key word, one a way
+   context         palmas_sram_256x64  4     context word, one bank a way
+   reassembly      palmas_sram_256x64  8     two banks of four, 256-bit lines
+   =============== =================== ===== ===========================================
 
 Every macro is single-port with one access a cycle. Its read data is valid in
 the cycle after the read and is registered there, because the macro drives

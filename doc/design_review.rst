@@ -1,0 +1,66 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below was worked through as a
+concrete case, and the plan was changed as the fix says. The last column names
+the test or run that covers it. Bench runs are the ``+test=`` runs of the
+top-level testbench.
+
+.. table:: Findings
+
+   ===== ======================================= ======== ========================================= ===================================
+   ID    Failing case                            Severity Fix                                       Covered by
+   ===== ======================================= ======== ========================================= ===================================
+   DR-1  The decision chain chose strip or whole high     Strip or whole uses header-time facts     bench run ``long``: 1,518-byte
+         at its end, after FCS and checksums.             only. FCS, checksum and sequence results  frames of one flow back to back
+         A 1,518-byte frame reaches the chain's           go in the descriptor. The context update  without backpressure, and a long
+         end at cycle 10 and its verdict at               runs after the last beat, so a bad frame  frame with a bad FCS in its last
+         about 49, so the chain stalls and the            never advances its flow.                  beat that leaves rcv_next unchanged
+         frame never finishes.
+   DR-2  Listening entries sat in the bucket of  high     A second probe a slot at the bucket       bench run ``mixed``: SYNs from 64
+         the full 5-tuple hash, which depends on          hashed from local index, local port and   remote address and port pairs hit
+         the remote fields they wildcard. A SYN           protocol. Listening entries are           one listener; a packet matching
+         from a new client finds the listener             installed there. An established hit wins. both entry types takes the
+         with probability 1/256.                                                                    established one
+   DR-3  Slots on a fixed four-cycle grid gave a high     The scheduler starts a slot on demand     bench run ``sustained``:
+         lone frame a descriptor 13 to 14 cycles          when idle. Probes run at header time and  descriptor_latency over frames
+         after its last beat.                             the update after the last beat.           starting in every phase modulo 4
+   DR-4  A credit return to a flow in every slot medium   A credit return that matches a packet in  bench run ``sustained``: credit
+         waited 32 slots and then took a slot:            its update is added in that packet's      returns every 32 packets hold 4.0
+         4.125 cycles a packet.                           check stage. Other commands wait only on  cycles a packet, final credit read
+                                                          a matching bucket and way.                back
+   DR-5  Fragments matched by source,            medium   The local index joins the reassembly key  bench run ``fragments``: X.F1,
+         identification and protocol only: two            and gives the rejoin's destination.       Y.F2, X.F2, Y.F1 to two local
+         datagrams to two local addresses with                                                      addresses both reassemble
+         the same identification merged.
+   DR-6  The command path had no end across a    medium   No core-bound transfer is accepted while  bench runs ``reset_core`` and
+         reset of one domain: an install after            core is in reset or clearing; a command   ``reset_cfg``: each reset alone in
+         core reset was wiped by the clear, a             caught by a core reset gets SLVERR; a cfg mid-command, and an access in the
+         core reset left BVALID low for ever, a           reset drops the pending command and       first cycle after each reset
+         cfg reset shifted later responses.               response.
+   DR-7  Gated registers take a synchronous      medium   The synchronized reset is ORed into every bench run ``reset_core``: core
+         reset only on a passed edge. A                   clock gate's enable.                      reset with a context half full,
+         half-built context kept its byte count                                                     then the same fragments open a
+         through a core reset.                                                                      fresh context
+   DR-8  An aborted context dropped its bytes,   medium   Held ranges are read out with a           bench run ``reasm_limits``: a
+         and a datagram larger than the buffer            descriptor each. The datagram enters a    32 KB datagram reaches the host
+         failed the same way on every retry.              bypass list of four, and its later        byte for byte once; all contexts
+                                                          fragments, like one that finds no free    busy plus one
+                                                          context, are delivered whole.
+   DR-9  Completion by byte count alone: F1, a   medium   Each context keeps up to four merged      bench run ``fragments``: F1, F1,
+         duplicate of F1 and F3 completed with            ranges and counts new bytes only.         F3, F2 completes once; a partial
+         F2 missing.                                      Duplicates are dropped, partial overlaps  overlap aborts with read-out
+                                                          abort.
+   DR-10 Four context banks in one column above  high     Each way is a column of its three macros  floorplan run: all 20 macros
+         a reassembly row needed 210 um in a              (168 um). The reassembly buffer is a      placed legally; the CI floorplan
+         208 um die.                                      third pair of columns. A 40 um south      check holds orientation, channels
+                                                          band carries the chain.                   and pin sides
+   DR-11 One source point per bump at 50 um      high     Bumps are 16 um pads modelled whole on    IR estimate at the first placement
+         reads about 3.2% at the block's power            the M9 straps, straps widest over the     with estimated power; sign-off
+         density.                                         macro columns, drop estimated at the      ``ir`` on every full run
+                                                          first placement.
+   ===== ======================================= ======== ========================================= ===================================
+
+Results of the covering runs are in the README's table of targets and in
+runs/.

@@ -1,0 +1,200 @@
+Palmas-TOE specification
+========================
+
+Palmas-TOE is the receive-path TCP/IP offload slice of one 200GbE port. It
+takes the MAC's frames on a 256-bit AXI4-Stream, checks the FCS and the IP and
+TCP/UDP checksums, finds each packet's flow in a four-way hashed flow table,
+checks and rewrites that flow's receive state, reassembles IPv4 fragments, and
+hands payload and a 128-bit completion descriptor to host DMA on two
+AXI4-Stream outputs. It is one flat ASAP7 block, ``palmas_toe``, with 20 SRAM
+macros.
+
+The behaviour at the ports and registers is specified in the Palmas-TOE
+interface manual, and the units and their records in the Palmas-TOE
+microarchitecture manual. This manual gives the clocks, modes, floorplan,
+power and test plan, and derives the main sizes and margins.
+
+Revisions
+---------
+
+.. table:: Revisions
+
+   ======== =========== =========== ==============================================
+   Revision core_clk    Frame rate  Reached by
+   ======== =========== =========== ==============================================
+   base     0.8695 ns   287.5 Mpps  implementation, signed off at 1.15 GHz
+   eco      0.840 ns    297.6 Mpps  timing ECO rounds on the routed base
+   ======== =========== =========== ==============================================
+
+The block takes one frame every four cycles. A minimum frame of 64 bytes
+occupies 84 bytes on the wire (preamble and inter-frame gap included), so
+200 Gb/s carries 297.62 Mpps and needs 1.1905 GHz, hence the ECO period of
+0.840 ns. At 1.15 GHz the base revision carries 287.5 Mpps, which is line rate
+for frames of 67 bytes and more.
+
+Clocks and modes
+----------------
+
+.. table:: Clocks
+
+   ======== ============ ================ ==================================================
+   Clock    func period  shift period     Relation
+   ======== ============ ================ ==================================================
+   core_clk 0.8695 ns    5.0 ns           main clock of the packet path and all 20 macros
+   cfg_clk  1.739 ns     5.0 ns           core_clk divided by two outside the block, rising
+                                          edges aligned, timed as synchronous with core_clk
+   fab_clk  1.000 ns     5.0 ns           asynchronous, clocks only the pass-through stage
+   ======== ============ ================ ==================================================
+
+The modes are ``func`` and ``shift``. In ``shift``, scan_en and test_mode are
+1 and every clock runs at 5.0 ns from the tester. In ``func`` both are 0.
+
+Paths between core_clk and cfg_clk are timed as synchronous single-cycle paths
+of the faster clock. No path crosses between fab_clk and the other clocks in
+``func``, so the pass-through stage needs no synchronizer.
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a two-flop synchronizer (``palmas_reset_sync``) clocked by its domain.
+ASAP7's scan flops have no asynchronous reset, so every other register uses
+the synchronized reset synchronously. In test_mode the synchronizer is
+bypassed, so that scan controls the reset.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. table:: Port timing (func)
+
+   ========= ======== ============================ ===========
+   Interface Clock    Outside the block            Left inside
+   ========= ======== ============================ ===========
+   mac_*     core_clk 35% (304 ps), abutting MAC   565 ps
+   pay_*     core_clk 50% (435 ps), DMA across die 435 ps
+   dsc_*     core_clk 50% (435 ps)                 435 ps
+   axil_*    cfg_clk  45% (783 ps)                 956 ps
+   fbus_*    fab_clk  500 ps each way              500 ps
+   ========= ======== ============================ ===========
+
+Every port flop therefore sits next to its pin, and mac_* inputs go straight
+into the ingress register. Budgets are counted from the mean clock arrival at
+the registers. Setup uncertainty is 25 ps and hold uncertainty 8 ps. Timing
+uses 5% on-chip variation on cells and nets, and 10% on the macros, whose
+Liberty is a typical view only. Every figure that rests on the macros' timing
+is an estimate.
+
+Throughput and latency
+----------------------
+
+One lookup slot is four cycles, and each frame takes one slot, so one frame
+start every four cycles is line rate. The MAC never offers more, and
+``mac_tready`` enforces the spacing. The read-check-write loop of a context
+takes four cycles, which is the slot, so updates of the same entry never
+overlap and need no forwarding.
+
+The descriptor of a frame leaves at most 12 cycles after its last beat. The
+64-byte frame sets that limit because its headers end in its last beat. The
+microarchitecture manual gives the cycle budget, which reaches the port in 10
+cycles and leaves 2 for timing fixes.
+
+Memories
+--------
+
+.. table:: Macro area
+
+   ================ ===== =============== ============
+   Macro            Count Size (um)       Area (um2)
+   ================ ===== =============== ============
+   fakeram_256x128  4     16.72 x 84.0    5,617.9
+   fakeram_256x64   16    16.72 x 42.0    11,235.8
+   total            20                    16,853.8
+   ================ ===== =============== ============
+
+Every pin of a macro is on its left edge on M4, and M1 to M4 are blocked over
+it. The macros are single-port. Their clock-to-output is 218 ps and their setup
+and hold 50 ps (typical view).
+
+Floorplan
+---------
+
+The outline is a rectangle 1.2 wide to 1 high at 50% starting utilization.
+With the plan's logic estimate of 8,500 um2, macros and logic take about
+25,350 um2, so the core is about 50,700 um2, or 247 by 206 um. The outline is
+fixed at RTL freeze from the measured cell area.
+
+.. code-block:: text
+
+    north:  clocks, resets, test, AXI4-Lite          fbus_in (middle)
+    +-------------------------------------------------------------------------+
+    | ingress  | reasm  ch  reasm | way0 ch way1 | way2 ch way3 |  egress       |
+    | FCS      | bank A     bank B| key128       | key128       |  aligner      |
+    | header   | 4 x 256x64 each  | key64        | key64        |  FIFOs        |
+    | checksum |                  | ctx64        | ctx64        |  descriptors  |
+    | hash     |  (168 um tall)   |  (168 um)    |  (168 um)    |               |
+    |          +------------------------------------------------+               |
+    |          |  south band: decision chain, fbus register stage              |
+    +-------------------------------------------------------------------------+
+    south:                                      fbus_out (middle)
+    west: mac_*                                                 east: pay_*, dsc_*
+
+Each way is one column of three macros (256x128 key address, 256x64 key word,
+256x64 context bank), 168 um tall, flush with the north core edge. Columns
+stand in facing pairs, the left one mirrored so that its pins face right,
+around a channel of about 15 um that holds both ways' comparators and context
+logic, so the compares sit next to the read ports. The reassembly buffer is a
+third pair of columns (bank A and bank B, four 256x64 macros each) next to the
+ingress. Six columns of 16.72 um and three channels take about 155 um of the
+width. The west and east bands, about 45 um each, hold the front end and the
+egress, and the south band, about 40 um tall, holds the decision chain and the
+fabric register stage under the macro field.
+
+The MAC stream enters on the west edge, the payload and descriptor streams
+leave on the east edge, and AXI4-Lite, clocks, resets and test pins are on the
+north edge, clocks and resets near its middle. The fabric bus enters north and
+leaves south, and ``fbus_in[i]`` and ``fbus_out[i]`` sit at the same x, so
+each bit crosses the macro field on one straight track (M5 and M7).
+
+Signals use M1 to M7. M8 and M9 carry the global grid.
+
+Power
+-----
+
+The chip feeds each rail from bumps on a 50 um grid over the block, VDD and
+VSS offset by 25 um. Each bump is a 16 um pad, and the points of the M9 straps
+under it are the block's power sources in sign-off. M8 and M9 straps are widest
+over the macro columns, which draw most of the current, and M1 and M2 rails
+reach the macros' M4 supply pins through straps below M8 where needed.
+
+Static drop must stay within 3% of the supply on each rail at the workload's
+power, counting 3 mW per 256x64 macro and 5 mW per 256x128 macro (68 mW for
+the 20 macros). With at least 22 mW of logic in about 0.052 mm2, the block
+draws near 1.75 W/mm2. One source point per bump would read over 3% at that
+density, so each pad is modelled whole. The grid is judged for drop at the
+first placement with estimated power, before routing.
+
+Test
+----
+
+Scan is full scan with ASAP7's SDFH flops, whose QN output makes every chain
+invert. Flops are swapped after the floorplan and stitched by location after
+the first global placement into 16 chains: 14 on core_clk, one on cfg_clk and
+one on fab_clk. No chain mixes clocks, and no chain ends on a synchronizer's
+first stage. The reset synchronizers' flops are the only registers outside
+the chains. scan_en has its own buffer tree.
+
+Clock gates (``palmas_clock_gate``, an integrated clock gate whose test enable
+is scan_en or test_mode) stop the decision chain, the reassembly contexts, the
+header field registers and the settings when they hold. The synchronized
+reset of each domain is ORed into every clock gate's enable, so a gated
+register takes its synchronous reset.
+
+Threshold voltage
+-----------------
+
+Cells are LVT by default, SLVT only where a path needs it (at most 32% of
+cells in both revisions) and RVT where slack allows.
+
+Sizing
+------
+
+``REASM_CONTEXTS`` (planned 8, accepted 4 to 10) moves the size most, and is
+set from the cell count of the first synthesis so that the placed design comes
+nearest 50,000 cells.
