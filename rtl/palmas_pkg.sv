@@ -207,4 +207,48 @@ package palmas_pkg;
   localparam int EVENT_PAYLOAD = 15;
   localparam int EVENTS = 16;
 
+  // key table operations, from flow_cmd to flow_lookup
+  localparam logic [1:0] KEY_CHECK = 2'd0;
+  localparam logic [1:0] KEY_WRITE = 2'd1;
+  localparam logic [1:0] KEY_REMOVE = 2'd2;
+  localparam logic [1:0] KEY_READ = 2'd3;
+
+  typedef struct packed {
+    logic [1:0] op;
+    logic [7:0] bucket;
+    logic [1:0] way;
+    logic [127:0] address;
+    logic [63:0] key_word;
+  } key_command_t;
+
+  // context bank operations, from flow_cmd to ctx_engine
+  localparam logic [1:0] CONTEXT_READ = 2'd0;
+  localparam logic [1:0] CONTEXT_WRITE = 2'd1;
+  localparam logic [1:0] CONTEXT_CREDIT = 2'd2;
+
+  typedef struct packed {
+    logic [1:0] op;
+    logic [7:0] bucket;
+    logic [1:0] way;
+    logic [63:0] data;
+  } context_command_t;
+
+  // core-bound transfer, from cfg_regs to flow_cmd; data is DATA9 down to DATA0
+  typedef struct packed {
+    logic command;
+    logic [3:0] counter;
+    logic [3:0] opcode;
+    logic [1:0] way;
+    logic [7:0] bucket;
+    logic [319:0] data;
+  } core_request_t;
+
+  // answer to a core-bound transfer; result is RESULT7 down to RESULT0
+  typedef struct packed {
+    logic [31:0] read_data;
+    logic rejected;
+    logic [1:0] reason;
+    logic [255:0] result;
+  } core_response_t;
+
 endpackage
