@@ -130,12 +130,21 @@ the start of the frame.
    UDP (17), otherwise the frame is ``other`` (this covers every extension
    header, the fragment header included).
 #. An IPv4 datagram with MF set or a non-zero fragment offset is a fragment.
+   Its transport header is not parsed, so its l4 field follows the protocol
+   field and its sequence is 0.
 #. The transport header starts after the IP header. TCP needs a data offset of
    at least 5 and a header of that length inside the IP payload. UDP needs 8
-   bytes. Other IPv4 protocols are ``other``.
+   bytes. A TCP or UDP header that fails this, and other IPv4 protocols, make
+   the frame ``other``.
 #. The IP payload ends at IP start plus the IPv4 total length, or at IP start
    plus 40 plus the IPv6 payload length. Bytes between that end and the FCS
    are padding.
+
+The headers of a frame are its Ethernet header with the VLAN tag, its IP header
+and, except in a fragment, its transport header. A header that does not end
+before the FCS is not taken and gives the length error: a frame cut inside its
+Ethernet or IP header is non-IP, and one cut inside its transport header is
+``other``.
 
 Every IP address is handled in its IPv6 form. An IPv4 address ``a.b.c.d`` is
 mapped to ``::ffff:a.b.c.d``. The destination address is compared with the four
@@ -152,8 +161,9 @@ Frame errors
    ===================== ===========================================================
    fcs                   CRC-32 over the frame, FCS included, does not give the residue
    mac                   ``mac_tuser`` was set on the last beat
-   length                frame shorter than 64 bytes, or the IP payload end lies
-                         beyond the last byte before the FCS
+   length                frame shorter than 64 bytes, a header cut by the end of
+                         the frame, or the IP payload end lies beyond the last
+                         byte before the FCS
    ip checksum           IPv4 header sum is not 0xFFFF (one's complement)
    l4 checksum           TCP or UDP sum with the pseudo-header is not 0xFFFF
    ===================== ===========================================================
@@ -164,6 +174,10 @@ never the padding. A UDP checksum field of zero over IPv4 means no checksum,
 and the sum is not checked. Over IPv6 it is an l4 checksum error. The l4
 checksum is not checked on fragments (the reassembled datagram is checked
 instead), on ``other`` frames, or when the length error is set.
+
+A length error is found at header time when the frame ends in the beat that
+holds the last byte of its headers, or in an earlier beat. Any other length
+error is found at the end of the frame.
 
 Flow table
 ----------
@@ -314,8 +328,9 @@ Descriptor
    15:0     length        payload bytes of this delivery
    ======== ============= =============================================================
 
-For a reassembled datagram the l3 field is IPv4, fragment is 0, the error bits
-other than l4_csum_error are 0, and the sequence is that of the first fragment.
+For a reassembled datagram the l3 field is IPv4, vlan and fragment are 0, the
+error bits other than l4_csum_error are 0, and the sequence is that of the
+first fragment.
 
 .. table:: Descriptor of a read-out range (kind 2)
 
@@ -355,21 +370,28 @@ A fragment is checked at header time against its context, in this order:
 #. It matches the bypass list: delivered whole.
 #. It is malformed (a non-last fragment whose length is not a multiple of 8, a
    first fragment that does not hold its whole transport header, an end past
-   65,535): delivered whole.
+   65,535, a length error found at header time): delivered whole.
 #. It matches a context and lies wholly inside a held range: dropped as a
    duplicate.
 #. It matches a context and partially overlaps a held range, is a second last
    fragment, ends past the known total length, needs a fifth range, ends past
    16 KB or needs a page when none is free: the context aborts, with that
    reason, and the fragment is delivered whole.
-#. It matches no context and none is free: delivered whole.
+#. It matches no context, and no context is free, or it ends past 16 KB, or no
+   page is free for it: delivered whole, and no context is opened.
 #. Otherwise it is absorbed into its context (a new one is opened if none
    matches).
 
+The abort reason is the first of these that applies: a partial overlap
+(reason 1); a second last fragment, an end past the known total length, or a
+last fragment that ends before a held byte (reason 2); a fifth range (reason
+3); an end past 16 KB or no free page (reason 4).
+
 An absorbed fragment that turns out not to be good is dropped, and its context
-is left as before. A good one adds its new bytes to the received length, merges
-its range with adjacent ones, and adds its data's one's-complement sum to the
-context's partial sum. A last fragment (MF clear) sets the total length.
+is left as before, so a context that it opened is freed again. A good one adds
+its new bytes to the received length, merges its range with adjacent ones, and
+adds its data's one's-complement sum to the context's partial sum. A last
+fragment (MF clear) sets the total length.
 
 When the received length equals the total length, the datagram is looked up
 like a frame (ports and sequence from the first fragment's transport header),
@@ -381,7 +403,13 @@ An aborted context delivers each held range as a kind 2 delivery, in ascending
 offset, then frees its pages. Its datagram (source, local index,
 identification, protocol) enters the four-entry bypass list, replacing the
 oldest entry. A context whose age reaches the timeout setting (in units of 256
-cycles, 0 for never) aborts with reason timeout.
+cycles, 0 for never) aborts with reason timeout. The age is counted from the
+opening of the context on a free-running 256-cycle tick, so the abort comes
+between timeout minus one and timeout units after the first fragment.
+
+The context and pages of a completed or aborted datagram are free again once
+its deliveries have left, so a fragment that arrives before then can still
+find them taken.
 
 Order
 ~~~~~
@@ -391,7 +419,9 @@ order their contexts completed or aborted, and the ranges of one context in
 ascending offset. Between these two sequences the order is free: a reassembly
 delivery enters at a packet boundary, ahead of or behind frames that arrived
 after the fragment that triggered it. Fragments of one datagram are handled in
-arrival order.
+arrival order. The context update of a reassembled datagram and that of a frame
+of the same entry that arrived after the datagram's last fragment can happen in
+either order.
 
 Registers
 ---------
@@ -439,11 +469,16 @@ and returns OKAY.
                        DATA1 bits 15:0 reassembly timeout
    ====== ============ ================================================================
 
-Any other opcode is rejected with reason 3. The write response of CMD comes
-once the command has taken effect: OKAY, or SLVERR when a core reset caught it.
-A frame whose first beat is accepted after that response sees the command. For
-frames already inside the block the order is free. A credit return that meets
-a packet's update of the same entry is added to it, so credit is never lost.
+Any other opcode is rejected with reason 3. CMD_RESULT bit 0 is set when a
+command finishes, whether it was rejected or not. Values of more than one
+register are in ascending order of significance: DATA0, DATA4, DATA6, RESULT0,
+RESULT4 and RESULT6 hold bits 31:0 of the address, key word and context.
+
+The write response of CMD comes once the command has taken effect: OKAY, or
+SLVERR when a core reset caught it. A frame whose first beat is accepted after
+that response sees the command. For frames already inside the block the order
+is free. A credit return that meets a packet's update of the same entry is
+added to it, so credit is never lost.
 
 After a core reset every setting holds zero: local addresses disabled, hash key
 zero, reassembly disabled, timeout 0, miss queue 0.
@@ -470,6 +505,12 @@ zero, reassembly disabled, timeout 0, miss queue 0.
    0x138   descriptors sent
    0x13C   payload packets sent
    ======= ====================================================================
+
+Every frame whose last beat is accepted counts once in 0x100 and in each error
+counter of its errors, fragments included. The hit and miss counters count
+lookups of frames and reassembled datagrams alike. A fragment counts in 0x124
+when it is absorbed at header time, and again in 0x134 when it turns out not
+to be good.
 
 Transfers
 ~~~~~~~~~
@@ -499,7 +540,8 @@ behind it is in reset.
            reset is answered with SLVERR. Transfers to cfg registers go on.
    cfg     The transfer in progress ends without a response, and the cfg registers
            (DATA, RESULT, CMD, CMD_RESULT) are cleared. A command not yet taken by
-           the core is dropped, and the response of one already taken is dropped.
+           the core is dropped, and the response of one already taken is dropped,
+           so it writes neither CMD_RESULT nor RESULT.
            The packet path is not affected.
    fab     ``fbus_out`` is zero. Nothing else is affected.
    ======= =======================================================================
