@@ -1,0 +1,1072 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import struct
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import frames as fr  # noqa: E402
+import palmas_model as pm  # noqa: E402
+from casefile import Case, DOMAIN_CORE, DOMAIN_CFG, DOMAIN_FAB, FULL  # noqa: E402
+from flows import (Flow, LOCAL_ADDRESSES, RSS_KEY, credit, install, read_counters,  # noqa: E402
+                   read_entry, read_flow, remove, set_config, set_key, set_local, setup)
+
+TCP = fr.PROTO_TCP
+UDP = fr.PROTO_UDP
+A = fr.address
+
+
+def remote(index, version=4):
+    if version == 4:
+        return A("172.16.%d.%d" % (index >> 8 & 0xFF, index & 0xFF or 1))
+    return A("2001:db8:ff::%x" % (index + 1))
+
+
+# sustained: 64-byte frames of one flow back to back, credit returns between them
+
+def run_sustained():
+    case = Case("sustained", "back-to-back 64-byte TCP/IPv4 frames of one flow")
+    setup(case)
+    flow = Flow("10.1.0.2", 0, 40000, 80, rcv_next=0x10000000, credit=1400, queue=3, tag=0x101)
+    install(case, flow)
+    case.drain()
+    case.mark("traffic")
+
+    frames = 200
+    payload = 6
+    for number in range(frames):
+        if number and number % 32 == 0:
+            # the register thread runs beside the beats, so each return lands in another phase
+            case.wait(100 + number // 32)
+            credit(case, flow, 32 * payload, fence=False)
+        frame = flow.segment_frame(case.model, fr.pattern(payload, number))
+        assert len(frame) == 64
+        case.send(frame, note="in sequence")
+    case.drain()
+    case.mark("final credit")
+    read_flow(case, flow)
+    return case
+
+
+# long: 1,518-byte frames of one flow, and a bad FCS in the last beat of one
+
+def run_long():
+    case = Case("long", "1,518-byte frames of one established flow")
+    setup(case)
+    flow = Flow("10.1.0.7", 0, 41000, 5001, rcv_next=0x7FFFF000, queue=2, tag=0x202)
+    install(case, flow)
+    other = Flow("10.1.0.8", 1, 41001, 5002, protocol=UDP, queue=4, tag=0x203)
+    install(case, other)
+    case.drain()
+
+    for number in range(24):
+        frame = flow.segment_frame(case.model, fr.pattern(1460, number))
+        assert len(frame) == 1518
+        case.send(frame, note="full size, in sequence")
+    case.mark("bad FCS")
+    bad = flow.segment_frame(case.model, fr.pattern(1460, 99), bad_fcs=True)
+    case.send(bad, note="bad FCS in the last beat")
+    case.drain()
+    read_flow(case, flow)
+
+    case.send(flow.segment_frame(case.model, fr.pattern(1460, 99)), note="resent, accepted")
+    case.send(flow.segment_frame(case.model, fr.pattern(1460, 100), bad_fcs=True),
+              note="bad FCS, next frame follows at once")
+    case.send(flow.segment_frame(case.model, fr.pattern(1460, 100)), note="resent at once")
+    for number in range(6):
+        case.send(other.segment_frame(payload=fr.pattern(1472, number)), note="UDP full size")
+        case.send(fr.tcp_frame(remote(9), LOCAL_ADDRESSES[0], 999, 80, 5, fr.pattern(1460, 7)),
+                  note="miss, delivered whole")
+    case.send(flow.segment_frame(case.model, fr.pattern(1456, 3), vlan=7), note="VLAN, full size")
+    case.drain()
+    read_flow(case, flow)
+    read_flow(case, other)
+    return case
+
+
+# mixed: every frame type, listening hits, sequence and credit outcomes
+
+def run_mixed():
+    rng = random.Random(3)
+    case = Case("mixed", "frame types, listening hits and update outcomes")
+    setup(case)
+    tcp4 = Flow("10.1.1.2", 0, 40001, 80, rcv_next=1000, queue=1, tag=0x301)
+    udp4 = Flow("10.1.1.3", 1, 5353, 9000, protocol=UDP, queue=2, tag=0x302)
+    tcp6 = Flow(remote(1, 6), 2, 40002, 443, rcv_next=0xFFFFFF00, queue=3, tag=0x303)
+    udp6 = Flow(remote(2, 6), 2, 6000, 6001, protocol=UDP, queue=4, tag=0x304)
+    tight = Flow("10.1.1.4", 0, 40003, 81, rcv_next=50, credit=100, queue=5, tag=0x305)
+    loose = Flow("10.1.1.5", 3, 40004, 82, rcv_next=0, no_seq=True, queue=6, tag=0x306)
+    listener = Flow(None, 0, 0, 443, listening=True, queue=7, tag=0x307, local=LOCAL_ADDRESSES[0])
+    both = Flow("10.1.1.6", 0, 40005, 443, rcv_next=77, queue=8, tag=0x308)
+    listener6 = Flow(None, 2, 0, 22, listening=True, queue=9, tag=0x309)
+    for flow in (tcp4, udp4, tcp6, udp6, tight, loose, listener, both, listener6):
+        install(case, flow)
+    case.drain()
+
+    case.mark("established flows")
+    for number in range(4):
+        case.send(tcp4.segment_frame(case.model, fr.pattern(100 + number, number)))
+        case.send(udp4.segment_frame(payload=fr.pattern(10 + number, number)), note="padded")
+        case.send(tcp6.segment_frame(case.model, fr.pattern(300, number)), note="IPv6")
+        case.send(udp6.segment_frame(payload=fr.pattern(33, number)), note="IPv6 UDP")
+    case.send(tcp4.segment_frame(case.model, fr.pattern(64, 5), vlan=100), note="VLAN")
+    case.send(tcp4.segment_frame(case.model, fr.pattern(64, 6), ip_options=bytes(range(1, 41))),
+              note="IPv4 with 40 bytes of options")
+    case.send(tcp4.segment_frame(case.model, fr.pattern(20, 7), vlan=5,
+                                 ip_options=b"\x01\x01\x01\x00",
+                                 tcp_options=b"\x02\x04\x05\xb4\x01\x03\x03\x07"),
+              note="VLAN, IPv4 and TCP options")
+    case.send(tcp4.segment_frame(case.model, b""), note="no payload")
+    case.send(udp4.segment_frame(payload=b""), note="empty UDP payload")
+    case.send(tcp6.segment_frame(case.model, fr.pattern(10, 1)), note="sequence wraps")
+
+    case.mark("sequence and credit outcomes")
+    case.send(tcp4.segment_frame(case.model, fr.pattern(20, 1),
+                                 seq=tcp4.next_sequence(case.model) + 20), note="ahead: sequence")
+    case.send(tcp4.segment_frame(case.model, fr.pattern(20, 2),
+                                 seq=tcp4.next_sequence(case.model) - 1), note="behind: sequence")
+    case.send(tcp4.segment_frame(case.model, fr.pattern(20, 3)), note="accepted after them")
+    case.send(tight.segment_frame(case.model, fr.pattern(60, 1)), note="within credit")
+    case.send(tight.segment_frame(case.model, fr.pattern(60, 2)), note="over credit")
+    case.send(tight.segment_frame(case.model, fr.pattern(40, 3)), note="exactly the credit")
+    case.send(tight.segment_frame(case.model, fr.pattern(1, 4)), note="credit exhausted")
+    case.send(tight.segment_frame(case.model, b""), note="no payload, zero credit")
+    case.send(loose.segment_frame(case.model, fr.pattern(30, 1), seq=12345), note="no_seq")
+    case.send(loose.segment_frame(case.model, fr.pattern(30, 2), seq=999), note="no_seq")
+    case.send(tcp4.segment_frame(case.model, fr.pattern(8, 4), flags=fr.TCP_ACK | fr.TCP_PSH))
+    case.send(tcp4.segment_frame(case.model, fr.pattern(8, 5), flags=fr.TCP_SYN | fr.TCP_ACK),
+              note="SYN counts one")
+    case.send(tcp4.segment_frame(case.model, fr.pattern(8, 6), flags=fr.TCP_FIN | fr.TCP_ACK),
+              note="FIN counts one and sets fin_seen")
+    case.send(tcp4.segment_frame(case.model, b"", flags=fr.TCP_ACK), note="after FIN")
+
+    case.mark("listening hits")
+    for number in range(64):
+        peer = remote(1000 + number * 37)
+        port = 1024 + rng.randrange(60000)
+        case.send(listener.segment_frame(payload=b"", seq=rng.getrandbits(32), flags=fr.TCP_SYN,
+                                         remote=peer, remote_port=port),
+                  note="SYN %d to the listener" % number)
+    for number in range(8):
+        peer = remote(50 + number, 6)
+        case.send(listener6.segment_frame(payload=fr.pattern(number, 1), seq=number,
+                                          flags=fr.TCP_SYN, remote=peer,
+                                          remote_port=2000 + number),
+                  note="IPv6 SYN to a listener")
+    case.send(both.segment_frame(case.model, fr.pattern(40, 9)),
+              note="established and listening both match: established")
+    case.send(listener.segment_frame(payload=b"", seq=1, flags=fr.TCP_SYN, remote=both.remote,
+                                     remote_port=both.remote_port + 1),
+              note="same peer, other port: listening")
+    case.send(fr.udp_frame(both.remote, LOCAL_ADDRESSES[0], 40005, 443, fr.pattern(20)),
+              note="UDP to the TCP listener's port: miss")
+
+    case.mark("misses and frames not looked up")
+    case.send(fr.tcp_frame(A("10.9.9.9"), LOCAL_ADDRESSES[0], 1234, 80, 7, fr.pattern(30)),
+              note="miss on a local address")
+    case.send(fr.tcp_frame(A("10.9.9.9"), A("10.0.0.99"), 1234, 80, 7, fr.pattern(30)),
+              note="not a local address")
+    case.send(fr.udp_frame(A("10.9.9.9"), LOCAL_ADDRESSES[1], 53, 53, fr.pattern(200)),
+              note="UDP miss")
+    case.send(fr.udp_frame(remote(3, 6), A("2001:db8::99"), 53, 53, fr.pattern(20)),
+              note="IPv6 to no local address")
+    case.send(fr.non_ip_frame(64, 0x0806), note="ARP type, non-IP")
+    case.send(fr.non_ip_frame(200, 0x88B5, vlan=3), note="VLAN, non-IP inside")
+    inner = fr.ipv4(A("10.1.1.2"), LOCAL_ADDRESSES[0], 6, bytes(20))
+    case.send(fr.finish(bytes(12) + struct.pack("!HHHHH", 0x8100, 8, 0x8100, 9, 0x0800) + inner),
+              note="two VLAN tags: non-IP")
+    case.send(fr.finish(fr.ethernet(bytes(60), 0x88A8)), note="S-tag type: non-IP")
+    icmp = fr.ipv4(A("10.1.1.2"), LOCAL_ADDRESSES[0], 1, b"\x08\x00\xf7\xff" + bytes(60))
+    case.send(fr.ip_frame(icmp), note="ICMP: IPv4 other")
+    hop = bytes([6, 0, 1, 4, 0, 0, 0, 0])
+    segment = fr.tcp(tcp6.remote, tcp6.local, 40002, 443, 1, fr.pattern(16))
+    case.send(fr.ip_frame(fr.ipv6(tcp6.remote, tcp6.local, 0, hop + segment), version=6),
+              note="IPv6 with a hop-by-hop header: other")
+    case.send(fr.finish(fr.ethernet(bytes([0x45]) + bytes(40), 0x86DD)),
+              note="IPv6 type with version 4: non-IP")
+    case.send(fr.finish(fr.ethernet(bytes([0x44]) + bytes(40), 0x0800)),
+              note="IHL 4: non-IP")
+    case.send(fr.tcp_frame(A("10.1.1.2"), LOCAL_ADDRESSES[3], 40001, 80, 1, fr.pattern(10)),
+              note="to a local address of another index")
+
+    case.mark("disabled local address")
+    set_local(case, 3, LOCAL_ADDRESSES[3], enable=False)
+    case.send(loose.segment_frame(case.model, fr.pattern(30, 3), seq=5),
+              note="local address disabled: not looked up")
+    set_local(case, 3, LOCAL_ADDRESSES[3])
+    case.send(loose.segment_frame(case.model, fr.pattern(30, 4), seq=5), note="enabled again")
+
+    case.mark("frame start phases")
+    # lone frames after 5 to 8 idle cycles start in each phase modulo 4
+    for number in range(16):
+        case.drain(extra=5 + number % 4)
+        case.send(tcp4.segment_frame(case.model, fr.pattern(6, number)),
+                  idle=5 + number % 4, note="lone frame")
+    case.drain()
+    for flow in (tcp4, udp4, tcp6, tight, loose, both):
+        read_flow(case, flow)
+    return case
+
+
+# errors: every error the descriptor reports, and frames cut short
+
+def run_errors():
+    case = Case("errors", "frame errors, runts and cut frames")
+    setup(case)
+    tcp4 = Flow("10.2.0.2", 0, 30000, 80, rcv_next=5000, queue=1, tag=0x401)
+    udp4 = Flow("10.2.0.3", 0, 30001, 81, protocol=UDP, queue=2, tag=0x402)
+    udp6 = Flow(remote(7, 6), 2, 30002, 82, protocol=UDP, queue=3, tag=0x403)
+    tcp6 = Flow(remote(8, 6), 2, 30003, 83, rcv_next=9, queue=4, tag=0x404)
+    for flow in (tcp4, udp4, udp6, tcp6):
+        install(case, flow)
+    case.drain()
+    model = case.model
+
+    case.mark("checksums and FCS")
+    case.send(tcp4.segment_frame(model, fr.pattern(100)), note="good")
+    case.send(tcp4.segment_frame(model, fr.pattern(100, 1), bad_fcs=True), note="bad FCS")
+    case.send(tcp4.segment_frame(model, fr.pattern(100, 1), bad_ip=True), note="bad IP checksum")
+    case.send(tcp4.segment_frame(model, fr.pattern(100, 1), bad_l4=True), note="bad TCP checksum")
+    case.send(tcp4.segment_frame(model, fr.pattern(100, 1), bad_l4=True, bad_ip=True,
+                                 bad_fcs=True), note="every checksum bad")
+    case.send(tcp4.segment_frame(model, fr.pattern(101, 1)), note="good, odd length")
+    case.send(udp4.segment_frame(payload=fr.pattern(50), checksum_kind="bad"), note="bad UDP")
+    case.send(udp4.segment_frame(payload=fr.pattern(50), checksum_kind="zero"),
+              note="UDP zero checksum over IPv4: not checked")
+    case.send(udp6.segment_frame(payload=fr.pattern(50), checksum_kind="zero"),
+              note="UDP zero checksum over IPv6: error")
+    case.send(udp6.segment_frame(payload=fr.pattern(51), checksum_kind="bad"), note="bad UDP6")
+    case.send(tcp6.segment_frame(model, fr.pattern(70), bad_l4=True), note="bad TCP6")
+    case.send(fr.tcp_frame(A("10.9.0.1"), LOCAL_ADDRESSES[0], 1, 2, 3, fr.pattern(40),
+                           bad_l4=True, bad_ip=True), note="miss with bad checksums")
+    icmp = fr.ipv4(A("10.1.1.2"), LOCAL_ADDRESSES[0], 1, bytes(40), bad_checksum=True)
+    case.send(fr.ip_frame(icmp), note="ICMP with bad IP checksum")
+
+    case.mark("MAC error")
+    case.send(tcp4.segment_frame(model, fr.pattern(100, 2)), tuser=True, note="mac_tuser")
+    case.send(tcp4.segment_frame(model, fr.pattern(100, 2)), note="same segment, good")
+    case.send(fr.non_ip_frame(100), tuser=True, note="non-IP with mac_tuser")
+    case.send(tcp4.segment_frame(model, fr.pattern(1400, 3), bad_fcs=True), tuser=True,
+              note="long, bad FCS and mac_tuser")
+
+    case.mark("runts")
+    good = tcp4.segment_frame(model, fr.pattern(6, 4))
+    runt_udp = fr.udp_frame(udp4.remote, udp4.local, 30001, 81, fr.pattern(10), pad=False)
+    case.send(runt_udp, note="UDP runt of %d bytes, headers whole" % len(runt_udp))
+    runt_tcp = fr.tcp_frame(tcp4.remote, tcp4.local, 30000, 80, 5000, fr.pattern(2), pad=False)
+    case.send(runt_tcp, note="TCP runt of %d bytes" % len(runt_tcp))
+    for size in (63, 33, 32, 31, 20, 14, 6, 5, 4, 3, 1):
+        runt = fr.finish(good[:size - 4], pad=False) if size > 4 else good[:size]
+        case.send(runt, note="runt of %d bytes" % size)
+    case.send(good, note="good frame after the runts")
+
+    case.mark("IP length past the frame")
+    segment = fr.tcp(tcp4.remote, tcp4.local, 30000, 80, tcp4.next_sequence(model), fr.pattern(6))
+    packet = fr.ipv4(tcp4.remote, tcp4.local, TCP, segment, total_length=200)
+    case.send(fr.ip_frame(packet), note="64 bytes, IP length 200: found at header time")
+    segment = fr.tcp(tcp4.remote, tcp4.local, 30000, 80, tcp4.next_sequence(model), fr.pattern(8))
+    packet = fr.ipv4(tcp4.remote, tcp4.local, TCP, segment, total_length=200)
+    case.send(fr.ip_frame(packet), note="66 bytes, IP length 200: found in the beat after")
+    segment = fr.tcp(tcp4.remote, tcp4.local, 30000, 80, tcp4.next_sequence(model),
+                     fr.pattern(200))
+    packet = fr.ipv4(tcp4.remote, tcp4.local, TCP, segment, total_length=600)
+    case.send(fr.ip_frame(packet), note="IP length 600 in a 278-byte frame: found at the end")
+    packet = fr.ipv6(tcp6.remote, tcp6.local, TCP,
+                     fr.tcp(tcp6.remote, tcp6.local, 30003, 83, tcp6.next_sequence(model),
+                            fr.pattern(100)), payload_length=400)
+    case.send(fr.ip_frame(packet, 6), note="IPv6 payload length past the frame")
+    packet = fr.ipv4(udp4.remote, udp4.local, UDP,
+                     fr.udp(udp4.remote, udp4.local, 30001, 81, fr.pattern(30)),
+                     total_length=59)
+    case.send(fr.ip_frame(packet), note="UDP, IP length one past the frame")
+    case.send(tcp4.segment_frame(model, fr.pattern(50, 5)), note="good after them")
+
+    case.mark("frames ending inside their headers")
+    full = fr.tcp_frame(tcp4.remote, tcp4.local, 30000, 80, 1, fr.pattern(200), vlan=12,
+                        ip_options=bytes(range(1, 41)), tcp_options=bytes([1] * 40))
+    # ethernet 18, IPv4 60, TCP 60 bytes
+    for cut in (10, 16, 17, 25, 70, 77, 78, 90, 130, 137):
+        case.send(fr.finish(full[:cut], pad=False), note="ends at byte %d of the headers" % cut)
+    full6 = tcp6.segment_frame(model, fr.pattern(100), vlan=1)
+    for cut in (30, 57, 60, 70, 77):
+        case.send(fr.finish(full6[:cut], pad=False), note="IPv6 frame ending at byte %d" % cut)
+    case.send(fr.finish(full[:150], pad=False), note="headers whole, IP length past the end")
+    case.send(tcp4.segment_frame(model, fr.pattern(50, 6)), note="good after them")
+    case.drain()
+    read_flow(case, tcp4)
+    read_flow(case, tcp6)
+    read_counters(case)
+    return case
+
+
+def raw_fragment(flow, data, offset, more, ident, vlan=None, bad_fcs=False, destination=None):
+    packet = fr.ipv4(flow.remote, destination or flow.local, flow.protocol, data, ident=ident,
+                     more_fragments=more, offset=offset)
+    return fr.ip_frame(packet, 4, vlan, bad_fcs)
+
+
+def send_all(case, frames, order=None, note=""):
+    order = range(len(frames)) if order is None else order
+    for index in order:
+        case.send(frames[index], note="%s: F%d" % (note, index + 1))
+
+
+# fragments: reassembly orders, duplicates, overlap and the two-address case
+
+def run_fragments():
+    case = Case("fragments", "IPv4 fragments reassembled, dropped, aborted and bypassed")
+    setup(case)
+    model = case.model
+    tcp = Flow("10.3.0.2", 0, 20000, 2049, rcv_next=100, queue=1, tag=0x501)
+    udp = Flow("10.3.0.3", 0, 20001, 2050, protocol=UDP, queue=2, tag=0x502)
+    listener = Flow(None, 1, 0, 7000, protocol=UDP, listening=True, queue=3, tag=0x503)
+    for flow in (tcp, udp, listener):
+        install(case, flow)
+    case.drain()
+
+    case.mark("in order")
+    segment = udp.datagram(model, fr.pattern(3000, 1))
+    send_all(case, udp.fragments(segment, fr.even_pieces(len(segment), 1480), ident=0x1001),
+             note="UDP in order")
+    case.mark("out of order")
+    segment = udp.datagram(model, fr.pattern(3500, 2))
+    send_all(case, udp.fragments(segment, fr.even_pieces(len(segment), 1480), ident=0x1002),
+             order=[2, 0, 1], note="UDP out of order")
+    segment = udp.datagram(model, fr.pattern(5000, 3))
+    send_all(case, udp.fragments(segment, fr.even_pieces(len(segment), 1024), ident=0x1003),
+             order=[4, 2, 0, 3, 1], note="five fragments shuffled")
+
+    case.mark("duplicates")
+    segment = udp.datagram(model, fr.pattern(3600, 4))
+    parts = udp.fragments(segment, fr.even_pieces(len(segment), 1480), ident=0x1004)
+    send_all(case, parts, order=[0, 0, 2, 1], note="F1 F1 F3 F2")
+    segment = udp.datagram(model, fr.pattern(3600, 5))
+    parts = udp.fragments(segment, fr.even_pieces(len(segment), 1480), ident=0x1005)
+    send_all(case, parts, order=[0, 2, 2, 0, 1], note="F1 F3 F3 F1 F2")
+    case.send(parts[1], note="F2 again after completion opens a new context")
+
+    case.mark("established TCP datagram")
+    segment = tcp.datagram(model, fr.pattern(4000, 6))
+    send_all(case, tcp.fragments(segment, fr.even_pieces(len(segment), 1480), ident=0x2001),
+             order=[1, 2, 0], note="TCP established")
+    case.send(tcp.segment_frame(model, fr.pattern(100, 7)), note="next segment of the flow")
+    segment = tcp.datagram(model, fr.pattern(2000, 8), seq=tcp.next_sequence(model) + 5)
+    send_all(case, tcp.fragments(segment, fr.even_pieces(len(segment), 1480), ident=0x2002),
+             note="TCP datagram out of sequence")
+    segment = tcp.datagram(model, fr.pattern(2000, 9), bad_l4=True)
+    send_all(case, tcp.fragments(segment, fr.even_pieces(len(segment), 1480), ident=0x2003),
+             note="TCP datagram with a bad checksum")
+    segment = tcp.datagram(model, fr.pattern(2000, 9))
+    send_all(case, tcp.fragments(segment, fr.even_pieces(len(segment), 1480), ident=0x2004,
+                                 vlan=44), note="TCP datagram with VLAN tags")
+    case.send(tcp.segment_frame(model, fr.pattern(10, 7)), note="next segment of the flow")
+
+    case.mark("miss and listening datagrams")
+    stranger = Flow("10.3.9.9", 0, 333, 2049, tag=0)
+    segment = stranger.datagram(model, fr.pattern(2500, 10), seq=77)
+    send_all(case, stranger.fragments(segment, fr.even_pieces(len(segment), 1480), ident=7),
+             note="TCP miss")
+    client = Flow("10.3.9.10", 1, 4444, 7000, protocol=UDP)
+    segment = client.datagram(model, fr.pattern(1600, 11))
+    send_all(case, client.fragments(segment, fr.even_pieces(len(segment), 1000), ident=8),
+             note="UDP to the listener")
+    segment = client.datagram(model, fr.pattern(1600, 12), bad_l4=True)
+    send_all(case, client.fragments(segment, fr.even_pieces(len(segment), 1000), ident=9),
+             note="UDP with a bad checksum")
+
+    case.mark("partial overlap")
+    segment = udp.datagram(model, fr.pattern(4400, 13))
+    parts = udp.fragments(segment, [(0, 1480), (1000, 1480), (1480, 1480), (2960, 1480),
+                                    (4440, 1480)], ident=0x1006)
+    send_all(case, parts, note="overlap at 1000")
+    segment = udp.datagram(model, fr.pattern(3000, 14))
+    parts = udp.fragments(segment, [(1480, 1480), (2960, 100), (0, 1488)], ident=0x1007)
+    send_all(case, parts, note="first fragment runs into the second")
+
+    case.mark("same source and identification, two local addresses")
+    x_flow = Flow("10.3.0.50", 0, 6000, 6001, protocol=UDP)
+    y_flow = Flow("10.3.0.50", 1, 6000, 6001, protocol=UDP)
+    x_parts = x_flow.fragments(x_flow.datagram(model, fr.pattern(2000, 15)),
+                               fr.even_pieces(2008, 1480), ident=0x4242)
+    y_parts = y_flow.fragments(y_flow.datagram(model, fr.pattern(2000, 16)),
+                               fr.even_pieces(2008, 1480), ident=0x4242)
+    case.send(x_parts[0], note="X.F1")
+    case.send(y_parts[1], note="Y.F2")
+    case.send(x_parts[1], note="X.F2")
+    case.send(y_parts[0], note="Y.F1")
+
+    case.mark("fragments that are not good")
+    segment = udp.datagram(model, fr.pattern(3000, 17))
+    parts = udp.fragments(segment, fr.even_pieces(len(segment), 1480), ident=0x1008)
+    case.send(fr.finish(parts[0][:-4], bad_fcs=True), note="F1 with a bad FCS: dropped")
+    case.send(parts[1], note="F2")
+    case.send(parts[0], tuser=True, note="F1 with mac_tuser: dropped")
+    case.send(parts[2], note="F3")
+    case.send(parts[0], note="F1 completes")
+    bad_ip = fr.ipv4(udp.remote, udp.local, UDP, segment[:1480], ident=0x1009,
+                     more_fragments=True, bad_checksum=True)
+    case.send(fr.ip_frame(bad_ip), note="first fragment with a bad IP checksum: dropped")
+
+    case.mark("fragments delivered whole")
+    segment = udp.datagram(model, fr.pattern(2400, 18))
+    case.send(raw_fragment(udp, segment[:1001], 0, True, 0x100A),
+              note="non-last length not a multiple of 8")
+    case.send(raw_fragment(tcp, fr.tcp(tcp.remote, tcp.local, 1, 2, 3)[:16], 0, True, 0x100B),
+              note="first fragment without its whole TCP header")
+    case.send(raw_fragment(udp, fr.pattern(16), 65528, True, 0x100C),
+              note="end past 65,535")
+    case.send(raw_fragment(udp, segment[:1480], 0, True, 0x100D, destination=A("10.3.3.3")),
+              note="no local address")
+    icmp = Flow("10.3.0.4", 0, 0, 0, protocol=1)
+    case.send(raw_fragment(icmp, fr.pattern(800), 0, True, 0x100E), note="ICMP fragment")
+    case.send(raw_fragment(icmp, fr.pattern(80), 800, False, 0x100E), note="ICMP fragment")
+    runt = fr.ipv4(udp.remote, udp.local, UDP, segment[:1480], ident=0x100F, more_fragments=True)
+    case.send(fr.finish(fr.ethernet(runt, 0x0800)[:50], pad=False),
+              note="fragment runt: length error at header time")
+    cut = fr.ip_frame(runt)
+    case.send(fr.finish(cut[:300]), note="fragment cut after header time: absorbed, dropped")
+
+    case.mark("reassembly disabled")
+    set_config(case, reassembly=False)
+    segment = udp.datagram(model, fr.pattern(2000, 19))
+    send_all(case, udp.fragments(segment, fr.even_pieces(len(segment), 1480), ident=0x1010),
+             note="reassembly off")
+    set_config(case, reassembly=True)
+    send_all(case, udp.fragments(segment, fr.even_pieces(len(segment), 1480), ident=0x1010),
+             note="reassembly on again")
+    case.drain()
+    read_flow(case, tcp)
+    read_flow(case, udp)
+    read_counters(case)
+    return case
+
+
+# reassembly limits: contexts, pages, ranges, timeout, bypass list
+
+def miss_datagram(case, index, length, pieces=1024, ident=None, payload_seed=None):
+    flow = Flow(A("10.4.%d.%d" % (index >> 8, index & 0xFF or 1)), 0, 3000 + index, 4000,
+                protocol=UDP)
+    segment = flow.datagram(case.model, fr.pattern(length - 8, payload_seed or index))
+    sizes = fr.even_pieces(len(segment), pieces) if isinstance(pieces, int) else pieces
+    return flow, segment, flow.fragments(segment, sizes, ident=0x6000 + index if ident is None
+                                         else ident)
+
+
+def run_reasm_limits():
+    case = Case("reasm_limits", "contexts, pages, ranges, timeout and bypass list at their limits")
+    setup(case)
+    model = case.model
+
+    case.mark("every context busy, then one more datagram")
+    datagrams = [miss_datagram(case, 1 + index, 2000) for index in range(9)]
+    for index, (_, _, parts) in enumerate(datagrams):
+        case.send(parts[0], note="datagram %d F1" % (index + 1))
+    case.send(datagrams[8][2][1], note="datagram 9 F2: no free context")
+    for index, (_, _, parts) in enumerate(datagrams[:8]):
+        case.send(parts[1], note="datagram %d F2 completes" % (index + 1))
+    for index in range(3):
+        case.send(datagrams[index][2][1], note="F2 after completion opens a context")
+    for index in range(3):
+        case.send(datagrams[index][2][0], note="F1 completes the repeat")
+
+    case.mark("buffer full")
+    held = [miss_datagram(case, 20 + index, 5000) for index in range(5)]
+    for index in range(4):
+        send_all(case, held[index][2][:4], note="datagram %d holds 4 KB," % (20 + index))
+    case.send(held[4][2][0], note="new datagram, no page free: whole")
+    case.send(held[0][2][4], note="needs a fifth page: no page abort")
+    case.send(held[0][2][3], note="in the bypass list")
+    for index in range(1, 4):
+        case.send(held[index][2][4], note="datagram %d completes" % (20 + index))
+    send_all(case, held[4][2], note="datagram 24 now fits")
+
+    case.mark("second last fragment and ends past the total")
+    flow, segment, _ = miss_datagram(case, 30, 4000)
+    case.send(raw_fragment(flow, segment[:1024], 0, True, 0x7001), note="F1")
+    case.send(raw_fragment(flow, segment[2048:2100], 2048, False, 0x7001), note="last")
+    case.send(raw_fragment(flow, segment[3000:3064], 3000, False, 0x7001),
+              note="another last: abort")
+    flow, segment, _ = miss_datagram(case, 31, 4000)
+    case.send(raw_fragment(flow, segment[:1024], 0, True, 0x7002), note="F1")
+    case.send(raw_fragment(flow, segment[1992:2000], 1992, False, 0x7002), note="last at 2000")
+    case.send(raw_fragment(flow, segment[2000:2008], 2000, True, 0x7002),
+              note="ends past the total: abort")
+    flow, segment, _ = miss_datagram(case, 32, 4000)
+    case.send(raw_fragment(flow, segment[:8], 0, True, 0x7003), note="F1")
+    case.send(raw_fragment(flow, segment[800:808], 800, True, 0x7003), note="middle")
+    case.send(raw_fragment(flow, segment[400:408], 400, False, 0x7003),
+              note="last before a held byte: abort")
+
+    case.mark("fifth range")
+    flow, segment, _ = miss_datagram(case, 33, 4000)
+    for start in (0, 16, 32, 48):
+        case.send(raw_fragment(flow, segment[start:start + 8], start, True, 0x7004),
+                  note="range at %d" % start)
+    case.send(raw_fragment(flow, segment[64:72], 64, True, 0x7004), note="fifth range: abort")
+    case.send(raw_fragment(flow, segment[8:16], 8, True, 0x7004), note="bypassed")
+
+    case.mark("32 KB datagram in order")
+    case.drain()
+    assert all(context is None for context in model.contexts)
+    parts = miss_datagram(case, 40, 32768, pieces=1480, ident=0x7777)[2]
+    assert len(parts) == 23
+    send_all(case, parts, note="32 KB")
+
+    case.mark("bypass list keeps four datagrams")
+    aborted = [miss_datagram(case, 50 + index, 3000, pieces=1480) for index in range(5)]
+    for index, (flow, segment, parts) in enumerate(aborted):
+        case.send(parts[0], note="datagram %d F1" % index)
+        case.send(raw_fragment(flow, segment[1000:1960], 1000, True, 0x6000 + 50 + index),
+                  note="overlap: abort")
+    for index, (flow, segment, parts) in enumerate(aborted):
+        send_all(case, parts, note="retry of datagram %d," % index)
+    case.mark("the 32 KB datagram again")
+    send_all(case, miss_datagram(case, 40, 32768, 1480, 0x7777)[2], note="32 KB again")
+
+    case.mark("timeout")
+    case.drain()
+    for context in list(model.contexts):
+        assert context is None, "a context is still open"
+    set_config(case, reassembly=True, timeout=4)
+    parts = miss_datagram(case, 41, 32768, pieces=1480, ident=0x7778)[2]
+    send_all(case, parts, order=range(22, -1, -1), note="32 KB in reverse")
+    case.drain()
+    case.wait(1500)
+    case.drain()
+    case.send(parts[0], note="after the timeout: bypassed")
+    lone = miss_datagram(case, 42, 3000, pieces=1480)[2]
+    case.send(lone[1], note="one fragment, left to time out")
+    case.drain()
+    case.wait(1500)
+    case.drain()
+    set_config(case, reassembly=True, timeout=0)
+    read_counters(case)
+    return case
+
+
+# commands: register map, command outcomes, commands beside traffic
+
+UNMAPPED = (0x00C, 0x018, 0x01C, 0x048, 0x04C, 0x05C, 0x080, 0x0FC, 0x140, 0x17C, 0x800, 0xFFC)
+
+
+def run_commands():
+    case = Case("commands", "register map, command outcomes and commands beside traffic")
+    case.poll_ready()
+    model = case.model
+
+    case.mark("cfg registers")
+    for address in (pm.REG_ID, pm.REG_PARAMS, pm.REG_CMD, pm.REG_CMD_RESULT):
+        case.read(address)
+    case.read(pm.REG_STATUS, mask=0x3)
+    for address in (pm.REG_ID, pm.REG_PARAMS, pm.REG_STATUS, pm.REG_CMD_RESULT):
+        case.write(address, 0x5A5A5A5A, note="read-only register: ignored")
+        case.read(address, mask=0x3 if address == pm.REG_STATUS else FULL)
+    for index in range(10):
+        case.write(pm.REG_DATA + 4 * index, 0x01020304 * (index + 1) ^ 0x80000000)
+    for index in range(10):
+        case.read(pm.REG_DATA + 4 * index)
+    for index in range(8):
+        case.write(pm.REG_RESULT + 4 * index, 0xFFFFFFFF, note="read-only register: ignored")
+        case.read(pm.REG_RESULT + 4 * index)
+    case.read(0x003, note="address bits 1:0 are ignored")
+    case.write(0x026, 0xCAFEF00D)
+    case.read(0x024)
+
+    case.mark("write strobes on DATA")
+    case.write(pm.REG_DATA, 0x11223344)
+    for strobes in (0x1, 0x2, 0x4, 0x8, 0x5, 0xA, 0x0, 0xF):
+        case.write(pm.REG_DATA, 0xA0B0C0D0 + strobes, strobes=strobes)
+        case.read(pm.REG_DATA)
+    case.write(pm.REG_DATA + 36, 0x0F0F0F0F, strobes=0x6)
+    case.read(pm.REG_DATA + 36)
+
+    case.mark("unmapped addresses")
+    for address in UNMAPPED:
+        case.read(address)
+        case.write(address, 0x12345678)
+    for address in range(pm.REG_COUNTERS, pm.REG_COUNTERS + 64, 4):
+        case.write(address, 0xFFFFFFFF, note="counter: read-only")
+
+    case.mark("setup and installs")
+    setup(case)
+    alpha = Flow("10.5.0.2", 0, 10000, 80, rcv_next=11, queue=1, tag=0x701)
+    beta = Flow("10.5.0.3", 0, 10001, 80, rcv_next=22, queue=2, tag=0x702)
+    gamma = Flow("10.5.0.4", 1, 10002, 8080, protocol=UDP, queue=3, tag=0x703)
+    listener = Flow(None, 0, 0, 80, listening=True, queue=4, tag=0x704)
+    install(case, alpha, way=0)
+    install(case, beta, way=0, bucket=alpha.bucket, expect=pm.REJECT_WAY_IN_USE)
+    install(case, alpha, way=1, expect=pm.REJECT_DUPLICATE)
+    install(case, beta)
+    install(case, listener)
+    install(case, listener, expect=pm.REJECT_DUPLICATE)
+    alpha_listening = Flow(None, 0, 0, 10, listening=True, queue=5, tag=0x705)
+    install(case, alpha_listening, bucket=alpha.bucket)
+    install(case, gamma)
+    case.read(pm.REG_CMD)
+    read_entry(case, alpha.bucket, 0)
+    read_entry(case, alpha.bucket, 1)
+    read_entry(case, 255, 3)
+
+    case.mark("unknown opcodes")
+    for opcode in (0, 8, 9, 14, 15):
+        case.command(opcode, way=opcode & 3, bucket=opcode * 17,
+                     note="opcode %d: rejected" % opcode)
+        case.read(pm.REG_CMD)
+
+    case.mark("remove")
+    case.send(alpha.segment_frame(model, fr.pattern(40)), note="hit")
+    remove(case, alpha)
+    read_flow(case, alpha)
+    case.send(alpha.segment_frame(model, fr.pattern(40, 1)), note="removed: listening hit")
+    remove(case, listener)
+    case.send(alpha.segment_frame(model, fr.pattern(40, 2)), note="both removed: miss")
+    install(case, alpha, way=alpha.way)
+    install(case, listener, way=listener.way, bucket=listener.bucket)
+    case.send(alpha.segment_frame(model, fr.pattern(40, 3)), note="installed again")
+
+    case.mark("credit")
+    rich = Flow("10.5.0.9", 1, 10003, 80, rcv_next=0, credit=0xFFF00, queue=6, tag=0x706)
+    install(case, rich)
+    credit(case, rich, 0x40)
+    read_flow(case, rich)
+    credit(case, rich, 0x200)
+    read_flow(case, rich)
+    case.send(rich.segment_frame(model, fr.pattern(100)), note="uses credit")
+    credit(case, beta, 0xFFF00010)
+    read_flow(case, beta)
+
+    case.mark("commands beside traffic of other flows")
+    delta = Flow("10.5.0.10", 1, 10004, 443, rcv_next=500, queue=7, tag=0x707)
+    for number in range(48):
+        if number == 4:
+            install(case, delta, fence=False)
+        if number == 16:
+            read_entry(case, gamma.bucket, gamma.way, fence=False)
+        if number == 24:
+            credit(case, rich, 0x1000, fence=False)
+        if number == 32:
+            read_entry(case, rich.bucket, rich.way, fence=False)
+        case.send(beta.segment_frame(model, fr.pattern(64 + number, number)),
+                  note="traffic of another flow")
+    case.drain()
+    case.send(delta.segment_frame(model, fr.pattern(50)), note="flow installed during traffic")
+    case.send(gamma.segment_frame(payload=fr.pattern(50)))
+
+    case.mark("counters after traffic")
+    read_counters(case)
+    case.read(pm.REG_STATUS, mask=0x3)
+    return case
+
+
+# traffic mixes shared by the backpressure, reset and random runs
+
+class Traffic:
+    def __init__(self, case, rng, flows, listeners=()):
+        self.case = case
+        self.rng = rng
+        self.flows = list(flows)
+        self.listeners = list(listeners)
+        self.ident = 0x3000
+
+    def established(self, flow, length=None, note="", **options):
+        rng = self.rng
+        if length is None:
+            length = rng.choice((0, 6, 18, 64, 200, 511, 1000, 1460))
+        headers = (20 if flow.local.version == 4 else 40) + (20 if flow.protocol == TCP else 8)
+        length = min(length, 1500 - headers)
+        return flow.segment_frame(self.case.model, fr.pattern(length, rng.randrange(256)),
+                                  **options)
+
+    def frame(self, kinds):
+        rng = self.rng
+        kind = rng.choice(kinds)
+        flow = rng.choice(self.flows)
+        if kind == "est":
+            self.case.send(self.established(flow), note="established")
+        elif kind == "long":
+            self.case.send(self.established(flow, 1500), note="long")
+        elif kind == "vlan":
+            self.case.send(self.established(flow, vlan=rng.randrange(4096)), note="VLAN")
+        elif kind == "seq" and flow.protocol == TCP:
+            seq = flow.next_sequence(self.case.model) + rng.choice((-100, 1, 3000))
+            self.case.send(self.established(flow, seq=seq & pm.MASK32), note="out of sequence")
+        elif kind == "bad":
+            error = rng.choice(("fcs", "ip", "l4", "mac"))
+            options = {"fcs": {"bad_fcs": True}, "ip": {"bad_ip": True}, "mac": {},
+                       "l4": {"bad_l4": True} if flow.protocol == TCP
+                       else {"checksum_kind": "bad"}}[error]
+            if error == "ip" and flow.local.version == 6:
+                options = {"bad_fcs": True}
+            self.case.send(self.established(flow, **options), tuser=error == "mac",
+                           note="bad " + error)
+        elif kind == "miss":
+            peer = remote(rng.randrange(5000, 9000), rng.choice((4, 6)))
+            local = LOCAL_ADDRESSES[2] if peer.version == 6 else LOCAL_ADDRESSES[rng.randrange(2)]
+            builder = fr.tcp_frame if rng.randrange(2) else None
+            payload = fr.pattern(rng.randrange(0, 300))
+            if builder:
+                frame = fr.tcp_frame(peer, local, rng.randrange(1024, 65535), 9, 1, payload)
+            else:
+                frame = fr.udp_frame(peer, local, rng.randrange(1024, 65535), 9, payload)
+            self.case.send(frame, note="miss")
+        elif kind == "listen" and self.listeners:
+            listener = rng.choice(self.listeners)
+            peer = remote(rng.randrange(100, 4000), listener.local.version)
+            self.case.send(listener.segment_frame(payload=b"", seq=rng.getrandbits(32),
+                                                  flags=fr.TCP_SYN, remote=peer,
+                                                  remote_port=rng.randrange(1024, 65535)),
+                           note="SYN to a listener")
+        elif kind == "other":
+            choice = rng.randrange(3)
+            if choice == 0:
+                self.case.send(fr.non_ip_frame(rng.randrange(60, 300)), note="non-IP")
+            elif choice == 1:
+                self.case.send(fr.ip_frame(fr.ipv4(remote(3), LOCAL_ADDRESSES[0], 1,
+                                                   fr.pattern(rng.randrange(8, 200)))),
+                               note="ICMP")
+            else:
+                self.case.send(fr.non_ip_frame(rng.randrange(64, 100), 0x0806, vlan=2),
+                               note="VLAN ARP")
+        elif kind == "runt":
+            base = self.established(flow, 6)
+            size = rng.randrange(5, 64)
+            self.case.send(fr.finish(base[:size - 4], pad=False), note="runt")
+        elif kind == "frag":
+            self.datagrams(rng.randrange(1, 4))
+        else:
+            self.case.send(self.established(flow), note="established")
+
+    def datagrams(self, count):
+        rng = self.rng
+        streams = []
+        for _ in range(count):
+            candidates = [flow for flow in self.flows if flow.local.version == 4]
+            if rng.randrange(3) == 0 or not candidates:
+                flow = Flow(remote(rng.randrange(9000, 9500)), rng.randrange(2),
+                            rng.randrange(1024, 65535), 2049, protocol=rng.choice((TCP, UDP)))
+            else:
+                flow = rng.choice(candidates)
+            length = rng.randrange(100, 6000)
+            segment = flow.datagram(self.case.model, fr.pattern(length, rng.randrange(256)),
+                                    bad_l4=rng.randrange(12) == 0)
+            size = rng.choice((256, 512, 1024, 1480))
+            pieces = fr.even_pieces(len(segment), size)
+            self.ident += 1
+            parts = flow.fragments(segment, pieces, ident=self.ident)
+            order = list(range(len(parts)))
+            rng.shuffle(order)
+            if rng.randrange(4) == 0:
+                order.insert(rng.randrange(len(order) + 1), rng.randrange(len(parts)))
+            streams.append([(parts[index], "datagram %#x F%d" % (self.ident, index + 1))
+                            for index in order])
+        while streams:
+            stream = rng.choice(streams)
+            frame, note = stream.pop(0)
+            self.case.send(frame, note=note)
+            if not stream:
+                streams.remove(stream)
+
+
+def standard_flows():
+    return [Flow("10.6.0.2", 0, 50000, 80, rcv_next=0x1000, queue=1, tag=0x801),
+            Flow("10.6.0.3", 1, 50001, 2049, protocol=UDP, queue=2, tag=0x802),
+            Flow(remote(11, 6), 2, 50002, 443, rcv_next=0xFFFFF000, queue=3, tag=0x803),
+            Flow("10.6.0.4", 0, 50003, 81, rcv_next=7, queue=4, tag=0x804, no_seq=True)]
+
+
+def standard_listeners():
+    return [Flow(None, 0, 0, 22, listening=True, queue=5, tag=0x805),
+            Flow(None, 2, 0, 8443, listening=True, queue=6, tag=0x806)]
+
+
+MIXED_KINDS = ("est", "est", "est", "long", "vlan", "seq", "bad", "miss", "listen", "other",
+               "runt", "frag")
+
+
+def run_backpressure():
+    rng = random.Random(8)
+    case = Case("backpressure", "mixed traffic with random pay_tready and dsc_tready")
+    setup(case)
+    flows = standard_flows()
+    listeners = standard_listeners()
+    for flow in flows + listeners:
+        install(case, flow)
+    case.drain()
+    traffic = Traffic(case, rng, flows, listeners)
+    for payload, descriptor, percent, count in ((True, True, 30, 90), (True, False, 70, 40),
+                                                (False, True, 70, 40), (True, True, 90, 15)):
+        case.ready(payload, descriptor, percent)
+        case.mark("ready low %d%% on%s%s" % (percent, " payload" if payload else "",
+                                              " descriptor" if descriptor else ""))
+        for _ in range(count):
+            traffic.frame(MIXED_KINDS)
+        for _ in range(4):
+            case.send(traffic.established(flows[0], 1460), note="long")
+    case.drain()
+    case.ready()
+    for flow in flows:
+        read_flow(case, flow)
+    read_counters(case)
+    return case
+
+
+# resets of one domain alone
+
+def entry_data(flow):
+    return ([fr.mapped(flow.remote) >> 32 * i & pm.MASK32 for i in range(4)]
+            + [flow.key() & pm.MASK32, flow.key() >> 32, flow.context() & pm.MASK32,
+               flow.context() >> 32])
+
+
+def run_reset_core():
+    rng = random.Random(9)
+    case = Case("reset_core", "core resets in traffic, in a command and with a context half full")
+    setup(case)
+    model = case.model
+    flows = standard_flows()
+    for flow in flows:
+        install(case, flow)
+    case.drain()
+    traffic = Traffic(case, rng, flows)
+
+    case.mark("core reset in mid-traffic")
+    for _ in range(20):
+        traffic.frame(("est", "est", "miss", "long", "vlan"))
+    case.send_partial(traffic.established(flows[0], 1000), 3)
+    case.reset(DOMAIN_CORE, cycles=10, cut=True)
+    case.early()
+    case.read(pm.REG_ID, note="cfg register in the first cycle after the reset")
+    case.read(pm.REG_COUNTERS, note="core-bound: waits for the table clear")
+    case.poll_ready()
+
+    case.mark("core reset with a context half full and a command in flight")
+    setup(case)
+    for flow in flows:
+        install(case, flow)
+    half = Flow("10.7.0.9", 0, 7777, 2049, protocol=UDP)
+    segment = half.datagram(model, fr.pattern(4000, 1))
+    parts = half.fragments(segment, fr.even_pieces(len(segment), 1480), ident=0x5151)
+    case.send(parts[0], note="F1")
+    case.send(parts[1], note="F2, context half full")
+    for _ in range(6):
+        traffic.frame(("est",))
+    case.drain()
+    fresh = Flow("10.7.0.10", 1, 7778, 80, rcv_next=1, queue=9, tag=0x901)
+    bucket = fresh.home_bucket(model)
+    for index, value in enumerate(entry_data(fresh)):
+        case.write(pm.REG_DATA + 4 * index, value)
+    case.write(pm.REG_CMD, bucket << 8 | pm.OP_INSTALL, expect=pm.SLVERR,
+               note="INSTALL caught by the core reset")
+    case.reset(DOMAIN_CORE, cycles=6, cut=True)
+    case.early()
+    case.read(pm.REG_COUNTERS, note="core-bound in the first cycle: waits for the clear")
+    case.poll_ready()
+
+    case.mark("install in the first cycle after a core reset")
+    case.reset(DOMAIN_CORE, cycles=4)
+    case.early()
+    case.write(pm.REG_CMD, bucket << 8 | pm.OP_INSTALL,
+               note="INSTALL from the DATA registers kept over the core reset")
+    case.read(pm.REG_CMD_RESULT)
+    fresh.bucket, fresh.way = bucket, 0
+    setup(case)
+    for flow in flows:
+        install(case, flow)
+    assert fresh.home_bucket(model) == bucket
+    case.send(fresh.segment_frame(model, fr.pattern(30)), note="hits the early install")
+
+    case.mark("same fragments after the reset open a fresh context")
+    case.send(parts[2], note="F3")
+    case.send(parts[1], note="F2")
+    case.drain()
+    case.send(parts[0], note="F1 completes")
+
+    case.mark("cfg register in the first cycle after a core reset")
+    case.reset(DOMAIN_CORE, cycles=3)
+    case.early()
+    case.write(pm.REG_DATA + 8, 0x600DF00D, note="DATA2 at once")
+    case.read(pm.REG_DATA + 8)
+    case.poll_ready()
+    setup(case)
+    for flow in flows:
+        flow.bucket = None
+        install(case, flow)
+    case.drain()
+    for _ in range(40):
+        traffic.frame(MIXED_KINDS)
+    case.drain()
+    for flow in flows:
+        read_flow(case, flow)
+    read_counters(case)
+    return case
+
+
+def run_reset_cfg():
+    rng = random.Random(10)
+    case = Case("reset_cfg", "cfg resets in a command and in a read, traffic going on")
+    setup(case)
+    model = case.model
+    flows = standard_flows()
+    for flow in flows:
+        install(case, flow)
+    case.drain()
+    traffic = Traffic(case, rng, flows)
+
+    case.mark("cfg reset in mid-command, frames passing")
+    start = model.now
+    for _ in range(30):
+        traffic.frame(("est", "est", "long", "miss"))
+    # the register thread starts at the same barrier, so the command goes out near the last frame
+    case.wait(max(model.now - start - 40, 0))
+    for index, value in enumerate([fr.mapped(LOCAL_ADDRESSES[0]) >> 32 * i & pm.MASK32
+                                   for i in range(4)] + [1]):
+        case.write(pm.REG_DATA + 4 * index, value)
+    case.write(pm.REG_CMD, pm.OP_SET_LOCAL, note="SET_LOCAL to the same value, cut by the reset")
+    case.reset(DOMAIN_CFG, cycles=5)
+    case.early()
+    case.read(pm.REG_DATA, note="cleared by the cfg reset, read in its first cycle")
+    case.read(pm.REG_CMD)
+    case.read(pm.REG_CMD_RESULT)
+    for _ in range(20):
+        traffic.frame(("est", "vlan", "miss"))
+
+    case.mark("cfg reset in mid-read")
+    case.drain()
+    case.read(pm.REG_COUNTERS, note="core-bound read, cut by the reset")
+    case.reset(DOMAIN_CFG, cycles=4)
+    case.early()
+    case.read(pm.REG_COUNTERS + 4, note="core-bound in the first cycle: core is ready")
+    case.read(pm.REG_RESULT, note="a cfg register read")
+    case.reset(DOMAIN_CFG, cycles=2)
+    case.early()
+    case.write(pm.REG_DATA + 4, 0xBEEF0001, note="DATA1 in the first cycle")
+    case.read(pm.REG_DATA + 4)
+
+    case.mark("cfg reset with frames in flight")
+    for _ in range(25):
+        traffic.frame(("est", "long", "frag", "miss"))
+    case.reset(DOMAIN_CFG, cycles=8)
+    case.early()
+    case.read(pm.REG_STATUS, mask=0x1)
+
+    case.mark("commands work after it")
+    extra = Flow("10.8.0.5", 1, 1234, 4321, rcv_next=99, queue=10, tag=0xA01)
+    install(case, extra)
+    case.send(extra.segment_frame(model, fr.pattern(77)))
+    for _ in range(20):
+        traffic.frame(MIXED_KINDS)
+    case.drain()
+    for flow in flows + [extra]:
+        read_flow(case, flow)
+    read_counters(case)
+    return case
+
+
+def run_reset_fab():
+    rng = random.Random(11)
+    case = Case("reset_fab", "fab resets with the pass-through bus running")
+    setup(case)
+    flows = standard_flows()
+    for flow in flows:
+        install(case, flow)
+    case.drain()
+    traffic = Traffic(case, rng, flows)
+    case.fbus(True)
+    for round_ in range(3):
+        case.mark("fab reset %d" % (round_ + 1))
+        for _ in range(30):
+            traffic.frame(MIXED_KINDS)
+        case.reset(DOMAIN_FAB, cycles=12 + 7 * round_)
+        case.early()
+        case.read(pm.REG_ID)
+    for _ in range(20):
+        traffic.frame(MIXED_KINDS)
+    case.drain()
+    case.fbus(False)
+    for flow in flows:
+        read_flow(case, flow)
+    read_counters(case)
+    return case
+
+
+# random: a seeded mix without resets
+
+def run_random():
+    rng = random.Random(12)
+    case = Case("random", "seeded mix of traffic, commands and backpressure")
+    key = bytes(rng.randrange(256) for _ in range(40))
+    setup(case, key=key, miss_queue=0x3C)
+    model = case.model
+    flows = standard_flows()
+    listeners = standard_listeners()
+    for flow in flows + listeners:
+        install(case, flow)
+    case.drain()
+    traffic = Traffic(case, rng, flows, listeners)
+    spare = [Flow(remote(200 + index), index % 2, 60000 + index, 7000 + index,
+                  protocol=rng.choice((TCP, UDP)), rcv_next=rng.getrandbits(32), queue=20 + index,
+                  tag=0xB00 + index) for index in range(6)]
+
+    for step in range(300):
+        choice = rng.randrange(100)
+        if choice < 85:
+            traffic.frame(MIXED_KINDS)
+        elif choice < 88 and spare:
+            flow = spare.pop()
+            install(case, flow)
+            traffic.flows.append(flow)
+        elif choice < 90 and len(traffic.flows) > 3:
+            flow = traffic.flows.pop(rng.randrange(len(traffic.flows)))
+            remove(case, flow)
+        elif choice < 93:
+            flow = rng.choice(traffic.flows)
+            credit(case, flow, rng.randrange(1 << 20))
+        elif choice < 95:
+            read_flow(case, rng.choice(traffic.flows))
+        elif choice < 97:
+            case.ready(rng.randrange(2) == 1, rng.randrange(2) == 1, rng.choice((0, 20, 50, 80)))
+        elif choice < 98:
+            set_config(case, reassembly=True, miss_queue=rng.randrange(256))
+        else:
+            case.read(pm.REG_COUNTERS + 4 * rng.randrange(16))
+    case.ready()
+    case.drain()
+    for flow in traffic.flows:
+        read_flow(case, flow)
+    read_counters(case)
+    return case
+
+
+RUNS = {
+    "sustained": run_sustained,
+    "long": run_long,
+    "mixed": run_mixed,
+    "errors": run_errors,
+    "fragments": run_fragments,
+    "reasm_limits": run_reasm_limits,
+    "commands": run_commands,
+    "backpressure": run_backpressure,
+    "reset_core": run_reset_core,
+    "reset_cfg": run_reset_cfg,
+    "reset_fab": run_reset_fab,
+    "random": run_random,
+}
+
+
+def main():
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    parser = argparse.ArgumentParser(description="writes the bench runs' case files")
+    parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    arguments = parser.parse_args()
+    for name in arguments.runs:
+        case = RUNS[name]()
+        case.finish(os.path.join(arguments.out, name))
+        print("%-13s %5d frames, %4d frame and %4d reassembly deliveries"
+              % (name, case.frames, len(case.model.frame_out), len(case.model.reasm_out)))
+
+
+if __name__ == "__main__":
+    main()
