@@ -143,7 +143,7 @@ class Case:
             self.command_pending = True
         return self.model.cmd_result
 
-    def drain(self, extra=8):
+    def drain(self, extra=16):
         counts = len(self.model.reasm_out) << 16 | len(self.model.frame_out)
         self.event(OP_DRAIN, a=extra, d=counts)
         self.model.barrier()

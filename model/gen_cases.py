@@ -199,11 +199,10 @@ def run_mixed():
     case.send(loose.segment_frame(case.model, fr.pattern(30, 4), seq=5), note="enabled again")
 
     case.mark("frame start phases")
-    # lone frames after 5 to 8 idle cycles start in each phase modulo 4
+    # two beats and 20 to 23 idle cycles apart, so each start moves one phase modulo 4
     for number in range(16):
-        case.drain(extra=5 + number % 4)
         case.send(tcp4.segment_frame(case.model, fr.pattern(6, number)),
-                  idle=5 + number % 4, note="lone frame")
+                  idle=20 + number % 4, note="lone frame")
     case.drain()
     for flow in (tcp4, udp4, tcp6, tight, loose, both):
         read_flow(case, flow)
