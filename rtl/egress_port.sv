@@ -1,0 +1,64 @@
+module egress_port #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 2
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     push,
+  input  logic [WIDTH-1:0]         push_data,
+  output logic [$clog2(DEPTH):0]   stored,
+  output logic                     out_valid,
+  output logic [WIDTH-1:0]         out_data,
+  input  logic                     out_ready
+);
+
+  localparam int PTR = $clog2(DEPTH);
+
+  logic [WIDTH-1:0]       mem [DEPTH];
+  logic [PTR-1:0]         rd_ptr;
+  logic [PTR-1:0]         wr_ptr;
+  logic [$clog2(DEPTH):0] mem_count;
+  logic                   mem_empty;
+  logic                   port_free;
+  logic                   from_mem;
+  logic                   to_mem;
+
+  // the ready input only steers enables, never the data select
+  assign mem_empty = mem_count == '0;
+  assign port_free = !out_valid || out_ready;
+  assign from_mem = port_free && !mem_empty;
+  assign to_mem = push && !(port_free && mem_empty);
+
+  always_ff @(posedge clk) begin
+    if (to_mem)
+      mem[wr_ptr] <= push_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_free && (push || !mem_empty))
+      out_data <= mem_empty ? push_data : mem[rd_ptr];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      rd_ptr <= '0;
+      wr_ptr <= '0;
+      mem_count <= '0;
+    end else begin
+      if (port_free)
+        out_valid <= push || !mem_empty;
+      if (from_mem)
+        rd_ptr <= rd_ptr + 1'b1;
+      if (to_mem)
+        wr_ptr <= wr_ptr + 1'b1;
+      if (to_mem && !from_mem)
+        mem_count <= mem_count + 1'b1;
+      else if (from_mem && !to_mem)
+        mem_count <= mem_count - 1'b1;
+    end
+  end
+
+  assign stored = mem_count + {{PTR{1'b0}}, out_valid};
+
+endmodule
