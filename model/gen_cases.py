@@ -851,19 +851,28 @@ def run_reset_core():
     case.send(parts[1], note="F2, context half full")
     for _ in range(6):
         traffic.frame(("est",))
-    case.drain()
-    fresh = Flow("10.7.0.10", 1, 7778, 80, rcv_next=1, queue=9, tag=0x901)
-    bucket = fresh.home_bucket(model)
-    for index, value in enumerate(entry_data(fresh)):
+    busy = flows[0]
+    for index, value in enumerate(entry_data(busy)):
         case.write(pm.REG_DATA + 4 * index, value)
-    case.write(pm.REG_CMD, bucket << 8 | pm.OP_INSTALL, expect=pm.SLVERR,
-               note="INSTALL caught by the core reset")
+    case.drain()
+    # long frames of one flow hold its bucket and way from probe to update, so an
+    # INSTALL there waits behind them and the reset after the third one catches it
+    for _ in range(3):
+        case.send(traffic.established(busy, 1500), note="holds the entry")
+    case.wait(60)
+    case.write(pm.REG_CMD, busy.bucket << 8 | busy.way << 4 | pm.OP_INSTALL, expect=pm.SLVERR,
+               note="INSTALL on the busy entry, caught by the core reset")
     case.reset(DOMAIN_CORE, cycles=6, cut=True)
     case.early()
     case.read(pm.REG_COUNTERS, note="core-bound in the first cycle: waits for the clear")
     case.poll_ready()
 
     case.mark("install in the first cycle after a core reset")
+    fresh = Flow("10.7.0.10", 1, 7778, 80, rcv_next=1, queue=9, tag=0x901)
+    bucket = pm.toeplitz(RSS_KEY, pm.established_input(
+        fr.mapped(fresh.remote), fr.mapped(fresh.local), 7778, 80)) & 0xFF
+    for index, value in enumerate(entry_data(fresh)):
+        case.write(pm.REG_DATA + 4 * index, value)
     case.reset(DOMAIN_CORE, cycles=4)
     case.early()
     case.write(pm.REG_CMD, bucket << 8 | pm.OP_INSTALL,
