@@ -91,7 +91,7 @@ class Case:
         self.frames_since_barrier = True
 
     def send_partial(self, frame, count, note=""):
-        """Offers the first beats of a frame only, for a reset to cut it."""
+        """Offers the first beats of a frame and keeps the rest for after a core reset."""
         if self.command_pending:
             self.drain()
         self.note("cut frame: %d bytes, %d beats before the reset%s"

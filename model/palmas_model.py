@@ -216,8 +216,11 @@ class Header:
     sequence: int = 0
     flags: int = 0
     local_index: int = None
+    fcs_error: int = 0
+    mac_error: int = 0
     length_error: int = 0
     l4_error: int = 0
+    good: bool = False
 
     @property
     def payload_length(self):
@@ -232,7 +235,6 @@ class Header:
 
 
 def parse(frame):
-    """Classifies a frame from its headers, as the interface manual's parsing rules say."""
     size = len(frame)
     head = Header(size=size, end=max(size - 4, 0))
     end = head.end
@@ -577,7 +579,8 @@ class PalmasModel:
     def fragment_key(self, head):
         return head.source, head.local_index, head.ident, head.protocol
 
-    def fragment_span(self, frame, head):
+    @staticmethod
+    def fragment_span(head):
         return head.offset, head.offset + head.ip_end - head.l4_start
 
     def decide(self, frame, head):
@@ -587,7 +590,7 @@ class PalmasModel:
         key = self.fragment_key(head)
         if key in self.bypass:
             return "whole", None, 0
-        start, end = self.fragment_span(frame, head)
+        start, end = self.fragment_span(head)
         length = end - start
         if (head.length_error_at_header_time or length <= 0
                 or (head.more_fragments and length % 8)
@@ -674,7 +677,7 @@ class PalmasModel:
             return
 
         self.counters[CNT_ABSORBED] += 1
-        start, end = self.fragment_span(frame, head)
+        start, end = self.fragment_span(head)
         held = self.contexts[index].pages if action == "absorb" else set()
         new_pages = self.pages_of(start, end) - held
         if not head.good:
