@@ -407,9 +407,9 @@ cycles, 0 for never) aborts with reason timeout. The age is counted from the
 opening of the context on a free-running 256-cycle tick, so the abort comes
 between timeout minus one and timeout units after the first fragment.
 
-The context and pages of a completed or aborted datagram are free again once
-its deliveries have left, so a fragment that arrives before then can still
-find them taken.
+A completed or aborted context matches no later fragment. Its context and
+pages are free again once its deliveries have left, so a fragment that arrives
+before then can still find them taken.
 
 Order
 ~~~~~
