@@ -732,6 +732,16 @@ class Traffic:
             base = self.established(flow, 6)
             size = rng.randrange(5, 64)
             self.case.send(fr.finish(base[:size - 4], pad=False), note="runt")
+        elif kind == "cut":
+            base = self.established(flow, 100, vlan=rng.choice((None, 9)))
+            size = rng.randrange(10, 90)
+            self.case.send(fr.finish(base[:size], pad=False), note="cut short")
+        elif kind == "truncated":
+            base = self.established(flow, rng.randrange(100, 1400))
+            size = rng.randrange(64, len(base) - 8)
+            self.case.send(fr.finish(base[:size - 4], pad=False), note="IP length past the end")
+        elif kind == "zero" and flow.protocol == UDP:
+            self.case.send(self.established(flow, checksum_kind="zero"), note="UDP zero checksum")
         elif kind == "frag":
             self.datagrams(rng.randrange(1, 4))
         else:
@@ -758,8 +768,15 @@ class Traffic:
             rng.shuffle(order)
             if rng.randrange(4) == 0:
                 order.insert(rng.randrange(len(order) + 1), rng.randrange(len(parts)))
-            streams.append([(parts[index], "datagram %#x F%d" % (self.ident, index + 1))
-                            for index in order])
+            stream = [(parts[index], "datagram %#x F%d" % (self.ident, index + 1))
+                      for index in order]
+            if rng.randrange(8) == 0 and len(pieces) > 1:
+                offset = pieces[0][1] - 8
+                overlap = fr.fragment(flow.remote, flow.local, flow.protocol,
+                                      segment[:offset + 16], self.ident, [(offset, 16)])[0]
+                stream.insert(rng.randrange(len(stream) + 1),
+                              (overlap, "datagram %#x overlapping piece" % self.ident))
+            streams.append(stream)
         while streams:
             stream = rng.choice(streams)
             frame, note = stream.pop(0)
@@ -782,6 +799,7 @@ def standard_listeners():
 
 MIXED_KINDS = ("est", "est", "est", "long", "vlan", "seq", "bad", "miss", "listen", "other",
                "runt", "frag")
+RANDOM_KINDS = MIXED_KINDS + ("cut", "truncated", "zero", "frag")
 
 
 def run_backpressure():
@@ -1017,10 +1035,10 @@ def run_random():
                   protocol=rng.choice((TCP, UDP)), rcv_next=rng.getrandbits(32), queue=20 + index,
                   tag=0xB00 + index) for index in range(6)]
 
-    for step in range(300):
+    for step in range(250):
         choice = rng.randrange(100)
         if choice < 85:
-            traffic.frame(MIXED_KINDS)
+            traffic.frame(RANDOM_KINDS)
         elif choice < 88 and spare:
             flow = spare.pop()
             install(case, flow)
