@@ -772,8 +772,9 @@ class Traffic:
                       for index in order]
             if rng.randrange(8) == 0 and len(pieces) > 1:
                 offset = pieces[0][1] - 8
-                overlap = fr.fragment(flow.remote, flow.local, flow.protocol,
-                                      segment[:offset + 16], self.ident, [(offset, 16)])[0]
+                overlap = fr.ip_frame(fr.ipv4(flow.remote, flow.local, flow.protocol,
+                                              segment[offset:offset + 16], ident=self.ident,
+                                              more_fragments=True, offset=offset))
                 stream.insert(rng.randrange(len(stream) + 1),
                               (overlap, "datagram %#x overlapping piece" % self.ident))
             streams.append(stream)
