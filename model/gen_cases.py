@@ -962,6 +962,7 @@ def run_reset_cfg():
     case.mark("cfg reset in mid-read")
     case.drain()
     case.read(pm.REG_COUNTERS, note="core-bound read, cut by the reset")
+    case.wait(3)
     case.reset(DOMAIN_CFG, cycles=4)
     case.early()
     case.read(pm.REG_COUNTERS + 4, note="core-bound in the first cycle: core is ready")
