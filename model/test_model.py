@@ -332,6 +332,7 @@ def core_reset_clears_contexts():
 # case files
 
 def check_case_folder(folder):
+    totals = {}
     for name, width in (("events.hex", 88), ("frame_out.hex", 73), ("reasm_out.hex", 73)):
         with open(os.path.join(folder, name)) as handle:
             lines = handle.read().splitlines()
@@ -341,6 +342,21 @@ def check_case_folder(folder):
         terminator = "ff" if name == "events.hex" else "f"
         assert words[-1].startswith(terminator) and not any(
             word.startswith(terminator) for word in words[:-1]), name
+        if name == "events.hex":
+            events = [int(word, 16) for word in words]
+        else:
+            totals[name] = sum(1 for word in words if word[0] == "1")
+
+    # barrier counts never fall and stay within the expected files
+    last = (0, 0)
+    for word in events:
+        if word >> 344 in (0x04, 0x05):
+            assert word >> 289 & 1, "barrier without counts"
+            counts = (word >> 256 & 0xFFFF, word >> 272 & 0xFFFF)
+            assert counts[0] >= last[0] and counts[1] >= last[1], counts
+            assert counts[0] <= totals["frame_out.hex"], counts
+            assert counts[1] <= totals["reasm_out.hex"], counts
+            last = counts
 
 
 @test
