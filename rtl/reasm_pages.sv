@@ -1,0 +1,176 @@
+module reasm_pages
+  import palmas_pkg::*;
+  import reasm_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+
+  input  context_t [CONTEXTS-1:0]        contexts,
+  input  logic [4:0]                     pages_taken,
+
+  input  logic                           alloc_valid,
+  input  fragment_t                      alloc_entry,
+  output logic                           alloc_advance,
+
+  output logic [PAGES-1:0]               owner_valid,
+  output logic [PAGES-1:0][CONTEXT_BITS-1:0] owner_context,
+  output logic [PAGES-1:0][3:0]          owner_page,
+  output logic [4:0]                     free_pages,
+
+  output logic [CONTEXTS-1:0]            release_target,
+  output context_update_t                release_update
+);
+
+  // allocation of one buffer page a cycle, in fragment order
+
+  logic [PAGES-1:0]               mapped;
+  logic [PAGES-1:0]               need;
+  logic [PAGES-1:0]               need_first;
+  logic [PAGES-1:0]               unused_first;
+  logic [3:0]                     need_page;
+  logic                           allocate;
+
+  always_comb begin
+    mapped = '0;
+    for (int b = 0; b < PAGES; b++) begin
+      if (owner_valid[b] && owner_context[b] == alloc_entry.context_index) begin
+        mapped[owner_page[b]] = 1'b1;
+      end
+    end
+  end
+
+  assign need = page_span(alloc_entry.first[10:7], alloc_entry.last[10:7]) & ~mapped;
+  assign need_first = need & (~need + 1'b1);
+  assign unused_first = ~owner_valid & (owner_valid + 1'b1);
+  assign allocate = alloc_valid && need != '0;
+  assign alloc_advance = alloc_valid && need == '0;
+
+  always_comb begin
+    need_page = '0;
+    for (int p = 0; p < PAGES; p++) begin
+      if (need_first[p]) begin
+        need_page = need_page | 4'(p);
+      end
+    end
+  end
+
+  // release of a finished context's pages
+
+  typedef enum logic [1:0] {
+    RELEASE_IDLE,
+    RELEASE_COUNT,
+    RELEASE_CLEAR
+  } release_state_t;
+
+  release_state_t                 release_state;
+  logic [CONTEXTS-1:0]            releasing;
+  logic [CONTEXTS-1:0]            release_pick;
+  logic [CONTEXT_BITS-1:0]        release_index;
+  logic [4:0]                     release_count;
+  logic [PAGES-1:0]               release_claimed;
+
+  always_comb begin
+    release_pick = '0;
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      if (contexts[c].state == STATE_RELEASE) begin
+        release_pick = '0;
+        release_pick[c] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    release_claimed = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (releasing[c]) begin
+        release_claimed = release_claimed | contexts[c].claimed;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_state <= RELEASE_IDLE;
+    end else begin
+      case (release_state)
+        RELEASE_IDLE: begin
+          if (release_pick != '0) begin
+            release_state <= RELEASE_COUNT;
+          end
+        end
+        RELEASE_COUNT: begin
+          release_state <= RELEASE_CLEAR;
+        end
+        default: begin
+          release_state <= RELEASE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_state == RELEASE_IDLE) begin
+      releasing <= release_pick;
+    end
+    if (release_state == RELEASE_COUNT) begin
+      release_count <= count_pages(release_claimed);
+    end
+  end
+
+  always_comb begin
+    release_index = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (releasing[c]) begin
+        release_index = release_index | CONTEXT_BITS'(c);
+      end
+    end
+  end
+
+  assign release_target = (release_state == RELEASE_CLEAR) ? releasing : '0;
+
+  always_comb begin
+    release_update = '0;
+    release_update.state_we = 1'b1;
+    release_update.state = STATE_FREE;
+  end
+
+  // owner table and free count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owner_valid <= '0;
+      free_pages <= 5'(PAGES);
+    end else begin
+      for (int b = 0; b < PAGES; b++) begin
+        if (allocate && unused_first[b]) begin
+          owner_valid[b] <= 1'b1;
+        end else if (release_state == RELEASE_CLEAR && owner_context[b] == release_index) begin
+          owner_valid[b] <= 1'b0;
+        end
+      end
+      if (release_state == RELEASE_CLEAR) begin
+        free_pages <= free_pages - pages_taken + release_count;
+      end else begin
+        free_pages <= free_pages - pages_taken;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < PAGES; b++) begin
+      if (allocate && unused_first[b]) begin
+        owner_context[b] <= alloc_entry.context_index;
+        owner_page[b] <= need_page;
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && allocate) begin
+      assert (unused_first != '0)
+        else $error("reasm: no buffer page left for a claimed page");
+    end
+  end
+`endif
+
+endmodule

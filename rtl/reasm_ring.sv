@@ -1,0 +1,136 @@
+module reasm_ring
+  import palmas_pkg::*;
+  import reasm_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+
+  input  logic                           push_valid,
+  input  fragment_t                      push_fragment,
+  input  verdict_t                       push_verdict,
+
+  input  logic                           fend_valid,
+  input  fend_t                          fend,
+
+  // buffer writes: the frame in progress and the entry whose data is written
+  input  logic                           write_advance,
+  input  logic                           write_done,
+  input  logic [INFLIGHT_BITS-1:0]       write_done_index,
+
+  input  logic                           alloc_advance,
+  input  logic                           pop,
+
+  output logic                           full,
+  output fragment_t                      head,
+  output verdict_t                       head_verdict,
+  output logic                           head_ready,
+  output logic                           write_valid,
+  output fragment_t                      write_entry,
+  output logic [INFLIGHT_BITS-1:0]       write_index,
+  output logic                           alloc_valid,
+  output fragment_t                      alloc_entry,
+  output logic [CONTEXTS-1:0]            pending,
+  output logic [CONTEXTS-1:0]            pending_behind,
+  output logic [INFLIGHT_BITS:0]         push_count,
+  output logic [INFLIGHT_BITS:0]         pop_count
+);
+
+  fragment_t [INFLIGHT-1:0]       entry;
+  verdict_t [INFLIGHT-1:0]        verdict;
+  logic [INFLIGHT-1:0]            valid;
+  logic [INFLIGHT-1:0]            written;
+  logic [INFLIGHT_BITS:0]         head_count;
+  logic [INFLIGHT_BITS:0]         tail_count;
+  logic [INFLIGHT_BITS-1:0]       head_index;
+  logic [INFLIGHT_BITS-1:0]       tail_index;
+  logic [INFLIGHT_BITS-1:0]       write_pointer;
+  logic [INFLIGHT_BITS-1:0]       alloc_pointer;
+  logic [INFLIGHT_BITS:0]         count;
+  logic [INFLIGHT_BITS:0]         unwritten;
+  logic [INFLIGHT_BITS:0]         unallocated;
+  verdict_t                       fend_verdict;
+
+  assign fend_verdict.seen = 1'b1;
+  assign fend_verdict.good = !(fend.fcs_error || fend.mac_error || fend.length_error || fend.ip_csum_error);
+  assign fend_verdict.sum = fend.l4_partial_sum;
+
+  // push and pop counts one bit wider than the index order held aborts behind older fragments
+  assign head_index = head_count[INFLIGHT_BITS-1:0];
+  assign tail_index = tail_count[INFLIGHT_BITS-1:0];
+  assign push_count = tail_count;
+  assign pop_count = head_count;
+  assign full = count == (INFLIGHT_BITS + 1)'(INFLIGHT);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+      head_count <= '0;
+      tail_count <= '0;
+      write_pointer <= '0;
+      alloc_pointer <= '0;
+      count <= '0;
+      unwritten <= '0;
+      unallocated <= '0;
+    end else begin
+      if (push_valid) begin
+        valid[tail_index] <= 1'b1;
+        tail_count <= tail_count + 1'b1;
+      end
+      if (pop) begin
+        valid[head_index] <= 1'b0;
+        head_count <= head_count + 1'b1;
+      end
+      if (write_advance) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (alloc_advance) begin
+        alloc_pointer <= alloc_pointer + 1'b1;
+      end
+      count <= count + (INFLIGHT_BITS + 1)'(push_valid) - (INFLIGHT_BITS + 1)'(pop);
+      unwritten <= unwritten + (INFLIGHT_BITS + 1)'(push_valid) - (INFLIGHT_BITS + 1)'(write_advance);
+      unallocated <= unallocated + (INFLIGHT_BITS + 1)'(push_valid) - (INFLIGHT_BITS + 1)'(alloc_advance);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < INFLIGHT; i++) begin
+      if (push_valid && tail_index == INFLIGHT_BITS'(i)) begin
+        entry[i] <= push_fragment;
+        verdict[i] <= push_verdict;
+        written[i] <= 1'b0;
+      end else begin
+        if (fend_valid && valid[i] && !verdict[i].seen && fend.frame_id == entry[i].frame_id) begin
+          verdict[i] <= fend_verdict;
+        end
+        if (write_done && write_done_index == INFLIGHT_BITS'(i)) begin
+          written[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign head = entry[head_index];
+  assign head_verdict = verdict[head_index];
+  assign head_ready = valid[head_index] && written[head_index] && verdict[head_index].seen;
+
+  assign write_valid = unwritten != '0;
+  assign write_entry = entry[write_pointer];
+  assign write_index = write_pointer;
+
+  assign alloc_valid = unallocated != '0;
+  assign alloc_entry = entry[alloc_pointer];
+
+  always_comb begin
+    pending = '0;
+    pending_behind = '0;
+    for (int i = 0; i < INFLIGHT; i++) begin
+      if (valid[i]) begin
+        pending[entry[i].context_index] = 1'b1;
+        if (head_index != INFLIGHT_BITS'(i)) begin
+          pending_behind[entry[i].context_index] = 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule
