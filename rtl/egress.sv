@@ -56,8 +56,8 @@ module egress
   localparam int ENTRY_DEPTH = 4;
   localparam int ENTRY_HOLD = ENTRY_DEPTH - 2;
   localparam int RECORD_DEPTH = 16;
-  localparam int FRAME_DSC_DEPTH = 8;
-  localparam int OPEN_HOLD = FRAME_DSC_DEPTH - 2;
+  localparam int FRAME_DSC_DEPTH = 6;
+  localparam int OPEN_HOLD = FRAME_DSC_DEPTH - 1;
   localparam int REASM_DEPTH = 2;
   localparam int ORDER_DEPTH = 32;
   localparam int PAY_DEPTH = 2;
@@ -155,13 +155,14 @@ module egress
     .WIDTH ($bits(slot_t)),
     .DEPTH (ENTRY_DEPTH)
   ) u_entry (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (beat_valid),
-    .push_data (entry_slot),
-    .pop       (entry_pop),
-    .head      (entry_head),
-    .count     (entry_count)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .push        (beat_valid),
+    .push_data   (entry_slot),
+    .pop         (entry_pop),
+    .head        (entry_head),
+    .count       (entry_count)
   );
 
   // the chain takes no bubble inside a frame, so a beat's successors sit right behind it
@@ -210,6 +211,7 @@ module egress
   // records of each frame
 
   logic                          hdr_push;
+  logic [15:0]                   hdr_length;
   logic [24:0]                   hdr_entry;
   logic [24:0]                   hdr_head;
   logic [$clog2(RECORD_DEPTH):0] hdr_count;
@@ -221,8 +223,10 @@ module egress
   logic [$clog2(RECORD_DEPTH):0] res_count;
   logic                          record_pop;
 
+  // the transport payload length by the IP header is taken here, off the plan's path
   assign hdr_push = hdr_valid;
-  assign hdr_entry = {hdr.fragment, hdr.payload_offset, hdr.ip_end};
+  assign hdr_length = hdr.ip_end > {8'd0, hdr.payload_offset} ? hdr.ip_end - {8'd0, hdr.payload_offset} : 16'd0;
+  assign hdr_entry = {hdr.fragment, hdr.payload_offset, hdr_length};
 
   // results of reassembled datagrams belong to reasm's deliveries
   assign res_frame = res_valid && !res.datagram;
@@ -234,26 +238,28 @@ module egress
     .WIDTH (25),
     .DEPTH (RECORD_DEPTH)
   ) u_hdr (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (hdr_push),
-    .push_data (hdr_entry),
-    .pop       (record_pop),
-    .head      (hdr_head),
-    .count     (hdr_count)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .push        (hdr_push),
+    .push_data   (hdr_entry),
+    .pop         (record_pop),
+    .head        (hdr_head),
+    .count       (hdr_count)
   );
 
   egress_fifo #(
     .WIDTH (3),
     .DEPTH (RECORD_DEPTH)
   ) u_res (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (res_frame),
-    .push_data (res_entry),
-    .pop       (record_pop),
-    .head      (res_head),
-    .count     (res_count)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .push        (res_frame),
+    .push_data   (res_entry),
+    .pop         (record_pop),
+    .head        (res_head),
+    .count       (res_count)
   );
 
   // plan of the next frame to reach the join
@@ -262,11 +268,12 @@ module egress
   plan_t       plan;
   plan_t       plan_new;
   logic        plan_take;
+  logic        plan_clk;
   logic        head_fragment;
   logic [7:0]  head_offset;
-  logic [15:0] head_ip_end;
+  logic [15:0] head_length;
 
-  assign {head_fragment, head_offset, head_ip_end} = hdr_head;
+  assign {head_fragment, head_offset, head_length} = hdr_head;
   assign record_pop = (!plan_valid || plan_take) && hdr_count != '0 && res_count != '0;
 
   always_comb begin
@@ -276,7 +283,7 @@ module egress
     if (plan_new.strip) begin
       plan_new.shift = head_offset[4:0];
       plan_new.skip = head_offset[7:5];
-      plan_new.length = head_ip_end > {8'd0, head_offset} ? head_ip_end - {8'd0, head_offset} : 16'd0;
+      plan_new.length = head_length;
     end else begin
       plan_new.shift = 5'd0;
       plan_new.skip = 3'd0;
@@ -294,24 +301,15 @@ module egress
       plan_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (record_pop)
-      plan <= plan_new;
-  end
+  palmas_clock_gate u_plan_gate (
+    .clk         (clk),
+    .enable      (record_pop || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (plan_clk)
+  );
 
-  // where the frame check sequence starts, counted from the start of the join's next beat
-
-  logic signed [7:0] fcs_start;
-  logic              fcs_far;
-
-  always_ff @(posedge stage_clk[JOIN]) begin
-    fcs_far <= !(stage[JOIN-1].last || stage[JOIN-2].last || stage[JOIN-3].last);
-    if (stage[JOIN-1].last)
-      fcs_start <= signed'({2'b00, stage[JOIN-1].count}) - 8'sd4;
-    else if (stage[JOIN-2].last)
-      fcs_start <= signed'({2'b00, stage[JOIN-2].count}) + 8'sd28;
-    else
-      fcs_start <= signed'({2'b00, stage[JOIN-3].count}) + 8'sd60;
+  always_ff @(posedge plan_clk) begin
+    plan <= plan_new;
   end
 
   // join: each beat gets its window of payload bytes
@@ -321,12 +319,33 @@ module egress
   exit_t             exit_ctl;
   exit_t             join_ctl;
   logic              join_window;
-  logic signed [7:0] fcs_room;
+  logic signed [7:0] fcs_next;
+  logic signed [7:0] fcs_start;
+  logic signed [7:0] fcs_room_next;
+  logic              fcs_far;
+
+  assign current = stage[JOIN].first ? plan : frame;
+  assign join_window = current.skip == 3'd0;
+
+  // where the frame check sequence starts, from the start of the beat entering the join
+  always_comb begin
+    if (stage[JOIN-1].last)
+      fcs_next = signed'({2'b00, stage[JOIN-1].count}) - 8'sd4;
+    else if (stage[JOIN-2].last)
+      fcs_next = signed'({2'b00, stage[JOIN-2].count}) + 8'sd28;
+    else
+      fcs_next = signed'({2'b00, stage[JOIN-3].count}) + 8'sd60;
+  end
+
+  // a beat that is not a frame's first shares the shift of the beat at the join, so its
+  // room is taken a stage early; a first beat takes its own plan's shift at the join
+  always_ff @(posedge stage_clk[JOIN]) begin
+    fcs_far <= !(stage[JOIN-1].last || stage[JOIN-2].last || stage[JOIN-3].last);
+    fcs_start <= fcs_next;
+    fcs_room_next <= fcs_next - signed'({3'b000, current.shift});
+  end
 
   always_comb begin
-    current = stage[JOIN].first ? plan : frame;
-    join_window = current.skip == 3'd0;
-    fcs_room = fcs_start - signed'({3'b000, current.shift});
     join_ctl.deliver = current.deliver;
     join_ctl.absorb = current.absorb;
     join_ctl.window = join_window;
@@ -334,7 +353,12 @@ module egress
       join_ctl.ip_room = 6'd33;
     else
       join_ctl.ip_room = current.length[5:0];
-    join_ctl.fcs_room = fcs_far ? 6'd33 : clip_room(fcs_room);
+    if (fcs_far)
+      join_ctl.fcs_room = 6'd33;
+    else if (stage[JOIN].first)
+      join_ctl.fcs_room = clip_room(fcs_start - signed'({3'b000, plan.shift}));
+    else
+      join_ctl.fcs_room = clip_room(fcs_room_next);
     join_ctl.shift = current.shift;
     join_ctl.take_current = current.take_current;
   end
@@ -358,6 +382,8 @@ module egress
   logic        frame_emit;
   logic        frame_wait;
   logic        frame_done;
+  logic        absorb_here;
+  logic        absorb_take;
   logic        join_wait;
   logic        entry_wait;
   logic        pay_room;
@@ -370,6 +396,8 @@ module egress
   assign frame_emit = advance && stage_valid[EXIT] && exit_ctl.deliver && exit_ctl.window
                    && frame_room != 6'd0;
   assign frame_done = advance && stage_valid[EXIT] && exit_ctl.deliver && stage[EXIT].last;
+  assign absorb_here = stage_valid[EXIT] && exit_ctl.absorb;
+  assign absorb_take = advance && absorb_here;
 
   // stall causes: no plan for a new frame, no room or no turn for a delivery, a gap inside a frame
   assign join_wait = stage_valid[JOIN] && stage[JOIN].first && !plan_valid;
@@ -377,24 +405,6 @@ module egress
                    && (!pay_room || !order_pay_valid || order_pay_reasm);
   assign entry_wait = entry_in_frame && entry_count == '0;
   assign advance = !(join_wait || frame_wait || entry_wait);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      absorb_valid <= 1'b0;
-    else
-      absorb_valid <= advance && stage_valid[EXIT] && exit_ctl.absorb;
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance && stage_valid[EXIT] && exit_ctl.absorb) begin
-      absorb_beat.data <= stage[EXIT].data;
-      absorb_beat.keep <= count_keep(stage[EXIT].count);
-      absorb_beat.first <= stage[EXIT].first;
-      absorb_beat.last <= stage[EXIT].last;
-      absorb_beat.user <= stage[EXIT].user;
-      absorb_beat.frame_id <= stage[EXIT].frame_id;
-    end
-  end
 
   // reassembly deliveries
 
@@ -413,26 +423,28 @@ module egress
     .WIDTH (128),
     .DEPTH (REASM_DEPTH)
   ) u_reasm_dsc (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (reasm_take),
-    .push_data (reasm_dsc),
-    .pop       (dsc_move_reasm),
-    .head      (reasm_dsc_head),
-    .count     (reasm_dsc_count)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .push        (reasm_take),
+    .push_data   (reasm_dsc),
+    .pop         (dsc_move_reasm),
+    .head        (reasm_dsc_head),
+    .count       (reasm_dsc_count)
   );
 
   egress_fifo #(
     .WIDTH (21),
     .DEPTH (REASM_DEPTH)
   ) u_reasm_pay (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (reasm_take),
-    .push_data ({reasm_pay_start, reasm_pay_length}),
-    .pop       (reasm_pay_pop),
-    .head      (reasm_pay_head),
-    .count     (reasm_pay_count)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .push        (reasm_take),
+    .push_data   ({reasm_pay_start, reasm_pay_length}),
+    .pop         (reasm_pay_pop),
+    .head        (reasm_pay_head),
+    .count       (reasm_pay_count)
   );
 
   always_ff @(posedge clk) begin
@@ -464,24 +476,25 @@ module egress
   assign line_turn = order_pay_valid && order_pay_reasm && line_valid && !line_flush;
   assign line_empty = line_turn && line_length == 16'd0;
   assign line_emit = line_turn && line_length != 16'd0 && line_head_valid
-                  && (line_next_valid || line_head_last) && pay_room;
+                  && (line_next_valid || line_head_last) && pay_room && !absorb_here;
   assign line_end = line_length <= 16'd32;
   assign line_pop = line_emit || (line_flush && line_head_valid);
   assign reasm_pay_pop = !line_valid && reasm_pay_count != '0;
 
   egress_lines u_lines (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .line_valid (reasm_line_valid),
-    .line       (reasm_line),
-    .line_last  (reasm_line_last),
-    .line_ready (reasm_line_ready),
-    .pop        (line_pop),
-    .head_valid (line_head_valid),
-    .head       (line_head),
-    .head_last  (line_head_last),
-    .next_valid (line_next_valid),
-    .next       (line_next)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .line_valid  (reasm_line_valid),
+    .line        (reasm_line),
+    .line_last   (reasm_line_last),
+    .line_ready  (reasm_line_ready),
+    .pop         (line_pop),
+    .head_valid  (line_head_valid),
+    .head        (line_head),
+    .head_last   (line_head_last),
+    .next_valid  (line_next_valid),
+    .next        (line_next)
   );
 
   // lines past the end of a delivery are dropped up to its last line
@@ -511,28 +524,39 @@ module egress
     end
   end
 
-  // aligner and payload output
+  // aligner and output register, shared by payload beats and absorbed beats
 
+  logic         use_lines;
   logic [255:0] aligned;
   logic [5:0]   emit_bytes;
   logic         emit_last;
-  logic         out_valid;
+  logic         out_load;
+  logic         out_clk;
+  logic         pay_valid;
   logic [255:0] out_data;
   logic [31:0]  out_keep;
   logic         out_last;
+  logic         out_first;
+  logic         out_user;
+  logic [FRAME_ID_BITS-1:0] out_frame_id;
   logic [1:0]   pay_reserved;
   logic         pay_take;
 
+  assign use_lines = order_pay_reasm && !absorb_here;
+
   egress_align u_align (
-    .current      (order_pay_reasm ? line_head : stage[EXIT].data),
-    .following    (order_pay_reasm ? line_next : stage[JOIN].data),
-    .take_current (order_pay_reasm ? line_take_current : exit_ctl.take_current),
-    .shift        (order_pay_reasm ? line_shift : exit_ctl.shift),
+    .current      (use_lines ? line_head : stage[EXIT].data),
+    .following    (use_lines ? line_next : stage[JOIN].data),
+    .take_current (use_lines ? line_take_current : exit_ctl.take_current),
+    .shift        (use_lines ? line_shift : exit_ctl.shift),
     .aligned      (aligned)
   );
 
   always_comb begin
-    if (order_pay_reasm) begin
+    if (absorb_here) begin
+      emit_bytes = stage[EXIT].count;
+      emit_last = stage[EXIT].last;
+    end else if (order_pay_reasm) begin
       emit_bytes = line_end ? line_length[5:0] : 6'd32;
       emit_last = line_end;
     end else begin
@@ -541,19 +565,41 @@ module egress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      out_valid <= 1'b0;
-    else
-      out_valid <= frame_emit || line_emit;
+  assign out_load = frame_emit || line_emit || absorb_take;
+
+  palmas_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= aligned;
+    out_keep <= count_keep(emit_bytes);
+    out_last <= emit_last;
+    out_first <= stage[EXIT].first;
+    out_user <= stage[EXIT].user;
+    out_frame_id <= stage[EXIT].frame_id;
   end
 
   always_ff @(posedge clk) begin
-    if (frame_emit || line_emit) begin
-      out_data <= aligned;
-      out_keep <= count_keep(emit_bytes);
-      out_last <= emit_last;
+    if (!rst_n) begin
+      pay_valid <= 1'b0;
+      absorb_valid <= 1'b0;
+    end else begin
+      pay_valid <= frame_emit || line_emit;
+      absorb_valid <= absorb_take;
     end
+  end
+
+  always_comb begin
+    absorb_beat.data = out_data;
+    absorb_beat.keep = out_keep;
+    absorb_beat.first = out_first;
+    absorb_beat.last = out_last;
+    absorb_beat.user = out_user;
+    absorb_beat.frame_id = out_frame_id;
   end
 
   // beats held or on their way to the port, counted against the port buffer
@@ -571,14 +617,15 @@ module egress
     .WIDTH (289),
     .DEPTH (PAY_DEPTH)
   ) u_pay (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (out_valid),
-    .push_data ({out_last, out_keep, out_data}),
-    .stored    (),
-    .out_valid (pay_tvalid),
-    .out_data  ({pay_tlast, pay_tkeep, pay_tdata}),
-    .out_ready (pay_tready)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .push        (pay_valid),
+    .push_data   ({out_last, out_keep, out_data}),
+    .stored      (),
+    .out_valid   (pay_tvalid),
+    .out_data    ({pay_tlast, pay_tkeep, pay_tdata}),
+    .out_ready   (pay_tready)
   );
 
   // delivery order
@@ -609,13 +656,14 @@ module egress
     .WIDTH (128),
     .DEPTH (FRAME_DSC_DEPTH)
   ) u_frame_dsc (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (dsc_valid),
-    .push_data (dsc),
-    .pop       (dsc_move_frame),
-    .head      (frame_dsc_head),
-    .count     (frame_dsc_count)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .push        (dsc_valid),
+    .push_data   (dsc),
+    .pop         (dsc_move_frame),
+    .head        (frame_dsc_head),
+    .count       (frame_dsc_count)
   );
 
   assign dsc_room = dsc_stored <= 2'(DSC_DEPTH);
@@ -626,14 +674,15 @@ module egress
     .WIDTH (128),
     .DEPTH (DSC_DEPTH)
   ) u_dsc (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (dsc_move_frame || dsc_move_reasm),
-    .push_data (order_dsc_reasm ? reasm_dsc_head : frame_dsc_head),
-    .stored    (dsc_stored),
-    .out_valid (dsc_tvalid),
-    .out_data  (dsc_tdata),
-    .out_ready (dsc_tready)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .push        (dsc_move_frame || dsc_move_reasm),
+    .push_data   (order_dsc_reasm ? reasm_dsc_head : frame_dsc_head),
+    .stored      (dsc_stored),
+    .out_valid   (dsc_tvalid),
+    .out_data    (dsc_tdata),
+    .out_ready   (dsc_tready)
   );
 
   // ingress hold

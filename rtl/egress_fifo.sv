@@ -4,6 +4,7 @@ module egress_fifo #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_enable,
   input  logic                     push,
   input  logic [WIDTH-1:0]         push_data,
   input  logic                     pop,
@@ -17,9 +18,28 @@ module egress_fifo #(
   logic [PTR-1:0]   rd_ptr;
   logic [PTR-1:0]   wr_ptr;
 
-  always_ff @(posedge clk) begin
-    if (push)
-      mem[wr_ptr] <= push_data;
+  function automatic logic [PTR-1:0] step(input logic [PTR-1:0] ptr);
+    return ptr == PTR'(DEPTH - 1) ? '0 : ptr + 1'b1;
+  endfunction
+
+  // each entry is clocked only when written
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    palmas_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((push && wr_ptr == PTR'(i)) || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [WIDTH-1:0] entry;
+
+    always_ff @(posedge entry_clk) begin
+      entry <= push_data;
+    end
+
+    assign mem[i] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -29,9 +49,9 @@ module egress_fifo #(
       count <= '0;
     end else begin
       if (push)
-        wr_ptr <= wr_ptr + 1'b1;
+        wr_ptr <= step(wr_ptr);
       if (pop)
-        rd_ptr <= rd_ptr + 1'b1;
+        rd_ptr <= step(rd_ptr);
       if (push && !pop)
         count <= count + 1'b1;
       else if (pop && !push)

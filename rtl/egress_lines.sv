@@ -1,6 +1,7 @@
 module egress_lines (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         line_valid,
   input  logic [255:0] line,
   input  logic         line_last,
@@ -14,8 +15,7 @@ module egress_lines (
 );
 
   // three lines: the aligner needs two at once, and the ready is a register
-  logic [255:0] data [3];
-  logic [2:0]   last;
+  logic [256:0] entry [3];
   logic [1:0]   count;
   logic [1:0]   count_next;
   logic [1:0]   write_slot;
@@ -25,16 +25,26 @@ module egress_lines (
   assign write_slot = count - {1'b0, pop};
   assign count_next = count + {1'b0, push} - {1'b0, pop};
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) begin
-      if (push && write_slot == 2'(i)) begin
-        data[i] <= line;
-        last[i] <= line_last;
-      end else if (pop && i < 2) begin
-        data[i] <= data[i+1];
-        last[i] <= last[i+1];
-      end
+  // the head sits in entry 0 and a pop shifts the others down
+  for (genvar i = 0; i < 3; i++) begin : g_entry
+    logic         entry_clk;
+    logic         load;
+    logic [256:0] value;
+
+    assign load = push && write_slot == 2'(i);
+
+    palmas_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load || pop || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= load ? {line_last, line} : entry[(i + 1) % 3];
     end
+
+    assign entry[i] = value;
   end
 
   always_ff @(posedge clk) begin
@@ -48,9 +58,8 @@ module egress_lines (
   end
 
   assign head_valid = count != 2'd0;
-  assign head = data[0];
-  assign head_last = last[0];
+  assign {head_last, head} = entry[0];
   assign next_valid = count[1];
-  assign next = data[1];
+  assign next = entry[1][255:0];
 
 endmodule

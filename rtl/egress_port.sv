@@ -4,6 +4,7 @@ module egress_port #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_enable,
   input  logic                     push,
   input  logic [WIDTH-1:0]         push_data,
   output logic [$clog2(DEPTH):0]   stored,
@@ -29,9 +30,23 @@ module egress_port #(
   assign from_mem = port_free && !mem_empty;
   assign to_mem = push && !(port_free && mem_empty);
 
-  always_ff @(posedge clk) begin
-    if (to_mem)
-      mem[wr_ptr] <= push_data;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    palmas_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((to_mem && wr_ptr == PTR'(i)) || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [WIDTH-1:0] entry;
+
+    always_ff @(posedge entry_clk) begin
+      entry <= push_data;
+    end
+
+    assign mem[i] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -49,9 +64,9 @@ module egress_port #(
       if (port_free)
         out_valid <= push || !mem_empty;
       if (from_mem)
-        rd_ptr <= rd_ptr + 1'b1;
+        rd_ptr <= rd_ptr == PTR'(DEPTH - 1) ? '0 : rd_ptr + 1'b1;
       if (to_mem)
-        wr_ptr <= wr_ptr + 1'b1;
+        wr_ptr <= wr_ptr == PTR'(DEPTH - 1) ? '0 : wr_ptr + 1'b1;
       if (to_mem && !from_mem)
         mem_count <= mem_count + 1'b1;
       else if (from_mem && !to_mem)
