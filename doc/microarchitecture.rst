@@ -150,6 +150,121 @@ same cycle. Pages are 1 KB (32 lines). Each context maps the 16 pages of its
 datagram's first 16 KB to buffer pages through its own page table, and pages
 come from one free list.
 
+Egress
+------
+
+The egress holds each frame's beats in the decision chain until the frame's
+delivery is known, cuts the delivered bytes out of the beats, aligns them to
+byte 0 of the payload stream, merges the reassembly deliveries and drives both
+output streams.
+
+Decision chain
+~~~~~~~~~~~~~~
+
+Beats from ``rx_ingress`` enter a four-entry entry buffer and then a chain of
+12 stages. The whole chain moves on one clock gate enable, so it advances or
+stalls as one. It stalls for three reasons only:
+
+#. a frame's first beat is at the join (stage 10) and its plan is not ready,
+#. a delivered frame's beat is at the exit (stage 11) while the payload buffer
+   has no room or a reassembly delivery has the payload stream's turn,
+#. a frame has started into the chain and its next beat has not arrived.
+
+The last rule keeps every frame's beats in consecutive stages, so the join can
+read the next two beats of its frame where they stand. It costs nothing at
+line rate, because the MAC sends a frame's beats back to back.
+
+A frame's plan is made from its ``hdr_t`` and its ``lookup_res_t`` (results
+with ``datagram`` set are skipped), which wait in two 16-entry buffers until
+both heads are there. The plan gives the delivery:
+
+.. table:: Delivery of a frame
+
+   ==================================== ============== ==================================
+   Result                               Delivery       Bytes
+   ==================================== ============== ==================================
+   ``FRAG_ABSORB``                      absorbed       every beat to ``reasm``
+   ``FRAG_DROP``                        none           none
+   established hit, not a fragment      stripped       ``payload_offset`` to
+                                                       min(``ip_end``, frame end - 4)
+   any other                            whole          0 to frame end - 4
+   ==================================== ============== ==================================
+
+The window of a beat is the 32 bytes that its aligned output beat would hold.
+The join sets each beat's window from the plan: the bytes the IP length still
+allows, and the bytes before the FCS. The FCS may start up to two beats behind
+the window's first byte (a window starting at byte 30 or 31 of a beat, and a
+last beat of one or two bytes), so the join looks two stages back for the
+frame's last beat and its byte count. The exit then sends at most one output
+beat for each beat that leaves it, and the output ends where the smaller of the
+two limits falls.
+
+The plan of a frame whose headers end in beat 4 is ready about 13 cycles after
+its first beat was accepted, which is when that beat reaches the join. Later
+plans stall the chain, which the entry buffer and ``ingress_hold`` absorb.
+
+Aligner and payload buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The aligner takes the beat at the exit and the one behind it (for a reassembly
+delivery, the two oldest lines), takes bytes at or past the start offset from
+the first and the rest from the second, and rotates the result so that the
+start offset lands in byte 0. Every output beat is full but the last, and its
+``tkeep`` is contiguous. The result goes to an output register, which also
+carries absorbed beats to ``reasm``, then to a two-entry buffer behind the
+``pay_*`` port register.
+
+Reassembly lines wait in a three-entry line buffer. The aligner needs two lines
+at once and ``reasm_line_ready`` is a register, so three entries keep one line
+a cycle. Lines that ``reasm`` sends past a delivery's last byte are dropped up
+to the one marked ``reasm_line_last``.
+
+Delivery order
+~~~~~~~~~~~~~~
+
+A 32-entry order buffer takes an entry for a frame when its result arrives and
+says it is delivered, and one for a reassembly delivery when
+``reasm_dsc_ready`` takes it. When both come in one cycle the frame goes first.
+The descriptor side and the payload side read the buffer through their own
+pointers, so a descriptor can leave before the payload ahead of it has ended.
+Frame descriptors from ``ctx_engine`` come in frame order and wait in their
+own buffer until their turn. A delivery of length 0 has an entry and a
+descriptor, and no payload.
+
+Buffers and flow control
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Egress buffers
+
+   ==================== ======= ============================================================
+   Buffer               Entries Reason
+   ==================== ======= ============================================================
+   entry                4       two beats still arrive after ``ingress_hold`` rises, because
+                                ``rx_ingress`` registers ``mac_tready``; hold rises at 2
+   header, result       16      every frame with a beat in the entry buffer or chain
+   frame descriptor     6       frames from first beat to descriptor hand-over; hold rises
+                                at 5, and 64-byte frames at line rate keep 3 open
+   reassembly           2       descriptors and payload starts taken but not yet sent
+   payload              2 + 1   one beat a cycle with the output register counted in
+   descriptor           2 + 1   one descriptor a cycle
+   line                 3       two lines read at once behind a registered ready
+   order                32      16 frames and 3 reassembly deliveries at most
+   ==================== ======= ============================================================
+
+``ingress_hold`` is the OR of ``queue_almost_full`` and a register that is set
+when the entry buffer will hold two beats or more, or when five frames or more
+are between their first beat and the hand-over of their descriptor. Neither
+condition waits on a beat that the hold keeps out, so a hold inside a frame
+cannot lock the chain.
+
+Descriptor path
+~~~~~~~~~~~~~~~
+
+A frame descriptor that arrives in cycle ``X`` is in the frame descriptor
+buffer in ``X+1``, where it is moved past the order check into the empty port
+buffer's register, and ``dsc_tvalid`` is high in ``X+2``. With the descriptor
+at ``L+9`` that is ``L+11``, one cycle inside the limit.
+
 Clock gating and reset
 ----------------------
 

@@ -160,6 +160,7 @@ module egress_tb;
   int payloads_done;
   int absorbed_done;
   int stall_cycles;
+  int most_open;
   int hold_cycles;
   int worst_dsc_path;
   int pay_packets;
@@ -504,6 +505,8 @@ module egress_tb;
       hold_cycles++;
     if (!dut.advance)
       stall_cycles++;
+    if (dut.frames_open > most_open)
+      most_open = dut.frames_open;
 
     if (res_valid && !res.datagram && res.frag_disposition != FRAG_ABSORB
         && res.frag_disposition != FRAG_DROP) begin
@@ -858,8 +861,8 @@ module egress_tb;
 
     $display("test %s: %0d frames, %0d reassembly deliveries, %0d descriptors, %0d payload packets, %0d absorbed beats",
              test_name, frames.size(), reasms.size(), dsc_count, pay_packets, absorbed_done);
-    $display("test %s: %0d cycles, %0d stall cycles, %0d hold cycles, descriptor path %0d cycles",
-             test_name, cycle, stall_cycles, hold_cycles, worst_dsc_path);
+    $display("test %s: %0d cycles, %0d stall cycles, %0d hold cycles, descriptor path %0d cycles, %0d frames open at most",
+             test_name, cycle, stall_cycles, hold_cycles, worst_dsc_path, most_open);
     $display("test %s: stripped offsets mod 32 %b, reassembly starts %b, short last beats %b, %0d frame and reassembly deliveries in one cycle",
              test_name, shifts_seen, starts_seen, tails_seen[4:1], coincidences);
     if (test_name == "offsets" && shifts_seen != '1) begin
