@@ -3,7 +3,7 @@
 EGRESS_BUILD := $(BUILD)/rtl_egress
 EGRESS_THREADS ?= 4
 EGRESS_SEEDS ?= 1 2 3
-EGRESS_RUNS := offsets fcs absorb reasm latency linerate late gaps backpressure random
+EGRESS_RUNS := offsets fcs absorb reasm latency linerate late gaps backpressure reset random
 
 EGRESS_RTL := rtl/palmas_pkg.sv rtl/palmas_clock_gate.sv rtl/egress_fifo.sv rtl/egress_port.sv \
   rtl/egress_order.sv rtl/egress_lines.sv rtl/egress_align.sv rtl/egress.sv

@@ -161,6 +161,11 @@ module egress_tb;
   int absorbed_done;
   int stall_cycles;
   int most_open;
+  int dsc_events;
+  int pay_events;
+  int reset_cycle;
+  int reset_edges;
+  int reset_left;
   int hold_cycles;
   int worst_dsc_path;
   int pay_packets;
@@ -260,7 +265,10 @@ module egress_tb;
 
   function automatic void add_frame(frame_c f);
     frames.push_back(f);
-    if (f.kind == KIND_ABSORB) begin
+  endfunction
+
+  function automatic void expect_absorb(frame_c f);
+    begin
       for (int b = 0; b * 32 < f.length; b++) begin
         beat_t x;
         x.data = '0;
@@ -499,6 +507,16 @@ module egress_tb;
 
   task automatic sample();
     bit head_is_frame;
+    if (!rst_n) begin
+      if (reset_edges > 0 && (pay_tvalid || dsc_tvalid || absorb_valid || reasm_dsc_ready
+                              || reasm_line_ready)) begin
+        $display("ERROR cycle %0d: an output is valid or ready in reset", cycle);
+        errors++;
+      end
+      reset_edges++;
+      return;
+    end
+    reset_edges = 0;
     hold_seen = ingress_hold;
     accepted = mac_valid && mac_ready;
     if (ingress_hold)
@@ -508,6 +526,8 @@ module egress_tb;
     if (dut.frames_open > most_open)
       most_open = dut.frames_open;
 
+    if (res_valid && !res.datagram && res.frag_disposition == FRAG_ABSORB)
+      expect_absorb(res_queue[0].frame);
     if (res_valid && !res.datagram && res.frag_disposition != FRAG_ABSORB
         && res.frag_disposition != FRAG_DROP) begin
       frame_c f = res_queue[0].frame;
@@ -546,6 +566,12 @@ module egress_tb;
     dsc_tvalid_prev = dsc_tvalid && !dsc_tready;
     if (pay_tvalid && pay_tready)
       check_pay();
+    dsc_events += events[EVENT_DESCRIPTOR];
+    pay_events += events[EVENT_PAYLOAD];
+    if ((events & ~(EVENTS'(1) << EVENT_DESCRIPTOR | EVENTS'(1) << EVENT_PAYLOAD)) != '0) begin
+      $display("ERROR cycle %0d: egress raised an event it does not own", cycle);
+      errors++;
+    end
     if (absorb_valid)
       check_absorb();
     if (reasm_line_valid && reasm_line_ready) begin
@@ -584,9 +610,49 @@ module egress_tb;
     return reasm_lines[0].line_bytes.size() != 0;
   endfunction
 
+  // a core reset loses everything inside; the mac restarts at a frame boundary
+  task automatic flush_for_reset();
+    exp_dsc.delete();
+    exp_pay.delete();
+    exp_absorb.delete();
+    pay_bytes.delete();
+    hdr_queue.delete();
+    res_queue.delete();
+    dsc_queue.delete();
+    dsc_in_cycles.delete();
+    reasm_lines.delete();
+    reasm_line_index = 0;
+    if (mac_beat != 0) begin
+      mac_beat = 0;
+      mac_frame++;
+    end
+    mac_valid = 1'b0;
+    accepted = 1'b0;
+    hold_seen = 1'b1;
+    dsc_tvalid_prev = 1'b0;
+  endtask
+
   // per-cycle driving, just after the rising edge
 
   task automatic drive();
+    if (test_name == "reset" && cycle == reset_cycle) begin
+      rst_n = 1'b0;
+      reset_left = 6;
+      flush_for_reset();
+    end
+    if (reset_left > 0) begin
+      reset_left--;
+      if (reset_left == 0)
+        rst_n = 1'b1;
+      beat_valid = 1'b0;
+      hdr_valid = 1'b0;
+      res_valid = 1'b0;
+      dsc_valid = 1'b0;
+      reasm_dsc_valid = 1'b0;
+      reasm_line_valid = 1'b0;
+      mac_ready = 1'b0;
+      return;
+    end
     // ingress register, with its registered ready
     beat_valid = accepted;
     if (accepted) begin
@@ -748,6 +814,9 @@ module egress_tb;
     almost_full_pct = 0;
     late_pct = 0;
     coincide_pct = 0;
+    reset_cycle = -1;
+    reset_left = 0;
+    reset_edges = 0;
 
     case (test_name)
       "offsets": build_offsets();
@@ -779,6 +848,14 @@ module egress_tb;
         build_random(200, 300);
       end
       "linerate": build_linerate();
+      "reset": begin
+        pay_ready_pct = 80;
+        dsc_ready_pct = 80;
+        line_valid_pct = 80;
+        build_random(300, 300);
+        build_reasm(20);
+        reset_cycle = 300 + $urandom_range(600);
+      end
       "gaps": begin
         mac_gap_pct = 20;
         build_random(200, 300);
@@ -857,7 +934,11 @@ module egress_tb;
         break;
       end
     end
-    repeat (20) @(posedge clk);
+    repeat (20) begin
+      @(negedge clk);
+      dsc_events += events[EVENT_DESCRIPTOR];
+      pay_events += events[EVENT_PAYLOAD];
+    end
 
     $display("test %s: %0d frames, %0d reassembly deliveries, %0d descriptors, %0d payload packets, %0d absorbed beats",
              test_name, frames.size(), reasms.size(), dsc_count, pay_packets, absorbed_done);
@@ -875,6 +956,11 @@ module egress_tb;
     end
     if (test_name == "reasm" && (starts_seen != '1 || coincidences == 0)) begin
       $display("ERROR reassembly starts or same-cycle order not covered");
+      errors++;
+    end
+    if (test_name != "reset" && (dsc_events != dsc_count || pay_events != pay_packets)) begin
+      $display("ERROR %0d descriptor and %0d payload events for %0d descriptors and %0d payload packets",
+               dsc_events, pay_events, dsc_count, pay_packets);
       errors++;
     end
     if (test_name == "latency" && worst_dsc_path > 2) begin
