@@ -16,6 +16,7 @@
     "rtl/egress_port.sv",
     "rtl/fbus_stage.sv",
     "rtl/flow_cmd.sv",
+    "rtl/flow_hash.sv",
     "rtl/flow_lookup.sv",
     "rtl/hdr_extract.sv",
     "rtl/palmas_clock_gate.sv",
@@ -46,12 +47,12 @@
     {
       "port": "cfg_clk",
       "period_ns": 1.739,
-      "target_ns": null
+      "target_ns": 1.739
     },
     {
       "port": "fab_clk",
       "period_ns": 1.0,
-      "target_ns": null
+      "target_ns": 1.0
     }
   ],
   "reset": {
