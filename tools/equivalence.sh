@@ -1,0 +1,36 @@
+#!/bin/bash
+# tools/equivalence.sh NETLIST STAGES_DIR WORK_DIR RTL_FILES..
+# proves a layout netlist equal to the RTL in functional mode (scan_en at 0, scan_out left out of both)
+set -euo pipefail
+netlist=$1
+stages=$2
+work=$3
+shift 3
+libs=()
+for vt in LVT RVT SLVT; do
+  libs+=("$PLATFORM_DIR/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz"
+         "$PLATFORM_DIR/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz"
+         "$PLATFORM_DIR/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz"
+         "$PLATFORM_DIR/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz"
+         "$PLATFORM_DIR/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
+done
+libs+=("$PLATFORM_DIR/lib/NLDM/fakeram_256x64.lib" "$PLATFORM_DIR/lib/NLDM/fakeram_256x128.lib")
+
+# eqcheck refuses links on its path and inputs beside its job: work in the real folder, inputs one below
+mkdir -p "$work"
+work=$(realpath "$work")
+rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log"
+mkdir -p "$work/in"
+lib_args=()
+for lib in "${libs[@]}"; do
+  lib_args+=(--lib "$lib")
+done
+gatesyn ref --top palmas_toe "${lib_args[@]}" --remove-port scan_out --findings "$work/in/ref.findings" \
+  -o "$work/in/ref.v" "$@"
+python3 scripts/drop_port.py scan_out "$netlist" "$work/in/net.v"
+cp -r "$(realpath "$stages")" "$work/in/stages"
+
+liberty=$(printf "'%s', " "${libs[@]}")
+sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@THREADS@|${THREADS:-8}|" tools/eqcheck_job.yaml > "$work/job.yaml"
+cd "$work"
+eqcheck --config job.yaml
