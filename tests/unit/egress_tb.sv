@@ -190,6 +190,9 @@ module egress_tb;
   reasm_c reasm_lines[$];
   int reasm_offered;
 
+  bit reasm_dsc_ready_taken;
+  bit reasm_line_taken;
+
   // payload assembly
   byte unsigned pay_bytes[$];
 
@@ -517,6 +520,16 @@ module egress_tb;
       return;
     end
     reset_edges = 0;
+    // under a four-state simulator: no handshake or event is unknown once out of reset
+    if ($isunknown({pay_tvalid, dsc_tvalid, absorb_valid, reasm_dsc_ready, reasm_line_ready,
+                    ingress_hold, events})) begin
+      $display("ERROR cycle %0d: a control output is unknown", cycle);
+      errors++;
+    end
+    if (pay_tvalid && $isunknown({pay_tkeep, pay_tlast})) begin
+      $display("ERROR cycle %0d: tkeep or tlast unknown on a valid beat", cycle);
+      errors++;
+    end
     hold_seen = ingress_hold;
     accepted = mac_valid && mac_ready;
     if (ingress_hold)
@@ -798,9 +811,6 @@ module egress_tb;
     queue_almost_full = $urandom_range(99) < almost_full_pct;
   endtask
 
-  bit reasm_dsc_ready_taken;
-  bit reasm_line_taken;
-
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "random";
@@ -838,7 +848,8 @@ module egress_tb;
       end
       "latency": begin
         for (int n = 0; n < 40; n++) begin
-          frame_c f = make_frame(KIND_STRIP, 64, 54, 54 + $urandom_range(6));
+          frame_c f;
+          f = make_frame(KIND_STRIP, 64, 54, 54 + $urandom_range(6));
           f.gap_after = 20 + $urandom_range(3);
           add_frame(f);
         end
