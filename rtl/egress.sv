@@ -464,7 +464,7 @@ module egress
   logic         line_next_valid;
   logic [255:0] line_next;
   logic         line_flush;
-  logic         line_valid;
+  logic         reasm_open;
   logic [4:0]   line_shift;
   logic [31:0]  line_take_current;
   logic [15:0]  line_length;
@@ -473,13 +473,13 @@ module egress
   logic         line_end;
   logic         line_empty;
 
-  assign line_turn = order_pay_valid && order_pay_reasm && line_valid && !line_flush;
+  assign line_turn = order_pay_valid && order_pay_reasm && reasm_open && !line_flush;
   assign line_empty = line_turn && line_length == 16'd0;
   assign line_emit = line_turn && line_length != 16'd0 && line_head_valid
                   && (line_next_valid || line_head_last) && pay_room && !absorb_here;
   assign line_end = line_length <= 16'd32;
   assign line_pop = line_emit || (line_flush && line_head_valid);
-  assign reasm_pay_pop = !line_valid && reasm_pay_count != '0;
+  assign reasm_pay_pop = !reasm_open && reasm_pay_count != '0;
 
   egress_lines u_lines (
     .clk         (clk),
@@ -500,13 +500,13 @@ module egress
   // lines past the end of a delivery are dropped up to its last line
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      line_valid <= 1'b0;
+      reasm_open <= 1'b0;
       line_flush <= 1'b0;
     end else begin
       if (reasm_pay_pop)
-        line_valid <= 1'b1;
+        reasm_open <= 1'b1;
       else if (line_empty || (line_emit && line_end))
-        line_valid <= 1'b0;
+        reasm_open <= 1'b0;
       if (line_emit && line_end && !line_head_last)
         line_flush <= 1'b1;
       else if (line_flush && line_head_valid && line_head_last)
