@@ -52,6 +52,7 @@ module reasm
   logic                           busy_a;
   logic                           busy_b;
   logic                           busy_c;
+  logic [CONTEXTS-1:0]            busy_context;
   logic                           quiet;
   logic [CONTEXTS-1:0]            check_target;
   context_update_t                check_update;
@@ -91,6 +92,7 @@ module reasm
     .busy_a            (busy_a),
     .busy_b            (busy_b),
     .busy_c            (busy_c),
+    .busy_context      (busy_context),
     .frag_valid        (frag_valid),
     .frag_frame_id     (frag_frame_id),
     .frag_disposition  (frag_disposition),
@@ -107,7 +109,7 @@ module reasm
     .abort_event       (check_abort_event)
   );
 
-  // background work on contexts waits for cycles without a check in progress
+  // a timeout waits for a cycle without a check in progress
   assign quiet = !busy_a && !busy_b && !busy_c;
 
   // fragments between check and commit
@@ -117,9 +119,15 @@ module reasm
   logic [INFLIGHT_BITS-1:0]       write_done_index;
   logic                           alloc_advance;
   logic                           commit_pop;
-  fragment_t                      head;
-  verdict_t                       head_verdict;
-  logic                           head_ready;
+  logic                           commit_settle;
+  fragment_t [INFLIGHT-1:0]       ring_entry;
+  verdict_t [INFLIGHT-1:0]        ring_verdict;
+  logic [INFLIGHT-1:0]            ring_valid;
+  logic [INFLIGHT-1:0]            ring_written;
+  logic [INFLIGHT_BITS-1:0]       head_index;
+  logic [INFLIGHT_BITS-1:0]       settle_index;
+  logic                           settle_valid;
+  logic                           head_settled;
   logic                           write_valid;
   fragment_t                      write_entry;
   logic [INFLIGHT_BITS-1:0]       write_index;
@@ -127,8 +135,9 @@ module reasm
   fragment_t                      alloc_entry;
   logic [CONTEXTS-1:0]            pending;
   logic [CONTEXTS-1:0]            pending_behind;
+  logic [CONTEXTS-1:0]            unsettled_behind;
   logic [INFLIGHT_BITS:0]         push_count;
-  logic [INFLIGHT_BITS:0]         pop_count;
+  logic [INFLIGHT_BITS:0]         settle_count;
   logic                           hold_release;
 
   reasm_ring u_ring (
@@ -143,11 +152,16 @@ module reasm
     .write_done       (write_done),
     .write_done_index (write_done_index),
     .alloc_advance    (alloc_advance),
+    .settle           (commit_settle),
     .pop              (commit_pop),
     .full             (ring_full),
-    .head             (head),
-    .head_verdict     (head_verdict),
-    .head_ready       (head_ready),
+    .entry            (ring_entry),
+    .verdict          (ring_verdict),
+    .valid            (ring_valid),
+    .written          (ring_written),
+    .head_index       (head_index),
+    .settle_index     (settle_index),
+    .settle_valid     (settle_valid),
     .write_valid      (write_valid),
     .write_entry      (write_entry),
     .write_index      (write_index),
@@ -155,8 +169,10 @@ module reasm
     .alloc_entry      (alloc_entry),
     .pending          (pending),
     .pending_behind   (pending_behind),
+    .unsettled_behind (unsettled_behind),
+    .head_settled     (head_settled),
     .push_count       (push_count),
-    .pop_count        (pop_count)
+    .settle_count     (settle_count)
   );
 
   // commit
@@ -174,28 +190,36 @@ module reasm
   logic                           commit_abort_event;
 
   reasm_commit u_commit (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .quiet          (quiet),
-    .hold           (hold_release),
-    .head_ready     (head_ready),
-    .head           (head),
-    .head_verdict   (head_verdict),
-    .contexts       (contexts),
-    .pending_behind (pending_behind),
-    .busy           (commit_busy),
-    .pop            (commit_pop),
-    .target         (commit_target),
-    .update         (commit_update),
-    .closing        (closing),
-    .aborting       (commit_aborting),
-    .queue_push     (commit_push),
-    .queue_index    (commit_index),
-    .bypass_insert  (commit_bypass),
-    .bypass_key     (commit_key),
-    .bad_event      (bad_event),
-    .done_event     (done_event),
-    .abort_event    (commit_abort_event)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .header_busy      (busy_a),
+    .context_busy     (busy_context),
+    .hold             (hold_release),
+    .entry            (ring_entry),
+    .verdict          (ring_verdict),
+    .written          (ring_written),
+    .head_index       (head_index),
+    .head_valid       (ring_valid[head_index]),
+    .head_settled     (head_settled),
+    .settle_index     (settle_index),
+    .settle_valid     (settle_valid),
+    .contexts         (contexts),
+    .pending_behind   (pending_behind),
+    .unsettled_behind (unsettled_behind),
+    .busy             (commit_busy),
+    .settle           (commit_settle),
+    .pop              (commit_pop),
+    .target           (commit_target),
+    .update           (commit_update),
+    .closing          (closing),
+    .aborting         (commit_aborting),
+    .queue_push       (commit_push),
+    .queue_index      (commit_index),
+    .bypass_insert    (commit_bypass),
+    .bypass_key       (commit_key),
+    .bad_event        (bad_event),
+    .done_event       (done_event),
+    .abort_event      (commit_abort_event)
   );
 
   // timeout
@@ -299,7 +323,7 @@ module reasm
     .hold_push        (check_abort),
     .hold_index       (check_abort_index),
     .push_count       (push_count),
-    .pop_count        (pop_count),
+    .settle_count     (settle_count),
     .hold_release     (hold_release),
     .contexts         (contexts),
     .pending          (pending),

@@ -27,6 +27,7 @@ module reasm_check
   output logic                           busy_a,
   output logic                           busy_b,
   output logic                           busy_c,
+  output logic [CONTEXTS-1:0]            busy_context,
 
   output logic                           frag_valid,
   output logic [FRAME_ID_BITS-1:0]       frag_frame_id,
@@ -469,6 +470,9 @@ module reasm_check
   end
 
   assign busy_c = c_candidate;
+
+  // contexts that stages b and c read or write in this cycle or the next
+  assign busy_context = (b_candidate ? select_b : '0) | target;
 
   assign push_valid = absorb;
   assign push_fragment.frame_id = c_frame_id;

@@ -5,15 +5,24 @@ module reasm_commit
   input  logic                           clk,
   input  logic                           rst_n,
 
-  input  logic                           quiet,
+  input  logic                           header_busy,
+  input  logic [CONTEXTS-1:0]            context_busy,
   input  logic                           hold,
-  input  logic                           head_ready,
-  input  fragment_t                      head,
-  input  verdict_t                       head_verdict,
+
+  input  fragment_t [INFLIGHT-1:0]       entry,
+  input  verdict_t [INFLIGHT-1:0]        verdict,
+  input  logic [INFLIGHT-1:0]            written,
+  input  logic [INFLIGHT_BITS-1:0]       head_index,
+  input  logic                           head_valid,
+  input  logic                           head_settled,
+  input  logic [INFLIGHT_BITS-1:0]       settle_index,
+  input  logic                           settle_valid,
   input  context_t [CONTEXTS-1:0]        contexts,
   input  logic [CONTEXTS-1:0]            pending_behind,
+  input  logic [CONTEXTS-1:0]            unsettled_behind,
 
   output logic                           busy,
+  output logic                           settle,
   output logic                           pop,
   output logic [CONTEXTS-1:0]            target,
   output context_update_t                update,
@@ -30,9 +39,26 @@ module reasm_commit
   output logic                           abort_event
 );
 
-  // prepare: a commit reads its context in a cycle after which no check can write it
+  // settle: each fragment in order once its verdict is in; a good one adds its sum and may
+  // complete the datagram, a bad one gives its range back at once
+  // retire: a fragment whose data is written leaves; a bad one may leave its context empty
+
+  logic                           settle_ready;
+  logic                           retire_ready;
+  logic                           retire_bad;
+
+  assign settle_ready = settle_valid && verdict[settle_index].seen;
+  assign retire_ready = head_valid && head_settled && written[head_index];
+  assign retire_bad = retire_ready && !verdict[head_index].good;
+
+  // prepare: a step reads its context in a cycle after which no check writes it, and a
+  // range given back must not change under a check that has already read it
 
   logic                           prepare;
+  logic                           settling;
+  logic [INFLIGHT_BITS-1:0]       chosen;
+  fragment_t                      fragment;
+  logic                           good;
   logic [CONTEXTS-1:0]            owner;
   context_t                       selected;
   logic                           open;
@@ -40,6 +66,7 @@ module reasm_commit
   logic                           last_committed_new;
   logic [10:0]                    total_last;
   logic                           covered;
+  logic                           held;
   logic [SLOTS-1:0]               holder;
   logic [SLOTS-1:0]               spare;
   range_t                         holder_range;
@@ -47,29 +74,34 @@ module reasm_commit
   logic                           keep_right;
   range_t                         left_piece;
   range_t                         right_piece;
-  logic                           others_held;
 
   logic                           apply;
+  logic                           apply_settle;
   logic [CONTEXTS-1:0]            apply_target;
+  logic [CONTEXT_BITS-1:0]        apply_index;
   logic                           apply_good;
   logic [15:0]                    apply_sum;
   logic                           apply_last_committed;
   logic                           apply_complete;
+  logic                           apply_release;
   logic                           apply_last_clear;
   logic [SLOTS-1:0]               apply_first_slot;
   range_t                         apply_first_range;
   logic [SLOTS-1:0]               apply_second_slot;
   range_t                         apply_second_range;
-  logic                           apply_release;
   logic                           apply_abort;
-  logic [CONTEXT_BITS-1:0]        apply_index;
 
-  assign prepare = head_ready && quiet && !hold && !apply;
+  assign settling = settle_ready;
+  assign chosen = settling ? settle_index : head_index;
+  assign fragment = entry[chosen];
+  assign good = verdict[chosen].good;
+  assign prepare = (settle_ready || retire_bad) && !context_busy[fragment.context_index]
+                   && !(settling && !good && header_busy) && !hold && !apply;
   assign busy = prepare || apply;
 
   always_comb begin
     owner = '0;
-    owner[head.context_index] = 1'b1;
+    owner[fragment.context_index] = 1'b1;
   end
 
   always_comb begin
@@ -82,32 +114,31 @@ module reasm_commit
   end
 
   assign open = selected.state == STATE_OPEN;
-
-  // a good fragment: its sum, and the datagram complete once one range spans it all
-  assign sum_new = ones_add(selected.sum, head_verdict.sum);
-  assign last_committed_new = selected.last_committed || head.last_fragment;
+  assign sum_new = ones_add(selected.sum, verdict[chosen].sum);
+  assign last_committed_new = selected.last_committed || fragment.last_fragment;
   assign total_last = 11'((selected.total - 15'd1) >> 3);
 
   always_comb begin
     covered = 1'b0;
+    held = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
       if (selected.slot[s].valid && selected.slot[s].first == 11'd0 && selected.slot[s].last == total_last) begin
         covered = 1'b1;
       end
+      if (selected.slot[s].valid) begin
+        held = 1'b1;
+      end
     end
   end
 
-  // a bad fragment: its units leave the range that holds them, which may split in two
+  // the bad fragment's units leave the range that holds them, which may split in two
   always_comb begin
     holder = '0;
     holder_range = '0;
-    others_held = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (selected.slot[s].valid && selected.slot[s].first <= head.first && head.last <= selected.slot[s].last) begin
+      if (selected.slot[s].valid && selected.slot[s].first <= fragment.first && fragment.last <= selected.slot[s].last) begin
         holder[s] = 1'b1;
         holder_range = selected.slot[s];
-      end else if (selected.slot[s].valid) begin
-        others_held = 1'b1;
       end
     end
   end
@@ -122,10 +153,10 @@ module reasm_commit
     end
   end
 
-  assign keep_left = holder_range.first < head.first;
-  assign keep_right = head.last < holder_range.last;
-  assign left_piece = {1'b1, holder_range.first, head.first - 11'd1};
-  assign right_piece = {1'b1, head.last + 11'd1, holder_range.last};
+  assign keep_left = holder_range.first < fragment.first;
+  assign keep_right = fragment.last < holder_range.last;
+  assign left_piece = {1'b1, holder_range.first, fragment.first - 11'd1};
+  assign right_piece = {1'b1, fragment.last + 11'd1, holder_range.last};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -137,14 +168,15 @@ module reasm_commit
 
   always_ff @(posedge clk) begin
     if (prepare) begin
+      apply_settle <= settling;
       apply_target <= owner;
-      apply_index <= head.context_index;
-      apply_good <= head_verdict.good;
+      apply_index <= fragment.context_index;
+      apply_good <= good;
       apply_sum <= sum_new;
       apply_last_committed <= last_committed_new;
-      apply_complete <= head_verdict.good && open && last_committed_new && covered
-                        && !pending_behind[head.context_index];
-      apply_last_clear <= !head_verdict.good && head.last_fragment;
+      apply_complete <= good && open && last_committed_new && covered && !unsettled_behind[fragment.context_index];
+      apply_release <= open && !held && !pending_behind[fragment.context_index];
+      apply_last_clear <= fragment.last_fragment;
       apply_first_slot <= holder;
       if (keep_left) begin
         apply_first_range <= left_piece;
@@ -155,35 +187,42 @@ module reasm_commit
       end
       apply_second_slot <= (keep_left && keep_right) ? spare : '0;
       apply_second_range <= right_piece;
-      apply_release <= !head_verdict.good && open && !others_held && !keep_left && !keep_right
-                       && !pending_behind[head.context_index];
-      apply_abort <= !head_verdict.good && open && keep_left && keep_right && spare == '0;
+      apply_abort <= open && keep_left && keep_right && spare == '0;
     end
   end
 
   // apply
-  assign pop = apply;
+  logic                           take_back;
+  logic                           complete_now;
+  logic                           release_now;
+  logic                           abort_now;
+
+  assign take_back = apply && apply_settle && !apply_good;
+  assign complete_now = apply && apply_settle && apply_good && apply_complete;
+  assign release_now = apply && !apply_settle && apply_release;
+  assign abort_now = take_back && apply_abort;
+
+  assign settle = apply && apply_settle;
   assign target = apply ? apply_target : '0;
 
   always_comb begin
     update = '0;
-    if (apply_good) begin
+    if (apply_settle && apply_good) begin
       update.sum_we = 1'b1;
       update.sum = apply_sum;
       update.last_committed_we = 1'b1;
       update.last_committed = apply_last_committed;
-      update.state_we = apply_complete;
-      update.state = STATE_COMPLETE;
-    end else begin
+      if (apply_complete) begin
+        update.state_we = 1'b1;
+        update.state = STATE_COMPLETE;
+      end
+    end
+    if (apply_settle && !apply_good) begin
       update.slot_we = apply_first_slot | apply_second_slot;
       for (int s = 0; s < SLOTS; s++) begin
         update.slot[s] = apply_first_slot[s] ? apply_first_range : apply_second_range;
       end
       update.last_claimed_we = apply_last_clear;
-      if (apply_release) begin
-        update.state_we = 1'b1;
-        update.state = STATE_RELEASE;
-      end
       if (apply_abort) begin
         update.state_we = 1'b1;
         update.state = STATE_ABORT;
@@ -191,12 +230,19 @@ module reasm_commit
         update.reason = REASON_FIFTH_RANGE;
       end
     end
+    if (!apply_settle && apply_release) begin
+      update.state_we = 1'b1;
+      update.state = STATE_RELEASE;
+    end
   end
 
-  assign closing = (apply && ((apply_good && apply_complete) || (!apply_good && apply_release))) ? apply_target : '0;
-  assign aborting = (apply && !apply_good && apply_abort) ? apply_target : '0;
+  // a good fragment leaves as soon as its data is written; a bad one after its context check
+  assign pop = (apply && !apply_settle) || (retire_ready && !retire_bad && !(apply && !apply_settle));
 
-  assign queue_push = apply && ((apply_good && apply_complete) || (!apply_good && apply_abort));
+  assign closing = (complete_now || release_now) ? apply_target : '0;
+  assign aborting = abort_now ? apply_target : '0;
+
+  assign queue_push = complete_now || abort_now;
   assign queue_index = apply_index;
 
   always_comb begin
@@ -208,10 +254,10 @@ module reasm_commit
     end
   end
 
-  assign bypass_insert = apply && !apply_good && apply_abort;
+  assign bypass_insert = abort_now;
 
-  assign bad_event = apply && !apply_good;
-  assign done_event = apply && apply_good && apply_complete;
-  assign abort_event = bypass_insert;
+  assign bad_event = take_back;
+  assign done_event = complete_now;
+  assign abort_event = abort_now;
 
 endmodule

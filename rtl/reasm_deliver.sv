@@ -8,11 +8,11 @@ module reasm_deliver
   input  logic                           queue_push,
   input  logic [CONTEXT_BITS-1:0]        queue_index,
 
-  // aborts found at header time wait until the fragments checked before them are committed
+  // aborts found at header time wait until the fragments checked before them are settled
   input  logic                           hold_push,
   input  logic [CONTEXT_BITS-1:0]        hold_index,
   input  logic [INFLIGHT_BITS:0]         push_count,
-  input  logic [INFLIGHT_BITS:0]         pop_count,
+  input  logic [INFLIGHT_BITS:0]         settle_count,
   output logic                           hold_release,
 
   input  context_t [CONTEXTS-1:0]        contexts,
@@ -56,7 +56,7 @@ module reasm_deliver
   logic [QUEUE_BITS-1:0]          held_tail;
   logic [QUEUE_BITS:0]            held_count;
 
-  assign hold_release = held_count != '0 && held_mark[held_head] == pop_count;
+  assign hold_release = held_count != '0 && held_mark[held_head] == settle_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -241,11 +241,10 @@ module reasm_deliver
             state <= DELIVER_DRAIN;
           end
         end
+        // the context's fragments must have their data written
         DELIVER_DRAIN: begin
-          if (selected.state == STATE_COMPLETE) begin
-            state <= DELIVER_FACT;
-          end else if (!pending[current]) begin
-            state <= DELIVER_PICK;
+          if (!pending[current]) begin
+            state <= (selected.state == STATE_COMPLETE) ? DELIVER_FACT : DELIVER_PICK;
           end
         end
         DELIVER_FACT: begin

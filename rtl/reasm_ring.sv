@@ -18,12 +18,17 @@ module reasm_ring
   input  logic [INFLIGHT_BITS-1:0]       write_done_index,
 
   input  logic                           alloc_advance,
+  input  logic                           settle,
   input  logic                           pop,
 
   output logic                           full,
-  output fragment_t                      head,
-  output verdict_t                       head_verdict,
-  output logic                           head_ready,
+  output fragment_t [INFLIGHT-1:0]       entry,
+  output verdict_t [INFLIGHT-1:0]        verdict,
+  output logic [INFLIGHT-1:0]            valid,
+  output logic [INFLIGHT-1:0]            written,
+  output logic [INFLIGHT_BITS-1:0]       head_index,
+  output logic [INFLIGHT_BITS-1:0]       settle_index,
+  output logic                           settle_valid,
   output logic                           write_valid,
   output fragment_t                      write_entry,
   output logic [INFLIGHT_BITS-1:0]       write_index,
@@ -31,17 +36,14 @@ module reasm_ring
   output fragment_t                      alloc_entry,
   output logic [CONTEXTS-1:0]            pending,
   output logic [CONTEXTS-1:0]            pending_behind,
+  output logic [CONTEXTS-1:0]            unsettled_behind,
+  output logic                           head_settled,
   output logic [INFLIGHT_BITS:0]         push_count,
-  output logic [INFLIGHT_BITS:0]         pop_count
+  output logic [INFLIGHT_BITS:0]         settle_count
 );
 
-  fragment_t [INFLIGHT-1:0]       entry;
-  verdict_t [INFLIGHT-1:0]        verdict;
-  logic [INFLIGHT-1:0]            valid;
-  logic [INFLIGHT-1:0]            written;
   logic [INFLIGHT_BITS:0]         head_count;
   logic [INFLIGHT_BITS:0]         tail_count;
-  logic [INFLIGHT_BITS-1:0]       head_index;
   logic [INFLIGHT_BITS-1:0]       tail_index;
   logic [INFLIGHT_BITS-1:0]       write_pointer;
   logic [INFLIGHT_BITS-1:0]       alloc_pointer;
@@ -54,11 +56,13 @@ module reasm_ring
   assign fend_verdict.good = !(fend.fcs_error || fend.mac_error || fend.length_error || fend.ip_csum_error);
   assign fend_verdict.sum = fend.l4_partial_sum;
 
-  // push and pop counts one bit wider than the index order held aborts behind older fragments
+  // counts one bit wider than the index order held aborts behind older fragments
   assign head_index = head_count[INFLIGHT_BITS-1:0];
   assign tail_index = tail_count[INFLIGHT_BITS-1:0];
+  assign settle_index = settle_count[INFLIGHT_BITS-1:0];
+  assign settle_valid = settle_count != tail_count;
+  assign head_settled = head_count != settle_count;
   assign push_count = tail_count;
-  assign pop_count = head_count;
   assign full = count == (INFLIGHT_BITS + 1)'(INFLIGHT);
 
   always_ff @(posedge clk) begin
@@ -66,6 +70,7 @@ module reasm_ring
       valid <= '0;
       head_count <= '0;
       tail_count <= '0;
+      settle_count <= '0;
       write_pointer <= '0;
       alloc_pointer <= '0;
       count <= '0;
@@ -79,6 +84,9 @@ module reasm_ring
       if (pop) begin
         valid[head_index] <= 1'b0;
         head_count <= head_count + 1'b1;
+      end
+      if (settle) begin
+        settle_count <= settle_count + 1'b1;
       end
       if (write_advance) begin
         write_pointer <= write_pointer + 1'b1;
@@ -109,10 +117,6 @@ module reasm_ring
     end
   end
 
-  assign head = entry[head_index];
-  assign head_verdict = verdict[head_index];
-  assign head_ready = valid[head_index] && written[head_index] && verdict[head_index].seen;
-
   assign write_valid = unwritten != '0;
   assign write_entry = entry[write_pointer];
   assign write_index = write_pointer;
@@ -120,14 +124,20 @@ module reasm_ring
   assign alloc_valid = unallocated != '0;
   assign alloc_entry = entry[alloc_pointer];
 
+  // entries are settled in order, so those from the settle pointer on are the unsettled ones
   always_comb begin
     pending = '0;
     pending_behind = '0;
+    unsettled_behind = '0;
     for (int i = 0; i < INFLIGHT; i++) begin
       if (valid[i]) begin
         pending[entry[i].context_index] = 1'b1;
         if (head_index != INFLIGHT_BITS'(i)) begin
           pending_behind[entry[i].context_index] = 1'b1;
+        end
+        if ({1'b0, INFLIGHT_BITS'(INFLIGHT_BITS'(i) - settle_index)} < tail_count - settle_count
+            && settle_index != INFLIGHT_BITS'(i)) begin
+          unsettled_behind[entry[i].context_index] = 1'b1;
         end
       end
     end
