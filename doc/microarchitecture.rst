@@ -246,7 +246,7 @@ Buffers and flow control
                                 at 5, and 64-byte frames at line rate keep 3 open
    reassembly           2       descriptors and payload starts taken but not yet sent
    payload              2 + 1   one beat a cycle with the output register counted in
-   descriptor           2 + 1   one descriptor a cycle
+   descriptor           1 + 1   one descriptor a cycle, the mover pushing straight into it
    line                 3       two lines read at once behind a registered ready
    order                32      16 frames and 3 reassembly deliveries at most
    ==================== ======= ============================================================

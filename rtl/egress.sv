@@ -61,7 +61,7 @@ module egress
   localparam int REASM_DEPTH = 2;
   localparam int ORDER_DEPTH = 32;
   localparam int PAY_DEPTH = 2;
-  localparam int DSC_DEPTH = 2;
+  localparam int DSC_DEPTH = 1;
 
   // a beat as the chain carries it, with its byte count instead of the keep
   typedef struct packed {
@@ -649,7 +649,7 @@ module egress
 
   logic [$clog2(FRAME_DSC_DEPTH):0] frame_dsc_count;
   logic [127:0]                     frame_dsc_head;
-  logic [$clog2(DSC_DEPTH):0]       dsc_stored;
+  logic [$clog2(DSC_DEPTH+2)-1:0]   dsc_stored;
   logic                             dsc_room;
 
   egress_fifo #(

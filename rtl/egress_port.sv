@@ -2,23 +2,25 @@ module egress_port #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 2
 ) (
-  input  logic                     clk,
-  input  logic                     rst_n,
-  input  logic                     test_enable,
-  input  logic                     push,
-  input  logic [WIDTH-1:0]         push_data,
-  output logic [$clog2(DEPTH):0]   stored,
-  output logic                     out_valid,
-  output logic [WIDTH-1:0]         out_data,
-  input  logic                     out_ready
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       test_enable,
+  input  logic                       push,
+  input  logic [WIDTH-1:0]           push_data,
+  output logic [$clog2(DEPTH+2)-1:0] stored,
+  output logic                       out_valid,
+  output logic [WIDTH-1:0]           out_data,
+  input  logic                       out_ready
 );
 
-  localparam int PTR = $clog2(DEPTH);
+  localparam int PTR = DEPTH > 1 ? $clog2(DEPTH) : 1;
+  localparam int COUNT = $clog2(DEPTH + 1);
+  localparam int STORED = $clog2(DEPTH + 2);
 
   logic [WIDTH-1:0]       mem [DEPTH];
   logic [PTR-1:0]         rd_ptr;
   logic [PTR-1:0]         wr_ptr;
-  logic [$clog2(DEPTH):0] mem_count;
+  logic [COUNT-1:0]       mem_count;
   logic                   mem_empty;
   logic                   port_free;
   logic                   from_mem;
@@ -74,6 +76,6 @@ module egress_port #(
     end
   end
 
-  assign stored = mem_count + {{PTR{1'b0}}, out_valid};
+  assign stored = STORED'(mem_count) + STORED'(out_valid);
 
 endmodule
