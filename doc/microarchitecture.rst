@@ -161,7 +161,7 @@ output streams.
 Decision chain
 ~~~~~~~~~~~~~~
 
-Beats from ``rx_ingress`` enter a four-entry entry buffer and then a chain of
+Beats from ``rx_ingress`` enter a four-entry buffer and then a chain of
 12 stages. The whole chain moves on one clock gate enable, so it advances or
 stalls as one. It stalls for three reasons only:
 
