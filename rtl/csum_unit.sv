@@ -40,18 +40,25 @@ module csum_unit
   logic        [10:0] next_index;
   logic        [10:0] current;
 
-  // first beat
-  logic        [15:0] outer_type;
-  logic        [15:0] inner_type;
-  logic               first_vlan;
-  logic        [15:0] first_type;
-  logic         [7:0] first_version_byte;
-  logic               first_ipv6;
-  logic        [15:0] first_ip_length;
-  logic         [5:0] first_end_offset;
-  logic        [12:0] first_end_next;
-  logic         [4:0] first_end_low;
-  logic [STARTS-1:0]  first_start;
+  // first beat, read for both tag cases at once and chosen by the tag at the end
+  logic                    tag_present;
+  logic  [1:0][15:0]       ether_type;
+  logic  [1:0][7:0]        version_byte;
+  logic  [1:0]             type_ipv6;
+  logic  [1:0][15:0]       total_length;
+  logic  [1:0][15:0]       payload_length;
+  logic  [1:0][12:0]       next_distance_ipv4;
+  logic  [1:0][12:0]       next_distance_ipv6;
+  logic  [1:0][4:0]        end_low_ipv4;
+  logic  [1:0][4:0]        end_low_ipv6;
+  logic  [1:0][16:0]       end_ipv4;
+  logic  [1:0][16:0]       end_ipv6;
+  logic  [1:0][STARTS-1:0] start_ipv4;
+  logic                    first_vlan;
+  logic                    first_ipv6;
+  logic        [12:0]      first_end_next;
+  logic         [4:0]      first_end_low;
+  logic  [STARTS-1:0]      first_start;
 
   // layout held for the later beats, and masks for the next beat
   logic [STARTS-1:0]  start;
@@ -99,7 +106,7 @@ module csum_unit
   logic  [1:0][15:0]        payload_sum;
   logic                     total_valid;
   logic [FRAME_ID_BITS-1:0] total_frame_id;
-  logic        [15:0]       total_length;
+  logic        [15:0]       total_bytes;
   logic                     total_user;
   logic                     total_short;
   logic                     total_past_ip_end;
@@ -118,7 +125,8 @@ module csum_unit
   // end of frame
   logic  [5:0][15:0]        transport_in;
   logic  [1:0][15:0]        transport_rows;
-  logic        [16:0]       partial_wide;
+  logic        [16:0]       partial_plain;
+  logic        [15:0]       partial_carried;
   logic        [15:0]       partial;
   logic                     length_error;
   logic                     transport_checked;
@@ -134,34 +142,35 @@ module csum_unit
     end
   end
 
-  // ethernet and ip layout of the first beat, as the header extractor reads it
+  // ethernet and ip layout of the first beat, as the header extractor reads it; the sums come
+  // straight from fixed bytes for each tag case and ip version
   always_comb begin
-    outer_type = {data_byte(beat.data, 12), data_byte(beat.data, 13)};
-    inner_type = {data_byte(beat.data, 16), data_byte(beat.data, 17)};
-    first_vlan = outer_type == 16'h8100;
-    first_type = first_vlan ? inner_type : outer_type;
-    first_version_byte = ip_byte(beat.data, first_vlan, 0);
-    first_ipv6 = (first_type == 16'h86DD) && (first_version_byte[7:4] == 4'd6);
+    tag_present = {data_byte(beat.data, 12), data_byte(beat.data, 13)} == 16'h8100;
+    for (int t = 0; t < 2; t++) begin
+      automatic int l3 = 14 + 4 * t;
+      ether_type[t] = {data_byte(beat.data, l3 - 2), data_byte(beat.data, l3 - 1)};
+      version_byte[t] = data_byte(beat.data, l3);
+      type_ipv6[t] = (ether_type[t] == 16'h86DD) && (version_byte[t][7:4] == 4'd6);
+      total_length[t] = {data_byte(beat.data, l3 + 2), data_byte(beat.data, l3 + 3)};
+      payload_length[t] = {data_byte(beat.data, l3 + 4), data_byte(beat.data, l3 + 5)};
 
-    if (first_ipv6) begin
-      first_ip_length = {ip_byte(beat.data, first_vlan, 4), ip_byte(beat.data, first_vlan, 5)};
-      first_end_offset = first_vlan ? 6'd58 : 6'd54;
-    end else begin
-      first_ip_length = {ip_byte(beat.data, first_vlan, 2), ip_byte(beat.data, first_vlan, 3)};
-      first_end_offset = first_vlan ? 6'd18 : 6'd14;
-    end
-    first_end_low = first_ip_length[4:0] + first_end_offset[4:0];
-    // (ip_end - 32) / 32 in two's complement: the distance of beat 1 from the beat that holds ip_end
-    first_end_next = 13'((18'(first_ip_length) + (18'(first_end_offset) - 18'd32)) >> 5);
-
-    for (int k = 0; k < STARTS; k++) begin
-      if (first_ipv6) begin
-        first_start[k] = (k == 5 && !first_vlan) || (k == 6 && first_vlan);
-      end else begin
-        first_start[k] = first_vlan ? (32'(first_version_byte[3:0]) == k + 4)
-                                    : (32'(first_version_byte[3:0]) == k + 5);
+      // ip_end, and (ip_end - 32) / 32 in two's complement: the distance of beat 1 from the end beat
+      end_ipv4[t] = 17'(total_length[t]) + 17'(l3);
+      end_ipv6[t] = 17'(payload_length[t]) + 17'(l3 + 40);
+      next_distance_ipv4[t] = 13'((18'(total_length[t]) + 18'(l3) - 18'd32) >> 5);
+      next_distance_ipv6[t] = 13'((18'(payload_length[t]) + 18'(l3 + 40) - 18'd32) >> 5);
+      end_low_ipv4[t] = total_length[t][4:0] + 5'(l3);
+      end_low_ipv6[t] = payload_length[t][4:0] + 5'(l3 + 40);
+      for (int k = 0; k < STARTS; k++) begin
+        start_ipv4[t][k] = 32'(version_byte[t][3:0]) == k + 5 - t;
       end
     end
+
+    first_vlan = tag_present;
+    first_ipv6 = type_ipv6[tag_present];
+    first_end_next = first_ipv6 ? next_distance_ipv6[tag_present] : next_distance_ipv4[tag_present];
+    first_end_low = first_ipv6 ? end_low_ipv6[tag_present] : end_low_ipv4[tag_present];
+    first_start = first_ipv6 ? STARTS'(1) << (5 + int'(tag_present)) : start_ipv4[tag_present];
   end
 
   // masks of the next beat: transport region from its start, and the ip payload end
@@ -207,7 +216,7 @@ module csum_unit
     end
     if (beat_valid && beat.first) begin
       start <= first_start;
-      ip_end <= 17'(first_ip_length) + 17'(first_end_offset);
+      ip_end <= first_ipv6 ? end_ipv6[tag_present] : end_ipv4[tag_present];
       for (int i = 0; i < 32; i++) begin
         end_bytes[i] <= 5'(i) < first_end_low;
       end
@@ -323,7 +332,7 @@ module csum_unit
   always_ff @(posedge clk) begin
     if (stage_valid && stage_last) begin
       total_frame_id <= stage_frame_id;
-      total_length <= stage_length;
+      total_bytes <= stage_length;
       total_user <= stage_user;
       total_short <= stage_length < 16'd64;
       total_past_ip_end <= ip_end + 17'd4 > 17'(stage_length);
@@ -368,8 +377,10 @@ module csum_unit
   );
 
   always_comb begin
-    partial_wide = 17'(payload_sum[0]) + 17'(payload_sum[1]);
-    partial = partial_wide[15:0] + 16'(partial_wide[16]);
+    // end-around carry: both sums at once, the carry out of the first picks
+    partial_plain = 17'(payload_sum[0]) + 17'(payload_sum[1]);
+    partial_carried = payload_sum[0] + payload_sum[1] + 16'd1;
+    partial = partial_plain[16] ? partial_carried : partial_plain[15:0];
     length_error = header_short || total_short || (header_l3 != L3_OTHER && total_past_ip_end);
     transport_checked = (header_l4 == L4_TCP || header_l4 == L4_UDP) && !header_fragment && !length_error;
     // a zero udp checksum means none over ipv4, and is an error over ipv6
@@ -391,7 +402,7 @@ module csum_unit
   always_ff @(posedge clk) begin
     if (total_valid) begin
       fend.frame_id <= total_frame_id;
-      fend.frame_length <= total_length;
+      fend.frame_length <= total_bytes;
       fend.fcs_error <= fcs_error;
       fend.mac_error <= total_user;
       fend.length_error <= length_error;

@@ -373,15 +373,16 @@ def records(index, frame, tuser, local):
     if facts["local_hit"]:
         checked.add("local_index")
     if ip:
-        checked |= {"l3_offset", "src_addr", "dst_addr", "protocol", "l4_offset", "ip_end", "payload_offset"}
+        checked |= {"l3_offset", "src_addr", "dst_addr", "protocol", "l4_offset", "ip_end"}
+    # the transport payload start, where a transport header is read
+    if (head.l4 != L4_OTHER and not head.fragment) or (head.first_fragment and head.l4 != L4_OTHER):
+        checked.add("payload_offset")
     if head.l3 == L3_IPV4:
         checked |= {"ip_ident", "frag_offset", "frag_more"}
     if head.ports_known:
         checked |= {"src_port", "dst_port"}
     if head.tcp_known:
         checked |= {"tcp_seq", "tcp_syn", "tcp_fin"}
-    if head.fragment and not head.first_fragment:
-        checked.discard("payload_offset")
     hdr = pack(HDR_FIELDS, values, checked)
 
     fend_values = dict(
