@@ -150,6 +150,172 @@ same cycle. Pages are 1 KB (32 lines). Each context maps the 16 pages of its
 datagram's first 16 KB to buffer pages through its own page table, and pages
 come from one free list.
 
+Front end
+---------
+
+The front end turns the beats of a frame into one ``hdr_t``, one
+``lookup_req_t`` and one ``fend_t``. Its units see each beat in the cycle after
+it was accepted, and none of them can stall the beat stream. For a 64-byte
+TCP/IPv4 frame whose last beat is accepted in cycle ``L`` they reach the targets
+of the cycle budget above:
+
+.. table:: Front-end schedule of a minimum frame
+
+   ===== ========================================================================
+   Cycle Front-end step
+   ===== ========================================================================
+   L+1   last beat in the ingress register: classes decided, local address
+         matched, FCS term formed, checksum words masked and compressed
+   L+2   ``hdr_t`` valid: hashes formed, CRC register advanced and residue
+         compared, beat added into the checksum rows, pseudo-header compressed
+   L+3   ``lookup_req_t`` and the FCS result valid: checksums compared
+   L+4   ``fend_t`` valid
+   ===== ========================================================================
+
+Ingress
+~~~~~~~
+
+``rx_ingress`` loads the ``mac_t*`` data, keep, last and user pins into the
+beat register in every cycle, with no logic between pins and flops, and marks
+the beat valid when it was accepted. Bytes outside ``keep`` are passed on as the
+MAC sent them, and each consumer masks them where it needs to. ``mac_tready`` is
+a register. It is low in reset and in the cycle after ``table_clear_busy`` or
+``ingress_hold`` is high, so one more beat can be accepted after either rises.
+Between frames it also stays low until the fourth cycle after the last frame
+start, so a frame of one or two beats is followed by three or two cycles of
+``mac_tready`` low and a longer frame by none. The frame number counts frames
+modulo 16 from 0 after reset, and ``EVENT_FRAME`` pulses with each last beat on
+the beat bus.
+
+FCS
+~~~
+
+``rx_fcs`` checks the residue of CRC-32 (0xDEBB20E3 in the reflected register)
+over the frame and its FCS in two stages. The first forms the beat's term, the
+XOR of its bytes with those outside ``keep`` taken as zero. The second advances
+the CRC register over 32 bytes and adds the term. A short last beat is thus
+checked as if padded with zero bytes to 32, and the comparison value carries
+the padding instead: it is the residue moved on by the padded bytes, one of 32
+constants chosen by ``keep`` and added to the last beat's term in the first
+stage. Every beat uses the same one-cycle state update, and the result is
+registered two cycles after the last beat enters the ingress register. The XOR
+masks and constants come from constant functions of the polynomial.
+
+Header extractor
+~~~~~~~~~~~~~~~~
+
+``hdr_extract`` applies the parsing rules of the interface manual as the beats
+pass. The first beat gives the tag, the IP version, the IP header length and
+the IP length. Its bytes 22 to 31 are parked in the address register, and the
+second beat places them and its own bytes with the held layout, so both
+addresses and the local address match are complete on the second beat. The
+transport fields follow in the second or third beat.
+
+A header that ends at byte ``e`` is in the frame when the frame reaches byte
+``e + 3``, because the FCS must follow it. The classes are decided on the beat
+that holds that byte for the last header that they need, or on the frame's last
+beat, and ``hdr_t`` is registered in the next cycle. A header that ends in the
+last three bytes of a beat is therefore decided on the next beat. A first
+fragment is held until its transport header is in, so that reassembly gets its
+ports and sequence number, but is never cut by it. The field register is
+clock-gated on ``beat_valid``.
+
+.. table:: Fields of ``hdr_t`` (where no condition is given, a field is always valid)
+
+   ======================== ======================================================
+   Field                    Content
+   ======================== ======================================================
+   l3                       IPv4 or IPv6 when the whole IP header is in the frame,
+                            otherwise other
+   l4                       TCP or UDP when the whole transport header is in the
+                            frame and inside the IP payload (TCP with a data offset
+                            of at least 5), otherwise other; a fragment takes TCP
+                            or UDP from its protocol alone
+   vlan                     a tag of type 0x8100, in a frame of at least 18 bytes
+   fragment                 l3 is IPv4 and MF is set or the offset is not zero
+   short_header             a length error known when the classes are decided: the
+                            frame ended before a header that its classes need, or
+                            it is under 64 bytes or ends before its IP payload end
+                            and its last beat holds the last byte of those headers
+                            (of the IP header, for a fragment)
+   local_hit                l3 is not other and a local address register matches
+   local_index              the lowest enabled matching register, when local_hit
+   lookup                   l4 is TCP or UDP, not a fragment, local_hit, and not
+                            short_header
+   src_addr, dst_addr       IPv6 form, when l3 is not other
+   protocol                 IPv4 protocol or IPv6 next header, when l3 is not other
+   src_port, dst_port       from the transport header, when l4 is TCP or UDP, or
+                            for a first fragment whose transport header is in the
+                            frame
+   tcp_seq, tcp_syn,        as the ports, for TCP
+   tcp_fin
+   l3_offset                14, or 18 behind a tag
+   l4_offset                l3_offset + 4 IHL, or l3_offset + 40, when l3 is not
+                            other
+   payload_offset           l4_offset + 4 times the data offset (TCP) or + 8 (UDP),
+                            when the ports are valid; a first TCP fragment whose
+                            data offset byte is not in the frame gives l4_offset
+   ip_end                   l3_offset + total length, or l3_offset + 40 + payload
+                            length, at most 65,535, when l3 is not other
+   ip_ident, frag_offset,    the IPv4 fields as sent (frag_offset in 8-byte units),
+   frag_more                when l3 is IPv4
+   ======================== ======================================================
+
+Checksums
+~~~~~~~~~
+
+``hdr_t`` arrives after the first beats have passed, so ``csum_unit`` reads
+the tag, IP version, header length and IP length from the first beat itself, by
+the same rules. From them it registers the word masks of each next beat: IPv4
+header words from l3 to the transport start, and transport bytes from the
+transport start to ip_end, so padding never counts and an odd last byte is the
+high byte of its word. Each beat's masked words go into two trees of carry-save
+adders in one's complement, in which the carry out of bit 15 re-enters at
+bit 0, and come out as four rows each. The next cycle adds them into two
+running sums of two rows.
+
+The pseudo-header is compressed from ``hdr_t`` when it arrives: both addresses
+in IPv6 form (the ::ffff word adds nothing in one's complement), the protocol,
+and ip_end - l4_offset as ip_end plus the complement of l4_offset. In the cycle
+after the last beat's sums, each sum is compared with 0xFFFF without a carry
+chain (with the sum fixed, every carry is known, and the two rows must agree
+with them), the partial sum is formed by an end-around adder, and the FCS result
+joins. ``fend_t`` is registered three cycles after the last beat enters the
+ingress register.
+
+.. table:: Fields of ``fend_t``
+
+   ============== ================================================================
+   Field          Content
+   ============== ================================================================
+   frame_length   bytes of the frame with its FCS, at most 65,535
+   fcs_error      from ``rx_fcs``
+   mac_error      ``mac_tuser`` on the last beat
+   length_error   short_header, or under 64 bytes, or l3 is not other and
+                  ip_end + 4 is beyond frame_length
+   ip_csum_error  l3 is IPv4 and the header sum is not 0xFFFF
+   l4_csum_error  l4 is TCP or UDP, not a fragment, no length error, and the sum
+                  with the pseudo-header is not 0xFFFF; a zero UDP checksum field
+                  passes over IPv4 and fails over IPv6
+   l4_partial_sum one's complement sum of the IP payload as 16-bit big-endian
+                  words, 0x0000 only when every byte is zero; for fragments
+   ============== ================================================================
+
+Flow hash
+~~~~~~~~~
+
+``flow_hash`` forms both Toeplitz hashes in the cycle of ``hdr_t`` and
+registers ``lookup_req_t``. The established hash is a full AND-XOR array of the
+288 input bits on the key, about 18,000 cells, because the latency budget
+leaves no room for a second cycle. The listening hash uses only the 26 input
+bits that can be set and the 8 bits of its bucket. In a cycle without ``hdr_t``
+(``rejoin_ready`` is the inverse of ``hdr_valid``) a rejoin request is taken
+instead: the source is ::ffff followed by its IPv4 source, the destination is
+local address register ``local_index``, and the request has ``datagram`` and
+``lookup`` set and its ``context_index``. A datagram's ``frame_id`` and a
+frame's ``context_index`` are 0, and ``hash`` is 0 when ``lookup`` is clear, as
+the descriptor reports it. The buckets are formed in every case.
+
 Egress
 ------
 
