@@ -22,6 +22,7 @@ module rx_ingress
   output logic [EVENTS-1:0] events
 );
 
+  logic                     ready;
   logic                     accept;
   logic                     in_frame;
   logic                     in_frame_next;
@@ -41,6 +42,8 @@ module rx_ingress
     beat.frame_id <= frame_id;
   end
 
+  // the port falls with the reset itself rather than at the next edge, so no beat is taken in reset
+  assign mac_tready = ready && rst_n;
   assign accept = mac_tvalid && mac_tready;
   assign start = accept && !in_frame;
   assign in_frame_next = accept ? !mac_tlast : in_frame;
@@ -51,14 +54,14 @@ module rx_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
-      mac_tready <= 1'b0;
+      ready <= 1'b0;
       in_frame <= 1'b0;
       started_1 <= 1'b0;
       started_2 <= 1'b0;
       frame_id <= '0;
     end else begin
       beat_valid <= accept;
-      mac_tready <= !ingress_hold && !table_clear_busy && (in_frame_next || start_allowed);
+      ready <= !ingress_hold && !table_clear_busy && (in_frame_next || start_allowed);
       in_frame <= in_frame_next;
       started_1 <= start;
       started_2 <= started_1;

@@ -60,8 +60,8 @@ module rx_ingress_tb;
     accept = mac_tvalid && mac_tready;
     starting = accept && !in_frame;
 
-    if (mac_tready !== ready_expected) begin
-      $error("cycle %0d: mac_tready %b, expected %b", cycle, mac_tready, ready_expected);
+    if (mac_tready !== (ready_expected && rst_n)) begin
+      $error("cycle %0d: mac_tready %b, expected %b", cycle, mac_tready, ready_expected && rst_n);
       errors++;
     end
 
@@ -193,6 +193,11 @@ module rx_ingress_tb;
     mac_tlast = 1'b0;
     repeat (2) @(negedge clk);
     rst_n = 1'b0;
+    #0.1;
+    if (mac_tready !== 1'b0) begin
+      $error("mac_tready high after the reset asserted");
+      errors++;
+    end
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     hold_percent = 0;
