@@ -429,6 +429,12 @@ def frame_set():
         add(ethernet(0x0806, payload(28), vlan), note="arp")
         add(ethernet(0x88A8, payload(40), vlan), note="other tag")
         add(ethernet(0x8100, payload(40), vlan), note="second tag")
+        header = bytearray(ip_frame(protocol=6, vlan=vlan, dst="10.0.0.1"))
+        version_at = 18 if vlan else 14
+        add(bytes(header[:version_at]) + bytes([0x65]) + bytes(header[version_at + 1:]), note="ipv4 type, version 6")
+        add(bytes(header[:version_at]) + bytes([0x44]) + bytes(header[version_at + 1:]), note="ipv4 type, ihl 4")
+        header = bytearray(ip_frame(l3=L3_IPV6, protocol=17, vlan=vlan))
+        add(bytes(header[:version_at]) + bytes([0x45]) + bytes(header[version_at + 1:]), note="ipv6 type, version 4")
 
     # every ihl and data offset
     for ihl in range(5, 16):
