@@ -316,6 +316,179 @@ local address register ``local_index``, and the request has ``datagram`` and
 frame's ``context_index`` are 0, and ``hash`` is 0 when ``lookup`` is clear, as
 the descriptor reports it. The buckets are formed in every case.
 
+Lookup core
+-----------
+
+``flow_lookup``, ``ctx_engine``, ``flow_cmd`` and ``cfg_regs`` form the lookup
+core. Each request takes a slot of four cycles in the key macros, and the
+context banks are read beside the keys, so that an established hit's update
+can run in the cycle its result appears.
+
+.. table:: Lookup core schedule of a minimum frame
+
+   ===== ========================================================================
+   Cycle Step
+   ===== ========================================================================
+   L+3   ``lookup_req_t`` valid, the slot starts, established bucket registered
+         into the key macro address
+   L+4   phase 0: key macros read at the established bucket
+   L+5   phase 1: established compare registered, key macros read at the
+         listening bucket, context banks read at the established bucket
+   L+6   phase 2: the hit way's context word registered, listening compare and
+         ``lookup_res_t`` registered, context banks read at the listening bucket
+   L+7   phase 3: ``lookup_res_t`` valid, check and new context word computed,
+         descriptor registered
+   L+8   ``dsc_valid``, and the new word in the pending write register
+   ===== ========================================================================
+
+The descriptor reaches the egress one cycle ahead of the cycle budget, so
+``dsc_tvalid`` rises at ``L+10``.
+
+.. table:: Signals between the lookup units
+
+   ====================================== =========== ===============================================
+   Signal                                 From        Meaning
+   ====================================== =========== ===============================================
+   ctx_read_valid, ctx_read_bucket        flow_lookup the key macros are probed at this bucket in this
+                                                      cycle; the context banks read it in the next
+   probe_hit_valid, _bucket, _way         flow_lookup an established hit, in phase 2
+   cmd_hold                               ctx_engine  a packet between probe and update holds the
+                                                      bucket and way of ``key_cmd`` (registered)
+   key_cmd_valid, key_cmd                 flow_cmd    key operation, held until key_cmd_done
+   key_cmd_done, _rejected, _reason,      flow_lookup end of the operation, the install check's
+   _address, _word                                    answer and the entry read
+   ctx_cmd_valid, ctx_cmd                 flow_cmd    context operation, held until ctx_cmd_done
+   ctx_cmd_done, ctx_cmd_data             ctx_engine  end of the operation and the word read
+   clear_valid, clear_bucket              flow_cmd    table clear: zero the bucket in every macro
+   core_req_valid, core_req               cfg_regs    core-bound transfer and its data, held until
+                                                      core_ack
+   core_ack, core_rsp, core_ready         flow_cmd    answer, held until core_req_valid falls;
+                                                      core out of reset and clear
+   ====================================== =========== ===============================================
+
+Request queue and slots
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Requests enter a four-entry queue. A slot starts when the previous one is in
+phase 3 or none runs, with the queue's head or, if the queue is empty, the
+request of that cycle. The request leaves the queue after phase 0. A request
+with ``lookup`` clear also takes a slot, without probing, so that results keep
+their order and come at most one in four cycles. ``queue_almost_full`` is a
+register, high while two requests or more are in the queue. After it rises, at
+most one frame and one datagram request can still arrive.
+
+The established probe matches a valid established way on every field, the
+listening probe a valid listening way on local index, protocol and local port,
+and the lowest matching way is taken. The key and type to compare with are
+registered in the cycle of the read, from the request or from the command, so
+the command's key never sits between read data and compare. The result is
+registered at the end of phase 2. ``reasm`` dispositions wait in an eight-entry
+queue, and a frame's result takes the head when the frame numbers are equal.
+Hash, bucket, way and tag are zero where the result has none.
+
+Commands use the key macros in every cycle that no probe reads them: phases 2
+and 3, cycles without a slot, and phases 0 and 1 of a slot without lookup. An
+install check, a remove and a read first read the four ways of the bucket; the
+check uses the probe compare with the install's key and type. An install or
+remove writes only when no packet between its probe and its update holds the
+bucket and way: ``flow_lookup`` covers its own slot (phases 0 to 2, on the
+bucket alone), and ``cmd_hold`` covers the rest. Slots started while such a
+write waits are counted, and at 32 no slot starts until the write has run.
+Reads and credit returns do not wait, because ``ctx_engine`` keeps every copy
+of a context word current.
+
+Context update
+~~~~~~~~~~~~~~
+
+Every lookup slot reads all four context banks at the established bucket in
+phase 1 and at the listening bucket in phase 2; the bank access register gives
+these reads priority over everything but the table clear. An established hit's
+word is kept in a four-entry queue of hits waiting for their update. A listening
+hit's queue field is taken from the second read with its result.
+
+Header facts wait in a four-entry queue until their frame's ``fend_t``. In the
+cycle after it the frame verdict is formed: the error bits, good, the payload
+length ``L`` (ip_end - payload_offset), the advance of rcv_next (``L+S+F``, or
+1 for UDP), and the delivered length stripped (``L``, or up to the byte before
+the FCS when the frame is cut) and whole (frame length - 4). Verdicts wait in
+an eight-entry queue, enough for the four requests of the queue and the one in
+its slot. A datagram's facts are formed the same way in the two cycles after
+``dgram_info`` and wait in a four-entry queue; ``reasm`` has one datagram
+between rejoin and ``dgram_done`` at a time.
+
+The update stage takes the oldest result when its verdict (or datagram facts)
+is in, checks the hit's word, registers the descriptor or the datagram answer,
+and registers an accepted update's new word in the pending write register. The
+pending write goes to its bank in the next cycle without a probe read. A
+datagram with an l4 checksum error pulses ``EVENT_L4_CSUM_ERROR`` here, because
+it has no ``fend_t``.
+
+A long frame probes at header time and updates after its last beat, and
+datagrams and credit returns fall between packets, so a waiting word can see
+another update of its entry. Every cycle the pending write is copied into each
+waiting word of the same entry. A bank read takes the pending write, and the
+write in the bank register, in place of the read data. The update stage does
+not take a word while a write of its entry is pending, and an assertion checks
+this. So each packet of an entry sees the word its predecessor wrote, whatever
+the gap between probe and update.
+
+A credit return reads its word in a free bank cycle, is kept current like a
+waiting word, adds its credit (saturating at 0xFFFFF) in a cycle without a
+result, and writes through the pending write register. A return that meets a
+packet's update of the same entry is thus applied before or after it, and
+takes no slot. An install's context word goes the same way, and is in the bank
+before its key is written. A read takes its word with the same forwarding.
+
+Commands, settings and counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After reset ``flow_cmd`` writes zero at one bucket of every key macro and
+context bank a cycle for 256 cycles. ``table_clear_busy`` falls one cycle after
+the last write, and ``core_ready`` one cycle later.
+
+The core takes a command when it is idle and ready, and copies its opcode, way,
+bucket and DATA0-7 then. Commands run in steps:
+
+.. table:: Command steps
+
+   ========== ===================================================================
+   Command    Steps
+   ========== ===================================================================
+   INSTALL    key check (read and compare), context write, key write
+   REMOVE     key read, key word written back with valid clear
+   READ       key read, context read
+   CREDIT     context read, saturating add, context write
+   others     settings written, or rejected, in the cycle taken
+   ========== ===================================================================
+
+``core_ack`` rises after the last step. A cfg reset, seen as a synchronous
+input, drops the handshake. A command under way still completes from its copy
+and returns to idle without an answer, and one not yet taken is never seen.
+
+Settings sit behind clock gates, one for each local address register, one for
+the hash key and one for the configuration. Hash key byte 0 (DATA0 bits 31:24)
+is ``hash_key[319:312]``, and bit 127 of a local address is its first byte.
+Each counter has its own clock gate, opened by its event.
+
+Register slave
+~~~~~~~~~~~~~~
+
+``cfg_regs`` takes one transfer at a time. Its ready outputs are registers that
+are high while the slave is free, so a transfer is taken in the first cycle it
+is offered, also the first after a cfg reset. While the core is not ready, a
+channel's ready rises only after an address below 0x100 (not CMD for a write)
+has been seen on it. A write whose address and data are both in goes before a
+read; a read goes before a write whose data has not come.
+
+A write to CMD and a read from 0x100 to 0x13C raise the request once the
+previous acknowledge has fallen, and take the answer with the acknowledge, or
+answer SLVERR if ``core_ready`` falls first. Other addresses from 0x100 up are
+answered by the slave, but also wait for ``core_ready``. CMD_RESULT is cleared
+when CMD is written. STATUS bit 1 is high while a request or its acknowledge is.
+
+``fbus_stage`` is a 288-bit register on fab_clk, cleared while the fab reset is
+asserted.
+
 Egress
 ------
 
