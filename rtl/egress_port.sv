@@ -25,6 +25,7 @@ module egress_port #(
   logic                   port_free;
   logic                   from_mem;
   logic                   to_mem;
+  logic                   held;
 
   // the ready input only steers enables, never the data select
   assign mem_empty = mem_count == '0;
@@ -33,7 +34,8 @@ module egress_port #(
   assign to_mem = push && !(port_free && mem_empty);
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_clk;
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry;
 
     palmas_clock_gate u_gate (
       .clk         (clk),
@@ -41,8 +43,6 @@ module egress_port #(
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
-
-    logic [WIDTH-1:0] entry;
 
     always_ff @(posedge entry_clk) begin
       entry <= push_data;
@@ -58,13 +58,13 @@ module egress_port #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
+      held <= 1'b0;
       rd_ptr <= '0;
       wr_ptr <= '0;
       mem_count <= '0;
     end else begin
       if (port_free)
-        out_valid <= push || !mem_empty;
+        held <= push || !mem_empty;
       if (from_mem)
         rd_ptr <= rd_ptr == PTR'(DEPTH - 1) ? '0 : rd_ptr + 1'b1;
       if (to_mem)
@@ -76,6 +76,9 @@ module egress_port #(
     end
   end
 
-  assign stored = STORED'(mem_count) + STORED'(out_valid);
+  // the valid falls as soon as the reset asserts, not at the next edge
+  assign out_valid = held && rst_n;
+
+  assign stored = STORED'(mem_count) + STORED'(held);
 
 endmodule

@@ -511,8 +511,11 @@ module egress_tb;
   task automatic sample();
     bit head_is_frame;
     if (!rst_n) begin
-      if (reset_edges > 0 && (pay_tvalid || dsc_tvalid || absorb_valid || reasm_dsc_ready
-                              || reasm_line_ready)) begin
+      if (pay_tvalid || dsc_tvalid) begin
+        $display("ERROR cycle %0d: an output stream is valid in reset", cycle);
+        errors++;
+      end
+      if (reset_edges > 0 && (absorb_valid || reasm_dsc_ready || reasm_line_ready)) begin
         $display("ERROR cycle %0d: an output is valid or ready in reset", cycle);
         errors++;
       end
