@@ -350,7 +350,6 @@ module flow_lookup
   flow_key_t compare_key;
   logic compare_listening;
   logic [3:0] match;
-  logic [3:0] match_first;
 
   always_ff @(posedge clk) begin
     if (key_access == ACCESS_ESTABLISHED) begin
@@ -368,6 +367,9 @@ module flow_lookup
     end
   end
 
+  logic [3:0] established_way;
+  logic [3:0] listening_way;
+
   for (genvar w = 0; w < 4; w++) begin : g_compare
     logic local_equal;
     logic remote_equal;
@@ -377,14 +379,12 @@ module flow_lookup
                       && rd_word[w].local_port == compare_key.local_port;
     assign remote_equal = rd_word[w].remote_port == compare_key.remote_port
                        && rd_address[w] == compare_key.remote_addr;
-    assign match[w] = rd_word[w].valid
-                   && rd_word[w].listening == compare_listening
-                   && local_equal
-                   && (compare_listening || remote_equal);
+    assign established_way[w] = rd_word[w].valid && !rd_word[w].listening && local_equal
+                             && remote_equal;
+    assign listening_way[w] = rd_word[w].valid && rd_word[w].listening && local_equal;
   end
 
-  // lowest way wins, as install keeps keys unique
-  assign match_first = match & ~(match - 4'd1);
+  assign match = compare_listening ? listening_way : established_way;
 
   function automatic logic [1:0] encode(input logic [3:0] one_hot);
     encode = {one_hot[3] | one_hot[2], one_hot[3] | one_hot[1]};
@@ -405,8 +405,8 @@ module flow_lookup
 
   always_ff @(posedge clk) begin
     if (data_access == ACCESS_ESTABLISHED) begin
-      established_match <= match_first;
-      established_tag <= tag_of(match_first, rd_word);
+      established_match <= established_way;
+      established_tag <= tag_of(established_way, rd_word);
     end
   end
 
@@ -416,7 +416,7 @@ module flow_lookup
     if (!rst_n) begin
       probe_hit_valid <= 1'b0;
     end else begin
-      probe_hit_valid <= data_access == ACCESS_ESTABLISHED && match != 4'd0;
+      probe_hit_valid <= data_access == ACCESS_ESTABLISHED && established_way != 4'd0;
     end
   end
 
@@ -463,11 +463,15 @@ module flow_lookup
   end
 
   // result, registered at the end of phase 2
+  // install keeps the keys of one type unique in a bucket, so at most one way
+  // matches and the ways need no priority; a miss gives the listening bucket,
+  // way 0 and tag 0
 
   logic [3:0] listening_match;
   logic listening_hit;
 
-  assign listening_match = (data_access == ACCESS_LISTENING) ? match_first : 4'd0;
+  // phase 2 of a lookup slot always holds the listening read
+  assign listening_match = listening_way;
   assign listening_hit = listening_match != 4'd0;
 
   always_ff @(posedge clk) begin
@@ -492,36 +496,45 @@ module flow_lookup
       res.context_index <= slot_context;
       res.frag_disposition <= frag_merge ? frag_head.disposition : FRAG_NONE;
       res.hash <= slot_lookup ? slot_hash : '0;
+      res.hit <= HIT_NONE;
       if (slot_lookup && established_hit) begin
         res.hit <= HIT_ESTABLISHED;
-        res.way <= encode(established_match);
-        res.bucket <= slot_bucket_established;
-        res.flow_tag <= established_tag;
       end else if (slot_lookup && listening_hit) begin
         res.hit <= HIT_LISTENING;
-        res.way <= encode(listening_match);
-        res.bucket <= slot_bucket_listening;
-        res.flow_tag <= tag_of(listening_match, rd_word);
-      end else begin
-        res.hit <= HIT_NONE;
+      end
+      if (!slot_lookup) begin
         res.way <= '0;
         res.bucket <= '0;
         res.flow_tag <= '0;
+      end else if (established_hit) begin
+        res.way <= encode(established_match);
+        res.bucket <= slot_bucket_established;
+        res.flow_tag <= established_tag;
+      end else begin
+        res.way <= encode(listening_match);
+        res.bucket <= slot_bucket_listening;
+        res.flow_tag <= tag_of(listening_match, rd_word);
       end
     end
   end
 
   // command read data
 
+  logic way_in_use;
+  logic duplicate;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      key_cmd_rejected <= 1'b0;
-      key_cmd_reason <= '0;
+      way_in_use <= 1'b0;
+      duplicate <= 1'b0;
     end else if (data_access == ACCESS_COMMAND) begin
-      key_cmd_rejected <= rd_word[key_cmd.way].valid || match != 4'd0;
-      key_cmd_reason <= rd_word[key_cmd.way].valid ? 2'd1 : 2'd2;
+      way_in_use <= rd_word[key_cmd.way].valid;
+      duplicate <= match != 4'd0;
     end
   end
+
+  assign key_cmd_rejected = way_in_use || duplicate;
+  assign key_cmd_reason = way_in_use ? 2'd1 : 2'd2;
 
   always_ff @(posedge clk) begin
     if (data_access == ACCESS_COMMAND) begin

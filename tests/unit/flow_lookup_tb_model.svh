@@ -112,7 +112,7 @@ function automatic void model_lookup(input flow_key_t key, input bit [7:0] bucke
   key_word_t word;
   hit = HIT_NONE;
   way = 0;
-  bucket = 0;
+  bucket = bucket_listening;
   for (int w = 3; w >= 0; w--) begin
     word = table_key[bucket_listening][w];
     if (word.valid && word.listening && word.local_index == key.local_index
