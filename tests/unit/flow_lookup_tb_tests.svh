@@ -451,6 +451,24 @@ task automatic test_credit();
     fail($sformatf("results %0d to %0d cycles apart at line rate", result_gap_min,
                    result_gap_max));
   end
+
+  // a long frame waits for its end record while a datagram of its entry is
+  // probed around its update and a credit return arrives
+  for (int offset = -3; offset <= 3; offset++) begin
+    frame = tcp_frame(key, 8'd9, 8'd8, seq, 16'd1200);
+    offer_frame(frame);
+    seq += 1200;
+    fork
+      begin
+        wait_cycles(frame.header_lead + 2 + offset);
+        offer_datagram(make_datagram(key, 8'd9, 8'd8, seq, 16'd100, 3'(offset + 3)));
+        seq += 100;
+      end
+      credit(8'd9, 2'd2, 20'd7);
+    join
+    drain();
+  end
+  check_entry(8'd9, 2'd2);
 endtask
 
 // a remove that meets a flow at line rate waits 32 slots, then stops probes
