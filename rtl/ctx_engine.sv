@@ -531,18 +531,29 @@ module ctx_engine
   assign delivered = current.result.frag_disposition != FRAG_ABSORB
                   && current.result.frag_disposition != FRAG_DROP;
 
+  // csum_unit counts the frames on the same event, in the cycle of their fend_t,
+  // so a datagram's count waits for a cycle without one
+  logic datagram_l4_error;
+  logic frame_l4_error;
+
+  assign frame_l4_error = fend_valid && fend.l4_csum_error;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dsc_valid <= 1'b0;
       dgram_done_valid <= 1'b0;
-      events <= '0;
+      datagram_l4_error <= 1'b0;
     end else begin
       dsc_valid <= result_go && !current_datagram && delivered;
       dgram_done_valid <= result_go && current_datagram;
-      events <= '0;
-      events[EVENT_L4_CSUM_ERROR] <= result_go && current_datagram
-                                  && datagram_head.l4_csum_error;
+      datagram_l4_error <= (datagram_l4_error && frame_l4_error)
+                        || (result_go && current_datagram && datagram_head.l4_csum_error);
     end
+  end
+
+  always_comb begin
+    events = '0;
+    events[EVENT_L4_CSUM_ERROR] = datagram_l4_error && !frame_l4_error;
   end
 
   always_ff @(posedge clk) begin
@@ -751,6 +762,8 @@ module ctx_engine
                 && (entry[0].bucket != current.result.bucket
                     || entry[0].way != current.result.way)));
       assert (!(probe_hit_valid && !entry_pop && entry_count == 3'(ENTRY_DEPTH)));
+      assert (!(datagram_l4_error && frame_l4_error && result_go && current_datagram
+                && datagram_head.l4_csum_error));
       assert (!(entry_pop && same_entry(write_bucket, write_way, write_valid, entry[0].bucket,
                                         entry[0].way)));
     end

@@ -130,6 +130,13 @@ module flow_lookup_tb;
   logic [EVENTS-1:0] lookup_events;
   logic [EVENTS-1:0] context_events;
   logic [EVENTS-1:0] other_events = '0;
+  logic [EVENTS-1:0] frame_events;
+
+  // the frame's own checksum count, as csum_unit gives it
+  always_comb begin
+    frame_events = '0;
+    frame_events[EVENT_L4_CSUM_ERROR] = fend_valid && fend.l4_csum_error;
+  end
 
   cfg_regs dut_regs (
     .cfg_clk        (cfg_clk),
@@ -168,7 +175,7 @@ module flow_lookup_tb;
     .core_ack         (core_ack),
     .core_rsp         (core_rsp),
     .core_ready       (core_ready),
-    .events           (lookup_events | context_events | other_events),
+    .events           (lookup_events | context_events | other_events | frame_events),
     .settings         (settings),
     .table_clear_busy (table_clear_busy),
     .clear_valid      (clear_valid),

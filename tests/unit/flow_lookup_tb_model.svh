@@ -64,6 +64,8 @@ bit exact = 1'b1;
 bit timed = 1'b0;
 int latency_count [32];
 int next_frame_id = 0;
+int count_l4_error = 0;
+int count_hit [3] = '{0, 0, 0};
 int latency_max = 0;
 int results_seen = 0;
 int descriptors_seen = 0;
@@ -262,6 +264,10 @@ function automatic longint send_frame(input frame_t frame);
   end
   expected_result.push_back(result);
 
+  count_l4_error += int'(frame.error[0]);
+  if (frame.lookup) begin
+    count_hit[result.hit]++;
+  end
   good = frame.error == '0;
   status = STATUS_ERROR;
   if (result.hit == HIT_ESTABLISHED) begin
@@ -336,6 +342,8 @@ function automatic void send_datagram(input datagram_t datagram, input int delay
   result.flow_tag = model_tag(result.hit, result.way, result.bucket);
   expected_result.push_back(result);
 
+  count_l4_error += int'(datagram.l4_csum_error);
+  count_hit[result.hit]++;
   tcp = datagram.l4 == L4_TCP;
   payload = datagram.total_length - 16'(datagram.header_length);
   status = STATUS_ERROR;

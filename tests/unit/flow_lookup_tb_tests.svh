@@ -271,6 +271,19 @@ task automatic test_lookup();
   end
   drain();
 
+  // datagram and frame checksum errors counted in the same cycles
+  for (int offset = -2; offset <= 3; offset++) begin
+    datagram_t datagram;
+    datagram = make_datagram(udp, 8'd70, 8'd99, 32'd0, 16'd64, 3'd1);
+    datagram.l4_csum_error = 1'b1;
+    offer_datagram(datagram);
+    wait_cycles(2 + offset);
+    frame = tcp_frame(make_key(800, 2'd1, 8'd6), 8'd210, 8'd211, 32'd0, 16'd10);
+    frame.error = 5'b00001;
+    offer_frame(frame);
+    drain();
+  end
+
   // minimum frames at line rate and with gaps, without contention
   timed = 1'b1;
   for (int i = 0; i < 200; i++) begin
@@ -300,6 +313,10 @@ task automatic test_lookup();
   for (int w = 0; w < 4; w++) begin
     check_entry(8'd17, 2'(w));
   end
+  check_register(REG_COUNTERS + 12'h14, 32'(count_l4_error));
+  check_register(REG_COUNTERS + 12'h18, 32'(count_hit[HIT_ESTABLISHED]));
+  check_register(REG_COUNTERS + 12'h1C, 32'(count_hit[HIT_LISTENING]));
+  check_register(REG_COUNTERS + 12'h20, 32'(count_hit[HIT_NONE]));
   check_entry(8'd70, 2'd0);
   check_entry(8'd72, 2'd1);
   $display("FIGURE descriptor_latency %0d", latency_max);
