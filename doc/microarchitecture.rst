@@ -421,7 +421,7 @@ is in, checks the hit's word, registers the descriptor or the datagram answer,
 and registers an accepted update's new word in the pending write register. The
 pending write goes to its bank in the next cycle without a probe read. A
 datagram with an l4 checksum error pulses ``EVENT_L4_CSUM_ERROR`` here, because
-it has no ``fend_t``.
+it has no ``fend_t``, in a cycle without a frame's pulse from ``csum_unit``.
 
 A long frame probes at header time and updates after its last beat, and
 datagrams and credit returns fall between packets, so a waiting word can see
