@@ -53,7 +53,6 @@ module reasm
   logic                           busy_b;
   logic                           busy_c;
   logic [CONTEXTS-1:0]            busy_context;
-  logic                           quiet;
   logic [CONTEXTS-1:0]            check_target;
   context_update_t                check_update;
   logic                           push_valid;
@@ -102,6 +101,9 @@ module reasm
     .push_fragment     (push_fragment),
     .push_verdict      (push_verdict),
     .pages_taken       (pages_taken),
+    .alloc_push        (alloc_push),
+    .alloc_context     (alloc_context),
+    .alloc_pages       (alloc_pages),
     .abort_valid       (check_abort),
     .abort_index       (check_abort_index),
     .absorb_event      (absorb_event),
@@ -109,15 +111,11 @@ module reasm
     .abort_event       (check_abort_event)
   );
 
-  // a timeout waits for a cycle without a check in progress
-  assign quiet = !busy_a && !busy_b && !busy_c;
-
   // fragments between check and commit
 
   logic                           write_advance;
   logic                           write_done;
   logic [INFLIGHT_BITS-1:0]       write_done_index;
-  logic                           alloc_advance;
   logic                           commit_pop;
   logic                           commit_settle;
   fragment_t [INFLIGHT-1:0]       ring_entry;
@@ -131,8 +129,9 @@ module reasm
   logic                           write_valid;
   fragment_t                      write_entry;
   logic [INFLIGHT_BITS-1:0]       write_index;
-  logic                           alloc_valid;
-  fragment_t                      alloc_entry;
+  logic                           alloc_push;
+  logic [CONTEXT_BITS-1:0]        alloc_context;
+  logic [PAGES-1:0]               alloc_pages;
   logic [CONTEXTS-1:0]            pending;
   logic [CONTEXTS-1:0]            pending_behind;
   logic [CONTEXTS-1:0]            unsettled_behind;
@@ -151,7 +150,6 @@ module reasm
     .write_advance    (write_advance),
     .write_done       (write_done),
     .write_done_index (write_done_index),
-    .alloc_advance    (alloc_advance),
     .settle           (commit_settle),
     .pop              (commit_pop),
     .full             (ring_full),
@@ -165,8 +163,6 @@ module reasm
     .write_valid      (write_valid),
     .write_entry      (write_entry),
     .write_index      (write_index),
-    .alloc_valid      (alloc_valid),
-    .alloc_entry      (alloc_entry),
     .pending          (pending),
     .pending_behind   (pending_behind),
     .unsettled_behind (unsettled_behind),
@@ -242,7 +238,8 @@ module reasm
     .request_target (timeout_candidate)
   );
 
-  assign timeout_launch = timeout_request && quiet && !commit_busy && !hold_release;
+  // a fragment in stage a that matched the context sees it abort through the mask
+  assign timeout_launch = timeout_request && !busy_b && !busy_c && !commit_busy && !hold_release;
   assign timeout_target = timeout_launch ? timeout_candidate : '0;
 
   always_comb begin
@@ -281,9 +278,9 @@ module reasm
     .rst_n          (rst_n),
     .contexts       (contexts),
     .pages_taken    (pages_taken),
-    .alloc_valid    (alloc_valid),
-    .alloc_entry    (alloc_entry),
-    .alloc_advance  (alloc_advance),
+    .alloc_push     (alloc_push),
+    .alloc_context  (alloc_context),
+    .alloc_pages    (alloc_pages),
     .owner_valid    (owner_valid),
     .owner_context  (owner_context),
     .owner_page     (owner_page),

@@ -40,6 +40,9 @@ module reasm_check
   output fragment_t                      push_fragment,
   output verdict_t                       push_verdict,
   output logic [4:0]                     pages_taken,
+  output logic                           alloc_push,
+  output logic [CONTEXT_BITS-1:0]        alloc_context,
+  output logic [PAGES-1:0]               alloc_pages,
 
   output logic                           abort_valid,
   output logic [CONTEXT_BITS-1:0]        abort_index,
@@ -79,7 +82,6 @@ module reasm_check
   logic [13:0]                    last_unit_a;
   logic                           outside_a;
   logic                           past_buffer_a;
-  logic                           past_limit_a;
   logic                           first_fragment_a;
   logic                           short_transport_a;
   logic                           malformed_a;
@@ -132,6 +134,7 @@ module reasm_check
   logic [SLOTS-1:0]               c_write_slot;
   logic [SLOTS-1:0]               c_clear_slot;
   logic [PAGES-1:0]               c_span;
+  logic [PAGES-1:0]               c_need_pages;
   logic [4:0]                     c_need;
   verdict_t                       c_verdict;
 
@@ -167,25 +170,31 @@ module reasm_check
   assign near_b_a = b_candidate && b_key == key_a;
   assign near_c_a = c_candidate && c_key == key_a;
 
+  // end - 1 and end + 7 side by side
+  logic [16:0]                    end_p7_a;
+  logic [11:0]                    last_p1_a;
+
   assign origin_a = {hdr.frag_offset, 3'b000};
-  assign end_m1_a = {1'b0, origin_a} + {1'b0, hdr.ip_end} - {9'd0, hdr.l4_offset} - 17'd1;
+  assign end_m1_a = sum_of_three({1'b0, origin_a}, {1'b0, hdr.ip_end}, ~{9'd0, hdr.l4_offset});
+  assign end_p7_a = sum_of_four({1'b0, origin_a}, {1'b0, hdr.ip_end}, ~{9'd0, hdr.l4_offset}, 17'd8);
   assign last_unit_a = end_m1_a[16:3];
   assign outside_a = hdr.frag_offset[12:11] != 2'b00;
   assign past_buffer_a = last_unit_a[13:11] != 3'b000;
-  assign past_limit_a = end_m1_a[16] || end_m1_a[15:0] == 16'hFFFF;
   assign first_fragment_a = hdr.frag_offset == 13'd0;
   assign short_transport_a = {1'b0, hdr.payload_offset} < {1'b0, hdr.l4_offset} + (key_a.udp ? 9'd8 : 9'd20)
                              || {8'd0, hdr.payload_offset} > hdr.ip_end;
+  // the end past 65,535 joins in stage b, behind the adder
   assign malformed_a = hdr.ip_end <= {8'd0, hdr.l4_offset}
                        || (hdr.frag_more && hdr.ip_end[2:0] != hdr.l4_offset[2:0])
-                       || past_limit_a
                        || (first_fragment_a && short_transport_a);
 
-  // past the buffer the compares run on saturated units, and the result is an abort anyway
+  // a fragment that starts past the buffer touches no range; one that ends past it is taken to run on for ever
   assign first_a = outside_a ? 11'h7FF : hdr.frag_offset[10:0];
-  assign last_a = past_buffer_a ? 11'h7FF : last_unit_a[10:0];
+  assign last_a = last_unit_a[10:0];
+  assign last_p1_a = end_p7_a[14:3];
 
-  assign busy_a = candidate_a;
+  // any fragment header, a superset of the candidates that is quicker to find
+  assign busy_a = fragment_a;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -203,7 +212,7 @@ module reasm_check
     b_first <= first_a;
     b_last <= last_a;
     b_first_m1 <= {1'b0, first_a} - 12'd1;
-    b_last_p1 <= {1'b0, last_a} + 12'd1;
+    b_last_p1 <= last_p1_a;
     b_end_m1 <= end_m1_a;
     b_last_fragment <= !hdr.frag_more;
     b_l4_offset <= hdr.l4_offset;
@@ -255,10 +264,11 @@ module reasm_check
     for (int s = 0; s < SLOTS; s++) begin
       slot_valid_b[s] = selected_b.slot[s].valid && !b_outside;
       inside_b[s] = slot_valid_b[s] && b_first >= selected_b.slot[s].first && b_last <= selected_b.slot[s].last;
-      touch_b[s] = slot_valid_b[s] && b_first <= selected_b.slot[s].last && b_last >= selected_b.slot[s].first;
+      touch_b[s] = slot_valid_b[s] && b_first <= selected_b.slot[s].last
+                   && (b_past_buffer || b_last >= selected_b.slot[s].first);
       left_b[s] = slot_valid_b[s] && {1'b0, selected_b.slot[s].last} == b_first_m1;
-      right_b[s] = slot_valid_b[s] && {1'b0, selected_b.slot[s].first} == b_last_p1;
-      beyond_b[s] = slot_valid_b[s] && selected_b.slot[s].first > b_last;
+      right_b[s] = slot_valid_b[s] && {1'b0, selected_b.slot[s].first} == b_last_p1 && !b_past_buffer;
+      beyond_b[s] = slot_valid_b[s] && selected_b.slot[s].first > b_last && !b_past_buffer;
     end
   end
 
@@ -321,7 +331,7 @@ module reasm_check
     c_end <= b_end_m1[14:0] + 15'd1;
     c_last_fragment <= b_last_fragment;
     c_l4_offset <= b_l4_offset;
-    c_malformed <= b_malformed;
+    c_malformed <= b_malformed || b_end_m1[16] || b_end_m1[15:0] == 16'hFFFF;
     c_past_buffer <= b_past_buffer;
     c_bypass <= b_bypass || (b_after_c && last_aborted);
     c_near <= b_near;
@@ -341,6 +351,7 @@ module reasm_check
     c_write_slot <= write_slot_b;
     c_clear_slot <= (left_b != '0) ? right_b : '0;
     c_span <= span_b;
+    c_need_pages <= need_b;
     c_need <= count_pages(need_b);
     if (fend_valid && b_candidate && fend.frame_id == b_frame_id) begin
       c_verdict <= fend_verdict;
@@ -352,6 +363,7 @@ module reasm_check
   // stage c: decision and context change
 
   logic [CONTEXTS-1:0]            free_context;
+  logic                           open_now;
   logic                           any_free;
   logic                           pages_ok;
   logic                           absorb;
@@ -361,13 +373,24 @@ module reasm_check
   logic [1:0]                     disposition;
   logic [CONTEXT_BITS-1:0]        target_index;
 
+  // the free context to open is chosen a cycle ahead; one freed meanwhile waits a cycle
+  logic [CONTEXTS-1:0]            free_next;
+
   always_comb begin
-    free_context = '0;
+    free_next = '0;
     for (int c = CONTEXTS - 1; c >= 0; c--) begin
-      if (contexts[c].state == STATE_FREE) begin
-        free_context = '0;
-        free_context[c] = 1'b1;
+      if (contexts[c].state == STATE_FREE && !(open_now && free_context[c])) begin
+        free_next = '0;
+        free_next[c] = 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_context <= '0;
+    end else begin
+      free_context <= free_next;
     end
   end
 
@@ -405,6 +428,8 @@ module reasm_check
       end
     end
   end
+
+  assign open_now = absorb && !c_has_context;
 
   always_comb begin
     if (absorb) begin
@@ -471,8 +496,8 @@ module reasm_check
 
   assign busy_c = c_candidate;
 
-  // contexts that stages b and c read or write in this cycle or the next
-  assign busy_context = (b_candidate ? select_b : '0) | target;
+  // contexts that stages b and c read or write in this cycle or the next; one opened now has no fragment to commit
+  assign busy_context = (b_candidate ? select_b : '0) | ((c_candidate && c_has_context) ? c_select : '0);
 
   assign push_valid = absorb;
   assign push_fragment.frame_id = c_frame_id;
@@ -483,6 +508,9 @@ module reasm_check
   assign push_fragment.l4_offset = c_l4_offset;
   assign push_verdict = (fend_valid && fend.frame_id == c_frame_id) ? fend_verdict : c_verdict;
   assign pages_taken = absorb ? c_need : 5'd0;
+  assign alloc_push = absorb && c_need_pages != '0;
+  assign alloc_context = target_index;
+  assign alloc_pages = c_need_pages;
 
   assign abort_valid = abort;
   assign abort_index = target_index;

@@ -51,13 +51,16 @@ module reasm_commit
   assign retire_ready = head_valid && head_settled && written[head_index];
   assign retire_bad = retire_ready && !verdict[head_index].good;
 
+  // load: the step's fragment is taken into registers first
   // prepare: a step reads its context in a cycle after which no check writes it, and a
   // range given back must not change under a check that has already read it
 
+  logic                           loaded;
+  logic                           load;
   logic                           prepare;
   logic                           settling;
-  logic [INFLIGHT_BITS-1:0]       chosen;
   fragment_t                      fragment;
+  verdict_t                       fragment_verdict;
   logic                           good;
   logic [CONTEXTS-1:0]            owner;
   context_t                       selected;
@@ -91,13 +94,30 @@ module reasm_commit
   range_t                         apply_second_range;
   logic                           apply_abort;
 
-  assign settling = settle_ready;
-  assign chosen = settling ? settle_index : head_index;
-  assign fragment = entry[chosen];
-  assign good = verdict[chosen].good;
-  assign prepare = (settle_ready || retire_bad) && !context_busy[fragment.context_index]
-                   && !(settling && !good && header_busy) && !hold && !apply;
-  assign busy = prepare || apply;
+  // the settle pointer and the head move only in apply, so a step is loaded after it
+  assign load = !loaded && !apply && (settle_ready || retire_bad);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loaded <= 1'b0;
+    end else if (load) begin
+      loaded <= 1'b1;
+    end else if (prepare) begin
+      loaded <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      settling <= settle_ready;
+      fragment <= entry[settle_ready ? settle_index : head_index];
+      fragment_verdict <= verdict[settle_ready ? settle_index : head_index];
+    end
+  end
+
+  assign good = fragment_verdict.good;
+  assign prepare = loaded && !context_busy[fragment.context_index] && !(settling && !good && header_busy) && !hold;
+  assign busy = loaded || apply;
 
   always_comb begin
     owner = '0;
@@ -114,7 +134,7 @@ module reasm_commit
   end
 
   assign open = selected.state == STATE_OPEN;
-  assign sum_new = ones_add(selected.sum, verdict[chosen].sum);
+  assign sum_new = ones_add(selected.sum, fragment_verdict.sum);
   assign last_committed_new = selected.last_committed || fragment.last_fragment;
   assign total_last = 11'((selected.total - 15'd1) >> 3);
 

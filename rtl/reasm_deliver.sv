@@ -128,6 +128,7 @@ module reasm_deliver
     DELIVER_FINISH,
     DELIVER_DRAIN,
     DELIVER_PICK,
+    DELIVER_BUILD,
     DELIVER_RANGE
   } deliver_state_t;
 
@@ -138,6 +139,7 @@ module reasm_deliver
   context_t                       selected;
   logic [2:0]                     term;
   logic [15:0]                    sum;
+  logic [15:0]                    term_value;
   logic                           csum_error;
   logic [SLOTS-1:0]               pick;
   range_t                         picked;
@@ -179,7 +181,7 @@ module reasm_deliver
   assign data_offset = read_line[103:100];
   assign flags = read_line[111:104];
 
-  // transport sum with the pseudo-header, one term a cycle
+  // transport sum with the pseudo-header, one term a cycle, each term registered before it is added
   logic [15:0]                    sum_term;
   logic [31:0]                    local_word;
 
@@ -212,7 +214,7 @@ module reasm_deliver
   always_comb begin
     picked = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (pick[s]) begin
+      if (chosen[s]) begin
         picked = picked | selected.slot[s];
       end
     end
@@ -256,7 +258,7 @@ module reasm_deliver
           end
         end
         DELIVER_SUM: begin
-          if (term == 3'd5) begin
+          if (term == 3'd6) begin
             state <= DELIVER_REJOIN;
           end
         end
@@ -274,8 +276,11 @@ module reasm_deliver
           if (pick == '0) begin
             state <= DELIVER_FINISH;
           end else begin
-            state <= DELIVER_DESCRIPTOR;
+            state <= DELIVER_BUILD;
           end
+        end
+        DELIVER_BUILD: begin
+          state <= DELIVER_DESCRIPTOR;
         end
         DELIVER_DESCRIPTOR: begin
           if (dsc_ready) begin
@@ -313,10 +318,12 @@ module reasm_deliver
     end
     if (state == DELIVER_FACT_WAIT) begin
       term <= '0;
+      term_value <= '0;
       sum <= selected.sum;
     end else if (state == DELIVER_SUM) begin
       term <= term + 3'd1;
-      sum <= ones_add(sum, sum_term);
+      term_value <= sum_term;
+      sum <= ones_add(sum, term_value);
     end
     if (state == DELIVER_DONE_WAIT && dgram_done_valid) begin
       dsc <= dgram_done.descriptor;
@@ -325,6 +332,8 @@ module reasm_deliver
     end
     if (state == DELIVER_PICK) begin
       chosen <= pick;
+    end
+    if (state == DELIVER_BUILD) begin
       dsc <= {KIND_RANGE, selected.reason, selected.key.udp ? 8'd17 : 8'd6, selected.key.local_index,
               selected.key.ident, selected.key.source, range_offset, 31'd0, range_length};
       pay_length <= range_length;

@@ -8,9 +8,9 @@ module reasm_pages
   input  context_t [CONTEXTS-1:0]        contexts,
   input  logic [4:0]                     pages_taken,
 
-  input  logic                           alloc_valid,
-  input  fragment_t                      alloc_entry,
-  output logic                           alloc_advance,
+  input  logic                           alloc_push,
+  input  logic [CONTEXT_BITS-1:0]        alloc_context,
+  input  logic [PAGES-1:0]               alloc_pages,
 
   output logic [PAGES-1:0]               owner_valid,
   output logic [PAGES-1:0][CONTEXT_BITS-1:0] owner_context,
@@ -21,35 +21,57 @@ module reasm_pages
   output context_update_t                release_update
 );
 
-  // allocation of one buffer page a cycle, in fragment order
+  // allocation of one buffer page a cycle, in the order the checks claimed them
 
-  logic [PAGES-1:0]               mapped;
+  logic [INFLIGHT-1:0][CONTEXT_BITS-1:0] wait_context;
+  logic [INFLIGHT-1:0][PAGES-1:0] wait_pages;
+  logic [INFLIGHT_BITS:0]         wait_head;
+  logic [INFLIGHT_BITS:0]         wait_tail;
   logic [PAGES-1:0]               need;
   logic [PAGES-1:0]               need_first;
   logic [PAGES-1:0]               unused_first;
   logic [3:0]                     need_page;
   logic                           allocate;
+  logic                           alloc_pop;
+  logic [CONTEXT_BITS-1:0]        need_context;
 
-  always_comb begin
-    mapped = '0;
-    for (int b = 0; b < PAGES; b++) begin
-      if (owner_valid[b] && owner_context[b] == alloc_entry.context_index) begin
-        mapped[owner_page[b]] = 1'b1;
-      end
-    end
-  end
-
-  assign need = page_span(alloc_entry.first[10:7], alloc_entry.last[10:7]) & ~mapped;
+  assign allocate = wait_head != wait_tail;
+  assign need = wait_pages[wait_head[INFLIGHT_BITS-1:0]];
+  assign need_context = wait_context[wait_head[INFLIGHT_BITS-1:0]];
   assign need_first = need & (~need + 1'b1);
   assign unused_first = ~owner_valid & (owner_valid + 1'b1);
-  assign allocate = alloc_valid && need != '0;
-  assign alloc_advance = alloc_valid && need == '0;
+  assign alloc_pop = allocate && need == need_first;
 
   always_comb begin
     need_page = '0;
     for (int p = 0; p < PAGES; p++) begin
       if (need_first[p]) begin
         need_page = need_page | 4'(p);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_head <= '0;
+      wait_tail <= '0;
+    end else begin
+      if (alloc_push) begin
+        wait_tail <= wait_tail + 1'b1;
+      end
+      if (alloc_pop) begin
+        wait_head <= wait_head + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < INFLIGHT; i++) begin
+      if (alloc_push && wait_tail[INFLIGHT_BITS-1:0] == INFLIGHT_BITS'(i)) begin
+        wait_context[i] <= alloc_context;
+        wait_pages[i] <= alloc_pages;
+      end else if (allocate && wait_head[INFLIGHT_BITS-1:0] == INFLIGHT_BITS'(i)) begin
+        wait_pages[i] <= need & ~need_first;
       end
     end
   end
@@ -158,7 +180,7 @@ module reasm_pages
   always_ff @(posedge clk) begin
     for (int b = 0; b < PAGES; b++) begin
       if (allocate && unused_first[b]) begin
-        owner_context[b] <= alloc_entry.context_index;
+        owner_context[b] <= need_context;
         owner_page[b] <= need_page;
       end
     end

@@ -109,13 +109,62 @@ package reasm_pkg;
     return from_first & to_last;
   endfunction
 
+  // population count as a tree of adders
   function automatic logic [4:0] count_pages(input logic [PAGES-1:0] pages);
-    logic [4:0] count;
-    count = '0;
-    for (int i = 0; i < PAGES; i++) begin
-      count = count + {4'd0, pages[i]};
+    logic [7:0][1:0] pairs;
+    logic [3:0][2:0] quads;
+    logic [1:0][3:0] octets;
+    for (int i = 0; i < 8; i++) begin
+      pairs[i] = {1'b0, pages[2*i]} + {1'b0, pages[2*i+1]};
     end
-    return count;
+    for (int i = 0; i < 4; i++) begin
+      quads[i] = {1'b0, pairs[2*i]} + {1'b0, pairs[2*i+1]};
+    end
+    for (int i = 0; i < 2; i++) begin
+      octets[i] = {1'b0, quads[2*i]} + {1'b0, quads[2*i+1]};
+    end
+    return {1'b0, octets[0]} + {1'b0, octets[1]};
+  endfunction
+
+  // header and beat arithmetic is on the critical path, so it gets a parallel-prefix adder
+  // and carry-save steps rather than the ripple chain that synthesis builds from a plain sum
+  function automatic logic [16:0] fast_sum(input logic [16:0] a, input logic [16:0] b);
+    logic [16:0] propagate_bits;
+    logic [16:0] g;
+    logic [16:0] p;
+    logic [16:0] g_next;
+    logic [16:0] p_next;
+    propagate_bits = a ^ b;
+    g = a & b;
+    p = propagate_bits;
+    for (int d = 1; d < 17; d = d * 2) begin
+      g_next = g;
+      p_next = p;
+      for (int i = d; i < 17; i++) begin
+        g_next[i] = g[i] | (p[i] & g[i-d]);
+        p_next[i] = p[i] & p[i-d];
+      end
+      g = g_next;
+      p = p_next;
+    end
+    return propagate_bits ^ {g[15:0], 1'b0};
+  endfunction
+
+  function automatic logic [16:0] sum_of_three(input logic [16:0] a, input logic [16:0] b, input logic [16:0] c);
+    logic [16:0] save_bits;
+    logic [16:0] save_carry;
+    save_bits = a ^ b ^ c;
+    save_carry = {(a[15:0] & b[15:0]) | (a[15:0] & c[15:0]) | (b[15:0] & c[15:0]), 1'b0};
+    return fast_sum(save_bits, save_carry);
+  endfunction
+
+  function automatic logic [16:0] sum_of_four(input logic [16:0] a, input logic [16:0] b, input logic [16:0] c,
+                                              input logic [16:0] d);
+    logic [16:0] save_bits;
+    logic [16:0] save_carry;
+    save_bits = a ^ b ^ c;
+    save_carry = {(a[15:0] & b[15:0]) | (a[15:0] & c[15:0]) | (b[15:0] & c[15:0]), 1'b0};
+    return sum_of_three(save_bits, save_carry, d);
   endfunction
 
 endpackage

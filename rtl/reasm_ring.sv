@@ -17,7 +17,6 @@ module reasm_ring
   input  logic                           write_done,
   input  logic [INFLIGHT_BITS-1:0]       write_done_index,
 
-  input  logic                           alloc_advance,
   input  logic                           settle,
   input  logic                           pop,
 
@@ -32,8 +31,6 @@ module reasm_ring
   output logic                           write_valid,
   output fragment_t                      write_entry,
   output logic [INFLIGHT_BITS-1:0]       write_index,
-  output logic                           alloc_valid,
-  output fragment_t                      alloc_entry,
   output logic [CONTEXTS-1:0]            pending,
   output logic [CONTEXTS-1:0]            pending_behind,
   output logic [CONTEXTS-1:0]            unsettled_behind,
@@ -46,10 +43,8 @@ module reasm_ring
   logic [INFLIGHT_BITS:0]         tail_count;
   logic [INFLIGHT_BITS-1:0]       tail_index;
   logic [INFLIGHT_BITS-1:0]       write_pointer;
-  logic [INFLIGHT_BITS-1:0]       alloc_pointer;
   logic [INFLIGHT_BITS:0]         count;
   logic [INFLIGHT_BITS:0]         unwritten;
-  logic [INFLIGHT_BITS:0]         unallocated;
   verdict_t                       fend_verdict;
 
   assign fend_verdict.seen = 1'b1;
@@ -72,10 +67,8 @@ module reasm_ring
       tail_count <= '0;
       settle_count <= '0;
       write_pointer <= '0;
-      alloc_pointer <= '0;
       count <= '0;
       unwritten <= '0;
-      unallocated <= '0;
     end else begin
       if (push_valid) begin
         valid[tail_index] <= 1'b1;
@@ -91,12 +84,8 @@ module reasm_ring
       if (write_advance) begin
         write_pointer <= write_pointer + 1'b1;
       end
-      if (alloc_advance) begin
-        alloc_pointer <= alloc_pointer + 1'b1;
-      end
       count <= count + (INFLIGHT_BITS + 1)'(push_valid) - (INFLIGHT_BITS + 1)'(pop);
       unwritten <= unwritten + (INFLIGHT_BITS + 1)'(push_valid) - (INFLIGHT_BITS + 1)'(write_advance);
-      unallocated <= unallocated + (INFLIGHT_BITS + 1)'(push_valid) - (INFLIGHT_BITS + 1)'(alloc_advance);
     end
   end
 
@@ -120,9 +109,6 @@ module reasm_ring
   assign write_valid = unwritten != '0;
   assign write_entry = entry[write_pointer];
   assign write_index = write_pointer;
-
-  assign alloc_valid = unallocated != '0;
-  assign alloc_entry = entry[alloc_pointer];
 
   // entries are settled in order, so those from the settle pointer on are the unsettled ones
   always_comb begin

@@ -30,7 +30,7 @@ module reasm_timeout
     end else begin
       prescaler <= prescaler + 8'd1;
       if (prescaler == 8'hFF) begin
-        now <= now + 16'd1;
+        now <= 16'(fast_sum({1'b0, now}, 17'd1));
       end
     end
   end

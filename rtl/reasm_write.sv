@@ -35,7 +35,6 @@ module reasm_write
   logic [1:0]                     last_word;
   logic [INFLIGHT_BITS-1:0]       index;
 
-  logic [15:0]                    delta;
   logic [11:0]                    line;
   logic [11:0]                    line_next;
   logic [63:0]                    tail;
@@ -61,20 +60,24 @@ module reasm_write
   logic [63:0]                    flush_data;
   logic [3:0]                     low_extent;
 
-  // datagram offset of frame byte p is p + delta
-  assign delta = {2'b00, entry.first, 3'b000} - {8'd0, entry.l4_offset};
+  // datagram offset of frame byte p is p + delta, so beat k starts in line (32k + delta) / 32
+  logic [16:0]                    line_first;
+  logic [16:0]                    line_second;
+
+  assign line_first = sum_of_three({3'b000, entry.first, 3'b000}, ~{9'd0, entry.l4_offset}, 17'd33);
+  assign line_second = sum_of_three({3'b000, entry.first, 3'b000}, ~{9'd0, entry.l4_offset}, 17'd65);
 
   always_ff @(posedge clk) begin
     if (absorb_valid && absorb_beat.first) begin
       context_index <= entry.context_index;
-      shift <= delta[4:0];
+      shift <= {entry.first[1:0], 3'b000} - entry.l4_offset[4:0];
       first_line <= entry.first[10:2];
       first_word <= entry.first[1:0];
       last_line <= entry.last[10:2];
       last_word <= entry.last[1:0];
       index <= entry_index;
-      line <= 12'(signed'(delta[15:5])) + 12'd1;
-      line_next <= 12'(signed'(delta[15:5])) + 12'd2;
+      line <= line_first[16:5];
+      line_next <= line_second[16:5];
     end else if (absorb_valid) begin
       line <= line_next;
       line_next <= line_next + 12'd1;
