@@ -79,14 +79,14 @@ module flow_lookup
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
     logic entry_clk;
 
+    lookup_req_t value;
+
     palmas_clock_gate u_gate (
       .clk         (clk),
       .enable      ((req_valid && queue_write == i) || !rst_n),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
-
-    lookup_req_t value;
 
     always_ff @(posedge entry_clk) begin
       value <= req;
@@ -536,11 +536,18 @@ module flow_lookup
   assign key_cmd_rejected = way_in_use || duplicate;
   assign key_cmd_reason = way_in_use ? 2'd1 : 2'd2;
 
-  always_ff @(posedge clk) begin
-    if (data_access == ACCESS_COMMAND) begin
-      key_cmd_address <= rd_address[key_cmd.way];
-      key_cmd_word <= rd_word[key_cmd.way];
-    end
+  logic read_clk;
+
+  palmas_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (data_access == ACCESS_COMMAND || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    key_cmd_address <= rd_address[key_cmd.way];
+    key_cmd_word <= rd_word[key_cmd.way];
   end
 
   // request and disposition queues never overflow: egress holds ingress on
