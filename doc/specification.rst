@@ -87,8 +87,10 @@ Throughput and latency
 One lookup slot is four cycles, and each frame takes one slot, so one frame
 start every four cycles is line rate. The MAC never offers more, and
 ``mac_tready`` enforces the spacing. The read-check-write loop of a context
-takes four cycles, which is the slot, so updates of the same entry never
-overlap and need no forwarding.
+takes four cycles, which is the slot. A long frame probes at header time and
+updates after its last beat, so a credit return or a reassembled datagram of
+the same entry can fall in between. A pending context write is therefore
+forwarded to every later reader of its entry.
 
 The descriptor of a frame leaves at most 12 cycles after its last beat. The
 64-byte frame sets that limit because its headers end in its last beat. The
