@@ -1140,6 +1140,10 @@ module palmas_toe_tb;
         OP_DRAIN: drain(index, int'(a), c, d);
         OP_RESET: begin
           wait (mac_arrived == index);
+          // a core reset that cuts nothing comes after the deliveries counted before it
+          if (b == 8'd0 && c[1:0] == 2'b10) begin
+            while (!received_up_to(int'(d[15:0]), int'(d[31:16]))) @(posedge core_clk);
+          end
           hold_reset(int'(b), int'(a), c, d, index);
         end
         OP_WAIT: begin
