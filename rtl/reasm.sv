@@ -181,6 +181,9 @@ module reasm
   logic [CONTEXT_BITS-1:0]        commit_index;
   logic                           commit_bypass;
   datagram_key_t                  commit_key;
+  logic                           give_back;
+  logic [CONTEXT_BITS-1:0]        give_back_context;
+  logic [PAGES-1:0]               give_back_pages;
   logic                           bad_event;
   logic                           done_event;
   logic                           commit_abort_event;
@@ -213,6 +216,9 @@ module reasm
     .queue_index      (commit_index),
     .bypass_insert    (commit_bypass),
     .bypass_key       (commit_key),
+    .give_back        (give_back),
+    .give_back_context (give_back_context),
+    .give_back_pages  (give_back_pages),
     .bad_event        (bad_event),
     .done_event       (done_event),
     .abort_event      (commit_abort_event)
@@ -281,6 +287,9 @@ module reasm
     .alloc_push     (alloc_push),
     .alloc_context  (alloc_context),
     .alloc_pages    (alloc_pages),
+    .give_back      (give_back),
+    .give_back_context (give_back_context),
+    .give_back_pages (give_back_pages),
     .owner_valid    (owner_valid),
     .owner_context  (owner_context),
     .owner_page     (owner_page),

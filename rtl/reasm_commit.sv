@@ -34,6 +34,11 @@ module reasm_commit
   output logic                           bypass_insert,
   output datagram_key_t                  bypass_key,
 
+  // pages that a bad fragment took and no range still uses
+  output logic                           give_back,
+  output logic [CONTEXT_BITS-1:0]        give_back_context,
+  output logic [PAGES-1:0]               give_back_pages,
+
   output logic                           bad_event,
   output logic                           done_event,
   output logic                           abort_event
@@ -77,6 +82,7 @@ module reasm_commit
   logic                           keep_right;
   range_t                         left_piece;
   range_t                         right_piece;
+  logic [PAGES-1:0]               used_pages;
 
   logic                           apply;
   logic                           apply_settle;
@@ -93,6 +99,8 @@ module reasm_commit
   logic [SLOTS-1:0]               apply_second_slot;
   range_t                         apply_second_range;
   logic                           apply_abort;
+  logic [PAGES-1:0]               apply_unused;
+  logic [PAGES-1:0]               apply_claimed;
 
   // the settle pointer and the head move only in apply, so a step is loaded after it
   assign load = !loaded && !apply && (settle_ready || retire_bad);
@@ -173,6 +181,15 @@ module reasm_commit
     end
   end
 
+  always_comb begin
+    used_pages = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (selected.slot[s].valid) begin
+        used_pages = used_pages | page_span(selected.slot[s].first[10:7], selected.slot[s].last[10:7]);
+      end
+    end
+  end
+
   assign keep_left = holder_range.first < fragment.first;
   assign keep_right = fragment.last < holder_range.last;
   assign left_piece = {1'b1, holder_range.first, fragment.first - 11'd1};
@@ -208,6 +225,8 @@ module reasm_commit
       apply_second_slot <= (keep_left && keep_right) ? spare : '0;
       apply_second_range <= right_piece;
       apply_abort <= open && keep_left && keep_right && spare == '0;
+      apply_unused <= page_span(fragment.first[10:7], fragment.last[10:7]) & ~used_pages & selected.claimed;
+      apply_claimed <= selected.claimed & ~(page_span(fragment.first[10:7], fragment.last[10:7]) & ~used_pages);
     end
   end
 
@@ -254,6 +273,10 @@ module reasm_commit
       update.state_we = 1'b1;
       update.state = STATE_RELEASE;
     end
+    if (!apply_settle && !apply_release) begin
+      update.claimed_load = 1'b1;
+      update.claimed = apply_claimed;
+    end
   end
 
   // a good fragment leaves as soon as its data is written; a bad one after its context check
@@ -275,6 +298,11 @@ module reasm_commit
   end
 
   assign bypass_insert = abort_now;
+
+  // a context left empty gives back all its pages through the release instead
+  assign give_back = apply && !apply_settle && !apply_release && apply_unused != '0;
+  assign give_back_context = apply_index;
+  assign give_back_pages = apply_unused;
 
   assign bad_event = take_back;
   assign done_event = complete_now;

@@ -12,6 +12,10 @@ module reasm_pages
   input  logic [CONTEXT_BITS-1:0]        alloc_context,
   input  logic [PAGES-1:0]               alloc_pages,
 
+  input  logic                           give_back,
+  input  logic [CONTEXT_BITS-1:0]        give_back_context,
+  input  logic [PAGES-1:0]               give_back_pages,
+
   output logic [PAGES-1:0]               owner_valid,
   output logic [PAGES-1:0][CONTEXT_BITS-1:0] owner_context,
   output logic [PAGES-1:0][3:0]          owner_page,
@@ -167,13 +171,12 @@ module reasm_pages
           owner_valid[b] <= 1'b1;
         end else if (release_state == RELEASE_CLEAR && owner_context[b] == release_index) begin
           owner_valid[b] <= 1'b0;
+        end else if (give_back && owner_context[b] == give_back_context && give_back_pages[owner_page[b]]) begin
+          owner_valid[b] <= 1'b0;
         end
       end
-      if (release_state == RELEASE_CLEAR) begin
-        free_pages <= free_pages - pages_taken + release_count;
-      end else begin
-        free_pages <= free_pages - pages_taken;
-      end
+      free_pages <= free_pages - pages_taken + ((release_state == RELEASE_CLEAR) ? release_count : 5'd0)
+                    + (give_back ? count_pages(give_back_pages) : 5'd0);
     end
   end
 

@@ -490,11 +490,9 @@ module reasm_tb;
     m_events[EVENT_FRAG_ABSORBED]++;
     if (g.bad) begin
       m_events[EVENT_FRAG_BAD]++;
+      // the context and pages taken at header time are given back
       if (opened) begin
         m_open[c] = 1'b0;
-      end else begin
-        // pages taken at header time stay with the context
-        m_pages[c] |= span(first, last);
       end
       return FRAG_ABSORB;
     end
@@ -1036,6 +1034,26 @@ module reasm_tb;
     end_test();
   endtask
 
+  task automatic test_bad_pages();
+    datagram a;
+    datagram b;
+    datagram c;
+    start_test("bad_pages");
+    a = make_datagram(95, 32'hc0a8_0e01, 2'd0, 16'h9595, 1'b0, 9000);
+    b = make_datagram(96, 32'hc0a8_0e02, 2'd1, 16'h9696, 1'b1, 9000);
+    c = make_datagram(97, 32'hc0a8_0e03, 2'd2, 16'h9797, 1'b1, 200);
+    queue_fragment(make_fragment(a, 0, 8000, 1'b1));
+    queue_fragment(make_fragment(b, 0, 7168, 1'b1));
+    // the last free page goes to a bad fragment, which gives it back
+    queue_fragment(make_fragment(b, 7168, 1024, 1'b1, 5, 1'b1));
+    drain();
+    queue_fragment(make_fragment(c, 0, 96, 1'b1));
+    queue_fragment(make_fragment(c, 96, 104, 1'b0));
+    drain();
+    queue_fragment(make_fragment(b, 7168, 1024, 1'b1));
+    end_test();
+  endtask
+
   task automatic test_close();
     datagram a;
     datagram b;
@@ -1146,6 +1164,7 @@ module reasm_tb;
     if (which == "all" || which == "large") test_large();
     if (which == "all" || which == "reset") test_reset();
     if (which == "all" || which == "bad") test_bad();
+    if (which == "all" || which == "bad_pages") test_bad_pages();
     if (which == "all" || which == "close") test_close();
     if (which == "all" || which == "random") test_random(20);
     if (errors == 0) begin
