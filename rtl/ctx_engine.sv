@@ -136,7 +136,7 @@ module ctx_engine
   assign header_in.l4 = hdr.l4;
   assign header_in.vlan = hdr.vlan;
   assign header_in.fragment = hdr.fragment;
-  assign header_in.tcp_seq = (hdr.l4 == L4_TCP) ? hdr.tcp_seq : '0;
+  assign header_in.tcp_seq = (hdr.l4 == L4_TCP && !hdr.fragment) ? hdr.tcp_seq : '0;
   assign header_in.syn = hdr.l4 == L4_TCP && hdr.tcp_syn;
   assign header_in.fin = hdr.l4 == L4_TCP && hdr.tcp_fin;
   assign header_in.payload_length = hdr.ip_end - 16'(hdr.payload_offset);
