@@ -160,6 +160,28 @@ module reasm_pages
     release_update.state = STATE_FREE;
   end
 
+  // pages given back by a bad fragment are counted first and freed a cycle later
+  logic                           returning;
+  logic [CONTEXT_BITS-1:0]        returning_context;
+  logic [PAGES-1:0]               returning_pages;
+  logic [4:0]                     returning_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      returning <= 1'b0;
+    end else begin
+      returning <= give_back;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (give_back) begin
+      returning_context <= give_back_context;
+      returning_pages <= give_back_pages;
+      returning_count <= count_pages(give_back_pages);
+    end
+  end
+
   // owner table and free count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -171,12 +193,12 @@ module reasm_pages
           owner_valid[b] <= 1'b1;
         end else if (release_state == RELEASE_CLEAR && owner_context[b] == release_index) begin
           owner_valid[b] <= 1'b0;
-        end else if (give_back && owner_context[b] == give_back_context && give_back_pages[owner_page[b]]) begin
+        end else if (returning && owner_context[b] == returning_context && returning_pages[owner_page[b]]) begin
           owner_valid[b] <= 1'b0;
         end
       end
       free_pages <= free_pages - pages_taken + ((release_state == RELEASE_CLEAR) ? release_count : 5'd0)
-                    + (give_back ? count_pages(give_back_pages) : 5'd0);
+                    + (returning ? returning_count : 5'd0);
     end
   end
 
