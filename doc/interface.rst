@@ -391,7 +391,11 @@ An absorbed fragment that turns out not to be good is dropped, and its context
 is left as before, so a context that it opened is freed again. A good one adds
 its new bytes to the received length, merges its range with adjacent ones, and
 adds its data's one's-complement sum to the context's partial sum. A last
-fragment (MF clear) sets the total length.
+fragment (MF clear) sets the total length. A fragment is checked against every
+fragment absorbed before it, including one whose frame checks are still running
+(until a few cycles after that frame's last beat), and if that fragment then
+turns out not to be good, the fragments already checked against it keep their
+outcome.
 
 When the received length equals the total length, the datagram is looked up
 like a frame (ports and sequence from the first fragment's transport header),
