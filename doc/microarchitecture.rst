@@ -146,9 +146,9 @@ Line ``n`` is in bank ``n mod 2``, at address ``n / 2``. A line holds four
 64-bit words, one in each macro of its bank, so a fragment (offsets and lengths
 in multiples of 8 bytes) writes whole words. Because a beat of fragment data
 covers parts of two consecutive lines, it writes one line in each bank in the
-same cycle. Pages are 1 KB (32 lines). Each context maps the 16 pages of its
-datagram's first 16 KB to buffer pages through its own page table, and pages
-come from one free list.
+same cycle. Pages are 1 KB (32 lines). The 16 pages of a datagram's first
+16 KB map to buffer pages through one table kept by buffer page, in which each
+page records the context and the datagram page that own it.
 
 Front end
 ---------
@@ -488,6 +488,154 @@ when CMD is written. STATUS bit 1 is high while a request or its acknowledge is.
 
 ``fbus_stage`` is a 288-bit register on fab_clk, cleared while the fab reset is
 asserted.
+
+Reassembly
+----------
+
+``reasm`` checks each IPv4 fragment at header time, writes the data of those it
+absorbs into the buffer as they leave the decision chain, settles each absorbed
+fragment when its ``fend_t`` is in, and hands completed datagrams to lookup and
+the payload to ``egress``. The unit's own records are in ``reasm_pkg``, which is
+read after ``palmas_pkg``.
+
+.. table:: Reassembly modules
+
+   ============= ===============================================================
+   Module        Job
+   ============= ===============================================================
+   reasm_check   header-time check in three stages, bypass list
+   reasm_context one context's registers behind its own clock gate
+   reasm_ring    absorbed fragments from check to retire, with their verdicts
+   reasm_commit  settle and retire of the ring's fragments
+   reasm_pages   page table, page allocation and release, free page count
+   reasm_write   realignment of absorbed beats and buffer writes
+   reasm_read    buffer reads for deliveries
+   reasm_deliver delivery order, completion, rejoin, abort read-out
+   reasm_timeout age of the open contexts
+   ============= ===============================================================
+
+Contexts
+~~~~~~~~
+
+A context holds claims: the units (8 bytes) of every fragment absorbed into it,
+merged into at most four ranges at header time, before the fragment's verdict.
+A bad fragment's units leave the ranges again when its verdict is settled. The
+total comes with the claim of the last fragment, and the partial sum and
+``last_committed`` with its settle. Every other field is written when the
+context opens, so only the state is reset.
+
+.. table:: Registers of one context
+
+   ============== ==== =========================================================
+   Field          Bits Content
+   ============== ==== =========================================================
+   state          3    free, open, complete, abort, release
+   reason         3    abort reason of the read-out descriptors
+   key            51   source, local index, identification, one bit for UDP
+   ranges         92   four ranges, each valid, first and last unit (11 bits)
+   claimed        16   datagram pages claimed
+   total          15   total length in bytes
+   flags          2    last fragment claimed, last fragment settled
+   sum            16   partial one's-complement sum
+   opened         16   tick count at the opening
+   ============== ==== =========================================================
+
+That is 214 registers a context. The rest of the unit holds about 2,700, the
+largest parts being the ring, the write path's beat and line registers, the read
+line and the delivery's descriptor.
+
+Header-time check
+~~~~~~~~~~~~~~~~~
+
+The check runs in three stages, one cycle each, so that ``frag_valid`` is high
+exactly three cycles after ``hdr_valid``.
+
+.. table:: Check stages
+
+   ===== ======================================================================
+   Stage Work
+   ===== ======================================================================
+   a     candidate, key compare with every open context and the bypass list,
+         extent in units (a carry-save step and a parallel-prefix adder), the
+         malformed rules except the end past 65,535
+   b     ranges, claimed pages and total of the matched context: inside,
+         overlap, adjacency, ranges beyond, merged range, pages needed
+   c     decision in the order of the interface manual, context change, ring
+         and page queue pushes, ``frag_*`` registered
+   ===== ======================================================================
+
+The free context to open is chosen a cycle ahead, so one freed in that cycle is
+used a cycle later. A fragment two cycles behind one of the same datagram takes
+that one's context from the register of the last decision, which also holds
+whether it aborted. One cycle behind, the stage b data would miss the other's
+claim, so such a fragment is delivered whole. The header records of two
+fragments are at least two cycles apart, because frame starts are four cycles
+apart and a fragment's headers end in its second beat at the earliest, so this
+case cannot arise at the ports. A fragment that would be absorbed while the ring
+is full is delivered whole as well. The ring holds eight fragments, and the
+egress holds no more than five frames between first beat and descriptor.
+
+Settle and retire
+~~~~~~~~~~~~~~~~~
+
+The ring keeps the absorbed fragments in arrival order. A verdict that arrives
+while its fragment is still in the check stages travels with it. Fragments are
+settled in order, each once its verdict is in:
+
+* A good fragment adds its partial sum and, if it is the last fragment, sets
+  ``last_committed``. The datagram is complete when one range covers all units
+  up to the total and no later fragment of the context is unsettled.
+* A bad fragment gives its units back, which can split a range in two, and
+  clears the claimed total if it was the last fragment. A split that needs a
+  fifth range aborts the context with reason 3, and the bytes after the bad
+  fragment are not read out.
+
+A fragment retires once its data is written. A bad one then gives back the
+pages that it took and that no range uses, and a context that it leaves without
+ranges or fragments is released without a delivery. Each step is loaded from the
+ring, prepared from its context in a cycle in which stages b and c hold no
+fragment of that context, and applied. A step that gives back units also waits
+for a cycle without a fragment header in stage a. Aborts found at header time
+wait in a queue of their own until every fragment absorbed before them has
+settled, so deliveries follow the order of the fragments that caused them.
+
+Pages and buffer writes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The free page count counts pages not claimed by any context. The check claims
+the pages that a fragment needs and pushes their mask to a queue, from which one
+page a cycle is allocated ahead of the fragment's data. A context's release
+counts its claimed pages back and clears its table entries.
+
+An absorbed beat is rotated in 2-byte steps so that each byte sits at its
+position in the line: frame byte ``p`` lands at datagram offset
+``p + 8 * frag_offset - l4_offset``, and that offset is even. Each beat then
+writes the words of the line that it completes, from the word cut by the beat
+boundary on, and the words of the next line before the cut, one line in each
+bank. The cut word takes its leading bytes from the previous beat. A flush cycle
+after the last beat writes the cut word of the last line. Only words inside the
+fragment's units are written, and the first beat, which holds headers only,
+writes none. A read uses a cycle in which no word of its bank is written. Its
+data is registered into the output line when egress can take it and is read
+again otherwise.
+
+Deliveries
+~~~~~~~~~~
+
+Completed and aborted contexts wait in a queue, in order, and each waits until
+all of its fragments have retired. A complete datagram's first line gives the
+ports, the sequence, the flags, the header length and the UDP checksum field.
+The transport sum takes one term a cycle, and then ``rejoin`` and
+``dgram_info`` go out together. Only one datagram is between rejoin and
+``dgram_done`` at a time, so the context index in those records, which has
+three bits, is not used to find the context. The descriptor and lines follow,
+and the context is released. An aborted context delivers its ranges lowest
+first, each after a cycle that picks it and one that builds its descriptor.
+
+A 256-cycle prescaler advances a 16-bit tick count, which a context stamps when
+it opens. One context is probed a cycle, and an expired one aborts in a cycle
+in which stages b and c are empty and no commit step runs. A fragment in stage a
+that matched it is then treated as a bypass hit.
 
 Egress
 ------
