@@ -14,7 +14,7 @@ BENCH_RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wil
 BENCH_FILES := $(sort $(wildcard tb/models/*.sv)) $(BENCH_RTL) tb/palmas_toe_tb.sv
 BENCH_BINARY := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 
-.PHONY: bench bench-build bench-one bench-poppy
+.PHONY: bench bench-build bench-one bench-sim
 
 $(BENCH_BINARY): $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)
@@ -46,8 +46,8 @@ bench-one: $(BENCH_BINARY)
 	$(BENCH_BINARY) +test=$(TEST) +seed=$(BENCH_SEED) $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD_NS) \
 	  2>&1 | tee $(BENCH_DIR)/$(TEST).log; test $${PIPESTATUS[0]} -eq 0
 
-bench-poppy:
-	@test -n "$(TEST)" || { echo "bench-poppy needs TEST=run"; exit 1; }
+bench-sim:
+	@test -n "$(TEST)" || { echo "bench-sim needs TEST=run"; exit 1; }
 	@mkdir -p $(BENCH_DIR)/simulator
 	@printf '%s\n' $(abspath $(BENCH_FILES)) > $(BENCH_DIR)/simulator/files.f
 	$(call simulate,$(BENCH_DIR)/simulator/files.f,$(BENCH_TOP),$(BENCH_SEED),+test=$(TEST) +seed=$(BENCH_SEED) $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD_NS)) \
