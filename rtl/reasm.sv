@@ -69,6 +69,8 @@ module reasm
   logic [15:0]                    now;
   logic [CONTEXTS-1:0]            closing;
   logic [CONTEXTS-1:0]            aborting;
+  logic [CONTEXTS-1:0]            unsure;
+  logic [CONTEXTS-1:0]            refused;
   logic                           bypass_insert;
   datagram_key_t                  bypass_insert_key;
 
@@ -86,6 +88,8 @@ module reasm
     .now               (now),
     .closing           (closing),
     .aborting          (aborting),
+    .unsure            (unsure),
+    .refused           (refused),
     .bypass_insert     (bypass_insert),
     .bypass_insert_key (bypass_insert_key),
     .busy_a            (busy_a),
@@ -166,6 +170,8 @@ module reasm
     .pending          (pending),
     .pending_behind   (pending_behind),
     .unsettled_behind (unsettled_behind),
+    .unsure           (unsure),
+    .refused          (refused),
     .head_settled     (head_settled),
     .push_count       (push_count),
     .settle_count     (settle_count)

@@ -20,6 +20,10 @@ module reasm_check
   input  logic [CONTEXTS-1:0]            closing,
   input  logic [CONTEXTS-1:0]            aborting,
 
+  // contexts with fragments not yet settled whose verdict is not known good, or known bad
+  input  logic [CONTEXTS-1:0]            unsure,
+  input  logic [CONTEXTS-1:0]            refused,
+
   input  logic                           bypass_insert,
   input  datagram_key_t                  bypass_insert_key,
 
@@ -61,6 +65,9 @@ module reasm_check
   logic                           last_has_context;
   logic                           last_aborted;
   logic [CONTEXTS-1:0]            last_target;
+
+  // open contexts whose claimed ranges make the whole datagram with good fragments only
+  logic [CONTEXTS-1:0]            finished;
 
   verdict_t                       fend_verdict;
 
@@ -124,6 +131,10 @@ module reasm_check
   logic                           c_bypass;
   logic                           c_near;
   logic                           c_has_context;
+  logic                           c_after_c;
+  logic                           c_covered;
+  logic                           c_refused;
+  logic [4:0]                     c_span_count;
   logic [CONTEXTS-1:0]            c_select;
   logic                           c_duplicate;
   logic                           c_overlap;
@@ -153,7 +164,7 @@ module reasm_check
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      match_a[c] = contexts[c].state == STATE_OPEN && contexts[c].key == key_a;
+      match_a[c] = contexts[c].state == STATE_OPEN && !finished[c] && contexts[c].key == key_a;
     end
   end
 
@@ -247,6 +258,7 @@ module reasm_check
   logic [SLOTS-1:0]               write_slot_b;
   logic [PAGES-1:0]               span_b;
   logic [PAGES-1:0]               need_b;
+  logic                           covered_b;
 
   assign select_b = (b_after_c && last_has_context) ? last_target : b_match;
   assign has_context_b = select_b != '0;
@@ -311,6 +323,17 @@ module reasm_check
   assign span_b = page_span(b_first[10:7], b_last[10:7]);
   assign need_b = span_b & ~selected_b.claimed;
 
+  // the claimed ranges hold the datagram from byte 0 to its total length
+  always_comb begin
+    covered_b = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (selected_b.slot[s].valid && selected_b.slot[s].first == 11'd0
+          && selected_b.slot[s].last == 11'((selected_b.total - 15'd1) >> 3)) begin
+        covered_b = 1'b1;
+      end
+    end
+  end
+
   assign busy_b = b_candidate;
 
   always_ff @(posedge clk) begin
@@ -336,6 +359,10 @@ module reasm_check
     c_bypass <= b_bypass || (b_after_c && last_aborted);
     c_near <= b_near;
     c_has_context <= has_context_b;
+    c_after_c <= b_after_c;
+    c_covered <= covered_b && selected_b.last_claimed;
+    c_refused <= (refused & select_b) != '0;
+    c_span_count <= count_pages(span_b);
     c_select <= select_b;
     c_duplicate <= duplicate_b;
     c_overlap <= touch_b != '0 && !duplicate_b;
@@ -372,6 +399,10 @@ module reasm_check
   logic [2:0]                     reason;
   logic [1:0]                     disposition;
   logic [CONTEXT_BITS-1:0]        target_index;
+  logic                           c_finished;
+  logic                           joins;
+  logic [4:0]                     need;
+  logic [PAGES-1:0]               need_pages;
 
   // the free context to open is chosen a cycle ahead; one freed meanwhile waits a cycle
   logic [CONTEXTS-1:0]            free_next;
@@ -394,8 +425,15 @@ module reasm_check
     end
   end
 
+  // A fragment behind the one that completes its datagram, but ahead of that one's settle, finds
+  // the context finished and opens a new one, because fragments are handled in arrival order.
+  assign c_finished = c_has_context && c_covered && !c_refused && !c_after_c && (unsure & c_select) == '0;
+  assign joins = c_has_context && !c_finished;
+  assign need = joins ? c_need : c_span_count;
+  assign need_pages = joins ? c_need_pages : c_span;
+
   assign any_free = free_context != '0;
-  assign pages_ok = c_need <= free_pages;
+  assign pages_ok = need <= free_pages;
 
   always_comb begin
     absorb = 1'b0;
@@ -403,7 +441,7 @@ module reasm_check
     abort = 1'b0;
     reason = REASON_OVERLAP;
     if (c_candidate && !c_bypass && !c_malformed && !c_near) begin
-      if (c_has_context) begin
+      if (joins) begin
         if (c_duplicate) begin
           drop = 1'b1;
         end else if (c_overlap) begin
@@ -429,7 +467,7 @@ module reasm_check
     end
   end
 
-  assign open_now = absorb && !c_has_context;
+  assign open_now = absorb && !joins;
 
   always_comb begin
     if (absorb) begin
@@ -441,7 +479,7 @@ module reasm_check
     end
   end
 
-  assign target = !c_candidate ? '0 : c_has_context ? c_select : free_context;
+  assign target = !c_candidate ? '0 : joins ? c_select : free_context;
 
   always_comb begin
     target_index = '0;
@@ -454,7 +492,7 @@ module reasm_check
 
   always_comb begin
     update = '0;
-    if (absorb && !c_has_context) begin
+    if (absorb && !joins) begin
       update.state_we = 1'b1;
       update.state = STATE_OPEN;
       update.key_we = 1'b1;
@@ -472,7 +510,7 @@ module reasm_check
       update.opened_we = 1'b1;
       update.opened = now;
     end
-    if (absorb && c_has_context) begin
+    if (absorb && joins) begin
       update.slot_we = c_write_slot | c_clear_slot;
       for (int s = 0; s < SLOTS; s++) begin
         if (c_write_slot[s]) begin
@@ -507,10 +545,10 @@ module reasm_check
   assign push_fragment.last_fragment = c_last_fragment;
   assign push_fragment.l4_offset = c_l4_offset;
   assign push_verdict = (fend_valid && fend.frame_id == c_frame_id) ? fend_verdict : c_verdict;
-  assign pages_taken = absorb ? c_need : 5'd0;
-  assign alloc_push = absorb && c_need_pages != '0;
+  assign pages_taken = absorb ? need : 5'd0;
+  assign alloc_push = absorb && need_pages != '0;
   assign alloc_context = target_index;
-  assign alloc_pages = c_need_pages;
+  assign alloc_pages = need_pages;
 
   assign abort_valid = abort;
   assign abort_index = target_index;
@@ -532,6 +570,20 @@ module reasm_check
     last_has_context <= absorb || drop;
     last_aborted <= abort;
     last_target <= target;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finished <= '0;
+    end else begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (contexts[c].state != STATE_OPEN) begin
+          finished[c] <= 1'b0;
+        end else if (c_candidate && c_finished && c_select[c]) begin
+          finished[c] <= 1'b1;
+        end
+      end
+    end
   end
 
   // bypass list, oldest entry replaced

@@ -34,6 +34,8 @@ module reasm_ring
   output logic [CONTEXTS-1:0]            pending,
   output logic [CONTEXTS-1:0]            pending_behind,
   output logic [CONTEXTS-1:0]            unsettled_behind,
+  output logic [CONTEXTS-1:0]            unsure,
+  output logic [CONTEXTS-1:0]            refused,
   output logic                           head_settled,
   output logic [INFLIGHT_BITS:0]         push_count,
   output logic [INFLIGHT_BITS:0]         settle_count
@@ -111,19 +113,34 @@ module reasm_ring
   assign write_index = write_pointer;
 
   // entries are settled in order, so those from the settle pointer on are the unsettled ones
+  logic [INFLIGHT-1:0]            unsettled;
+
+  always_comb begin
+    for (int i = 0; i < INFLIGHT; i++) begin
+      unsettled[i] = valid[i] && {1'b0, INFLIGHT_BITS'(INFLIGHT_BITS'(i) - settle_index)} < tail_count - settle_count;
+    end
+  end
+
   always_comb begin
     pending = '0;
     pending_behind = '0;
     unsettled_behind = '0;
+    unsure = '0;
+    refused = '0;
     for (int i = 0; i < INFLIGHT; i++) begin
       if (valid[i]) begin
         pending[entry[i].context_index] = 1'b1;
         if (head_index != INFLIGHT_BITS'(i)) begin
           pending_behind[entry[i].context_index] = 1'b1;
         end
-        if ({1'b0, INFLIGHT_BITS'(INFLIGHT_BITS'(i) - settle_index)} < tail_count - settle_count
-            && settle_index != INFLIGHT_BITS'(i)) begin
+        if (unsettled[i] && settle_index != INFLIGHT_BITS'(i)) begin
           unsettled_behind[entry[i].context_index] = 1'b1;
+        end
+        if (unsettled[i] && !(verdict[i].seen && verdict[i].good)) begin
+          unsure[entry[i].context_index] = 1'b1;
+        end
+        if (unsettled[i] && verdict[i].seen && !verdict[i].good) begin
+          refused[entry[i].context_index] = 1'b1;
         end
       end
     end
