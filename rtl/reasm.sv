@@ -59,6 +59,9 @@ module reasm
   fragment_t                      push_fragment;
   verdict_t                       push_verdict;
   logic [4:0]                     pages_taken;
+  logic                           alloc_push;
+  logic [CONTEXT_BITS-1:0]        alloc_context;
+  logic [PAGES-1:0]               alloc_pages;
   logic                           check_abort;
   logic [CONTEXT_BITS-1:0]        check_abort_index;
   logic                           absorb_event;
@@ -133,9 +136,6 @@ module reasm
   logic                           write_valid;
   fragment_t                      write_entry;
   logic [INFLIGHT_BITS-1:0]       write_index;
-  logic                           alloc_push;
-  logic [CONTEXT_BITS-1:0]        alloc_context;
-  logic [PAGES-1:0]               alloc_pages;
   logic [CONTEXTS-1:0]            pending;
   logic [CONTEXTS-1:0]            pending_behind;
   logic [CONTEXTS-1:0]            unsettled_behind;

@@ -762,6 +762,17 @@ module reasm_tb;
     end
   end
 
+  // control outputs are never unknown once the reset has acted
+  int reset_cycles = 0;
+
+  always @(posedge clk) begin
+    reset_cycles <= rst_n ? reset_cycles : reset_cycles + 1;
+    if (rst_n && reset_cycles > 0 && $isunknown({frag_valid, rejoin_valid, dgram_info_valid, reasm_dsc_valid,
+                                                 reasm_line_valid, events})) begin
+      fail("unknown control output");
+    end
+  end
+
   // events
   always @(posedge clk) begin
     if (rst_n) begin
