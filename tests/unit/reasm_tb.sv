@@ -1068,6 +1068,7 @@ module reasm_tb;
   task automatic test_close();
     datagram a;
     datagram b;
+    datagram c;
     start_test("close");
     // frames four cycles apart whose header records come two cycles apart, as after long headers
     a = make_datagram(100, 32'hc0a8_0d01, 2'd0, 16'ha0a0, 1'b1, 96);
@@ -1082,6 +1083,13 @@ module reasm_tb;
       queue_fragment(make_fragment(a, 0, 8, 1'b1), 4, (i % 2 == 0) ? 2 : 0);
       queue_fragment(make_fragment(b, 0, 24, 1'b1), 4, (i % 2 == 0) ? 2 : 0);
     end
+    drain();
+    // an abort and a fragment of the same datagram two cycles later
+    c = make_datagram(102, 32'hc0a8_0d03, 2'd2, 16'ha2a2, 1'b1, 64);
+    queue_fragment(make_fragment(c, 0, 16, 1'b1), 4, 2);
+    queue_fragment(make_fragment(c, 8, 16, 1'b1), 4, 2);
+    queue_fragment(make_fragment(c, 24, 8, 1'b1), 4, 0);
+    queue_fragment(make_fragment(c, 32, 32, 1'b0), 4, 2);
     end_test();
   endtask
 
