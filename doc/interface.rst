@@ -479,7 +479,9 @@ register are in ascending order of significance: DATA0, DATA4, DATA6, RESULT0,
 RESULT4 and RESULT6 hold bits 31:0 of the address, key word and context.
 
 The write response of CMD comes once the command has taken effect: OKAY, or
-SLVERR when a core reset caught it. A frame whose first beat is accepted after
+SLVERR when a core reset caught it. A core reset catches a command when it
+asserts after the slave has taken the write to CMD and before the write
+response has been given. A frame whose first beat is accepted after
 that response sees the command. For frames already inside the block the order
 is free. A credit return that meets a packet's update of the same entry is
 added to it, so credit is never lost.
