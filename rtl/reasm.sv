@@ -73,7 +73,6 @@ module reasm
   logic [CONTEXTS-1:0]            closing;
   logic [CONTEXTS-1:0]            aborting;
   logic [CONTEXTS-1:0]            unsure;
-  logic [CONTEXTS-1:0]            refused;
   logic                           bypass_insert;
   datagram_key_t                  bypass_insert_key;
 
@@ -92,7 +91,6 @@ module reasm
     .closing           (closing),
     .aborting          (aborting),
     .unsure            (unsure),
-    .refused           (refused),
     .bypass_insert     (bypass_insert),
     .bypass_insert_key (bypass_insert_key),
     .busy_a            (busy_a),
@@ -171,7 +169,6 @@ module reasm
     .pending_behind   (pending_behind),
     .unsettled_behind (unsettled_behind),
     .unsure           (unsure),
-    .refused          (refused),
     .head_settled     (head_settled),
     .push_count       (push_count),
     .settle_count     (settle_count)

@@ -20,9 +20,8 @@ module reasm_check
   input  logic [CONTEXTS-1:0]            closing,
   input  logic [CONTEXTS-1:0]            aborting,
 
-  // contexts with fragments not yet settled whose verdict is not known good, or known bad
+  // contexts with a fragment not yet settled whose verdict is not known good
   input  logic [CONTEXTS-1:0]            unsure,
-  input  logic [CONTEXTS-1:0]            refused,
 
   input  logic                           bypass_insert,
   input  datagram_key_t                  bypass_insert_key,
@@ -133,7 +132,7 @@ module reasm_check
   logic                           c_has_context;
   logic                           c_after_c;
   logic                           c_covered;
-  logic                           c_refused;
+  logic                           c_unsure;
   logic [4:0]                     c_span_count;
   logic [CONTEXTS-1:0]            c_select;
   logic                           c_duplicate;
@@ -323,13 +322,20 @@ module reasm_check
   assign span_b = page_span(b_first[10:7], b_last[10:7]);
   assign need_b = span_b & ~selected_b.claimed;
 
-  // the claimed ranges hold the datagram from byte 0 to its total length
+  // With the last fragment claimed, no range goes past the total and one ends there, so a
+  // lone range from unit 0 holds the whole datagram. That avoids a subtract on this path.
   always_comb begin
     covered_b = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (selected_b.slot[s].valid && selected_b.slot[s].first == 11'd0
-          && selected_b.slot[s].last == 11'((selected_b.total - 15'd1) >> 3)) begin
+      if (selected_b.slot[s].valid && selected_b.slot[s].first == 11'd0) begin
         covered_b = 1'b1;
+      end
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int t = s + 1; t < SLOTS; t++) begin
+        if (selected_b.slot[s].valid && selected_b.slot[t].valid) begin
+          covered_b = 1'b0;
+        end
       end
     end
   end
@@ -361,7 +367,7 @@ module reasm_check
     c_has_context <= has_context_b;
     c_after_c <= b_after_c;
     c_covered <= covered_b && selected_b.last_claimed;
-    c_refused <= (refused & select_b) != '0;
+    c_unsure <= (unsure & select_b) != '0;
     c_span_count <= count_pages(span_b);
     c_select <= select_b;
     c_duplicate <= duplicate_b;
@@ -427,7 +433,8 @@ module reasm_check
 
   // A fragment behind the one that completes its datagram, but ahead of that one's settle, finds
   // the context finished and opens a new one, because fragments are handled in arrival order.
-  assign c_finished = c_has_context && c_covered && !c_refused && !c_after_c && (unsure & c_select) == '0;
+  // The verdicts are sampled in stage b, which the verdict of the frame before is in time for.
+  assign c_finished = c_has_context && c_covered && !c_unsure && !c_after_c;
   assign joins = c_has_context && !c_finished;
   assign need = joins ? c_need : c_span_count;
   assign need_pages = joins ? c_need_pages : c_span;

@@ -35,7 +35,6 @@ module reasm_ring
   output logic [CONTEXTS-1:0]            pending_behind,
   output logic [CONTEXTS-1:0]            unsettled_behind,
   output logic [CONTEXTS-1:0]            unsure,
-  output logic [CONTEXTS-1:0]            refused,
   output logic                           head_settled,
   output logic [INFLIGHT_BITS:0]         push_count,
   output logic [INFLIGHT_BITS:0]         settle_count
@@ -126,7 +125,6 @@ module reasm_ring
     pending_behind = '0;
     unsettled_behind = '0;
     unsure = '0;
-    refused = '0;
     for (int i = 0; i < INFLIGHT; i++) begin
       if (valid[i]) begin
         pending[entry[i].context_index] = 1'b1;
@@ -138,9 +136,6 @@ module reasm_ring
         end
         if (unsettled[i] && !(verdict[i].seen && verdict[i].good)) begin
           unsure[entry[i].context_index] = 1'b1;
-        end
-        if (unsettled[i] && verdict[i].seen && !verdict[i].good) begin
-          refused[entry[i].context_index] = 1'b1;
         end
       end
     end
