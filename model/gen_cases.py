@@ -855,8 +855,8 @@ def run_reset_core():
     case.send_partial(traffic.established(flows[0], 1000), 3)
     case.reset(DOMAIN_CORE, cycles=10, cut=True)
     case.early()
-    case.read(pm.REG_ID, note="cfg register in the first cycle after the reset")
-    case.read(pm.REG_COUNTERS, note="core-bound: waits for the table clear")
+    case.read(pm.REG_COUNTERS, note="core-bound in the first cycle: waits for the table clear")
+    case.read(pm.REG_ID)
     case.poll_ready()
 
     case.mark("core reset with a context half full and a command in flight")
@@ -874,16 +874,15 @@ def run_reset_core():
     for index, value in enumerate(entry_data(busy)):
         case.write(pm.REG_DATA + 4 * index, value)
     case.drain()
-    # long frames of one flow hold its bucket and way from probe to update, so an
-    # INSTALL there waits behind them and the reset after the third one catches it
+    # the INSTALL goes out once the third long frame is offered, and the reset asserts as
+    # soon as the slave takes it, so its response is still outstanding
     for _ in range(3):
         case.send(traffic.established(busy, 1500), note="holds the entry")
-    case.wait(60)
     case.write(pm.REG_CMD, busy.bucket << 8 | busy.way << 4 | pm.OP_INSTALL, expect=pm.SLVERR,
                note="INSTALL on the busy entry, caught by the core reset")
     case.reset(DOMAIN_CORE, cycles=6, cut=True)
-    case.early()
-    case.read(pm.REG_COUNTERS, note="core-bound in the first cycle: waits for the clear")
+    # the slave answers the caught INSTALL before it takes another transfer
+    case.read(pm.REG_COUNTERS)
     case.poll_ready()
 
     case.mark("install in the first cycle after a core reset")
@@ -892,6 +891,8 @@ def run_reset_core():
         fr.mapped(fresh.remote), fr.mapped(fresh.local), 7778, 80)) & 0xFF
     for index, value in enumerate(entry_data(fresh)):
         case.write(pm.REG_DATA + 4 * index, value)
+    # the DATA writes end before the reset, so the register thread is free in its first cycle
+    case.drain()
     case.reset(DOMAIN_CORE, cycles=4)
     case.early()
     case.write(pm.REG_CMD, bucket << 8 | pm.OP_INSTALL,

@@ -213,6 +213,7 @@ module palmas_toe_tb;
   bit mac_mid_frame = 1'b0;
   bit mac_skip = 1'b0;
   bit early_requested = 1'b0;
+  int cut_transfer = -1;
 
   // host readiness
   bit pay_random = 1'b0;
@@ -250,6 +251,8 @@ module palmas_toe_tb;
   logic [31:0] axi_result_data = '0;
   logic [1:0] axi_result_response = '0;
   bit axi_aborted = 1'b0;
+  bit axi_early = 1'b0;
+  bit axi_taken = 1'b0;
 
   // masked payload for the stability check
   logic [255:0] pay_kept_data;
@@ -613,6 +616,7 @@ module palmas_toe_tb;
     int low_ps;
     void'($value$plusargs("period_ns=%f", core_period));
     period_ps = $rtoi(core_period * 1000.0 + 0.5);
+    core_period = period_ps / 1000.0;
     high_ps = period_ps / 2;
     low_ps = period_ps - high_ps;
     #((low_ps / 2) * 1ps);
@@ -828,6 +832,10 @@ module palmas_toe_tb;
     end
     axi_active = 1'b1;
     if (trace) $display("cycle %0d: %s: issued, data 0x%08h", core_cycle, what, axi_data);
+    if (axi_early && $realtime - reset_release_time > 2.0 * core_period + 0.001) begin
+      fail($sformatf("%s: issued %0.3f ns after the reset ended, not in the first cfg cycle", what,
+                     $realtime - reset_release_time));
+    end
 
     while (!response_seen && !aborted) begin
       bit in_reset;
@@ -881,6 +889,7 @@ module palmas_toe_tb;
           data_done = 1'b1;
           axil_wvalid = 1'b0;
         end
+        axi_taken = address_done && (data_done || !axi_write);
         if (!response_seen) begin
           if (axi_write) axil_bready = !stalls || next_random(response_state) % 100 >= stall_percent;
           else axil_rready = !stalls || next_random(response_state) % 100 >= stall_percent;
@@ -926,13 +935,8 @@ module palmas_toe_tb;
   task automatic start_transfer(int index, bit write, logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
                                 logic [1:0] response, logic [31:0] mask, bit poll);
     wait (!axi_busy);
-    if (early_requested) begin
-      real late = $realtime - reset_release_time;
-      if (late > 2.0 * core_period + 0.001) begin
-        $display("note: event %0d issued %0.3f ns after the reset ended, not in the first cfg cycle", index, late);
-      end
-      early_requested = 1'b0;
-    end
+    axi_early = early_requested;
+    early_requested = 1'b0;
     axi_event = index;
     axi_write = write;
     axi_address = address;
@@ -941,6 +945,7 @@ module palmas_toe_tb;
     axi_expected_response = response;
     axi_mask = mask;
     axi_poll = poll;
+    axi_taken = 1'b0;
     axi_busy = 1'b1;
     axi_request = 1'b1;
   endtask
@@ -1016,14 +1021,42 @@ module palmas_toe_tb;
 
   // control thread
 
+  // a transfer right before a reset, with at most a WAIT between them, is the one that it cuts
+  function automatic int reset_behind(int index);
+    int next = index + 1;
+    if (next < event_count && events[next][351:344] == OP_WAIT) next++;
+    if (next < event_count && events[next][351:344] == OP_RESET) return next;
+    return -1;
+  endfunction
+
+  // both threads at the reset, and for a core reset that cuts nothing, the counted deliveries received
+  task automatic reset_ready(int index);
+    logic [7:0] domain = events[index][327:320];
+    logic [31:0] c = events[index][319:288];
+    logic [31:0] d = events[index][287:256];
+    wait (mac_arrived == index);
+    if (domain == 8'd0 && c[1:0] == 2'b10) begin
+      while (!received_up_to(int'(d[15:0]), int'(d[31:16]))) @(posedge core_clk);
+    end
+  endtask
+
   task automatic hold_reset(int domain, int cycles, logic [31:0] c, logic [31:0] d, int index);
     int held = cycles > 0 ? cycles : 1;
+
+    // the reset catches the transfer in progress once its request is taken, before its response
+    if (axi_busy) wait (axi_taken || !axi_busy);
+    if (trace && cut_transfer >= 0) begin
+      $display("cycle %0d: event %0d: reset behind event %0d, its response %s", core_cycle, index, cut_transfer,
+               axi_busy ? "outstanding" : "given");
+    end
+    cut_transfer = -1;
+
     if (domain == 0) begin
-      core_drive_point();
+      if ($realtime != core_fall_time) core_drive_point();
       core_rst_n = 1'b0;
       mac_reset_pending = 1'b1;
     end else if (domain == 1) begin
-      cfg_drive_point();
+      if ($realtime != core_fall_time || cfg_clk !== 1'b0) cfg_drive_point();
       cfg_rst_n = 1'b0;
     end else if (domain == 2) begin
       @(negedge fab_clk);
@@ -1135,15 +1168,18 @@ module palmas_toe_tb;
       automatic logic [31:0] d = event_word[287:256];
       control_index = index;
       case (op)
-        OP_WRITE: start_transfer(index, 1'b1, a[11:0], c, b[3:0], d[1:0], '1, 1'b0);
-        OP_READ: start_transfer(index, 1'b0, a[11:0], c, 4'h0, b[1:0], d, 1'b0);
+        OP_WRITE, OP_READ: begin
+          automatic int reset_index = reset_behind(index);
+          if (reset_index >= 0) begin
+            reset_ready(reset_index);
+            cut_transfer = index;
+          end
+          if (op == OP_WRITE) start_transfer(index, 1'b1, a[11:0], c, b[3:0], d[1:0], '1, 1'b0);
+          else start_transfer(index, 1'b0, a[11:0], c, 4'h0, b[1:0], d, 1'b0);
+        end
         OP_DRAIN: drain(index, int'(a), c, d);
         OP_RESET: begin
-          wait (mac_arrived == index);
-          // a core reset that cuts nothing comes after the deliveries counted before it
-          if (b == 8'd0 && c[1:0] == 2'b10) begin
-            while (!received_up_to(int'(d[15:0]), int'(d[31:16]))) @(posedge core_clk);
-          end
+          reset_ready(index);
           hold_reset(int'(b), int'(a), c, d, index);
         end
         OP_WAIT: begin
