@@ -58,6 +58,7 @@ class Case:
         self.markers = 0
         self.frames_since_barrier = False
         self.command_pending = False
+        self.counter_read = False
         self.cut_remainder = []
 
     def note(self, text):
@@ -69,7 +70,7 @@ class Case:
     # MAC side
 
     def send(self, frame, tuser=False, idle=0, note="", barrier_ok=True):
-        if self.command_pending:
+        if self.command_pending or self.counter_read:
             self.drain()
         if self.model.datagram_entries and self.model.peek_entry(frame) in self.model.datagram_entries:
             self.drain()
@@ -92,7 +93,7 @@ class Case:
 
     def send_partial(self, frame, count, note=""):
         """Offers the first beats of a frame and keeps the rest for after a core reset."""
-        if self.command_pending:
+        if self.command_pending or self.counter_read:
             self.drain()
         self.note("cut frame: %d bytes, %d beats before the reset%s"
                   % (len(frame), count, ", " + note if note else ""))
@@ -125,8 +126,11 @@ class Case:
         return response
 
     def read(self, address, mask=FULL, note="", expect=None):
-        if pm.REG_COUNTERS <= address and self.frames_since_barrier:
-            self.drain()
+        if pm.REG_COUNTERS <= address:
+            # counters move with every frame, so none may pass until the read is answered
+            if self.frames_since_barrier:
+                self.drain()
+            self.counter_read = True
         value, response = self.model.read(address)
         if expect is not None:
             value, response = expect
@@ -155,6 +159,7 @@ class Case:
         self.model.advance(extra + 40)
         self.frames_since_barrier = False
         self.command_pending = False
+        self.counter_read = False
 
     def counts(self):
         return len(self.model.reasm_out) << 16 | len(self.model.frame_out)
@@ -197,6 +202,7 @@ class Case:
         self.model.barrier()
         self.frames_since_barrier = False
         self.command_pending = False
+        self.counter_read = False
 
     # output files
 
