@@ -24,18 +24,47 @@ def remote(index, version=4):
     return A("2001:db8:ff::%x" % (index + 1))
 
 
-# sustained: 64-byte frames of one flow back to back, credit returns between them
+# sustained: lone 64-byte frames in every start phase, then frames back to back with
+# credit returns between them
+
+# lone frame starts are 24 to 27 cycles apart in turn, so both the spacing and the running
+# sum take every residue modulo 4 six times, and starts fall in every phase of any grid
+LONE_SPACING = [24 + step % 4 for step in range(24)]
+
+
+def start_phases(spacing):
+    relative = [0] * 4
+    absolute = [0] * 4
+    position = 0
+    for distance in spacing:
+        relative[distance % 4] += 1
+        position += distance
+        absolute[position % 4] += 1
+    return relative, absolute
+
 
 def run_sustained():
-    case = Case("sustained", "back-to-back 64-byte TCP/IPv4 frames of one flow")
+    case = Case("sustained", "lone 64-byte TCP/IPv4 frames, then back to back, of one flow")
     setup(case)
     flow = Flow("10.1.0.2", 0, 40000, 80, rcv_next=0x10000000, credit=1400, queue=3, tag=0x101)
     install(case, flow)
     case.drain()
-    case.mark("traffic")
 
-    frames = 200
     payload = 6
+    relative, absolute = start_phases(LONE_SPACING)
+    assert min(relative) == min(absolute) == 6, (relative, absolute)
+    case.note("lone frames, starts %s cycles apart" % " ".join(str(d) for d in LONE_SPACING))
+    case.send(flow.segment_frame(case.model, fr.pattern(payload, 0)), note="lone")
+    for number, distance in enumerate(LONE_SPACING, 1):
+        # two beats, then the idle cycles up to the next start
+        case.send(flow.segment_frame(case.model, fr.pattern(payload, number)), idle=distance - 2,
+                  note="lone, %d cycles after the start before it" % distance)
+    case.drain()
+    credit(case, flow, (len(LONE_SPACING) + 1) * payload)
+    case.drain()
+
+    case.mark("back to back")
+    frames = 200
     for number in range(frames):
         if number and number % 32 == 0:
             # the register thread runs beside the beats, so each return lands in another phase
@@ -44,8 +73,8 @@ def run_sustained():
         frame = flow.segment_frame(case.model, fr.pattern(payload, number))
         assert len(frame) == 64
         case.send(frame, note="in sequence")
+    case.mark("end of back to back")
     case.drain()
-    case.mark("final credit")
     read_flow(case, flow)
     return case
 

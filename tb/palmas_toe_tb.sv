@@ -16,6 +16,10 @@ module palmas_toe_tb;
   localparam int CLEAR_CYCLES = 256;
   localparam int POLL_LIMIT = 2000;
 
+  // interface figures, in core cycles
+  localparam int START_SPACING = 4;
+  localparam int LATENCY_LIMIT = 12;
+
   // event operations
   localparam logic [7:0] OP_BEAT = 8'h01;
   localparam logic [7:0] OP_WRITE = 8'h02;
@@ -184,12 +188,17 @@ module palmas_toe_tb;
 
   // mac side
   int frames_started = 0;
-  int first_start_cycle = 0;
-  int last_start_cycle = 0;
   bit mac_in_frame = 1'b0;
   int frame_end_cycles [$];
   int descriptor_latency = 0;
   int quiet_cycles = 0;
+
+  // throughput window, opened by the mac thread at MARK 1 and closed at MARK 2
+  bit window_open = 1'b0;
+  bit window_closed = 1'b0;
+  int window_frames = 0;
+  int window_first_start = 0;
+  int window_last_start = 0;
 
   // reset tracking, consecutive edges with the port low or high
   int core_low_edges = 0;
@@ -551,6 +560,10 @@ module palmas_toe_tb;
     if (measure_figures && queue == FRAME_QUEUE && frame_end_cycles.size() > 0) begin
       int latency = edge_cycle - frame_end_cycles.pop_front();
       if (latency > descriptor_latency) descriptor_latency = latency;
+      if (latency > LATENCY_LIMIT) begin
+        fail($sformatf("frame delivery %0d: descriptor %0d cycles after the last beat, more than %0d",
+                       index, latency, LATENCY_LIMIT));
+      end
     end
 
     match_payload();
@@ -703,9 +716,16 @@ module palmas_toe_tb;
     if (mac_accept) begin
       progress_cycle = core_cycle;
       if (!mac_in_frame) begin
-        if (frames_started == 0) first_start_cycle = edge_cycle;
-        last_start_cycle = edge_cycle;
         frames_started++;
+        if (window_open) begin
+          if (window_frames > 0 && edge_cycle - window_last_start > START_SPACING) begin
+            fail($sformatf("frame %0d started %0d cycles after the one before it in the back-to-back section",
+                           frames_started, edge_cycle - window_last_start));
+          end
+          if (window_frames == 0) window_first_start = edge_cycle;
+          window_last_start = edge_cycle;
+          window_frames++;
+        end
       end
       mac_in_frame = !mac_tlast;
       if (mac_tlast && measure_figures) frame_end_cycles.push_back(edge_cycle);
@@ -1012,6 +1032,13 @@ module palmas_toe_tb;
             mac_mid_frame = 1'b0;
           end
         end
+      end else if (op == OP_MARK) begin
+        // every beat before the mark has been taken, so the window holds whole frames
+        if (event_word[343:328] == 16'd1 && measure_figures) window_open = 1'b1;
+        if (event_word[343:328] == 16'd2 && window_open) begin
+          window_open = 1'b0;
+          window_closed = 1'b1;
+        end
       end else if (op == OP_END) begin
         mac_arrived = index;
         mac_finished = 1'b1;
@@ -1119,8 +1146,11 @@ module palmas_toe_tb;
     $display("register transfers checked: %0d, %0d ended by a cfg reset", transfers_checked, transfers_cut);
     $display("frames started at the mac: %0d, beats abandoned at resets: %0d", frames_started, beats_abandoned);
     if (measure_figures) begin
-      if (frames_started < 2) fail("the figures need at least two frames");
-      $display("FIGURE cycles_per_packet %0.2f", real'(last_start_cycle - first_start_cycle) / real'(frames_started - 1));
+      if (!window_closed || window_frames < 2) begin
+        fail($sformatf("the figures need MARK 1 and MARK 2 around at least two frames, found %0d", window_frames));
+      end
+      $display("frames between MARK 1 and MARK 2: %0d", window_frames);
+      $display("FIGURE cycles_per_packet %0.2f", real'(window_last_start - window_first_start) / real'(window_frames - 1));
       $display("FIGURE descriptor_latency %0d", descriptor_latency);
     end
     $display("FIGURE cycles %0d", core_cycle);
