@@ -411,10 +411,11 @@ cycles, 0 for never) aborts with reason timeout. The age is counted from the
 opening of the context on a free-running 256-cycle tick, so the abort comes
 between timeout minus one and timeout units after the first fragment.
 
-A completed or aborted context matches no later fragment. A context counts as
-completed as soon as the fragment that completes it is absorbed, even while
-that fragment's frame checks are still running, so the next fragment of the
-same datagram opens a new context. Its context and
+A completed or aborted context matches no later fragment. The frame checks of
+a fragment end before the next frame's headers are checked, so a fragment
+always sees whether the fragment before it completed its datagram, and a
+fragment of the same datagram that follows the completing one opens a new
+context. Its context and
 pages are free again once its deliveries have left, so a fragment that arrives
 before then can still find them taken.
 
