@@ -52,7 +52,10 @@ Testbench structure
 The testbench reads ``events.hex`` and hands each event to one of two threads,
 which take their events in file order. The MAC thread offers the BEAT events.
 The register thread takes every other event. DRAIN and RESET synchronize the
-two threads.
+two threads. The register thread does not wait for the response of a transfer
+that it has issued. It goes on with the events after it and waits for the
+response only before its next AXI4-Lite event, a DRAIN or the end of the run.
+A POLL waits for each of its reads.
 
 Expected deliveries are held in two queues, one filled from ``frame_out.hex``
 and one from ``reasm_out.hex``. A received descriptor must equal the head of the
@@ -61,6 +64,62 @@ fixes the queue that the next payload packet must match, because payload
 packets leave in descriptor order, and a payload may come before or after its
 descriptor. Any mismatch, extra output or missing output is ``BENCH FAIL`` with
 the delivery number.
+
+.. table:: Plusargs
+
+   ============== ================================================================
+   Plusarg        Use
+   ============== ================================================================
+   +test=NAME     the run, read from ``tests/cases/NAME/``
+   +seed=N        seeds the random ``pay_tready`` and ``dsc_tready`` of READY,
+                  the random ``axil_bready`` and ``axil_rready`` under READY,
+                  and the ``fbus_in`` traffic (default 1)
+   +trace         prints each register transfer (issued, address taken,
+                  response), each reset, each drain, each last beat taken and
+                  each delivery, with its core cycle
+   +period_ns=T   core_clk period in ns (default 0.8695), cfg_clk is half of it
+   ============== ================================================================
+
+Checks
+~~~~~~
+
+Every check stops the run with ``BENCH FAIL`` and the event, delivery or cycle
+where it failed. A run passes when its last line is ``BENCH PASS``.
+
+.. table:: Testbench checks
+
+   ================== ===========================================================
+   Check              Condition
+   ================== ===========================================================
+   descriptors        each descriptor equals the head of the frame or the
+                      reassembly queue
+   payloads           each beat equals the expected beat of the oldest
+                      descriptor still owed a payload, ``pay_tkeep`` is
+                      contiguous, all ones except on the last beat
+   stream rules       ``pay_*`` and ``dsc_*`` hold while valid and not ready
+   completeness       every expected delivery arrives and nothing follows
+                      the last one
+   register responses BRESP, RRESP and RDATA under the mask, no response
+                      before the request is taken or without a transfer, and
+                      a response held until it is taken
+   core reset         ``mac_tready``, ``pay_tvalid`` and ``dsc_tvalid`` low
+                      while it is asserted, ``mac_tready`` low for the 256
+                      cycles of the clear, no core-bound transfer taken in
+                      either
+   cfg reset          AWREADY, WREADY, ARREADY, BVALID and RVALID low while it
+                      is asserted
+   pass-through       ``fbus_out`` is ``fbus_in`` of the previous fab_clk edge,
+                      and zero while the fab reset is asserted
+   unknown values     no X on the handshake outputs once out of reset
+   EARLY              the access goes out in the first cfg_clk cycle after the
+                      reset
+   sustained figures  frame starts between MARK 1 and MARK 2 at most four cycles
+                      apart, and every descriptor at most 12 cycles after its
+                      frame's last beat
+   watchdogs          20,000 core cycles without progress, a run past
+                      1,000,000 core cycles, a POLL that fails 2,000 times,
+                      8,192 quiet cycles with deliveries missing
+   ================== ===========================================================
 
 Case file format
 ----------------
@@ -137,8 +196,10 @@ A DRAIN or RESET with ``c[1]`` set gives the expected delivery counts in
 ``d``: ``d[15:0]`` frame deliveries and ``d[31:16]`` reassembly deliveries, as
 many as the expected files hold before the barrier. A DRAIN waits until both
 queues have reached them, and a RESET with ``c[0]`` set drops the deliveries
-below them that have not arrived. A delivery dropped by an earlier reset counts
-as received. The generator sets ``c[1]`` on every barrier.
+below them that have not arrived. A core RESET with ``c[0]`` clear cuts nothing,
+so it first waits until both queues have reached the counts. A delivery dropped
+by an earlier reset counts as received. The generator sets ``c[1]`` on every
+barrier.
 
 A frame cut by a core reset has its first beats before the RESET event and the
 rest after it. The MAC thread abandons the frame when the reset asserts, skips
