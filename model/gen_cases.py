@@ -456,6 +456,18 @@ def run_fragments():
     cut = fr.ip_frame(runt)
     case.send(fr.finish(cut[:300]), note="fragment cut after header time: absorbed, dropped")
 
+    case.mark("bad datagram checksums among frames with bad checksums")
+    # the datagrams' l4_csum_error counts meet the frames' in some cycles, and the
+    # idle cycles move the frames through every phase
+    sender = Flow("10.3.7.7", 0, 5555, 6666, protocol=UDP)
+    for number in range(8):
+        segment = sender.datagram(model, fr.pattern(56, 40 + number), bad_l4=True)
+        send_all(case, sender.fragments(segment, [(0, 48), (48, 16)], ident=0x3000 + number),
+                 note="bad datagram checksum")
+        for index in range(4):
+            case.send(sender.segment_frame(payload=fr.pattern(8, number), checksum_kind="bad"),
+                      idle=number % 4 if index == 0 else 0, note="bad UDP checksum")
+
     case.mark("reassembly disabled")
     set_config(case, reassembly=False)
     segment = udp.datagram(model, fr.pattern(2000, 19))
