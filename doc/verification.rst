@@ -302,7 +302,8 @@ installs its flows.
                  strobes on DATA, unmapped addresses, installs rejected for a way
                  in use and a duplicate key, unknown opcodes, REMOVE, READ,
                  CREDIT with saturation, commands beside traffic of other flows,
-                 counters
+                 an INSTALL and a REMOVE in the bucket of a flow at line rate and
+                 CREDITs to that flow's entry, counters
    backpressure  mixed traffic with long frames and fragments under random            DR-1
                  ``pay_tready`` and ``dsc_tready``
    reset_core    core reset in mid-traffic with a frame cut, during an INSTALL        DR-6,

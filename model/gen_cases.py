@@ -694,6 +694,29 @@ def run_commands():
     case.send(delta.segment_frame(model, fr.pattern(50)), note="flow installed during traffic")
     case.send(gamma.segment_frame(payload=fr.pattern(50)))
 
+    case.mark("commands on the bucket and entry of a flow at line rate")
+    stream = Flow("10.5.0.11", 0, 10005, 80, rcv_next=1000, credit=0x80000, queue=8, tag=0x708)
+    neighbour = Flow("10.5.0.12", 1, 10006, 81, rcv_next=7, queue=9, tag=0x709)
+    install(case, stream)
+    case.drain()
+    returned = 0
+    for number in range(160):
+        # the neighbour's install and remove share the flow's bucket, and credit returns
+        # land in every phase of the flow's slots
+        if number == 4:
+            install(case, neighbour, bucket=stream.bucket, fence=False)
+        if number == 12:
+            remove(case, neighbour, fence=False)
+        if number % 12 == 6 and number > 12:
+            case.wait(19 + number % 5)
+            returned += 3 * number
+            credit(case, stream, 3 * number, fence=False)
+        case.send(stream.segment_frame(model, fr.pattern(6, number)), note="line rate")
+    case.drain()
+    read_flow(case, stream)
+    read_entry(case, neighbour.bucket, neighbour.way)
+    assert stream.credit_left(model) == 0x80000 - 160 * 6 + returned
+
     case.mark("counters after traffic")
     read_counters(case)
     case.read(pm.REG_STATUS, mask=0x3)
