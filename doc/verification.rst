@@ -71,9 +71,9 @@ the delivery number.
    Plusarg        Use
    ============== ================================================================
    +test=NAME     the run, read from ``tests/cases/NAME/``
-   +seed=N        seeds the random ``pay_tready`` and ``dsc_tready`` of READY,
-                  the random ``axil_bready`` and ``axil_rready`` under READY,
-                  and the ``fbus_in`` traffic (default 1)
+   +seed=N        seeds the random ready patterns that READY turns on
+                  (``pay_tready``, ``dsc_tready``, and with them ``axil_bready``
+                  and ``axil_rready``) and the ``fbus_in`` traffic (default 1)
    +trace         prints each register transfer (issued, address taken,
                   response), each reset, each drain, each last beat taken and
                   each delivery, with its core cycle
@@ -261,8 +261,8 @@ its frame's last beat.
 Runs
 ----
 
-Each run keeps to a few hundred frames, so the whole set simulates in about
-half a minute. Every run starts by polling STATUS until the core is ready,
+Each run keeps to a few hundred frames, so the twelve runs together simulate
+in about four seconds in Verilator, after a build of about twenty. Every run starts by polling STATUS until the core is ready,
 then sets the hash key, the four local addresses and the configuration, and
 installs its flows.
 
