@@ -395,7 +395,11 @@ fragment (MF clear) sets the total length. A fragment is checked against every
 fragment absorbed before it, including one whose frame checks are still running
 (until a few cycles after that frame's last beat), and if that fragment then
 turns out not to be good, the fragments already checked against it keep their
-outcome.
+outcome. A good fragment dropped as a duplicate of such a fragment therefore
+reaches the host in no delivery. A bad fragment's bytes leave the held ranges
+when it is dropped, and if that splits a range so that the context would need a
+fifth range, the context aborts with reason 3 and the bytes after the bad
+fragment are not read out.
 
 When the received length equals the total length, the datagram is looked up
 like a frame (ports and sequence from the first fragment's transport header),
@@ -409,7 +413,9 @@ identification, protocol) enters the four-entry bypass list, replacing the
 oldest entry. A context whose age reaches the timeout setting (in units of 256
 cycles, 0 for never) aborts with reason timeout. The age is counted from the
 opening of the context on a free-running 256-cycle tick, so the abort comes
-between timeout minus one and timeout units after the first fragment.
+between timeout minus one and timeout units after the first fragment. Only a
+context that is still open ages: a completed context never times out, however
+long its deliveries wait.
 
 A completed or aborted context matches no later fragment. The frame checks of
 a fragment end before the next frame's headers are checked, so a fragment
