@@ -494,7 +494,10 @@ asserts after the slave has taken the write to CMD and before the write
 response has been given. A frame whose first beat is accepted after
 that response sees the command. For frames already inside the block the order
 is free. A credit return that meets a packet's update of the same entry is
-added to it, so credit is never lost.
+added to it, so credit is never lost. READ and CREDIT never wait for packets of
+their entry. An INSTALL or REMOVE waits while a packet between its lookup and
+its context update holds the entry, for at most 32 slots, after which no frame
+is looked up until it has run.
 
 After a core reset every setting holds zero: local addresses disabled, hash key
 zero, reassembly disabled, timeout 0, miss queue 0.
