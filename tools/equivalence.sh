@@ -30,7 +30,15 @@ gatesyn ref --top palmas_toe "${lib_args[@]}" --remove-port scan_out --findings 
 python3 scripts/drop_port.py scan_out "$netlist" "$work/in/net.v"
 cp -r "$(realpath "$stages")" "$work/in/stages"
 
+# where the RTL leaves a value open (x, undriven, full_case), an x of the RTL may take any value
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
+  golden_x=dont_care
+  echo "equivalence: the RTL leaves values open, so golden_x is dont_care:"
+  grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"
+fi
 liberty=$(printf "'%s', " "${libs[@]}")
-sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@THREADS@|${THREADS:-8}|" tools/eqcheck_job.yaml > "$work/job.yaml"
+sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@THREADS@|${THREADS:-8}|" -e "s|@GOLDEN_X@|$golden_x|" \
+  tools/eqcheck_job.yaml > "$work/job.yaml"
 cd "$work"
 eqcheck --config job.yaml

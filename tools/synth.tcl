@@ -33,6 +33,11 @@ set_design_rules -same_polarity
 
 read_rtl -top palmas_toe {*}$rtl_files
 
+# a count by unit keeps the units apart; the flow's netlist is flat
+if {[info exists ::env(SYNTH_UNITS)]} {
+  set_keep_hierarchy {*}$::env(SYNTH_UNITS)
+}
+
 # the test controls stay free, as in the layout
 set test_ports_free 1
 read_sdc -read_dir /opt/signoff $sdc_file
