@@ -1,0 +1,84 @@
+# synthesis, floorplan, power grid, scan and placement of palmas_toe
+
+FLOW_BUILD := $(BUILD)/flow
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CORE_PERIOD ?= 869.5
+FLOW_THREADS := $(THREADS)
+FLOW_NETLIST := $(CURDIR)/$(FLOW_BUILD)/synth/palmas_toe.v
+export PLATFORM_DIR CORE_PERIOD FLOW_THREADS FLOW_NETLIST
+
+# the design's file list, in the order that design.json gives
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := rtl/palmas_pkg.sv $(filter-out rtl/palmas_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+FLOW_SDC := flow/palmas_toe_func.sdc flow/palmas_toe_common.sdc
+FLOW_SCRIPTS := flow/settings.tcl $(LAYOUT_HOOKS)
+STAGE_DB = $(FLOW_BUILD)/$(1)/palmas_toe.odb
+
+# runs one layout script and keeps its log; a constraint that names nothing stops the flow
+define run_stage
+	@mkdir -p $(FLOW_BUILD)/logs
+	set -o pipefail; FLOW_BUILD=$(CURDIR)/$(FLOW_BUILD) $(call layout,flow/$(1).tcl) 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log > /dev/null
+	@if grep -E '$(LAYOUT_UNMATCHED)' $(FLOW_BUILD)/logs/$(1).log; then echo "$(1): a constraint matches nothing"; exit 1; fi
+endef
+
+.PHONY: synth floorplan pdn place-global scan place flow-check ci-flow ci-equivalence ci-early ci-floorplan \
+        ir image
+
+synth: $(FLOW_BUILD)/synth/palmas_toe.v
+$(FLOW_BUILD)/synth/palmas_toe.v: $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT)
+	@mkdir -p $(FLOW_BUILD)/synth $(FLOW_BUILD)/logs
+	set -o pipefail; $(call synthesize,$(FLOW_BUILD)/synth,flow/palmas_toe_func.sdc,$(RTL_FILES)) 2>&1 \
+	  | tee $(FLOW_BUILD)/logs/synth.log > /dev/null
+	@grep -h "cells" $(FLOW_BUILD)/synth/area.txt $(FLOW_BUILD)/synth/cell_usage.txt | head -3
+
+floorplan: $(call STAGE_DB,floorplan)
+$(call STAGE_DB,floorplan): $(FLOW_BUILD)/synth/palmas_toe.v flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_SCRIPTS) $(FLOW_SDC)
+	$(call run_stage,floorplan)
+
+pdn: $(call STAGE_DB,pdn)
+$(call STAGE_DB,pdn): $(call STAGE_DB,floorplan) flow/pdn.tcl
+	$(call run_stage,pdn)
+
+place-global: $(call STAGE_DB,place_global)
+$(call STAGE_DB,place_global): $(call STAGE_DB,pdn) flow/place_global.tcl
+	$(call run_stage,place_global)
+
+scan: $(call STAGE_DB,scan)
+$(call STAGE_DB,scan): $(call STAGE_DB,place_global) flow/scan_stitch.tcl
+	$(call run_stage,scan_stitch)
+
+place: $(call STAGE_DB,place)
+$(call STAGE_DB,place): $(call STAGE_DB,scan) flow/place.tcl
+	$(call run_stage,place)
+
+# the bump points of the sign-off configuration follow the grid
+signoff/palmas_toe.bumps.toml: $(call STAGE_DB,pdn) scripts/bumps.py
+	python3 scripts/bumps.py $(FLOW_BUILD)/pdn/palmas_toe.def $@
+
+# static drop at the first placement, with estimated power and the bump sources
+ir: $(call STAGE_DB,place) signoff/palmas_toe.bumps.toml
+	IR_DEF=$(FLOW_BUILD)/place/palmas_toe.def IR_BUMPS=signoff/palmas_toe.bumps.toml IR_OUT=$(FLOW_BUILD)/ir \
+	  openroad -exit scripts/ir_estimate.tcl 2>&1 | tee $(FLOW_BUILD)/logs/ir.log
+
+image: $(call STAGE_DB,place)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_BUILD)/place/palmas_toe.def IMAGE_PNG=$(FLOW_BUILD)/place/palmas_toe.png \
+	  openroad -exit flow/image.tcl > $(FLOW_BUILD)/logs/image.log 2>&1
+
+# CI: the flow through global placement and scan, held to its checks
+ci-flow: export CHECK_STAGE := scan
+ci-flow: $(call STAGE_DB,scan)
+	$(call run_stage,check_flow)
+
+ci-equivalence: $(call STAGE_DB,scan)
+	$(call equivalence,$(FLOW_BUILD)/scan/palmas_toe.v,$(FLOW_BUILD)/synth/stages,$(FLOW_BUILD)/equivalence,$(RTL_FILES))
+
+ci-early: $(call STAGE_DB,scan)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/scan/palmas_toe.def
+
+ci-floorplan: $(call STAGE_DB,scan)
+	python3 scripts/check_floorplan.py $(FLOW_BUILD)/scan/palmas_toe.def
+	python3 tests/floorplan_faults.py $(FLOW_BUILD)/scan/palmas_toe.def $(FLOW_BUILD)/check_faults

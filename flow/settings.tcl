@@ -1,0 +1,53 @@
+# inputs of every layout stage, from the make variables
+
+set platform_dir $::env(PLATFORM_DIR)
+set lib_dir $platform_dir/lib/NLDM
+set build_dir $::env(FLOW_BUILD)
+set flow_dir [file dirname [file normalize [info script]]]
+set_thread_count $::env(FLOW_THREADS)
+
+# technology and cells
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeram_256x64.lef
+read_lef $platform_dir/lef/fakeram_256x128.lef
+
+# slow corner only until the clock tree
+foreach vt {LVT RVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeram_256x128.lib
+
+proc read_stage {name} {
+  if {$name eq "synth"} {
+    read_verilog $::env(FLOW_NETLIST)
+    link_design palmas_toe
+  } else {
+    read_db $::build_dir/$name/palmas_toe.odb
+    set_routing_layers -signal M2-M7 -clock M4-M7
+  }
+  # the layout times the functional mode with the test controls free, so that shift paths are repaired too
+  set ::test_ports_free 1
+  set ::core_period $::env(CORE_PERIOD)
+  read_sdc $::flow_dir/palmas_toe_func.sdc
+  source $::platform_dir/setRC.tcl
+  if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+  }
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+}
+
+proc write_stage {name} {
+  global_connect
+  file mkdir $::build_dir/$name
+  write_db $::build_dir/$name/palmas_toe.odb
+  write_def $::build_dir/$name/palmas_toe.def
+  write_verilog $::build_dir/$name/palmas_toe.v
+}

@@ -1,0 +1,67 @@
+include = "signoff/palmas_toe.limits.toml"
+design = "design.json"
+
+# cfg_clk is core_clk divided by two from the same PLL, rising edges aligned
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[files]
+synth = "build/flow/synth/palmas_toe.v"
+def = "build/flow/place/palmas_toe.def"
+
+[[mode]]
+name = "func"
+sdc = ["flow/palmas_toe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/palmas_toe_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through the two-flop reset synchronizer of its domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n", "fab_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives each reset as a synchronous input"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after synthesis; the RTL leaves scan_in unread and ties scan_out low"
+
+# ports that the specification's budgets leave out in functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*_clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*_rst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"

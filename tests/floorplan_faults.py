@@ -1,0 +1,65 @@
+#!/usr/bin/env python3
+"""Plant one fault at a time in a good placed DEF and see the floorplan check catch each."""
+import os
+import re
+import subprocess
+import sys
+
+CHECK = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "scripts", "check_floorplan.py")
+
+
+def flip_macro(text):
+    return re.sub(r"(- \S*u_reasm\S*g_bank\\\[0\\\]\S* fakeram_256x64 \+ \w+ \( \S+ \S+ \)) FN", r"\1 N", text, count=1)
+
+
+def pin_to_east(text):
+    right = re.search(r"^DIEAREA \( \S+ \S+ \) \( (\S+) \S+ \)", text, re.M).group(1)
+    return re.sub(r"(- mac_tvalid .*?\+ (?:PLACED|FIXED) \( )\S+( \S+ \))", rf"\g<1>{right}\2", text, count=1, flags=re.S)
+
+
+def split_fbus(text):
+    return re.sub(r"(- fbus_out\[7\] .*?\+ (?:PLACED|FIXED) \( )(\d+)", lambda match: f"{match.group(1)}{int(match.group(2)) + 480}",
+                  text, count=1, flags=re.S)
+
+
+def break_chain(text):
+    section = re.search(r"^NETS \d+ ;.*?^END NETS", text, re.M | re.S)
+    body = re.sub(r" \( (\S+) SI \)", "", section.group(0), count=1)
+    return text[:section.start()] + body + text[section.end():]
+
+
+FAULTS = [
+    ("flipped macro", flip_macro, "faces the channel"),
+    ("MAC pin on the east edge", pin_to_east, "mac_tvalid is on the east edge"),
+    ("fbus_out off its column", split_fbus, "fbus_out[7] is not at the x"),
+    ("broken scan chain", break_chain, "in no chain"),
+]
+
+
+def main():
+    good, folder = sys.argv[1:3]
+    os.makedirs(folder, exist_ok=True)
+    text = open(good).read()
+    passed = failed = 0
+    for name, plant, says in FAULTS:
+        bad = plant(text)
+        if bad == text:
+            print(f"{name}: the fault could not be planted")
+            failed += 1
+            continue
+        path = os.path.join(folder, re.sub(r"\W+", "_", name) + ".def")
+        open(path, "w").write(bad)
+        run = subprocess.run([sys.executable, CHECK, path], capture_output=True, text=True)
+        if run.returncode == 1 and says in run.stdout:
+            print(f"{name}: caught")
+            passed += 1
+        else:
+            print(f"{name}: missed (exit {run.returncode})")
+            print(run.stdout)
+            failed += 1
+    print(f"floorplan faults: {passed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
