@@ -1158,6 +1158,27 @@ module palmas_toe_tb;
     $finish;
   endtask
 
+  // power-on resets, each released on its own clock
+  int power_on_released = 0;
+
+  initial begin : power_on_core
+    repeat (8) core_drive_point();
+    core_rst_n = 1'b1;
+    power_on_released++;
+  end
+
+  initial begin : power_on_cfg
+    repeat (4) cfg_drive_point();
+    cfg_rst_n = 1'b1;
+    power_on_released++;
+  end
+
+  initial begin : power_on_fab
+    repeat (8) @(negedge fab_clk);
+    fab_rst_n = 1'b1;
+    power_on_released++;
+  end
+
   initial begin : control
     if (!$value$plusargs("test=%s", test_name)) fail("no +test=NAME given");
     void'($value$plusargs("seed=%d", seed));
@@ -1171,21 +1192,7 @@ module palmas_toe_tb;
     if (fbus_state == 0) fbus_state = 1;
     load_cases();
 
-    // power-on resets, each released on its own clock
-    fork
-      begin
-        repeat (8) core_drive_point();
-        core_rst_n = 1'b1;
-      end
-      begin
-        repeat (4) cfg_drive_point();
-        cfg_rst_n = 1'b1;
-      end
-      begin
-        repeat (8) @(negedge fab_clk);
-        fab_rst_n = 1'b1;
-      end
-    join
+    wait (power_on_released == 3);
     reset_release_time = $realtime;
     progress_cycle = core_cycle;
 
