@@ -1,0 +1,341 @@
+Palmas-TOE protocol models
+==========================
+
+The flow-state rules and the lookup core's context pipeline are model-checked
+in Murphi. Three models stand in ``model/murphi/``. Two of them check the
+messages between the units, one for the flow table and one for the reassembly
+contexts, and the third follows the lookup core cycle by cycle. Each model is
+at the smallest size at which requests collide, and every state is checked for
+the properties below. The models follow the Palmas-TOE interface manual and the
+lookup core and reassembly sections of the Palmas-TOE microarchitecture manual.
+
+``make model`` translates each model with rumur (Debian package ``rumur``,
+which must be on the path), compiles the checker with ``cc -O2 -mcx16`` and
+runs it with two threads, symmetry reduction on the scalarsets and deadlock
+detection for states without any enabled rule. A model passes when its checker
+exits with "No error found" within 300 seconds. The logs are in
+``build/murphi/``. The target is not part of CI.
+
+.. table:: Model runs (two threads)
+
+   ==================== ====================================== ============ ========
+   Model                Checks                                 States       Time
+   ==================== ====================================== ============ ========
+   flow_messages        flow table, commands, context update   4,475,046    29 s
+   reassembly_messages  fragments, contexts, bypass list       9,707,192    124 s
+   slot_pipeline        lookup core, cycle by cycle            16,233,186   174 s
+   ==================== ====================================== ============ ========
+
+The times are from a run beside other jobs. On an idle machine they were 28,
+114 and 148 seconds.
+
+Flow table messages
+-------------------
+
+The model holds one bucket of two ways and one flow key, which an established
+and a listening entry can both match. Segments of the flow arrive with a
+sequence number (modulo 2) and one byte of payload, good or bad. Their header
+record probes the table and their end record brings the verdict, each in frame
+order, with up to two frames between header and end. Reassembled datagrams
+join the same result queue without an end record. The context update is split
+into its read and its write, so that a credit return can meet it. The host
+issues INSTALL, REMOVE, READ and CREDIT one at a time, four in all, with three
+segments, one datagram and one bad verdict.
+
+INSTALL and REMOVE wait while a result between probe and update holds their
+way. READ and CREDIT do not wait, and a CREDIT that meets the update of its
+entry is added to it. Every update is compared with a reference outcome worked
+out from the segment and the reference context alone.
+
+The model leaves out the hash and more than one bucket (the slot pipeline model
+has two), lengths above one unit, SYN and FIN, and CREDIT to an entry that is
+not valid. Credit saturates at 2 instead of 0xFFFFF.
+
+Reassembly messages
+-------------------
+
+The model has two contexts, three datagrams, one bypass entry instead of four,
+a datagram of three slots with one range instead of four, and three buffer
+pages of one slot each. A fragment covers one or two slots, with MF set or
+clear and a good or bad verdict. Four fragments arrive in all, one of them bad,
+and at most two are between header check and verdict. The check, the claims
+of unsettled fragments, settle and retire, completion, rejoin and
+``dgram_done``, abort and read-out, and the timeout follow the interface
+manual's Reassembly section and the microarchitecture manual's reassembly
+sections. The timeout may fire at any time while a context is open.
+
+With one range, a fragment that needs a second range aborts with the fifth
+range reason, and a bad fragment between two claims splits them into one range
+too many. A slot stands for a run of units, so the model cannot tell a page
+from a range. It leaves out malformed fragments, the end past 16 KB, the ring
+limit, the partial sum and the datagram's checksum, and all timing inside the
+unit.
+
+Slot pipeline
+-------------
+
+The model follows ``flow_lookup`` and ``ctx_engine`` cycle by cycle, with two
+buckets of two ways, two flow keys, the key macros and the context banks. It
+has the four-entry request queue, slots of four cycles started on demand, the
+established probe in phase 0, the listening read in phase 1 (as a busy key
+cycle only), the context bank reads in phases 1 and 2, the four-entry queue of
+waiting hit words, the update stage and the pending write register, the
+forwarding of the pending write into every waiting word, a held credit word
+and every bank read, and the commands in the free key and bank cycles with
+their steps from the microarchitecture manual. INSTALL and REMOVE write their
+key only without a hold, from the slot itself (phases 0 to 2, on the bucket)
+or from the registered ``cmd_hold``. The override threshold is 2 slots, a
+constant in the model, instead of 32.
+
+Frames arrive at most one request per four cycles and never within five cycles
+of the previous frame's last beat. A minimum frame's verdict is ready two
+cycles after its request, and a long frame's five cycles after a last beat
+that the model places at any later cycle. One entry is installed at the start,
+and four commands follow.
+
+The model leaves out listening entries, bad verdicts, misses' results,
+datagram requests, the table clear, resets, settings commands and the
+descriptor path. The generation of an entry travels in the context word as a
+check only. A bank read returns its data in the cycle of the read, so the
+macro's one-cycle latency, which the forwarding from the bank register covers,
+is not modelled.
+
+Properties
+----------
+
+.. table:: Properties checked
+
+   ============ ================================================= =====================
+   Kind         Property                                          Models
+   ============ ================================================= =====================
+   ownership    at most one entry per key and type in a bucket    flow, pipeline
+   ownership    at most one open context per datagram             reassembly
+   data         every update sees the context written before it,  flow, pipeline
+                and its outcome equals the reference
+   data         every credit return is applied exactly once       flow, pipeline
+   data         no update writes a removed or reinstalled entry   flow, pipeline
+   data         no byte is delivered more often than it was sent  reassembly
+                (reassembled, read-out and whole deliveries)
+   data         once idle, every byte sent good was delivered     reassembly
+   order        updates in result order, end records paired       flow, pipeline
+                with the oldest frame result
+   order        ranges of one context read out in ascending       reassembly
+                offset
+   deadlock     no state without an enabled rule other than the   flow, reassembly
+                idle one
+   deadlock     no command waits for six slots or more, a waiting pipeline
+                result is taken within three cycles, one request
+                per four cycles and at most one queued without
+                the override
+   ============ ================================================= =====================
+
+In the message models every rule but the idle one uses up a budget or moves a
+frame, result, command or context forward, so the idle rule is the only loop in
+the state graph, and deadlock detection also shows that every datagram and
+command ends. A
+message that a state does not expect (a verdict for a context that does not
+wait for it, a ``dgram_done`` for a context that is not complete, an end
+record without a result) stops the check with an error.
+
+Findings
+--------
+
+The first versions of the models followed the interface manual and the plan
+as they stood before the microarchitecture was written. They found the cases
+below, which the manuals now settle as the last column says. The models in
+the repository follow the manuals and find no error.
+
+.. table:: Findings on the first rules
+
+   ==== =============================================================== ===========================================
+   ID   Case                                                            Settled by
+   ==== =============================================================== ===========================================
+   M-1  A fragment is checked while an earlier fragment of its context  checks see the claims of unsettled
+        awaits its verdict, so the check has no defined state.          fragments, and keep their outcome
+   M-2  A context times out while a fragment absorbed into it awaits    settle goes on in an aborted context, and
+        its verdict, and the verdict arrives for an aborting context.   read-out waits until all have settled
+   M-3  A fragment meets a context that reads out its ranges after an   the datagram enters the bypass list at the
+        abort.                                                          abort, and an aborted context matches no
+                                                                        fragment
+   M-4  A context opened by a bad fragment stays open with nothing      a context left without ranges or
+        held until its timeout.                                         fragments is released without delivery
+   M-5  A fragment meets a complete context, and a partial overlap      a complete context matches no fragment
+        aborts it after its datagram has rejoined lookup.
+   M-6  The first fragment of a datagram needs a page when none is      delivered whole, no context is opened
+        free, with no context to abort.
+   M-7  A complete context times out after rejoin, so the datagram is   only open contexts age
+        delivered and read out.
+   M-8  A last fragment ends before a held byte. Received and total     abort with reason 2 (and completion needs
+        length agree with a hole, the datagram is delivered with bytes  one range from 0 to the total)
+        never received and the held byte is lost.
+   P-1  A credit return's own read falls in phases 0 and 1 of a slot    credit returns are kept current by the
+        that hits its entry, before the hold is known, and the packet's pending write forwarding and write through
+        update overwrites the credit.                                   the pending write register
+   P-2  A READ of an entry that 64-byte frames hit in every slot waits  reads and credit returns do not wait
+        for ever, because only INSTALL and REMOVE take a slot.
+   ==== =============================================================== ===========================================
+
+Two cases remain in the current rules, where good bytes are lost by design. The
+reassembly model lets the data check pass over them only where they occur.
+
+L-1. A good fragment is dropped as a duplicate of a claim whose fragment then
+turns out bad. Its bytes reach the host in no delivery, and the datagram can
+only end by its timeout. The interface manual states this outcome.
+
+L-2. A bad fragment that bridged two ranges gives its units back, and the split
+needs a fifth range. The context aborts with reason 3 and the claims after the
+bad fragment are not read out. The microarchitecture manual states this, and
+the interface manual now does too.
+
+Both need a fragment checked before an earlier fragment of its datagram has
+been settled. The interface manual states that a frame's checks end before the
+next frame's headers are checked, so at the ports this rests on the settle step
+coming after the next check. The models have no frame timing, so the tests
+below sweep the gap between the two fragments.
+
+The rule that a last fragment ending before a held byte aborts is not needed
+for the data: without it, the model's contexts never complete with a hole,
+because completion needs one range from 0 to the total. The rule only ends
+such a datagram at once instead of at its timeout.
+
+Decisions
+---------
+
+The models had to fix some points that the manuals leave open:
+
+* The pending write register holds one write. The update stage loads it only
+  in a cycle in which it is empty or drains, and a credit return or an install
+  only in such a cycle without a result. A result then waits at most three
+  cycles behind a pending write, and requests still start one slot per four
+  cycles.
+* A command's bank access uses a cycle without a probe read and without the
+  pending write on that bank. Probe reads and the pending write come first.
+* A command that has read its word is kept current by the forwarding until it
+  writes, like a waiting word.
+* A timeout may abort a context that has unsettled fragments. Its read-out
+  waits until they have settled, and a bad one's bytes are not read out.
+
+Checks seen to fail
+-------------------
+
+Each check was seen to fail on a model with one rule taken out or changed.
+
+.. table:: Mutations and the check that caught them
+
+   ============================================ ============================================
+   Change                                       Check that failed
+   ============================================ ============================================
+   REMOVE without waiting for a hold            update of a removed or reinstalled entry
+   credit return not added to the update it     update loses a write made between its read
+   meets (flow)                                 and its write
+   update on a bad verdict                      update result differs from the reference
+   no forwarding into waiting words             update does not see the context written
+                                                before it
+   no forwarding into a held credit word        credit return adds to a context that is not
+                                                the latest
+   no hold from the slot itself                 update of a removed or reinstalled entry
+   no registered ``cmd_hold``                   update of a removed or reinstalled entry
+   INSTALL writes its key before its context    update of a removed or reinstalled entry
+   no 32-slot override                          no command waits for ever
+   slot of five cycles                          one request per four cycles
+   no wait for the previous fragment's verdict  check while a verdict is outstanding (first
+   (first rules)                                rules)
+   read-out before every fragment has settled   no byte delivered more often than sent
+   bad fragment keeps its units                 no byte delivered more often than sent
+   complete context times out                   ``dgram_done`` for a context not waiting
+   completion with a fragment unsettled         settle in a context that does not expect it
+   lost bytes of L-1 or L-2 not excused         every byte sent is delivered once idle
+   ============================================ ============================================
+
+Two forwarding paths are not needed in the model: the forwarding of the pending
+write into a bank read (the copy into the waiting words covers it, because the
+model has no read latency) and the update stage's wait for a pending write of
+its own entry. Both cover the macro's one-cycle read latency, which the model
+does not have.
+
+Counterexamples as tests
+------------------------
+
+Each finding is a testbench test. Fragments are IPv4 UDP from 10.0.0.2 to
+local address 0 with identification 1 unless given, reassembly enabled and no
+flow installed, so a reassembled datagram is delivered as its IP payload.
+Offsets and lengths are bytes of the IP payload, and a fragment at offset 0
+carries the 8-byte UDP header. "Good" means correct FCS and checksums, "bad"
+a corrupted FCS. A model slot is 512 bytes.
+
+M-1 and L-1, duplicate of a bad claim
+   Fragment A (offset 0, 512 bytes, MF set, bad), then fragment B (offset 0,
+   512 bytes, MF set, good), then fragment C (offset 512, 512 bytes, MF clear,
+   good), with the ageing timeout at 4. Repeat with 0 to 8 idle cycles between
+   A's last beat and B's first beat. Either B is checked after A has settled,
+   and the datagram is delivered once as kind 1 with 1024 bytes, or B is
+   dropped as a duplicate (counter 0x130), A is dropped as not good (counter
+   0x134), and after the timeout a kind 2 delivery of offset 512, 512 bytes,
+   reason 5, follows. No other delivery may appear.
+
+M-2, timeout with a verdict outstanding
+   Timeout 1. Fragment A (offset 0, 512, MF set, good), then fragment B
+   (offset 512, 512, MF set, bad). Repeat with B's first beat at every cycle
+   from 0 to 300 cycles after A's last beat. In every run exactly one kind 2
+   delivery of offset 0, 512 bytes, reason 5, appears, and B's bytes appear
+   only in a whole delivery with fcs_error set, when B arrived after the abort.
+
+M-3, fragment during read-out
+   Timeout 1. Fragment A (offset 0, 512, MF set, good). Hold pay_tready low
+   from A's last beat until 600 cycles after it, and send fragment B (offset
+   512, 512, MF clear, good) 400 cycles after A, when A's context has aborted
+   and waits to read out. B is delivered whole (kind 0, fragment set), and A's
+   range comes once as kind 2, reason 5.
+
+M-4, context opened by a bad fragment
+   Timeout 1. Fragment A (offset 0, 512, MF set, bad), then the first
+   fragments (offset 0, 512, MF set, good) of eight other datagrams
+   (identification 2 to 9). None of the eight is delivered whole, and after
+   the timeout each comes as one kind 2 delivery (offset 0, 512 bytes, reason
+   5). Nothing of A is delivered.
+
+M-5 and M-7, fragment and timeout after completion
+   Timeout 1. Fragments A (offset 0, 512, MF set) and B (offset 512, 512, MF
+   clear), both good, then fragment C (offset 512, 1024 bytes, MF clear, bad)
+   right after B, with pay_tready low from B's last beat for 600 cycles. The
+   datagram is delivered once as kind 1 with 1024 bytes and no kind 2 delivery
+   of it appears. C opens a new context and is dropped as not good, which
+   frees that context.
+
+M-6, no page for a first fragment
+   Datagram X: fifteen good fragments of 1024 bytes at offsets 0, 1024 up to
+   14336, MF set, so fifteen pages are held. Datagram Y (identification 2):
+   offset 0, 1480 bytes, MF set, good, which needs two pages. Y's fragment is
+   delivered whole and opens no context. X's last fragment (offset 15360, 1024
+   bytes, MF clear) then completes X as kind 1 with 16384 bytes.
+
+M-8, last fragment before a held byte
+   Fragment A (offset 1024, 512, MF set, good), then fragment B (offset 512,
+   512, MF clear, good). B aborts the context with reason 2 and is delivered
+   whole, and A's range comes as kind 2 (offset 1024, 512 bytes, reason 2). No
+   kind 1 delivery appears.
+
+L-2, split that needs a fifth range
+   Fragments of 512 bytes, MF set, good, at offsets 0, 1024, 2048 and 3072
+   (four ranges), then fragment E (offset 512, 512, bad), which joins the first
+   two, then fragment F (offset 4608, 512, good), with 0 to 8 idle cycles
+   before F. When F is checked before E has settled, F is absorbed, E's
+   settle aborts the context with reason 3, and the only kind 2 delivery is
+   offset 0, 512 bytes. Otherwise F aborts the context with reason 3 and is
+   delivered whole, and the four ranges come as kind 2 in ascending offset.
+
+P-1, credit return against an update
+   Flow X installed established with credit 1000. A 64-byte TCP frame of X
+   (6 bytes of payload, sequence equal to rcv_next) and a CREDIT of 100 to X's
+   entry, with the CMD write placed so that the command reaches the core at
+   each cycle from 4 cycles before to 12 cycles after the frame's last beat,
+   one run per cycle. Repeat with a 1518-byte frame and the command anywhere
+   between the frame's header and 12 cycles after its last beat. A READ after
+   each run gives credit 1094 and rcv_next advanced by 6.
+
+P-2, read at line rate
+   Flow X installed established. 1000 back-to-back 64-byte TCP frames of X,
+   one every four cycles, and a READ of X's entry issued after the hundredth.
+   The CMD response comes while frames still arrive, cycles per packet stay
+   4.0, and RESULT6-7 holds rcv_next equal to the initial value plus 6 times
+   a frame count between 100 and 1000.
