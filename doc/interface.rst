@@ -392,14 +392,12 @@ is left as before, so a context that it opened is freed again. A good one adds
 its new bytes to the received length, merges its range with adjacent ones, and
 adds its data's one's-complement sum to the context's partial sum. A last
 fragment (MF clear) sets the total length. A fragment is checked against every
-fragment absorbed before it, including one whose frame checks are still running
-(until a few cycles after that frame's last beat), and if that fragment then
-turns out not to be good, the fragments already checked against it keep their
-outcome. A good fragment dropped as a duplicate of such a fragment therefore
-reaches the host in no delivery. A bad fragment's bytes leave the held ranges
-when it is dropped, and if that splits a range so that the context would need a
-fifth range, the context aborts with reason 3 and the bytes after the bad
-fragment are not read out.
+fragment absorbed before it. The frame checks of a fragment end within four
+cycles of its last beat, before the check of the next frame's fragment needs
+them, so the outcome of every earlier fragment is known at that check. A bad
+fragment's bytes leave the held ranges when it is dropped, and if that splits
+a range so that the context would need a fifth range, the context aborts with
+reason 3 and the bytes after the bad fragment are not read out.
 
 When the received length equals the total length, the datagram is looked up
 like a frame (ports and sequence from the first fragment's transport header),
@@ -417,11 +415,8 @@ between timeout minus one and timeout units after the first fragment. Only a
 context that is still open ages: a completed context never times out, however
 long its deliveries wait.
 
-A completed or aborted context matches no later fragment. The frame checks of
-a fragment end before the next frame's headers are checked, so a fragment
-always sees whether the fragment before it completed its datagram, and a
-fragment of the same datagram that follows the completing one opens a new
-context. Its context and
+A completed or aborted context matches no later fragment, so a fragment of
+the same datagram that follows the completing one opens a new context. Its context and
 pages are free again once its deliveries have left, so a fragment that arrives
 before then can still find them taken.
 
