@@ -180,17 +180,16 @@ reassembly model lets the data check pass over them only where they occur.
 
 L-1. A good fragment is dropped as a duplicate of a claim whose fragment then
 turns out bad. Its bytes reach the host in no delivery, and the datagram can
-only end by its timeout. The interface manual states this outcome.
+only end by its timeout. The interface manual rules this out at the ports,
+because a fragment's frame checks end before the next fragment is checked.
 
 L-2. A bad fragment that bridged two ranges gives its units back, and the split
 needs a fifth range. The context aborts with reason 3 and the claims after the
 bad fragment are not read out. The microarchitecture manual states this, and
 the interface manual now does too.
 
-Both need a fragment checked before an earlier fragment of its datagram has
-been settled. The interface manual states that a frame's checks end before the
-next frame's headers are checked, so at the ports this rests on the settle step
-coming after the next check. The models have no frame timing, so the tests
+L-1 needs a fragment checked before an earlier fragment of its datagram has
+its verdict. L-2 needs only a bad fragment between two held ranges. The models have no frame timing, so the tests
 below sweep the gap between the two fragments.
 
 The rule that a last fragment ending before a held byte aborts is not needed
