@@ -282,8 +282,10 @@ installs its flows.
                  sequence and credit outcomes, SYN and FIN, no_seq, 64 SYNs from
                  different peers to one listener, a packet matching an
                  established and a listening entry, misses, non-IP frames, an
-                 IPv6 extension header, a disabled local address, and lone
-                 frames starting in each phase modulo 4
+                 IPv6 extension header, a disabled local address, an established
+                 and a listening entry in each way with near misses that share its
+                 bucket and differ in one compared field, and lone frames starting
+                 in each phase modulo 4
    errors        bad FCS, IP, TCP and UDP checksums, UDP zero checksum over IPv4
                  and IPv6, ``mac_tuser``, runts down to one byte, IP lengths past
                  the frame found at header time and at the end, frames cut inside

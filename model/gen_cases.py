@@ -227,6 +227,61 @@ def run_mixed():
     set_local(case, 3, LOCAL_ADDRESSES[3])
     case.send(loose.segment_frame(case.model, fr.pattern(30, 4), seq=5), note="enabled again")
 
+    case.mark("every way compares every field")
+    # an established and a listening entry in each way, and near misses that share the
+    # entry's bucket but differ in one compared field
+    model = case.model
+
+    def established_bucket(remote_address, local_address, remote_port, local_port):
+        return model.established_hash(fr.mapped(remote_address), fr.mapped(local_address),
+                                      remote_port, local_port) & 0xFF
+
+    for way in range(pm.WAYS):
+        flow = Flow("10.1.2.%d" % (10 + way), way % 2, 41000 + way, 8000 + way,
+                    rcv_next=100 * way, queue=10 + way, tag=0x310 + way)
+        bucket = flow.home_bucket(model)
+        install(case, flow, way=way)
+        case.send(flow.segment_frame(model, fr.pattern(20, way)), note="hit in way %d" % way)
+        local, other_local = flow.local, LOCAL_ADDRESSES[1 - flow.local_index]
+        port = next(p for p in range(1024, 65536) if p != flow.remote_port
+                    and established_bucket(flow.remote, local, p, flow.local_port) == bucket)
+        case.send(flow.segment_frame(model, fr.pattern(20), remote_port=port),
+                  note="remote port differs")
+        address = next(A("10.1.3.%d" % n) for n in range(1, 255)
+                       if established_bucket(A("10.1.3.%d" % n), local, flow.remote_port,
+                                             flow.local_port) == bucket)
+        case.send(flow.segment_frame(model, fr.pattern(20), remote=address),
+                  note="remote address differs")
+        port = next(p for p in range(1024, 65536) if p != flow.local_port
+                    and established_bucket(flow.remote, local, flow.remote_port, p) == bucket)
+        case.send(fr.tcp_frame(flow.remote, local, flow.remote_port, port, 1, fr.pattern(20)),
+                  note="local port differs")
+        port = next(p for p in range(1024, 65536)
+                    if established_bucket(flow.remote, other_local, p, flow.local_port) == bucket)
+        case.send(fr.tcp_frame(flow.remote, other_local, port, flow.local_port, 1,
+                               fr.pattern(20)), note="local index differs")
+        case.send(fr.udp_frame(flow.remote, local, flow.remote_port, flow.local_port,
+                               fr.pattern(20)), note="protocol differs")
+
+        listener = Flow(None, way % 2, 0, 9000 + way, listening=True, queue=20 + way,
+                        tag=0x320 + way)
+        bucket = listener.home_bucket(model)
+        install(case, listener, way=way)
+        case.send(fr.tcp_frame(A("10.1.4.%d" % (way + 1)), listener.local, 5000, 9000 + way, 1,
+                               flags=fr.TCP_SYN), note="listening hit in way %d" % way)
+        port = next(p for p in range(1024, 65536) if p != listener.local_port
+                    and model.listening_hash(TCP, way % 2, p) & 0xFF == bucket)
+        case.send(fr.tcp_frame(A("10.1.4.9"), listener.local, 5000, port, 1, flags=fr.TCP_SYN),
+                  note="listening: local port differs")
+        port = next(p for p in range(1024, 65536)
+                    if model.listening_hash(TCP, 1 - way % 2, p) & 0xFF == bucket)
+        case.send(fr.tcp_frame(A("10.1.4.9"), other_local, 5000, port, 1, flags=fr.TCP_SYN),
+                  note="listening: local index differs")
+        port = next(p for p in range(1024, 65536)
+                    if model.listening_hash(UDP, way % 2, p) & 0xFF == bucket)
+        case.send(fr.udp_frame(A("10.1.4.9"), listener.local, 5000, port, fr.pattern(8)),
+                  note="listening: protocol differs")
+
     case.mark("frame start phases")
     # two beats and 20 to 23 idle cycles apart, so each start moves one phase modulo 4
     for number in range(16):
