@@ -511,6 +511,19 @@ def run_fragments():
     cut = fr.ip_frame(runt)
     case.send(fr.finish(cut[:300]), note="fragment cut after header time: absorbed, dropped")
 
+    case.mark("fragments with IP options and VLAN tags")
+    # header lengths that put the data start at every 4-byte position of a beat
+    segment = udp.datagram(model, fr.pattern(200, 20))
+    for words in range(11):
+        frames = []
+        for offset, length in ((0, 40), (40, 96), (136, 72)):
+            packet = fr.ipv4(udp.remote, udp.local, UDP, segment[offset:offset + length],
+                             ident=0x1100 + words, more_fragments=offset + length < len(segment),
+                             offset=offset, options=b"\x01" * (4 * words))
+            frames.append(fr.ip_frame(packet, 4, vlan=7 if words % 2 else None))
+        send_all(case, frames, order=((2, 0, 1), (1, 2, 0), (0, 1, 2))[words % 3],
+                 note="%d bytes of options%s" % (4 * words, ", VLAN" if words % 2 else ""))
+
     case.mark("bad datagram checksums among frames with bad checksums")
     # the datagrams' l4_csum_error counts meet the frames' in some cycles, and the
     # idle cycles move the frames through every phase
