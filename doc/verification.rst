@@ -300,7 +300,9 @@ installs its flows.
    reasm_limits  every context busy plus one datagram, buffer full with a no-page     DR-8
                  abort, second last fragment, end past the total, fifth range, a
                  32 KB datagram in order and in reverse (every byte reaches the
-                 host once), the bypass list of four, timeouts
+                 host once), the bypass list of four, timeouts, bad fragments in
+                 contexts of one to four ranges with the free pages counted after
+                 them by a datagram that just fits or needs one page more
    commands      every cfg register, read-only writes, address bits 1:0, write
                  strobes on DATA, unmapped addresses, installs rejected for a way
                  in use and a duplicate key, unknown opcodes, REMOVE, READ,

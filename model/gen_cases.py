@@ -590,6 +590,45 @@ def run_reasm_limits():
         case.send(held[index][2][4], note="datagram %d completes" % (20 + index))
     send_all(case, held[4][2], note="datagram 24 now fits")
 
+    case.mark("pages given back by a fragment that is not good")
+    # a bad fragment gives back the pages that no held range shares, and keeps a shared one;
+    # a datagram sized to the free pages, or one more, then shows the count
+    scenarios = [([0], None, 2048, 3072, 0), ([0, 1040], None, 2048, 3072, 0),
+                 ([0, 16, 32, 1040], 8, 2048, 3072, 0), ([9216], None, 9232, 10240, 1),
+                 ([0, 9216], None, 9232, 10240, 1), ([0, 16, 9216], None, 9232, 10240, 1),
+                 ([0, 16, 32, 9216], 8, 9232, 10240, 1)]
+    for number, (held, bridge, bad, total, extra) in enumerate(scenarios):
+        flow, segment, _ = miss_datagram(case, 60 + number, total)
+        ident = 0x7100 + number
+        for start in held:
+            case.send(raw_fragment(flow, segment[start:start + 8], start, True, ident),
+                      note="held range at %d" % start)
+        if bridge is not None:
+            case.send(raw_fragment(flow, segment[bridge:bridge + 8], bridge, True, ident),
+                      note="joins two ranges")
+        case.send(raw_fragment(flow, segment[bad:bad + 8], bad, True, ident, bad_fcs=True),
+                  note="bad FCS: dropped, page %d given back" % (bad // 1024)
+                  if extra == 0 else "bad FCS: dropped, shared page %d kept" % (bad // 1024))
+        aborted = model.counters[pm.CNT_ABORTED]
+        fill = model.free_pages + extra
+        send_all(case, miss_datagram(case, 70 + number, 1024 * fill)[2],
+                 note="%d pages, %s" % (fill, "fits" if extra == 0 else "one too many"))
+        assert model.counters[pm.CNT_ABORTED] == aborted + extra
+        position = 0
+        while position < total:
+            ranges = next(context.ranges for context in model.contexts
+                          if context is not None and context.key[2] == ident)
+            inside = [high for low, high in ranges if low <= position < high]
+            if inside:
+                position = inside[0]
+                continue
+            following = min([low for low, _ in ranges if low > position] + [total])
+            end = min(following, position + 1480)
+            case.send(raw_fragment(flow, segment[position:end], position, end < total, ident),
+                      note="fills %d+%d" % (position, end - position))
+            position = end
+        assert model.counters[pm.CNT_ABORTED] == aborted + extra
+
     case.mark("second last fragment and ends past the total")
     flow, segment, _ = miss_datagram(case, 30, 4000)
     case.send(raw_fragment(flow, segment[:1024], 0, True, 0x7001), note="F1")
