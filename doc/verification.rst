@@ -289,7 +289,8 @@ installs its flows.
    errors        bad FCS, IP, TCP and UDP checksums, UDP zero checksum over IPv4
                  and IPv6, ``mac_tuser``, runts down to one byte, IP lengths past
                  the frame found at header time and at the end, frames cut inside
-                 each header, counters
+                 each header, IPv4 headers of 44 to 60 bytes cut in the second
+                 beat, counters
    fragments     in order, out of order, duplicates (F1, F1, F3, F2), established     DR-5,
                  TCP datagrams stripped, misses and listening hits, bad               DR-9
                  datagram checksums, partial overlaps with read-out, X.F1, Y.F2,

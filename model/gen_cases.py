@@ -372,6 +372,15 @@ def run_errors():
     # ethernet 18, IPv4 60, TCP 60 bytes
     for cut in (10, 16, 17, 25, 70, 77, 78, 90, 130, 137):
         case.send(fr.finish(full[:cut], pad=False), note="ends at byte %d of the headers" % cut)
+    # IPv4 headers that end past byte 61, in frames that end in the second beat
+    for options in (24, 28, 32, 36, 40):
+        for vlan in (None, 3):
+            long_header = fr.tcp_frame(tcp4.remote, tcp4.local, 30000, 80, 1, fr.pattern(20),
+                                       vlan=vlan, ip_options=bytes([1] * options))
+            for cut in (50, 60):
+                case.send(fr.finish(long_header[:cut], pad=False),
+                          note="IPv4 header of %d bytes%s, ends at byte %d"
+                          % (20 + options, " after a VLAN tag" if vlan else "", cut))
     full6 = tcp6.segment_frame(model, fr.pattern(100), vlan=1)
     for cut in (30, 57, 60, 70, 77):
         case.send(fr.finish(full6[:cut], pad=False), note="IPv6 frame ending at byte %d" % cut)
