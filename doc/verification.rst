@@ -301,7 +301,8 @@ installs its flows.
    reasm_limits  every context busy plus one datagram, buffer full with a no-page     DR-8
                  abort, second last fragment, end past the total, fifth range, a
                  32 KB datagram in order and in reverse (every byte reaches the
-                 host once), the bypass list of four, timeouts, bad fragments in
+                 host once), the bypass list of four, timeouts (one after another
+                 datagram's fragments, an overlap abort after it), bad fragments in
                  contexts of one to four ranges with the free pages counted after
                  them by a datagram that just fits or needs one page more
    commands      every cfg register, read-only writes, address bits 1:0, write

@@ -697,6 +697,23 @@ def run_reasm_limits():
     case.drain()
     case.wait(1500)
     case.drain()
+
+    case.mark("timeout after another datagram, overlap after a timeout")
+    # the bypass list takes the timed-out datagram's key, not the last one checked, and
+    # an abort at a fragment's check takes that fragment's key, not the last timeout's
+    first = miss_datagram(case, 43, 3000, pieces=1480)[2]
+    case.send(first[0], note="opens a context left to time out")
+    send_all(case, miss_datagram(case, 44, 3000, pieces=1480)[2],
+             note="another datagram after it")
+    case.drain()
+    case.wait(1500)
+    case.drain()
+    case.send(first[1], note="after its timeout: bypassed")
+    flow, segment, parts = miss_datagram(case, 45, 3000, pieces=1480)
+    case.send(parts[0], note="F1")
+    case.send(raw_fragment(flow, segment[1000:1960], 1000, True, 0x6000 + 45),
+              note="overlap: abort")
+    case.send(parts[1], note="bypassed")
     set_config(case, reassembly=True, timeout=0)
     read_counters(case)
     return case
