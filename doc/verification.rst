@@ -314,9 +314,9 @@ installs its flows.
    backpressure  mixed traffic with long frames and fragments under random            DR-1
                  ``pay_tready`` and ``dsc_tready``
    reset_core    core reset in mid-traffic with a frame cut, during an INSTALL        DR-6,
-                 (SLVERR), with a context half full and the same fragments after      DR-7
-                 it, accesses in the first cycle after it (cfg register at once,
-                 core-bound after the clear), an INSTALL in that cycle
+                 (SLVERR), with three contexts half full and the same fragments       DR-7
+                 after it, accesses in the first cycle after it (core-bound after
+                 the clear, cfg register at once), an INSTALL in that cycle
    reset_cfg     cfg reset in mid-command and mid-read with frames passing, and       DR-6
                  accesses in its first cycle
    reset_fab     fab resets with the pass-through bus running and packet traffic

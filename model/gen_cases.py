@@ -1056,15 +1056,18 @@ def run_reset_core():
     case.read(pm.REG_ID)
     case.poll_ready()
 
-    case.mark("core reset with a context half full and a command in flight")
+    case.mark("core reset with contexts half full and a command in flight")
     setup(case)
     for flow in flows:
         install(case, flow)
-    half = Flow("10.7.0.9", 0, 7777, 2049, protocol=UDP)
-    segment = half.datagram(model, fr.pattern(4000, 1))
-    parts = half.fragments(segment, fr.even_pieces(len(segment), 1480), ident=0x5151)
-    case.send(parts[0], note="F1")
-    case.send(parts[1], note="F2, context half full")
+    halves = []
+    for number in range(3):
+        half = Flow("10.7.0.%d" % (9 + number), 0, 7777 + number, 2049, protocol=UDP)
+        segment = half.datagram(model, fr.pattern(4000, 1 + number))
+        halves.append(half.fragments(segment, fr.even_pieces(len(segment), 1480),
+                                     ident=0x5151 + number))
+        case.send(halves[-1][0], note="F1")
+        case.send(halves[-1][1], note="F2, context half full")
     for _ in range(6):
         traffic.frame(("est",))
     busy = flows[0]
@@ -1102,11 +1105,13 @@ def run_reset_core():
     assert fresh.home_bucket(model) == bucket
     case.send(fresh.segment_frame(model, fr.pattern(30)), note="hits the early install")
 
-    case.mark("same fragments after the reset open a fresh context")
-    case.send(parts[2], note="F3")
-    case.send(parts[1], note="F2")
+    case.mark("same fragments after the reset open fresh contexts")
+    for parts in halves:
+        case.send(parts[2], note="F3")
+        case.send(parts[1], note="F2")
     case.drain()
-    case.send(parts[0], note="F1 completes")
+    for parts in halves:
+        case.send(parts[0], note="F1 completes")
 
     case.mark("cfg register in the first cycle after a core reset")
     case.reset(DOMAIN_CORE, cycles=3)
