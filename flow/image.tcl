@@ -1,4 +1,4 @@
-# openroad -gui -exit flow/image.tcl, with IMAGE_DEF and IMAGE_PNG set
+# openroad -exit flow/image.tcl, with IMAGE_DEF and IMAGE_PNG set
 set platform_dir $::env(PLATFORM_DIR)
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -8,11 +8,18 @@ read_lef $platform_dir/lef/fakeram_256x64.lef
 read_lef $platform_dir/lef/fakeram_256x128.lef
 read_def $::env(IMAGE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M9" visible true
-gui::set_display_controls "Layers/M8" visible true
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-save_image -resolution 0.25 $::env(IMAGE_PNG)
+# the display settings hold only inside a session of the viewer
+gui::show {
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Instances/*" visible false
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  gui::fit
+  save_image -resolution 0.4 $::env(IMAGE_PNG)
+} false

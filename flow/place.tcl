@@ -17,6 +17,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max > $build_dir/reports/place_wns.txt
 report_tns > $build_dir/reports/place_tns.txt
+report_worst_slack -min > $build_dir/reports/place_hold.txt
 report_checks -path_delay max -group_path_count 30 -format full_clock_expanded -fields {slew cap fanout} \
   -digits 1 > $build_dir/reports/place_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/place_electrical.txt

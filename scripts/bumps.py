@@ -2,9 +2,9 @@
 """Supply sources of the block: the M9 strap points under each bump pad.
 
 VDD and VSS bumps sit on a 50 um grid over the die, VSS offset from VDD by 25 um
-in x and y. Each pad is 16 um square and feeds every M9 strap of its net that
-runs under it, so the pad is modelled whole as points along those straps, one
-per strap width.
+in x and y, counted from the die's lower left corner. Each pad is 16 um square
+and feeds every M9 strap of its net that runs under it, so the pad is modelled
+whole as points along those straps, one per strap width.
 """
 import argparse
 import re
@@ -39,12 +39,13 @@ def read_def(path):
 
 
 def sources(die, straps, net):
+    """The grid of bumps runs on past the die's edges, so a pad that hangs over an edge feeds the straps under its part."""
     left, bottom, right, top = die
     points = []
     y = bottom + BUMP_OFFSET[net]
-    while y + PAD / 2 <= top:
+    while y - PAD / 2 < top:
         x = left + BUMP_OFFSET[net]
-        while x + PAD / 2 <= right:
+        while x - PAD / 2 < right:
             for center, width, low, high in straps.get(net, []):
                 if abs(center - x) + width / 2 > PAD / 2:
                     continue

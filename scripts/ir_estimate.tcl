@@ -26,8 +26,9 @@ read_sdc [file join [file dirname [info script]] .. flow palmas_toe_func.sdc]
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 
-# vectorless activity: every input toggles once in ten cycles, and registers pass it on
-set_power_activity -input -activity 0.1
+# every net but the clocks toggles once in ten cycles; activity propagated from the inputs instead adds up
+# through the XOR trees of the CRC, checksums and hash to several toggles a cycle, which no traffic gives
+set_power_activity -global -activity 0.1
 report_power > $out_dir/power.txt
 
 # the sheet and cut resistances of the kit, in ohms a square and a cut, as sign-off takes them

@@ -1,4 +1,4 @@
-include = "signoff/palmas_toe.limits.toml"
+include = ["signoff/palmas_toe.limits.toml", "signoff/palmas_toe.bumps.toml"]
 design = "design.json"
 
 # cfg_clk is core_clk divided by two from the same PLL, rising edges aligned
