@@ -296,7 +296,8 @@ installs its flows.
                  datagram checksums, partial overlaps with read-out, X.F1, Y.F2,
                  X.F2, Y.F1 to two local addresses, fragments that are not good,
                  malformed fragments, fragments with every IPv4 header length,
-                 with and without a VLAN tag, bad datagram checksums among frames
+                 with and without a VLAN tag, a bad fragment followed at once by
+                 fragments of its datagram, bad datagram checksums among frames
                  with bad checksums (their counts meet), reassembly disabled
    reasm_limits  every context busy plus one datagram, buffer full with a no-page     DR-8
                  abort, second last fragment, end past the total, fifth range, a

@@ -533,6 +533,21 @@ def run_fragments():
         send_all(case, frames, order=((2, 0, 1), (1, 2, 0), (0, 1, 2))[words % 3],
                  note="%d bytes of options%s" % (4 * words, ", VLAN" if words % 2 else ""))
 
+    case.mark("a bad fragment followed at once by fragments of its datagram")
+    # the bad fragment's bytes leave its context while the next fragments are checked
+    for number, (length, idle) in enumerate(((8, 0), (64, 0), (200, 1), (600, 2), (8, 3),
+                                             (64, 1))):
+        ident = 0x1200 + number
+        segment = udp.datagram(model, fr.pattern(2040, 30 + number))
+        end = 512 + length
+        case.send(raw_fragment(udp, segment[:512], 0, True, ident), note="F1")
+        case.send(raw_fragment(udp, segment[512:end], 512, True, ident, bad_fcs=True),
+                  idle=idle, note="%d bytes, bad FCS" % length)
+        case.send(raw_fragment(udp, segment[end:1536], end, True, ident),
+                  note="the bytes after it")
+        case.send(raw_fragment(udp, segment[512:end], 512, True, ident), note="its good copy")
+        case.send(raw_fragment(udp, segment[1536:], 1536, False, ident), note="last, completes")
+
     case.mark("bad datagram checksums among frames with bad checksums")
     # the datagrams' l4_csum_error counts meet the frames' in some cycles, and the
     # idle cycles move the frames through every phase
