@@ -297,9 +297,10 @@ installs its flows.
                  X.F2, Y.F1 to two local addresses, fragments that are not good,
                  malformed fragments, fragments with every IPv4 header length,
                  with and without a VLAN tag, a bad fragment followed at once by
-                 fragments of its datagram, the last two pieces of four datagrams
-                 back to back with the second one bad, bad datagram checksums among
-                 frames with bad checksums (their counts meet), reassembly disabled
+                 fragments of its datagram, the last two pieces of three datagrams
+                 back to back with the second one bad, in eight rounds behind zero
+                 to seven other fragments, bad datagram checksums among frames with
+                 bad checksums (their counts meet), reassembly disabled
    reasm_limits  every context busy plus one datagram, buffer full with a no-page     DR-8
                  abort, second last fragment, end past the total, fifth range, a
                  32 KB datagram in order and in reverse (every byte reaches the

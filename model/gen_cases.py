@@ -550,23 +550,31 @@ def run_fragments():
 
     case.mark("the last two pieces back to back, the second one bad")
     # the first piece covers the datagram only with the second, which is still in its checks
-    # when the first settles; four datagrams open at once, so each lands in its own context
-    open_datagrams = []
-    for number in range(4):
-        ident = 0x1300 + number
-        segment = udp.datagram(model, fr.pattern(1400, 40 + number))
-        open_datagrams.append((ident, segment))
-        case.send(raw_fragment(udp, segment[:512], 0, True, ident), note="F1")
-    for ident, segment in open_datagrams:
-        case.send(raw_fragment(udp, segment[1024:], 1024, False, ident), note="last")
-    for number, (ident, segment) in enumerate(open_datagrams):
-        case.send(raw_fragment(udp, segment[512:768], 512, True, ident), note="first gap piece")
-        case.send(raw_fragment(udp, segment[768:1024], 768, True, ident,
-                               bad_fcs=number % 2 == 0), tuser=number % 2 == 1,
-                  note="second gap piece, not good")
-    for ident, segment in open_datagrams:
-        case.send(raw_fragment(udp, segment[768:1024], 768, True, ident),
-                  note="second gap piece again, completes")
+    # when the first settles. Three datagrams open at once land in their own contexts, and
+    # zero to seven lone bad fragments ahead of each round move the pieces along the queue
+    # of fragments in their checks.
+    for shift in range(8):
+        for number in range(shift):
+            lone = udp.datagram(model, fr.pattern(64, number))
+            case.send(raw_fragment(udp, lone[:16], 0, True, 0x1380 + 8 * shift + number,
+                                   bad_fcs=True), note="lone fragment, bad FCS")
+        open_datagrams = []
+        for number in range(3):
+            ident = 0x1300 + 3 * shift + number
+            segment = udp.datagram(model, fr.pattern(1000, 40 + number))
+            open_datagrams.append((ident, segment))
+            case.send(raw_fragment(udp, segment[:512], 0, True, ident), note="F1")
+        for ident, segment in open_datagrams:
+            case.send(raw_fragment(udp, segment[768:], 768, False, ident), note="last")
+        for number, (ident, segment) in enumerate(open_datagrams):
+            case.send(raw_fragment(udp, segment[512:640], 512, True, ident),
+                      note="first gap piece")
+            case.send(raw_fragment(udp, segment[640:768], 640, True, ident,
+                                   bad_fcs=number != 1), tuser=number == 1,
+                      note="second gap piece, not good")
+        for ident, segment in open_datagrams:
+            case.send(raw_fragment(udp, segment[640:768], 640, True, ident),
+                      note="second gap piece again, completes")
 
     case.mark("bad datagram checksums among frames with bad checksums")
     # the datagrams' l4_csum_error counts meet the frames' in some cycles, and the
