@@ -108,8 +108,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "flow/palmas_toe_func.sdc",
-      "flow/palmas_toe_shift.sdc"
+      "flow/palmas_toe_func.sdc"
     ]
   },
   "goal": {
