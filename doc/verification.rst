@@ -332,3 +332,44 @@ The model's own tests also check that a 32 KB datagram in any of twenty random
 orders reaches the host byte for byte once across reassembled, read-out and
 whole deliveries (DR-8), and that the check fails when a byte is lost or
 doubled.
+
+Mutants
+-------
+
+The sign-off command draws 30 mutants over all modules and 20 more in control
+logic, and the runs must catch 26 and 14 of them. They catch 27 of the 30 and 18
+of the 20. Each earlier survivor that an input could show got a case of its
+own: the compare of every field in every way (mixed), IPv4 headers cut past
+byte 61 (errors), a bad fragment whose bytes leave its context while the next
+fragments are checked, and the last two pieces of a datagram back to back with
+the second one bad (fragments), the pages that a bad fragment gives back, a
+timeout after another datagram and an overlap after a timeout (reasm_limits),
+contexts half full across a core reset (reset_core), and a datagram's l4
+checksum count meeting a frame's (fragments). The five that remain cannot be
+shown by any input, or only through an order that the interface leaves free.
+
+.. table:: Survivors
+
+   ================================ ==================================================
+   Mutant                           Why no run catches it
+   ================================ ==================================================
+   reasm_write, byte 1 of the word  The data of a fragment starts 2 or 6 bytes into
+   cut by the beat boundary taken   its 8-byte word, because the Ethernet header is 14
+   from the previous beat always    or 18 bytes and the IPv4 header a multiple of 4,
+                                    so bytes 0 and 1 of that word always come from the
+                                    previous beat.
+   ctx_engine_fifo, third store     Reassembly hands over one datagram at a time and
+   entry of the datagram queue      waits for its answer, so the datagram queue never
+   loaded when it is not written    holds a second entry and its store never loads.
+   flow_cmd, command copy clock     The copy then loads in every cycle, but the cfg
+   gate open (test enable           side holds the command still until its answer.
+   inverted)                        Only a cfg reset changes it in mid-command, and
+                                    whether the core had taken the command by then is
+                                    an order that the interface leaves free.
+   cfg_regs, CMD_RESULT not         The clear can be seen only after a command that a
+   cleared by a write to CMD        core reset caught, and the interface does not say
+   (control)                        what CMD_RESULT reads then.
+   ctx_engine, command context      It changes the context word of a READ only when a
+   word reloaded after its step     packet of the entry updates it during the READ, an
+   (control)                        order that the interface leaves free.
+   ================================ ==================================================
