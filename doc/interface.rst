@@ -478,8 +478,9 @@ and returns OKAY.
                        DATA1 bits 15:0 reassembly timeout
    ====== ============ ================================================================
 
-Any other opcode is rejected with reason 3. CMD_RESULT bit 0 is set when a
-command finishes, whether it was rejected or not. Values of more than one
+Any other opcode is rejected with reason 3. A write to CMD clears CMD_RESULT,
+and CMD_RESULT bit 0 is set when the command finishes, whether it was rejected
+or not. After a command caught by a core reset, CMD_RESULT reads 0. Values of more than one
 register are in ascending order of significance: DATA0, DATA4, DATA6, RESULT0,
 RESULT4 and RESULT6 hold bits 31:0 of the address, key word and context.
 
@@ -489,8 +490,9 @@ asserts after the slave has taken the write to CMD and before the write
 response has been given. A frame whose first beat is accepted after
 that response sees the command. For frames already inside the block the order
 is free. A credit return that meets a packet's update of the same entry is
-added to it, so credit is never lost. READ and CREDIT never wait for packets of
-their entry. An INSTALL or REMOVE waits while a packet between its lookup and
+added to it, so credit is never lost. READ, CREDIT and the
+settings commands never wait for packets, and their write response comes at
+most 32 cfg_clk cycles after the slave has taken the write to CMD. An INSTALL or REMOVE waits while a packet between its lookup and
 its context update holds the entry, for at most 32 slots, after which no frame
 is looked up until it has run.
 
