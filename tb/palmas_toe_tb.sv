@@ -344,7 +344,10 @@ module palmas_toe_tb;
     return address >= 12'h100 || (write && {address[11:2], 2'b00} == 12'h010);
   endfunction
 
-  function automatic int unsigned next_random(inout int unsigned state);
+  // xorshift, advanced by plain assignment where a value is used. Verilator's coverage build
+  // stalled every run with random ready while the state went through an inout argument
+  // inside a short-circuit expression.
+  function automatic int unsigned shuffled(int unsigned state);
     state = state ^ (state << 13);
     state = state ^ (state >> 17);
     state = state ^ (state << 5);
@@ -814,16 +817,33 @@ module palmas_toe_tb;
 
   always @(negedge fab_clk) begin : fbus_driver
     if (fbus_traffic) begin
-      for (int i = 0; i < 9; i++) fbus_in[32*i +: 32] = next_random(fbus_state);
+      for (int i = 0; i < 9; i++) begin
+        fbus_state = shuffled(fbus_state);
+        fbus_in[32*i +: 32] = fbus_state;
+      end
     end else begin
       fbus_in = '0;
     end
   end
 
   always @(negedge core_clk) begin : host_ready
-    pay_ready_q = !pay_random || next_random(ready_state) % 100 >= stall_percent;
-    dsc_ready_q = !dsc_random || next_random(ready_state) % 100 >= stall_percent;
+    pay_ready_q = 1'b1;
+    dsc_ready_q = 1'b1;
+    if (pay_random) begin
+      ready_state = shuffled(ready_state);
+      pay_ready_q = ready_state % 100 >= stall_percent;
+    end
+    if (dsc_random) begin
+      ready_state = shuffled(ready_state);
+      dsc_ready_q = ready_state % 100 >= stall_percent;
+    end
   end
+
+  function automatic bit response_ready(bit stalls);
+    if (!stalls) return 1'b1;
+    response_state = shuffled(response_state);
+    return response_state % 100 >= stall_percent;
+  endfunction
 
   // axi4-lite master, one transfer at a time
 
@@ -844,11 +864,11 @@ module palmas_toe_tb;
       axil_wdata = axi_data;
       axil_wstrb = axi_strobe;
       axil_wvalid = 1'b1;
-      axil_bready = !stalls || next_random(response_state) % 100 >= stall_percent;
+      axil_bready = response_ready(stalls);
     end else begin
       axil_araddr = axi_address;
       axil_arvalid = 1'b1;
-      axil_rready = !stalls || next_random(response_state) % 100 >= stall_percent;
+      axil_rready = response_ready(stalls);
     end
     axi_active = 1'b1;
     if (trace) $display("cycle %0d: %s: issued, data 0x%08h", core_cycle, what, axi_data);
@@ -911,8 +931,8 @@ module palmas_toe_tb;
         end
         axi_taken = address_done && (data_done || !axi_write);
         if (!response_seen) begin
-          if (axi_write) axil_bready = !stalls || next_random(response_state) % 100 >= stall_percent;
-          else axil_rready = !stalls || next_random(response_state) % 100 >= stall_percent;
+          if (axi_write) axil_bready = response_ready(stalls);
+          else axil_rready = response_ready(stalls);
         end
       end
     end
