@@ -20,6 +20,9 @@ module palmas_toe_tb;
   localparam int START_SPACING = 4;
   localparam int LATENCY_LIMIT = 12;
 
+  // write response of READ, CREDIT and the settings commands, in cfg cycles
+  localparam int COMMAND_LIMIT = 32;
+
   // event operations
   localparam logic [7:0] OP_BEAT = 8'h01;
   localparam logic [7:0] OP_WRITE = 8'h02;
@@ -184,6 +187,8 @@ module palmas_toe_tb;
   int payload_beats_checked = 0;
   int transfers_checked = 0;
   int transfers_cut = 0;
+  int bounded_commands = 0;
+  int command_response_max = 0;
   int beats_abandoned = 0;
 
   // mac side
@@ -342,6 +347,22 @@ module palmas_toe_tb;
 
   function automatic bit core_bound(logic [11:0] address, bit write);
     return address >= 12'h100 || (write && {address[11:2], 2'b00} == 12'h010);
+  endfunction
+
+  // commands that never wait for packets: READ, CREDIT, SET_LOCAL, SET_KEY, SET_CONFIG
+  function automatic bit bounded_command(logic [11:0] address, bit write, logic [31:0] data);
+    return write && {address[11:2], 2'b00} == 12'h010 && data[3:0] inside {[4'd3:4'd7]};
+  endfunction
+
+  function automatic string opcode_name(logic [3:0] opcode);
+    case (opcode)
+      4'd3: return "READ";
+      4'd4: return "CREDIT";
+      4'd5: return "SET_LOCAL";
+      4'd6: return "SET_KEY";
+      4'd7: return "SET_CONFIG";
+      default: return $sformatf("opcode %0d", opcode);
+    endcase
   endfunction
 
   // xorshift, advanced by plain assignment where a value is used. Verilator's coverage build
@@ -856,8 +877,14 @@ module palmas_toe_tb;
     logic [31:0] got_data = '0;
     logic [1:0] got_response = '0;
     string what = $sformatf("event %0d: read %s", axi_event, register_name(axi_address));
+    bit bounded = bounded_command(axi_address, axi_write, axi_data);
+    int cfg_edges = 0;
+    int taken_edge = -1;
+    bit response_open = 1'b1;
+    bit core_reset_between = 1'b0;
 
     if (axi_write) what = $sformatf("event %0d: write %s", axi_event, register_name(axi_address));
+    if (bounded) what = {what, " (", opcode_name(axi_data[3:0]), ")"};
     if (axi_write) begin
       axil_awaddr = axi_address;
       axil_awvalid = 1'b1;
@@ -886,7 +913,26 @@ module palmas_toe_tb;
       logic [31:0] data_sampled;
 
       cfg_sample_point();
+      cfg_edges++;
       in_reset = cfg_rst_n !== 1'b1;
+
+      // the response of a bounded command, counted from the edge that took the write to the
+      // first edge with axil_bvalid high, unless a core reset comes between them
+      if (bounded && taken_edge >= 0 && response_open && !in_reset) begin
+        if (core_rst_n !== 1'b1) core_reset_between = 1'b1;
+        if (axil_bvalid === 1'b1) begin
+          response_open = 1'b0;
+          if (!core_reset_between) begin
+            bounded_commands++;
+            if (cfg_edges - taken_edge > command_response_max) command_response_max = cfg_edges - taken_edge;
+            if (trace) $display("cycle %0d: %s: response %0d cfg cycles after the write was taken", core_cycle, what,
+                                cfg_edges - taken_edge);
+          end
+        end else if (!core_reset_between && cfg_edges - taken_edge > COMMAND_LIMIT) begin
+          fail($sformatf("%s: no write response %0d cfg cycles after the write was taken, limit %0d", what,
+                         cfg_edges - taken_edge, COMMAND_LIMIT));
+        end
+      end
       if (axi_write) begin
         response_now = axil_bvalid === 1'b1 && axil_bready;
         address_now = axil_awvalid && axil_awready === 1'b1;
@@ -930,6 +976,7 @@ module palmas_toe_tb;
           axil_wvalid = 1'b0;
         end
         axi_taken = address_done && (data_done || !axi_write);
+        if (axi_taken && taken_edge < 0) taken_edge = cfg_edges;
         if (!response_seen) begin
           if (axi_write) axil_bready = response_ready(stalls);
           else axil_rready = response_ready(stalls);
@@ -1164,6 +1211,8 @@ module palmas_toe_tb;
              deliveries_by_queue[FRAME_QUEUE], deliveries_by_queue[REASM_QUEUE], deliveries_dropped);
     $display("payloads checked: %0d packets, %0d beats", payloads_checked, payload_beats_checked);
     $display("register transfers checked: %0d, %0d ended by a cfg reset", transfers_checked, transfers_cut);
+    $display("READ, CREDIT and settings commands: %0d, write response at most %0d cfg cycles after the write",
+             bounded_commands, command_response_max);
     $display("frames started at the mac: %0d, beats abandoned at resets: %0d", frames_started, beats_abandoned);
     if (measure_figures) begin
       if (!window_closed || window_frames < 2) begin
