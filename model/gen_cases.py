@@ -619,12 +619,15 @@ def run_reasm_limits():
     setup(case)
     model = case.model
 
+    contexts = pm.REASM_CONTEXTS
     case.mark("every context busy, then one more datagram")
-    datagrams = [miss_datagram(case, 1 + index, 2000) for index in range(9)]
+    datagrams = [miss_datagram(case, 1 + index, 2000) for index in range(contexts + 1)]
+    whole = len(model.frame_out)
     for index, (_, _, parts) in enumerate(datagrams):
         case.send(parts[0], note="datagram %d F1" % (index + 1))
-    case.send(datagrams[8][2][1], note="datagram 9 F2: no free context")
-    for index, (_, _, parts) in enumerate(datagrams[:8]):
+    case.send(datagrams[contexts][2][1], note="datagram %d F2: no free context" % (contexts + 1))
+    assert len(model.frame_out) == whole + 2
+    for index, (_, _, parts) in enumerate(datagrams[:contexts]):
         case.send(parts[1], note="datagram %d F2 completes" % (index + 1))
     for index in range(3):
         case.send(datagrams[index][2][1], note="F2 after completion opens a context")
@@ -632,15 +635,20 @@ def run_reasm_limits():
         case.send(datagrams[index][2][0], note="F1 completes the repeat")
 
     case.mark("buffer full")
-    held = [miss_datagram(case, 20 + index, 5000) for index in range(5)]
-    for index in range(4):
-        send_all(case, held[index][2][:4], note="datagram %d holds 4 KB," % (20 + index))
-    case.send(held[4][2][0], note="new datagram, no page free: whole")
-    case.send(held[0][2][4], note="needs a fifth page: no page abort")
-    case.send(held[0][2][3], note="in the bypass list")
-    for index in range(1, 4):
-        case.send(held[index][2][4], note="datagram %d completes" % (20 + index))
-    send_all(case, held[4][2], note="datagram 24 now fits")
+    # three datagrams hold every page and leave a context free, so the new datagram finds
+    # no page rather than no context
+    held = [miss_datagram(case, 20 + index, 1024 * (pages + 1))
+            for index, pages in enumerate((6, 5, 5))]
+    for index, (_, _, parts) in enumerate(held):
+        send_all(case, parts[:-1], note="datagram %d holds %d KB," % (20 + index, len(parts) - 1))
+    assert model.free_pages == 0 and None in model.contexts
+    new = miss_datagram(case, 23, 5000)
+    case.send(new[2][0], note="new datagram, no page free: whole")
+    case.send(held[0][2][-1], note="needs one more page: no page abort")
+    case.send(held[0][2][-2], note="in the bypass list")
+    for index in range(1, 3):
+        case.send(held[index][2][-1], note="datagram %d completes" % (20 + index))
+    send_all(case, new[2], note="datagram 23 now fits")
 
     case.mark("pages given back by a fragment that is not good")
     # a bad fragment gives back the pages that no held range shares, and keeps a shared one;

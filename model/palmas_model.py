@@ -1,9 +1,23 @@
+import os
+import re
 import zlib
 from dataclasses import dataclass, field
 
 from frames import ones_sum
 
-REASM_CONTEXTS = 8
+
+def package_parameter(name):
+    """A localparam of the RTL package, so that the model follows the design's sizing."""
+    path = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "rtl",
+                        "palmas_pkg.sv")
+    with open(path) as handle:
+        found = re.findall(r"localparam\s+int\s+%s\s*=\s*(\d+)\s*;" % name, handle.read())
+    if len(found) != 1:
+        raise RuntimeError("%s: no single localparam %s" % (path, name))
+    return int(found[0])
+
+
+REASM_CONTEXTS = package_parameter("REASM_CONTEXTS")
 BUCKETS = 256
 WAYS = 4
 BUFFER_BYTES = 16384

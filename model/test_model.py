@@ -186,7 +186,17 @@ def commands():
     assert model.read(pm.REG_DATA)[0] == 0x11BB33DD
     assert model.read(0x0FC) == (0, pm.SLVERR) and model.write(0x140, 1) == pm.SLVERR
     assert model.write(pm.REG_ID, 0) == pm.OKAY and model.read(pm.REG_ID)[0] == pm.ID_VALUE
-    assert model.read(pm.REG_PARAMS)[0] == 0x00FF0408
+    assert model.read(pm.REG_PARAMS)[0] == 0x00FF0400 | pm.REASM_CONTEXTS
+
+
+@test
+def contexts_from_the_package():
+    assert 4 <= pm.REASM_CONTEXTS <= 10
+    try:
+        pm.package_parameter("NO_SUCH_PARAMETER")
+    except RuntimeError:
+        return
+    raise AssertionError("a missing localparam was read")
 
 
 # reassembly
@@ -301,6 +311,7 @@ def bypass_list_keeps_four():
         for part in fr.fragment(source, LOCAL_ADDRESSES[0], 17, segment, ident,
                                 [(0, 1480), (1000, 1480)]):
             model.receive(part)
+        model.barrier()
     assert [key[2] for key in model.bypass] == [1, 2, 3, 4]
 
 
