@@ -188,7 +188,20 @@ class Case:
     def fbus(self, running):
         self.event(OP_FBUS, b=int(running))
 
+    def open_command(self):
+        """The last transfer is a CMD write that a reset right behind it catches."""
+        for line in reversed(self.lines):
+            if line.startswith("//"):
+                continue
+            word = int(line, 16)
+            if word >> 344 == OP_WAIT:
+                continue
+            return word >> 344 == OP_WRITE and word >> 328 & 0xFFC == pm.REG_CMD
+        return False
+
     def reset(self, domain, cycles=8, cut=False):
+        if domain == DOMAIN_CORE and self.open_command():
+            self.model.catch_command()
         self.note("reset of the %s domain" % ("core", "cfg", "fab")[domain])
         self.event(OP_RESET, a=cycles, b=domain, c=COUNTED | int(cut), d=self.counts())
         assert domain == DOMAIN_CORE or not self.cut_remainder

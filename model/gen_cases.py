@@ -1133,6 +1133,8 @@ def run_reset_core():
                note="INSTALL on the busy entry, caught by the core reset")
     case.reset(DOMAIN_CORE, cycles=6, cut=True)
     # the slave answers the caught INSTALL before it takes another transfer
+    case.read(pm.REG_CMD_RESULT, note="the caught INSTALL never finished")
+    assert model.cmd_result == 0
     case.read(pm.REG_COUNTERS)
     case.poll_ready()
 

@@ -848,6 +848,10 @@ class PalmasModel:
             reason = REJECT_OPCODE
         self.cmd_result = 1 | (2 | reason << 2 if reason else 0)
 
+    def catch_command(self):
+        """A core reset between a CMD write and its response: the command never finishes."""
+        self.cmd_result = 0
+
     def install(self, bucket, way):
         ways = self.table[bucket]
         if ways[way].valid:

@@ -199,6 +199,16 @@ def contexts_from_the_package():
     raise AssertionError("a missing localparam was read")
 
 
+@test
+def caught_command_leaves_no_result():
+    model = configured()
+    assert model.read(pm.REG_CMD_RESULT)[0] == 1
+    model.write(pm.REG_CMD, pm.OP_INSTALL)
+    model.catch_command()
+    model.reset_core()
+    assert model.read(pm.REG_CMD_RESULT)[0] == 0
+
+
 # reassembly
 
 def deliver_datagram(model, order, ident=77, length=3000, size=1480, flow=None):
