@@ -4,6 +4,20 @@ package palmas_pkg;
   localparam int REASM_CONTEXTS = 8;
   localparam int FRAME_ID_BITS = 4;
 
+  // Entry that a read index selects in an array whose size is not a power of two. Each
+  // index bit that takes the index past the last entry is dropped, from the top down, so
+  // every index reads an entry and the read mux has no more inputs than the array.
+  function automatic int entry_of(input int index, input int entries);
+    int entry;
+    entry = index;
+    for (int b = 30; b >= 0; b--) begin
+      if (entry[b] && ((entry >> b) << b) >= entries) begin
+        entry[b] = 1'b0;
+      end
+    end
+    return entry;
+  endfunction
+
   // frame classes
   localparam logic [1:0] L3_OTHER = 2'd0;
   localparam logic [1:0] L3_IPV4 = 2'd1;
