@@ -1,4 +1,6 @@
-module egress_fifo #(
+module egress_fifo
+  import palmas_pkg::*;
+#(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4
 ) (
@@ -15,6 +17,7 @@ module egress_fifo #(
   localparam int PTR = $clog2(DEPTH);
 
   logic [WIDTH-1:0] mem [DEPTH];
+  logic [WIDTH-1:0] readable [2 ** PTR];
   logic [PTR-1:0]   rd_ptr;
   logic [PTR-1:0]   wr_ptr;
 
@@ -59,6 +62,11 @@ module egress_fifo #(
     end
   end
 
-  assign head = mem[rd_ptr];
+  // pointer codes past the last entry read an entry too
+  for (genvar i = 0; i < 2 ** PTR; i++) begin : g_read
+    assign readable[i] = mem[entry_of(i, DEPTH)];
+  end
+
+  assign head = readable[rd_ptr];
 
 endmodule

@@ -1,4 +1,6 @@
-module egress_port #(
+module egress_port
+  import palmas_pkg::*;
+#(
   parameter int WIDTH = 8,
   parameter int DEPTH = 2
 ) (
@@ -18,6 +20,7 @@ module egress_port #(
   localparam int STORED = $clog2(DEPTH + 2);
 
   logic [WIDTH-1:0]       mem [DEPTH];
+  logic [WIDTH-1:0]       readable [2 ** PTR];
   logic [PTR-1:0]         rd_ptr;
   logic [PTR-1:0]         wr_ptr;
   logic [COUNT-1:0]       mem_count;
@@ -51,9 +54,14 @@ module egress_port #(
     assign mem[i] = entry;
   end
 
+  // pointer codes past the last entry read an entry too
+  for (genvar i = 0; i < 2 ** PTR; i++) begin : g_read
+    assign readable[i] = mem[entry_of(i, DEPTH)];
+  end
+
   always_ff @(posedge clk) begin
     if (port_free && (push || !mem_empty))
-      out_data <= mem_empty ? push_data : mem[rd_ptr];
+      out_data <= mem_empty ? push_data : readable[rd_ptr];
   end
 
   always_ff @(posedge clk) begin
