@@ -695,10 +695,9 @@ class PalmasModel:
         held = self.contexts[index].pages if action == "absorb" else set()
         new_pages = self.pages_of(start, end) - held
         if not head.good:
-            # the context and pages taken at header time are given back at the frame's end
+            # the context and pages taken at header time are given back at the frame's end,
+            # before the next fragment's check
             self.counters[CNT_DROPPED] += 1
-            self.unsettled_contexts += int(action == "open")
-            self.unsettled_pages += len(new_pages)
             return
         if action == "open":
             self.contexts[index] = Context(self.fragment_key(head), head.destination, self.now)

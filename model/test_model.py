@@ -337,6 +337,18 @@ def bad_fragment_leaves_context():
 
 
 @test
+def bad_fragment_frees_its_context_at_once():
+    model = configured()
+    source = A("10.3.3.6")
+    for ident in range(pm.REASM_CONTEXTS + 1):
+        segment = fr.udp(source, LOCAL_ADDRESSES[0], 1, 2, fr.pattern(1000))
+        part = fr.fragment(source, LOCAL_ADDRESSES[0], 17, segment, ident, [(0, 512)])[0]
+        model.receive(fr.finish(part[:-4], bad_fcs=True))
+        assert not model.needs_barrier(part)
+    assert all(context is None for context in model.contexts) and not model.frame_out
+
+
+@test
 def core_reset_clears_contexts():
     model = configured()
     deliver_datagram(model, [0, 1])
