@@ -596,6 +596,53 @@ def run_fragments():
     set_config(case, reassembly=True)
     send_all(case, udp.fragments(segment, fr.even_pieces(len(segment), 1480), ident=0x1010),
              note="reassembly on again")
+
+    case.mark("a bad fragment joins two of four ranges, then a fifth range")
+    # the bad fragment has left the ranges by the next check, so the fragment after it
+    # needs a fifth range and aborts the context with all four ranges read out
+    for idle in range(9):
+        ident = 0x1420 + idle
+        segment = udp.datagram(model, fr.pattern(6136, 70 + idle))
+        for start in (0, 1024, 2048, 3072):
+            case.send(raw_fragment(udp, segment[start:start + 512], start, True, ident),
+                      note="range at %d" % start)
+        case.send(raw_fragment(udp, segment[512:1024], 512, True, ident, bad_fcs=True),
+                  note="E: joins the first two, bad FCS")
+        aborted = model.counters[pm.CNT_ABORTED]
+        case.send(raw_fragment(udp, segment[4608:5120], 4608, True, ident), idle=idle,
+                  barrier_ok=False, note="F: %d cycles behind E, fifth range" % idle)
+        assert model.counters[pm.CNT_ABORTED] == aborted + 1
+        assert model.reasm_out[-1].descriptor >> 121 & 7 == pm.REASON_FIFTH_RANGE
+
+    case.mark("a good fragment right behind its bad copy")
+    # the bad copy's outcome is known at the good one's check, so the good one is absorbed
+    # and not dropped as a duplicate
+    for number, (length, idle) in enumerate(((8, 0), (8, 1), (8, 2), (8, 3), (64, 0), (64, 3),
+                                             (200, 1), (600, 2))):
+        ident = 0x1400 + number
+        reassembled = model.counters[pm.CNT_REASSEMBLED]
+        segment = udp.datagram(model, fr.pattern(2040, 50 + number))
+        end = 512 + length
+        case.send(raw_fragment(udp, segment[:512], 0, True, ident), note="F1")
+        case.send(raw_fragment(udp, segment[512:end], 512, True, ident, bad_fcs=True),
+                  note="%d bytes, bad FCS" % length)
+        case.send(raw_fragment(udp, segment[512:end], 512, True, ident), idle=idle,
+                  barrier_ok=False, note="its good copy %d cycles behind it" % idle)
+        case.send(raw_fragment(udp, segment[end:], end, False, ident), note="last, completes")
+        assert model.counters[pm.CNT_REASSEMBLED] == reassembled + 1
+
+    case.mark("a bad first fragment, then its good copy")
+    # the bad one opens the context and gives it back before the good one's check
+    for idle in range(9):
+        ident = 0x1410 + idle
+        reassembled = model.counters[pm.CNT_REASSEMBLED]
+        segment = udp.datagram(model, fr.pattern(1016, 60 + idle))
+        case.send(raw_fragment(udp, segment[:512], 0, True, ident, bad_fcs=True),
+                  note="A: first 512 bytes, bad FCS")
+        case.send(raw_fragment(udp, segment[:512], 0, True, ident), idle=idle, barrier_ok=False,
+                  note="B: its good copy %d cycles behind it" % idle)
+        case.send(raw_fragment(udp, segment[512:], 512, False, ident), note="C: last, completes")
+        assert model.counters[pm.CNT_REASSEMBLED] == reassembled + 1
     case.drain()
     read_flow(case, tcp)
     read_flow(case, udp)
