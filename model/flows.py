@@ -159,6 +159,12 @@ def read_flow(case, flow, fence=True):
     read_entry(case, flow.bucket, flow.way, fence)
 
 
+def read_busy_flow(case, flow):
+    """READ of an entry that packets update meanwhile: rcv_next and credit are not compared."""
+    read_entry(case, flow.bucket, flow.way, fence=False,
+               masks=[pm.MASK32] * 6 + [0xFFF, 0])
+
+
 def read_counters(case):
     for index in range(16):
         case.read(pm.REG_COUNTERS + 4 * index, note="counters" if index == 0 else "")

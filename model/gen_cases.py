@@ -10,8 +10,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import frames as fr  # noqa: E402
 import palmas_model as pm  # noqa: E402
 from casefile import Case, DOMAIN_CORE, DOMAIN_CFG, DOMAIN_FAB, FULL  # noqa: E402
-from flows import (Flow, LOCAL_ADDRESSES, RSS_KEY, credit, install, read_counters,  # noqa: E402
-                   read_entry, read_flow, remove, set_config, set_key, set_local, setup)
+from flows import (Flow, LOCAL_ADDRESSES, RSS_KEY, credit, install, read_busy_flow,  # noqa: E402
+                   read_counters, read_entry, read_flow, remove, set_config, set_key, set_local,
+                   setup)
 
 TCP = fr.PROTO_TCP
 UDP = fr.PROTO_UDP
@@ -70,6 +71,10 @@ def run_sustained():
             # the register thread runs beside the beats, so each return lands in another phase
             case.wait(100 + number // 32)
             credit(case, flow, 32 * payload, fence=False)
+        if number % 32 == 16:
+            # a READ of the streaming entry answers while its frames go on
+            case.wait(40 + number // 32)
+            read_busy_flow(case, flow)
         frame = flow.segment_frame(case.model, fr.pattern(payload, number))
         assert len(frame) == 64
         case.send(frame, note="in sequence")
@@ -942,6 +947,9 @@ def run_commands():
             case.wait(19 + number % 5)
             returned += 3 * number
             credit(case, stream, 3 * number, fence=False)
+        if number % 24 == 0 and number > 12:
+            case.wait(7 + number % 7)
+            read_busy_flow(case, stream)
         case.send(stream.segment_frame(model, fr.pattern(6, number)), note="line rate")
     case.drain()
     read_flow(case, stream)
