@@ -686,6 +686,20 @@ def run_reasm_limits():
     for index in range(3):
         case.send(datagrams[index][2][0], note="F1 completes the repeat")
 
+    case.mark("a context opened by a bad fragment, then a datagram for every context")
+    # the bad fragment's context is free again at the next check, so every datagram after
+    # it opens a context
+    case.drain()
+    flow, segment, _ = miss_datagram(case, 99, 2000)
+    case.send(raw_fragment(flow, segment[:512], 0, True, 0x6100, bad_fcs=True),
+              barrier_ok=False, note="first fragment, bad FCS")
+    opened = [miss_datagram(case, 100 + index, 1024, pieces=512) for index in range(contexts)]
+    for index, (_, _, parts) in enumerate(opened):
+        case.send(parts[0], barrier_ok=False, note="datagram %d F1" % (index + 1))
+    assert all(context is not None for context in model.contexts)
+    for index, (_, _, parts) in enumerate(opened):
+        case.send(parts[1], note="datagram %d F2 completes" % (index + 1))
+
     case.mark("buffer full")
     # three datagrams hold every page and leave a context free, so the new datagram finds
     # no page rather than no context
@@ -819,6 +833,20 @@ def run_reasm_limits():
     case.send(parts[1], note="bypassed")
     set_config(case, reassembly=True, timeout=0)
     read_counters(case)
+
+    case.mark("a bad first fragment for every context and one more, back to back")
+    # each one opens a context and gives it back before the next one's check
+    case.drain()
+    for number in range(contexts + 1):
+        flow, segment, _ = miss_datagram(case, 110 + number, 1024)
+        case.send(raw_fragment(flow, segment[:16], 0, True, 0x6200 + number, bad_fcs=True),
+                  barrier_ok=False, note="lone first fragment, bad FCS")
+    opened = [miss_datagram(case, 130 + index, 1024, pieces=512) for index in range(contexts)]
+    for index, (_, _, parts) in enumerate(opened):
+        case.send(parts[0], barrier_ok=False, note="datagram %d F1" % (index + 1))
+    assert all(context is not None for context in model.contexts)
+    for index, (_, _, parts) in enumerate(opened):
+        case.send(parts[1], note="datagram %d F2 completes" % (index + 1))
     return case
 
 
