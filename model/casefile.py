@@ -69,7 +69,9 @@ class Case:
 
     # MAC side
 
-    def send(self, frame, tuser=False, idle=0, note="", barrier_ok=True):
+    def send(self, frame, tuser=False, idle=0, note="", barrier_ok=True, pause=None):
+        """Offers a frame after idle cycles. pause=(beat, cycles) holds mac_tvalid low for
+        that many cycles before the given beat, after the headers have been checked."""
         if self.command_pending or self.counter_read:
             self.drain()
         if self.model.datagram_entries and self.model.peek_entry(frame) in self.model.datagram_entries:
@@ -78,17 +80,22 @@ class Case:
             if not barrier_ok:
                 raise pm.Ambiguous("frame %d needs a barrier" % self.frames)
             self.drain()
+        self.model.advance(idle)
         self.check_timeout_window(frame)
         self.frames += 1
         text = "frame %d: %d bytes" % (self.frames, len(frame))
         self.note(text + (", " + note if note else ""))
+        gaps = {0: idle}
+        if pause:
+            assert pause[0] > 0
+            gaps[pause[0]] = pause[1]
         for index, (chunk, last) in enumerate(beats(frame)):
             keep = (1 << len(chunk)) - 1
             flags = int(last) | (int(tuser) << 1 if last else 0)
             data = int.from_bytes(chunk, "little")
-            self.event(OP_BEAT, a=idle if index == 0 else 0, b=flags, d=keep, data=data)
+            self.event(OP_BEAT, a=gaps.get(index, 0), b=flags, d=keep, data=data)
         self.model.receive(frame, tuser, "frame %d%s" % (self.frames, ", " + note if note else ""))
-        self.model.advance(max((len(frame) + 31) // 32, 4) + idle)
+        self.model.advance(max((len(frame) + 31) // 32, 4) + (pause[1] if pause else 0))
         self.frames_since_barrier = True
 
     def send_partial(self, frame, count, note=""):

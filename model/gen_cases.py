@@ -831,6 +831,45 @@ def run_reasm_limits():
     case.send(raw_fragment(flow, segment[1000:1960], 1000, True, 0x6000 + 45),
               note="overlap: abort")
     case.send(parts[1], note="bypassed")
+
+    case.mark("a timeout while a fragment of the context is in its checks")
+    # the timeout comes 256 to 512 cycles after the first fragment, and the second one's
+    # headers are checked before that and its last beat is taken after it
+    set_config(case, reassembly=True, timeout=2)
+    for good in (False, True):
+        flow, segment, _ = miss_datagram(case, 80 + good, 2000)
+        ident = 0x6000 + 80 + good
+        case.send(raw_fragment(flow, segment[:512], 0, True, ident), note="A")
+        case.send(raw_fragment(flow, segment[512:1024], 512, True, ident, bad_fcs=not good),
+                  pause=(2, 700), note="B, %s, its last beat after the timeout"
+                  % ("good" if good else "bad FCS"))
+        case.drain()
+        case.send(raw_fragment(flow, segment[512:1024], 512, True, ident, bad_fcs=True),
+                  note="B again: bypassed")
+
+    case.mark("a fragment meets a context that waits to read out")
+    flow, segment, _ = miss_datagram(case, 82, 2000)
+    case.ready(payload=True, percent=100)
+    case.send(raw_fragment(flow, segment[:512], 0, True, 0x6000 + 82), note="A")
+    case.send(raw_fragment(flow, segment[512:1024], 512, False, 0x6000 + 82), idle=800,
+              note="B after A's timeout, its range held back by pay_tready")
+    case.wait(1100)
+    case.ready()
+    case.drain()
+
+    case.mark("a fragment after completion, and the timeout of a completed context")
+    # pay_tready holds the datagram's delivery past its context's timeout
+    flow, segment, _ = miss_datagram(case, 83, 1024, pieces=512)
+    ident = 0x6000 + 83
+    case.ready(payload=True, percent=100)
+    send_all(case, flow.fragments(segment, fr.even_pieces(1024, 512), ident=ident),
+             note="A and B complete")
+    case.send(raw_fragment(flow, fr.pattern(1024, 83), 512, False, ident, bad_fcs=True),
+              note="C overlaps B, bad FCS: opens a context and is dropped")
+    case.wait(1100)
+    case.ready()
+    case.drain()
+
     set_config(case, reassembly=True, timeout=0)
     read_counters(case)
 
