@@ -873,6 +873,22 @@ def run_reasm_limits():
     set_config(case, reassembly=True, timeout=0)
     read_counters(case)
 
+    case.mark("no page for a first fragment that needs two")
+    flow, segment, parts = miss_datagram(case, 25, 16384)
+    send_all(case, parts[:15], note="datagram X holds 15 pages,")
+    other = miss_datagram(case, 26, 3000, pieces=1480)[2]
+    case.send(other[0], note="datagram Y F1 needs two pages, one is free: whole")
+    case.send(parts[15], note="X's last fragment completes it at 16 KB")
+    assert len(model.reasm_out[-1].payload) == 16384
+    case.drain()
+    send_all(case, miss_datagram(case, 27, 2048)[2], note="the next datagram in pages X held,")
+
+    case.mark("a range of the whole buffer read out")
+    flow, segment, parts = miss_datagram(case, 28, 17408)
+    send_all(case, parts[:16], note="16 KB in one range,")
+    case.send(parts[16], note="ends past 16 KB: abort")
+    assert model.reasm_out[-1].descriptor & 0xFFFF == 16384
+
     case.mark("a bad first fragment for every context and one more, back to back")
     # each one opens a context and gives it back before the next one's check
     case.drain()
