@@ -1013,6 +1013,27 @@ def run_commands():
     case.send(delta.segment_frame(model, fr.pattern(50)), note="flow installed during traffic")
     case.send(gamma.segment_frame(payload=fr.pattern(50)))
 
+    case.mark("a credit return meets one update, in every cycle around it")
+    # after a barrier the CMD write waits a set time while the frame's start moves, or the
+    # frame starts at once while the write moves, so the command reaches the core in every
+    # cycle from before the header to after the last beat
+    lone = Flow("10.5.0.13", 0, 10007, 82, rcv_next=3000, credit=0x80000, queue=10, tag=0x70A)
+    install(case, lone)
+    case.write(pm.REG_DATA, 100, note="credit of every return")
+    for size, idles, waits in ((6, range(40), [20] * 40), (1460, [0] * 72, range(72))):
+        for number, (idle, wait) in enumerate(zip(idles, waits)):
+            case.drain()
+            case.send(lone.segment_frame(model, fr.pattern(size, number)), idle=idle,
+                      note="%d idle cycles, CMD after %d" % (idle, wait))
+            case.wait(wait)
+            case.command(pm.OP_CREDIT, lone.way, lone.bucket, fence=False,
+                         note="CREDIT flow tag %d += 100" % lone.tag)
+            case.drain()
+            case.command(pm.OP_READ, lone.way, lone.bucket, check=False,
+                         note="READ flow tag %d" % lone.tag)
+            case.read(pm.REG_RESULT + 24)
+            case.read(pm.REG_RESULT + 28)
+
     case.mark("commands on the bucket and entry of a flow at line rate")
     stream = Flow("10.5.0.11", 0, 10005, 80, rcv_next=1000, credit=0x80000, queue=8, tag=0x708)
     neighbour = Flow("10.5.0.12", 1, 10006, 81, rcv_next=7, queue=9, tag=0x709)
