@@ -255,86 +255,100 @@ does not have.
 Counterexamples as tests
 ------------------------
 
-Each finding is a testbench test. Fragments are IPv4 UDP from 10.0.0.2 to
-local address 0 with identification 1 unless given, reassembly enabled and no
-flow installed, so a reassembled datagram is delivered as its IP payload.
+Each finding is a testbench test, in the run and section (``MARK``) named below.
 Offsets and lengths are bytes of the IP payload, and a fragment at offset 0
-carries the 8-byte UDP header. "Good" means correct FCS and checksums, "bad"
-a corrupted FCS. A model slot is 512 bytes.
+carries the 8-byte UDP header. "Good" means correct FCS and checksums, "bad" a
+corrupted FCS. The fragments are UDP, and reassembly is enabled. Where a test
+depends on when the ageing tick comes, its fragments keep clear of the window in
+which the interface manual lets the timeout come, so every expected delivery
+follows from the inputs alone.
 
 M-1 and L-1, duplicate of a bad claim
-   Fragment A (offset 0, 512 bytes, MF set, bad), then fragment B (offset 0,
-   512 bytes, MF set, good), then fragment C (offset 512, 512 bytes, MF clear,
-   good), with the ageing timeout at 4. Repeat with 0 to 8 idle cycles between
-   A's last beat and B's first beat. Either B is checked after A has settled,
-   and the datagram is delivered once as kind 1 with 1024 bytes, or B is
-   dropped as a duplicate (counter 0x130), A is dropped as not good (counter
-   0x134), and after the timeout a kind 2 delivery of offset 512, 512 bytes,
-   reason 5, follows. No other delivery may appear.
+   Fragment A (offset 0, 512 bytes, MF set, bad), then its good copy B with 0 to
+   8 idle cycles after A's last beat, then C (offset 512, 512 bytes, MF clear).
+   A's outcome is known at B's check, so B is absorbed and the datagram is
+   delivered once as kind 1. The same holds for a bad piece inside an open
+   context followed at once by its good copy (8 to 600 bytes, 0 to 3 idle
+   cycles). Run fragments, sections "a bad first fragment, then its good copy"
+   and "a good fragment right behind its bad copy".
 
 M-2, timeout with a verdict outstanding
-   Timeout 1. Fragment A (offset 0, 512, MF set, good), then fragment B
-   (offset 512, 512, MF set, bad). Repeat with B's first beat at every cycle
-   from 0 to 300 cycles after A's last beat. In every run exactly one kind 2
-   delivery of offset 0, 512 bytes, reason 5, appears, and B's bytes appear
-   only in a whole delivery with fcs_error set, when B arrived after the abort.
+   Timeout 2, so the context of fragment A (offset 0, 512, MF set, good) times
+   out 256 to 512 cycles after A. Fragment B (offset 512, 512, MF set) follows
+   at once, and the MAC holds its third beat back for 700 cycles, so B's headers
+   are checked before the timeout and its last beat is taken after it. With B
+   bad, one kind 2 delivery of offset 0, 512 bytes, reason 5, appears. With B
+   good, one of offset 0, 1024 bytes. A copy of B sent afterwards is bypassed.
+   Run reasm_limits, section "a timeout while a fragment of the context is in its
+   checks".
 
 M-3, fragment during read-out
-   Timeout 1. Fragment A (offset 0, 512, MF set, good). Hold pay_tready low
-   from A's last beat until 600 cycles after it, and send fragment B (offset
-   512, 512, MF clear, good) 400 cycles after A, when A's context has aborted
-   and waits to read out. B is delivered whole (kind 0, fragment set), and A's
-   range comes once as kind 2, reason 5.
+   Timeout 2, and ``pay_tready`` held low for 1100 cycles from the start.
+   Fragment A (offset 0, 512, MF set, good), then fragment B (offset 512, 512,
+   MF clear, good) 800 cycles later, when A's context has aborted and waits to
+   read out. B is delivered whole (kind 0, fragment set), and A's range comes
+   once as kind 2, reason 5. Run reasm_limits, section "a fragment meets a
+   context that waits to read out". Run fragments, section "partial overlap",
+   sends the fragments after an overlap abort at once, while the ranges read out.
 
 M-4, context opened by a bad fragment
-   Timeout 1. Fragment A (offset 0, 512, MF set, bad), then the first
-   fragments (offset 0, 512, MF set, good) of eight other datagrams
-   (identification 2 to 9). None of the eight is delivered whole, and after
-   the timeout each comes as one kind 2 delivery (offset 0, 512 bytes, reason
-   5). Nothing of A is delivered.
+   A bad first fragment, then the first fragments of ``REASM_CONTEXTS`` other
+   datagrams, each of which must open a context and complete with its second
+   fragment. Run reasm_limits, section "a context opened by a bad fragment, then
+   a datagram for every context". Section "a bad first fragment for every
+   context and one more, back to back" sends ``REASM_CONTEXTS`` + 1 bad first
+   fragments 4 cycles apart before the datagrams.
 
 M-5 and M-7, fragment and timeout after completion
-   Timeout 1. Fragments A (offset 0, 512, MF set) and B (offset 512, 512, MF
-   clear), both good, then fragment C (offset 512, 1024 bytes, MF clear, bad)
-   right after B, with pay_tready low from B's last beat for 600 cycles. The
-   datagram is delivered once as kind 1 with 1024 bytes and no kind 2 delivery
-   of it appears. C opens a new context and is dropped as not good, which
-   frees that context.
+   Timeout 2, and ``pay_tready`` held low for 1100 cycles. Fragments A (offset
+   0, 512, MF set) and B (offset 512, 512, MF clear), both good, then fragment C
+   (offset 512, 1024 bytes, MF clear, bad) right after B. The datagram is
+   delivered once as kind 1, and no kind 2 delivery appears although its
+   delivery waits past the timeout. C opens a new context and is dropped as not
+   good. Run reasm_limits, section "a fragment after completion, and the timeout
+   of a completed context". Run fragments (section "duplicates") and run
+   reasm_limits (section "every context busy, then one more datagram") send a
+   good fragment after completion, which opens a new context.
 
 M-6, no page for a first fragment
-   Datagram X: fifteen good fragments of 1024 bytes at offsets 0, 1024 up to
-   14336, MF set, so fifteen pages are held. Datagram Y (identification 2):
-   offset 0, 1480 bytes, MF set, good, which needs two pages. Y's fragment is
-   delivered whole and opens no context. X's last fragment (offset 15360, 1024
-   bytes, MF clear) then completes X as kind 1 with 16384 bytes.
+   Datagram X: fifteen good fragments of 1024 bytes at offsets 0 to 14336, MF
+   set, so fifteen pages are held. Datagram Y: offset 0, 1480 bytes, MF set,
+   which needs two pages. Y's fragment is delivered whole and opens no context.
+   X's last fragment (offset 15360, 1024 bytes) then completes X as kind 1 with
+   16384 bytes, and the next datagram is reassembled in the pages that X held.
+   Run reasm_limits, section "no page for a first fragment that needs two".
+   Section "buffer full" sends a first fragment when no page at all is free.
 
 M-8, last fragment before a held byte
-   Fragment A (offset 1024, 512, MF set, good), then fragment B (offset 512,
-   512, MF clear, good). B aborts the context with reason 2 and is delivered
-   whole, and A's range comes as kind 2 (offset 1024, 512 bytes, reason 2). No
-   kind 1 delivery appears.
+   Fragments at offsets 0 and 800 (8 bytes each, MF set), then a last fragment
+   at offset 400. It aborts the context with reason 2 and is delivered whole,
+   and the held ranges come as kind 2 with reason 2. Run reasm_limits, section
+   "second last fragment and ends past the total".
 
 L-2, split that needs a fifth range
-   Fragments of 512 bytes, MF set, good, at offsets 0, 1024, 2048 and 3072
-   (four ranges), then fragment E (offset 512, 512, bad), which joins the first
-   two, then fragment F (offset 4608, 512, good), with 0 to 8 idle cycles
-   before F. When F is checked before E has settled, F is absorbed, E's
-   settle aborts the context with reason 3, and the only kind 2 delivery is
-   offset 0, 512 bytes. Otherwise F aborts the context with reason 3 and is
-   delivered whole, and the four ranges come as kind 2 in ascending offset.
+   Fragments of 512 bytes, MF set, good, at offsets 0, 1024, 2048 and 3072 (four
+   ranges), then fragment E (offset 512, 512, bad), which joins the first two,
+   then fragment F (offset 4608, 512, good) with 0 to 8 idle cycles before it.
+   E has left the ranges at F's check, so F needs a fifth range: it aborts the
+   context with reason 3 and is delivered whole, and the four ranges come as
+   kind 2 in ascending offset. Run fragments, section "a bad fragment joins two
+   of four ranges, then a fifth range".
 
 P-1, credit return against an update
-   Flow X installed established with credit 1000. A 64-byte TCP frame of X
-   (6 bytes of payload, sequence equal to rcv_next) and a CREDIT of 100 to X's
-   entry, with the CMD write placed so that the command reaches the core at
-   each cycle from 4 cycles before to 12 cycles after the frame's last beat,
-   one run per cycle. Repeat with a 1518-byte frame and the command anywhere
-   between the frame's header and 12 cycles after its last beat. A READ after
-   each run gives credit 1094 and rcv_next advanced by 6.
+   An established flow with enough credit for every frame. After a barrier, a
+   64-byte frame starts after 0 to 39 idle cycles while the CMD write of a
+   CREDIT of 100 goes out 20 cycles after the barrier. Then a 1,518-byte frame
+   starts at once while the CMD write goes out 0 to 71 cycles after the barrier.
+   The command reaches the core in every cycle from before the frame's header to
+   after its last beat, and a READ after each pair gives the credit and rcv_next
+   of both. Run commands, section "a credit return meets one update, in every
+   cycle around it". Runs sustained and commands (section "commands on the
+   bucket and entry of a flow at line rate") return credit to a flow at line
+   rate.
 
 P-2, read at line rate
-   Flow X installed established. 1000 back-to-back 64-byte TCP frames of X,
-   one every four cycles, and a READ of X's entry issued after the hundredth.
-   The CMD response comes while frames still arrive, cycles per packet stay
-   4.0, and RESULT6-7 holds rcv_next equal to the initial value plus 6 times
-   a frame count between 100 and 1000.
+   200 back-to-back 64-byte frames of one flow, with a READ of its entry after
+   every 32 frames, offset from the credit returns. Each READ and CREDIT must be
+   answered within 32 cfg_clk cycles of the CMD write, which the testbench
+   checks, while the frame starts stay four cycles apart. Run sustained, and run
+   commands, section "commands on the bucket and entry of a flow at line rate".
