@@ -377,6 +377,14 @@ def run_errors():
                      fr.udp(udp4.remote, udp4.local, 30001, 81, fr.pattern(30)),
                      total_length=59)
     case.send(fr.ip_frame(packet), note="UDP, IP length one past the frame")
+    packet = fr.ipv6(tcp6.remote, tcp6.local, TCP,
+                     fr.tcp(tcp6.remote, tcp6.local, 30003, 83, tcp6.next_sequence(model),
+                            fr.pattern(100)), payload_length=0xFFFF)
+    case.send(fr.ip_frame(packet, 6), note="IPv6 payload length 65,535: end past 16 bits")
+    segment = fr.tcp(tcp4.remote, tcp4.local, 30000, 80, tcp4.next_sequence(model),
+                     fr.pattern(100))
+    packet = fr.ipv4(tcp4.remote, tcp4.local, TCP, segment, total_length=0xFFFF)
+    case.send(fr.ip_frame(packet, vlan=2), note="IPv4 total length 65,535 after a VLAN tag")
     case.send(tcp4.segment_frame(model, fr.pattern(50, 5)), note="good after them")
 
     case.mark("frames ending inside their headers")
