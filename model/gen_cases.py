@@ -1390,6 +1390,27 @@ def run_reset_cfg():
     for _ in range(20):
         traffic.frame(("est", "vlan", "miss"))
 
+    case.mark("cfg reset while the core runs the command")
+    # the reset comes a set time after the slave took the write, so it meets the command at
+    # each step in the core; SET_LOCAL to the same value and a READ leave the same state
+    # whether they ran or were dropped, and the cfg reset clears RESULT either way
+    entry = flows[0]
+    for delay in range(0, 24, 2):
+        if delay % 4:
+            case.write(pm.REG_CMD, entry.bucket << 8 | entry.way << 4 | pm.OP_READ,
+                       note="READ, cut %d cycles after the write was taken" % delay)
+        else:
+            for index, value in enumerate([fr.mapped(LOCAL_ADDRESSES[1]) >> 32 * i & pm.MASK32
+                                           for i in range(4)] + [1]):
+                case.write(pm.REG_DATA + 4 * index, value)
+            case.write(pm.REG_CMD, 1 << 4 | pm.OP_SET_LOCAL,
+                       note="SET_LOCAL 1 to the same value, cut %d cycles after" % delay)
+        case.wait(delay)
+        case.reset(DOMAIN_CFG, cycles=3)
+        case.read(pm.REG_CMD_RESULT)
+        case.read(pm.REG_RESULT + 24)
+    read_flow(case, entry)
+
     case.mark("cfg reset in mid-read")
     case.drain()
     case.read(pm.REG_COUNTERS, note="core-bound read, cut by the reset")
