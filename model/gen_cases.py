@@ -796,6 +796,18 @@ def run_reasm_limits():
     case.send(raw_fragment(flow, segment[64:72], 64, True, 0x7004), note="fifth range: abort")
     case.send(raw_fragment(flow, segment[8:16], 8, True, 0x7004), note="bypassed")
 
+    case.mark("fifth range with the host ready low")
+    # the four read-out descriptors fill the reassembly queue of the egress
+    case.drain()
+    flow, segment, _ = miss_datagram(case, 34, 4000)
+    case.ready(payload=True, descriptor=True, percent=100)
+    for start in (0, 16, 32, 48, 64):
+        case.send(raw_fragment(flow, segment[start:start + 8], start, True, 0x7005),
+                  note="range at %d" % start)
+    case.wait(400)
+    case.ready()
+    case.drain()
+
     case.mark("32 KB datagram in order")
     case.drain()
     assert all(context is None for context in model.contexts)
