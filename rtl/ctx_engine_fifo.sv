@@ -1,4 +1,6 @@
-module ctx_engine_fifo #(
+module ctx_engine_fifo
+  import palmas_pkg::*;
+#(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4
 ) (
@@ -19,6 +21,7 @@ module ctx_engine_fifo #(
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   logic [WIDTH-1:0] store [STORE];
+  logic [WIDTH-1:0] readable [2 ** POINTER_BITS];
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic store_write;
@@ -39,9 +42,14 @@ module ctx_engine_fifo #(
     .gated_clk   (head_clk)
   );
 
+  // pointer codes past the last entry read an entry too
+  for (genvar i = 0; i < 2 ** POINTER_BITS; i++) begin : g_read
+    assign readable[i] = store[entry_of(i, STORE)];
+  end
+
   always_ff @(posedge head_clk) begin
     if (store_read) begin
-      head <= store[read_pointer];
+      head <= readable[read_pointer];
     end else if (pop || count == '0) begin
       head <= push_data;
     end
