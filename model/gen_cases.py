@@ -420,6 +420,12 @@ def raw_fragment(flow, data, offset, more, ident, vlan=None, bad_fcs=False, dest
     return fr.ip_frame(packet, 4, vlan, bad_fcs)
 
 
+def read_reasm_counters(case):
+    """The reassembly counters, read between sections so their values take both parities."""
+    for address in range(pm.REG_COUNTERS + 0x24, pm.REG_COUNTERS + 0x38, 4):
+        case.read(address)
+
+
 def send_all(case, frames, order=None, note=""):
     order = range(len(frames)) if order is None else order
     for index in order:
@@ -443,6 +449,7 @@ def run_fragments():
     segment = udp.datagram(model, fr.pattern(3000, 1))
     send_all(case, udp.fragments(segment, fr.even_pieces(len(segment), 1480), ident=0x1001),
              note="UDP in order")
+    read_reasm_counters(case)
     case.mark("out of order")
     segment = udp.datagram(model, fr.pattern(3500, 2))
     send_all(case, udp.fragments(segment, fr.even_pieces(len(segment), 1480), ident=0x1002),
@@ -451,6 +458,7 @@ def run_fragments():
     send_all(case, udp.fragments(segment, fr.even_pieces(len(segment), 1024), ident=0x1003),
              order=[4, 2, 0, 3, 1], note="five fragments shuffled")
 
+    read_reasm_counters(case)
     case.mark("duplicates")
     segment = udp.datagram(model, fr.pattern(3600, 4))
     parts = udp.fragments(segment, fr.even_pieces(len(segment), 1480), ident=0x1004)
@@ -460,6 +468,7 @@ def run_fragments():
     send_all(case, parts, order=[0, 2, 2, 0, 1], note="F1 F3 F3 F1 F2")
     case.send(parts[1], note="F2 again after completion opens a new context")
 
+    read_reasm_counters(case)
     case.mark("established TCP datagram")
     segment = tcp.datagram(model, fr.pattern(4000, 6))
     send_all(case, tcp.fragments(segment, fr.even_pieces(len(segment), 1480), ident=0x2001),
@@ -476,6 +485,7 @@ def run_fragments():
                                  vlan=44), note="TCP datagram with VLAN tags")
     case.send(tcp.segment_frame(model, fr.pattern(10, 7)), note="next segment of the flow")
 
+    read_reasm_counters(case)
     case.mark("miss and listening datagrams")
     stranger = Flow("10.3.9.9", 0, 333, 2049, tag=0)
     segment = stranger.datagram(model, fr.pattern(2500, 10), seq=77)
@@ -489,6 +499,7 @@ def run_fragments():
     send_all(case, client.fragments(segment, fr.even_pieces(len(segment), 1000), ident=9),
              note="UDP with a bad checksum")
 
+    read_reasm_counters(case)
     case.mark("partial overlap")
     segment = udp.datagram(model, fr.pattern(4400, 13))
     parts = udp.fragments(segment, [(0, 1480), (1000, 1480), (1480, 1480), (2960, 1480),
@@ -498,6 +509,7 @@ def run_fragments():
     parts = udp.fragments(segment, [(1480, 1480), (2960, 100), (0, 1488)], ident=0x1007)
     send_all(case, parts, note="first fragment runs into the second")
 
+    read_reasm_counters(case)
     case.mark("same source and identification, two local addresses")
     x_flow = Flow("10.3.0.50", 0, 6000, 6001, protocol=UDP)
     y_flow = Flow("10.3.0.50", 1, 6000, 6001, protocol=UDP)
@@ -510,6 +522,7 @@ def run_fragments():
     case.send(x_parts[1], note="X.F2")
     case.send(y_parts[0], note="Y.F1")
 
+    read_reasm_counters(case)
     case.mark("fragments that are not good")
     segment = udp.datagram(model, fr.pattern(3000, 17))
     parts = udp.fragments(segment, fr.even_pieces(len(segment), 1480), ident=0x1008)
@@ -522,6 +535,7 @@ def run_fragments():
                      more_fragments=True, bad_checksum=True)
     case.send(fr.ip_frame(bad_ip), note="first fragment with a bad IP checksum: dropped")
 
+    read_reasm_counters(case)
     case.mark("fragments delivered whole")
     segment = udp.datagram(model, fr.pattern(2400, 18))
     case.send(raw_fragment(udp, segment[:1001], 0, True, 0x100A),
@@ -541,6 +555,7 @@ def run_fragments():
     cut = fr.ip_frame(runt)
     case.send(fr.finish(cut[:300]), note="fragment cut after header time: absorbed, dropped")
 
+    read_reasm_counters(case)
     case.mark("fragments with IP options and VLAN tags")
     # header lengths that put the data start at every 4-byte position of a beat
     segment = udp.datagram(model, fr.pattern(200, 20))
@@ -554,6 +569,7 @@ def run_fragments():
         send_all(case, frames, order=((2, 0, 1), (1, 2, 0), (0, 1, 2))[words % 3],
                  note="%d bytes of options%s" % (4 * words, ", VLAN" if words % 2 else ""))
 
+    read_reasm_counters(case)
     case.mark("a bad fragment followed at once by fragments of its datagram")
     # the bad fragment's bytes leave its context while the next fragments are checked
     for number, (length, idle) in enumerate(((8, 0), (64, 0), (200, 1), (600, 2), (8, 3),
@@ -569,6 +585,7 @@ def run_fragments():
         case.send(raw_fragment(udp, segment[512:end], 512, True, ident), note="its good copy")
         case.send(raw_fragment(udp, segment[1536:], 1536, False, ident), note="last, completes")
 
+    read_reasm_counters(case)
     case.mark("the last two pieces back to back, the second one bad")
     # the first piece covers the datagram only with the second, which is still in its checks
     # when the first settles. Three datagrams open at once land in their own contexts, and
@@ -597,6 +614,7 @@ def run_fragments():
             case.send(raw_fragment(udp, segment[640:768], 640, True, ident),
                       note="second gap piece again, completes")
 
+    read_reasm_counters(case)
     case.mark("bad datagram checksums among frames with bad checksums")
     # the datagrams' l4_csum_error counts meet the frames' in some cycles, and the
     # idle cycles move the frames through every phase
@@ -609,6 +627,7 @@ def run_fragments():
             case.send(sender.segment_frame(payload=fr.pattern(8, number), checksum_kind="bad"),
                       idle=number % 4 if index == 0 else 0, note="bad UDP checksum")
 
+    read_reasm_counters(case)
     case.mark("reassembly disabled")
     set_config(case, reassembly=False)
     segment = udp.datagram(model, fr.pattern(2000, 19))
@@ -618,6 +637,7 @@ def run_fragments():
     send_all(case, udp.fragments(segment, fr.even_pieces(len(segment), 1480), ident=0x1010),
              note="reassembly on again")
 
+    read_reasm_counters(case)
     case.mark("a bad fragment joins two of four ranges, then a fifth range")
     # the bad fragment has left the ranges by the next check, so the fragment after it
     # needs a fifth range and aborts the context with all four ranges read out
@@ -635,6 +655,7 @@ def run_fragments():
         assert model.counters[pm.CNT_ABORTED] == aborted + 1
         assert model.reasm_out[-1].descriptor >> 121 & 7 == pm.REASON_FIFTH_RANGE
 
+    read_reasm_counters(case)
     case.mark("a good fragment right behind its bad copy")
     # the bad copy's outcome is known at the good one's check, so the good one is absorbed
     # and not dropped as a duplicate
@@ -652,6 +673,7 @@ def run_fragments():
         case.send(raw_fragment(udp, segment[end:], end, False, ident), note="last, completes")
         assert model.counters[pm.CNT_REASSEMBLED] == reassembled + 1
 
+    read_reasm_counters(case)
     case.mark("a bad first fragment, then its good copy")
     # the bad one opens the context and gives it back before the good one's check
     for idle in range(9):
@@ -702,6 +724,7 @@ def run_reasm_limits():
     for index in range(3):
         case.send(datagrams[index][2][0], note="F1 completes the repeat")
 
+    read_reasm_counters(case)
     case.mark("a context opened by a bad fragment, then a datagram for every context")
     # the bad fragment's context is free again at the next check, so every datagram after
     # it opens a context
@@ -716,6 +739,7 @@ def run_reasm_limits():
     for index, (_, _, parts) in enumerate(opened):
         case.send(parts[1], note="datagram %d F2 completes" % (index + 1))
 
+    read_reasm_counters(case)
     case.mark("buffer full")
     # three datagrams hold every page and leave a context free, so the new datagram finds
     # no page rather than no context
@@ -732,6 +756,7 @@ def run_reasm_limits():
         case.send(held[index][2][-1], note="datagram %d completes" % (20 + index))
     send_all(case, new[2], note="datagram 23 now fits")
 
+    read_reasm_counters(case)
     case.mark("pages given back by a fragment that is not good")
     # a bad fragment gives back the pages that no held range shares, and keeps a shared one;
     # a datagram sized to the free pages, or one more, then shows the count
@@ -771,6 +796,7 @@ def run_reasm_limits():
             position = end
         assert model.counters[pm.CNT_ABORTED] == aborted + extra
 
+    read_reasm_counters(case)
     case.mark("second last fragment and ends past the total")
     flow, segment, _ = miss_datagram(case, 30, 4000)
     case.send(raw_fragment(flow, segment[:1024], 0, True, 0x7001), note="F1")
@@ -788,6 +814,7 @@ def run_reasm_limits():
     case.send(raw_fragment(flow, segment[400:408], 400, False, 0x7003),
               note="last before a held byte: abort")
 
+    read_reasm_counters(case)
     case.mark("fifth range")
     flow, segment, _ = miss_datagram(case, 33, 4000)
     for start in (0, 16, 32, 48):
@@ -796,6 +823,7 @@ def run_reasm_limits():
     case.send(raw_fragment(flow, segment[64:72], 64, True, 0x7004), note="fifth range: abort")
     case.send(raw_fragment(flow, segment[8:16], 8, True, 0x7004), note="bypassed")
 
+    read_reasm_counters(case)
     case.mark("fifth range with the host ready low")
     # the four read-out descriptors fill the reassembly queue of the egress
     case.drain()
@@ -808,6 +836,7 @@ def run_reasm_limits():
     case.ready()
     case.drain()
 
+    read_reasm_counters(case)
     case.mark("32 KB datagram in order")
     case.drain()
     assert all(context is None for context in model.contexts)
@@ -815,6 +844,7 @@ def run_reasm_limits():
     assert len(parts) == 23
     send_all(case, parts, note="32 KB")
 
+    read_reasm_counters(case)
     case.mark("bypass list keeps four datagrams")
     aborted = [miss_datagram(case, 50 + index, 3000, pieces=1480) for index in range(5)]
     for index, (flow, segment, parts) in enumerate(aborted):
@@ -823,9 +853,11 @@ def run_reasm_limits():
                   note="overlap: abort")
     for index, (flow, segment, parts) in enumerate(aborted):
         send_all(case, parts, note="retry of datagram %d," % index)
+    read_reasm_counters(case)
     case.mark("the 32 KB datagram again")
     send_all(case, miss_datagram(case, 40, 32768, 1480, 0x7777)[2], note="32 KB again")
 
+    read_reasm_counters(case)
     case.mark("timeout")
     case.drain()
     for context in list(model.contexts):
@@ -843,6 +875,7 @@ def run_reasm_limits():
     case.wait(1500)
     case.drain()
 
+    read_reasm_counters(case)
     case.mark("timeout after another datagram, overlap after a timeout")
     # the bypass list takes the timed-out datagram's key, not the last one checked, and
     # an abort at a fragment's check takes that fragment's key, not the last timeout's
@@ -860,6 +893,7 @@ def run_reasm_limits():
               note="overlap: abort")
     case.send(parts[1], note="bypassed")
 
+    read_reasm_counters(case)
     case.mark("a timeout while a fragment of the context is in its checks")
     # the timeout comes 256 to 512 cycles after the first fragment, and the second one's
     # headers are checked before that and its last beat is taken after it
@@ -875,8 +909,11 @@ def run_reasm_limits():
         case.send(raw_fragment(flow, segment[512:1024], 512, True, ident, bad_fcs=True),
                   note="B again: bypassed")
 
+    read_reasm_counters(case)
     case.mark("a fragment meets a context that waits to read out")
     flow, segment, _ = miss_datagram(case, 82, 2000)
+    # no register response may be open while the ready is held low, which holds it too
+    case.drain()
     case.ready(payload=True, percent=100)
     case.send(raw_fragment(flow, segment[:512], 0, True, 0x6000 + 82), note="A")
     case.send(raw_fragment(flow, segment[512:1024], 512, False, 0x6000 + 82), idle=800,
@@ -885,10 +922,12 @@ def run_reasm_limits():
     case.ready()
     case.drain()
 
+    read_reasm_counters(case)
     case.mark("a fragment after completion, and the timeout of a completed context")
     # pay_tready holds the datagram's delivery past its context's timeout
     flow, segment, _ = miss_datagram(case, 83, 1024, pieces=512)
     ident = 0x6000 + 83
+    case.drain()
     case.ready(payload=True, percent=100)
     send_all(case, flow.fragments(segment, fr.even_pieces(1024, 512), ident=ident),
              note="A and B complete")
@@ -901,6 +940,7 @@ def run_reasm_limits():
     set_config(case, reassembly=True, timeout=0)
     read_counters(case)
 
+    read_reasm_counters(case)
     case.mark("no page for a first fragment that needs two")
     flow, segment, parts = miss_datagram(case, 25, 16384)
     send_all(case, parts[:15], note="datagram X holds 15 pages,")
@@ -911,12 +951,14 @@ def run_reasm_limits():
     case.drain()
     send_all(case, miss_datagram(case, 27, 2048)[2], note="the next datagram in pages X held,")
 
+    read_reasm_counters(case)
     case.mark("a range of the whole buffer read out")
     flow, segment, parts = miss_datagram(case, 28, 17408)
     send_all(case, parts[:16], note="16 KB in one range,")
     case.send(parts[16], note="ends past 16 KB: abort")
     assert model.reasm_out[-1].descriptor & 0xFFFF == 16384
 
+    read_reasm_counters(case)
     case.mark("a bad first fragment for every context and one more, back to back")
     # each one opens a context and gives it back before the next one's check
     case.drain()
