@@ -50,7 +50,7 @@ foreach pair {0 1 2} {
   lappend columns [list $left MY] [list [expr {$left + $macro_width + $channel}] R0]
 }
 
-# column index and depth from the top, in macro heights of 42 um, by master and name
+# column index and depth from the top, in slots of 42 um, by master and name
 proc macro_slot {inst} {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -69,13 +69,15 @@ proc macro_slot {inst} {
   error "floorplan: no slot for macro $name ($master)"
 }
 
-# macro pins lie on the M4 track grid when the origin is a multiple of 0.048
+# macro pins lie on the M4 track grid when the origin is a multiple of 0.048; a gap of five M4 tracks between
+# stacked macros keeps the wire into a bottom pin (rd_out[0] is 0.048 um above the edge) clear of the macro below
 set track_y 0.048
+set slot_pitch 42.24
 foreach inst $macros {
   lassign [macro_slot $inst] column depth
   lassign [lindex $columns $column] x orientation
   set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-  set y [expr {$core_top - 42.0 * $depth - $height}]
+  set y [expr {$core_top - $slot_pitch * $depth - $height}]
   set y [expr {floor($y / $track_y + 1e-6) * $track_y}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus LOCKED

@@ -54,14 +54,16 @@ mesh_band M8 $field_bottom $core_top $field_mesh_width
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# a full via array under a 1.6 um M8 strap leaves M6 and M7 pads that close 25 M6 tracks at every M5 strap, and the
+# router then went round them; four rows of cuts hold the stack's resistance to about 7 ohms
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # the macros' supply pins are horizontal M4 bars: M5 straps over each macro pick them up every 2.16 um
 define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeram_256x128} -voltage_domains CORE -halo 0
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 1.3
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 
 pdngen -failed_via_report $build_dir/pdn_failed_vias.rpt
 foreach net {VDD VSS} {
