@@ -181,7 +181,7 @@ foreach chain $chains {
   for {set start 0} {$start < [llength $chain]} {incr start 32} {
     set run [lrange $chain $start [expr {$start + 31}]]
     set leaf [odb::dbInst_create $block $leaf_master "scan_enable_leaf_${index}_[expr {$start / 32}]"]
-    set leaf_net [odb::dbNet_create $block "scan_enable_leaf_${index}_[expr {$start / 32}]"]
+    set leaf_net [odb::dbNet_create $block "scan_enable_${index}_[expr {$start / 32}]"]
     [$leaf findITerm A] connect $root_net
     [$leaf findITerm Y] connect $leaf_net
     set leaf_x 0.0
