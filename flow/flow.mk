@@ -1,4 +1,4 @@
-# synthesis, floorplan, power grid, scan and placement of palmas_toe
+# synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS of palmas_toe
 
 FLOW_BUILD := $(BUILD)/flow
 FLOW_HOME ?= /opt/orfs/flow
@@ -25,8 +25,8 @@ define run_stage
 	@if grep -E '$(LAYOUT_UNMATCHED)' $(FLOW_BUILD)/logs/$(1).log; then echo "$(1): a constraint matches nothing"; exit 1; fi
 endef
 
-.PHONY: synth floorplan pdn place-global scan place flow-check ci-flow ci-equivalence ci-early ci-floorplan \
-        ir image
+.PHONY: synth floorplan pdn place-global scan place cts global-route detail-route eco gds signoff flow-check \
+        port-registers ci-flow ci-equivalence ci-early ci-floorplan ir image image-routed
 
 synth: $(FLOW_BUILD)/synth/palmas_toe.v
 $(FLOW_BUILD)/synth/palmas_toe.v: $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT)
@@ -55,6 +55,41 @@ place: $(call STAGE_DB,place)
 $(call STAGE_DB,place): $(call STAGE_DB,scan) flow/place.tcl
 	$(call run_stage,place)
 
+cts: $(call STAGE_DB,cts)
+$(call STAGE_DB,cts): $(call STAGE_DB,place) flow/cts.tcl
+	$(call run_stage,cts)
+
+global-route: $(call STAGE_DB,global_route)
+$(call STAGE_DB,global_route): $(call STAGE_DB,cts) flow/global_route.tcl
+	$(call run_stage,global_route)
+
+detail-route: $(call STAGE_DB,detail_route)
+$(call STAGE_DB,detail_route): $(call STAGE_DB,global_route) flow/detail_route.tcl
+	$(call run_stage,detail_route)
+
+# the last repairs on the routed database, then the final database, DEF and netlist
+eco: $(call STAGE_DB,final)
+$(call STAGE_DB,final): $(call STAGE_DB,detail_route) flow/eco.tcl
+	$(call run_stage,eco)
+
+# GDS: the kit's cell layouts merged into the final DEF, streamed with the platform's layer map; the SRAMs
+# have no layout and stay empty references
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds: $(FLOW_BUILD)/final/palmas_toe.gds
+$(FLOW_BUILD)/final/palmas_toe.gds: $(call STAGE_DB,final)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW_BUILD)/final/klayout.lyt --lef-files $(CELL_LEFS) --reference-dir $(FLOW_BUILD)/final
+	set -o pipefail; GDS_ALLOW_EMPTY='fakeram_256x(64|128)$$' klayout -zz -rd design_name=palmas_toe \
+	  -rd in_def=$(FLOW_BUILD)/final/palmas_toe.def -rd in_files="$(CELL_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/final/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_BUILD)/logs/gds.log > /dev/null
+
+# the whole sign-off, both modes and every corner, on the routed design
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff/full
+
 # the bump points of the sign-off configuration follow the grid
 signoff/palmas_toe.bumps.toml: $(call STAGE_DB,pdn) scripts/bumps.py
 	python3 scripts/bumps.py $(FLOW_BUILD)/pdn/palmas_toe.def $@
@@ -67,6 +102,15 @@ ir: $(call STAGE_DB,place) signoff/palmas_toe.bumps.toml
 image: $(call STAGE_DB,place)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_BUILD)/place/palmas_toe.def IMAGE_PNG=$(FLOW_BUILD)/place/palmas_toe.png \
 	  openroad -exit flow/image.tcl > $(FLOW_BUILD)/logs/image.log 2>&1
+
+# registers on port paths against their clock's mean arrival, after the tree and on the final database
+port-registers: export CHECK_STAGE := final
+port-registers: $(call STAGE_DB,final)
+	$(call run_stage,port_registers)
+
+image-routed: $(call STAGE_DB,final)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_BUILD)/final/palmas_toe.def IMAGE_PNG=$(FLOW_BUILD)/final/palmas_toe.png \
+	  openroad -exit flow/image.tcl > $(FLOW_BUILD)/logs/image_routed.log 2>&1
 
 # CI: the flow through global placement and scan, held to its checks
 ci-flow: export CHECK_STAGE := scan

@@ -14,16 +14,28 @@ foreach vt {L R SL} {
 read_lef $platform_dir/lef/fakeram_256x64.lef
 read_lef $platform_dir/lef/fakeram_256x128.lef
 
-# slow corner only until the clock tree
-foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# slow corner only until the clock tree, slow and fast from it on; the SRAMs have one typical view for both
+if {![info exists flow_corners]} {
+  set flow_corners {SS}
 }
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $lib_dir/fakeram_256x128.lib
+if {[llength $flow_corners] > 1} {
+  define_corners {*}$flow_corners
+}
+foreach corner $flow_corners {
+  set scene [expr {[llength $flow_corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt {LVT RVT SLVT} {
+    read_liberty {*}$scene $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty {*}$scene $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$scene $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$scene $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$scene $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  read_liberty {*}$scene $lib_dir/fakeram_256x64.lib
+  read_liberty {*}$scene $lib_dir/fakeram_256x128.lib
+}
+
+# stages that start from a built clock tree
+set tree_stages {cts global_route detail_route final}
 
 proc read_stage {name} {
   if {$name eq "synth"} {
@@ -36,7 +48,11 @@ proc read_stage {name} {
   # the layout times the functional mode with the test controls free, so that shift paths are repaired too
   set ::test_ports_free 1
   set ::core_period $::env(CORE_PERIOD)
+  set ::clock_tree_built [expr {$name in $::tree_stages}]
   read_sdc $::flow_dir/palmas_toe_func.sdc
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $::platform_dir/setRC.tcl
   if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)

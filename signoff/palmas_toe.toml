@@ -6,7 +6,8 @@ related_clocks = [["core_clk", "cfg_clk"]]
 
 [files]
 synth = "build/flow/synth/palmas_toe.v"
-def = "build/flow/place/palmas_toe.def"
+def = "build/flow/final/palmas_toe.def"
+gds = "build/flow/final/palmas_toe.gds"
 
 [[mode]]
 name = "func"

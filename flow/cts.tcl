@@ -1,0 +1,156 @@
+set flow_corners {SS FF}
+source [file join [file dirname [info script]] settings.tcl]
+read_stage place
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+file mkdir $build_dir/reports
+
+# the SRAMs' clock pins leave the net until the register tree stands, or the tree builder clocks them early
+# on a macro tree of their own
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend macro_pins $pin
+    $pin disconnect
+  }
+}
+
+# the platform estimates clock wires at 51 ohm/um, M5 has 19
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+clock_tree_synthesis -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 30 \
+  -apply_ndr root_only
+
+# the clock port above a net, through buffers and inverters only, so that no gated net is taken
+proc ungated_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc center {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+# each SRAM takes a buffer of its own on the net that feeds the nearest register leaf, so that it is clocked
+# with the registers around its pins
+set leaves {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$registers >= 4} {
+    lappend leaves [list $inst {*}[center [$inst getBBox]]]
+  }
+}
+set index 0
+foreach pin $macro_pins {
+  set inst [$pin getInst]
+  lassign [center [$pin getBBox]] pin_x pin_y
+  set best ""
+  set best_distance 1e12
+  foreach leaf $leaves {
+    lassign $leaf leaf_inst x y
+    if {[ungated_root [[$leaf_inst findITerm A] getNet]] ne "core_clk"} {
+      continue
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf_inst
+      set best_distance $distance
+    }
+  }
+  $pin connect [[$best findITerm A] getNet]
+  set side [expr {[$inst getOrient] eq "MY" ? 1.0 : -1.0}]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins [$inst getName]/clk] \
+    -location [list [expr {$pin_x / double($dbu) + $side * 1.5}] [expr {$pin_y / double($dbu)}]] \
+    -buffer_name macro_clock_$index -net_name macro_clock_$index
+  incr index
+}
+
+detailed_placement
+estimate_parasitics -placement
+set ::clock_tree_built 1
+
+# rise arrival at a pin, midway between early and late
+proc arrival {pin clock scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+    error "cts: no rise of $clock at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# cfg_clk registers exchange single-cycle paths with core_clk ones, so delay cells at the cfg_clk root bring
+# its mean arrival up to core_clk's
+set step 0
+while {[set gap [expr {[mean_clock_arrival core_clk SS] - [mean_clock_arrival cfg_clk SS]}]] > 8.0} {
+  set root [get_nets -of_objects [get_ports cfg_clk]]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $root -buffer_name cfg_clk_delay_$step -net_name cfg_clk_delay_$step
+  estimate_parasitics -placement
+  incr step
+}
+puts "cts: $step delay cells at the cfg_clk root, [format %.1f $gap] ps left"
+
+set report [open $build_dir/reports/cts_arrivals.txt w]
+foreach scene {SS FF} {
+  set mean [mean_clock_arrival core_clk $scene]
+  puts $report "$scene mean register arrival: core_clk [format %.1f $mean] ps, cfg_clk [format %.1f [mean_clock_arrival cfg_clk $scene]] ps"
+  foreach macro_pin $macro_pins {
+    set pin [get_pins [[$macro_pin getInst] getName]/clk]
+    puts $report "$scene [format %+6.1f [expr {[arrival $pin core_clk $scene] - $mean}]] ps [get_full_name $pin]"
+  }
+}
+close $report
+
+# port budgets follow the tree from here on
+read_sdc $flow_dir/palmas_toe_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# setup and hold at both corners; hold gets its margin at global route, where the clock nets' routes move the skew
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 0
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max > $build_dir/reports/cts_wns.txt
+report_tns > $build_dir/reports/cts_tns.txt
+report_worst_slack -min > $build_dir/reports/cts_hold.txt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $build_dir/reports/cts_paths.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $build_dir/reports/cts_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/cts_electrical.txt
+report_clock_latency -digits 1 > $build_dir/reports/cts_latency.txt
+report_design_area > $build_dir/reports/cts_area.txt
+write_stage cts

@@ -1,0 +1,71 @@
+set flow_corners {SS FF}
+source [file join [file dirname [info script]] settings.tcl]
+set stage $::env(CHECK_STAGE)
+read_stage $stage
+if {[file exists $build_dir/$stage/palmas_toe.spef]} {
+  read_spef $build_dir/$stage/palmas_toe.spef
+} else {
+  estimate_parasitics -placement
+}
+file mkdir $build_dir/reports
+
+# rise arrival at a register's clock pin, midway between early and late
+proc arrival {pin clock scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+    return ""
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# registers on the paths of the data ports; the test controls and resets reach every register and stay out
+set controls {core_clk cfg_clk fab_clk scan_en test_mode core_rst_n cfg_rst_n fab_rst_n}
+set inputs [lmap port [get_ports -filter "direction == input"] {
+  expr {[get_name $port] in $controls ? [continue] : $port}
+}]
+set registers {}
+foreach pin [all_fanout -from $inputs -endpoints_only -flat] {
+  dict set registers [get_name [$pin instance]] 1
+}
+foreach pin [all_fanin -to [all_outputs] -startpoints_only -flat] {
+  if {[$pin instance] ne "NULL"} {
+    dict set registers [get_name [$pin instance]] 1
+  }
+}
+
+# the allowance of the sign-off clocks check on ASAP7: 5% of the period or 30 ps
+set allowance 30.0
+set report [open $build_dir/reports/${stage}_port_registers.txt w]
+set outside 0
+foreach clock {core_clk cfg_clk fab_clk} {
+  foreach scene {SS FF} {
+    set mean [mean_clock_arrival $clock $scene]
+    set count 0
+    set worst 0.0
+    set worst_pin ""
+    foreach name [dict keys $registers] {
+      set pin [get_pins -quiet $name/CLK]
+      if {$pin eq ""} {
+        continue
+      }
+      set time [arrival $pin $clock $scene]
+      if {$time eq ""} {
+        continue
+      }
+      incr count
+      set gap [expr {$time - $mean}]
+      if {abs($gap) > abs($worst)} {
+        set worst $gap
+        set worst_pin $name
+      }
+      if {abs($gap) > $allowance} {
+        incr outside
+        puts $report "$clock $scene [format %+6.1f $gap] ps $name"
+      }
+    }
+    puts $report "$clock $scene: $count port registers, mean [format %.1f $mean] ps, worst [format %+.1f $worst] ps at $worst_pin"
+  }
+}
+puts $report "port registers beyond $allowance ps of their clock's mean: $outside"
+close $report
+puts "port registers beyond $allowance ps of their clock's mean: $outside"
