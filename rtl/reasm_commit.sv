@@ -124,7 +124,7 @@ module reasm_commit
   end
 
   assign good = fragment_verdict.good;
-  assign prepare = loaded && !context_busy[fragment.context_index] && !(settling && !good && header_busy) && !hold;
+  assign prepare = loaded && (context_busy & owner) == '0 && !(settling && !good && header_busy) && !hold;
   assign busy = loaded || apply;
 
   always_comb begin
@@ -211,8 +211,8 @@ module reasm_commit
       apply_good <= good;
       apply_sum <= sum_new;
       apply_last_committed <= last_committed_new;
-      apply_complete <= good && open && last_committed_new && covered && !unsettled_behind[fragment.context_index];
-      apply_release <= open && !held && !pending_behind[fragment.context_index];
+      apply_complete <= good && open && last_committed_new && covered && (unsettled_behind & owner) == '0;
+      apply_release <= open && !held && (pending_behind & owner) == '0;
       apply_last_clear <= fragment.last_fragment;
       apply_first_slot <= holder;
       if (keep_left) begin

@@ -55,8 +55,16 @@ module reasm_deliver
   logic [QUEUE_BITS-1:0]          held_head;
   logic [QUEUE_BITS-1:0]          held_tail;
   logic [QUEUE_BITS:0]            held_count;
+  logic [2**QUEUE_BITS-1:0][CONTEXT_BITS-1:0] held_read;
+  logic [2**QUEUE_BITS-1:0][INFLIGHT_BITS:0] held_mark_read;
 
-  assign hold_release = held_count != '0 && held_mark[held_head] == settle_count;
+  // with a context count that is not a power of two, pointer codes past the last entry read an entry too
+  for (genvar i = 0; i < 2 ** QUEUE_BITS; i++) begin : g_held_read
+    assign held_read[i] = held[entry_of(i, CONTEXTS)];
+    assign held_mark_read[i] = held_mark[entry_of(i, CONTEXTS)];
+  end
+
+  assign hold_release = held_count != '0 && held_mark_read[held_head] == settle_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -90,9 +98,14 @@ module reasm_deliver
   logic                           queue_pop;
   logic                           queue_in;
   logic [CONTEXT_BITS-1:0]        queue_in_index;
+  logic [2**QUEUE_BITS-1:0][CONTEXT_BITS-1:0] queue_read;
+
+  for (genvar i = 0; i < 2 ** QUEUE_BITS; i++) begin : g_queue_read
+    assign queue_read[i] = queue[entry_of(i, CONTEXTS)];
+  end
 
   assign queue_in = hold_release || queue_push;
-  assign queue_in_index = hold_release ? held[held_head] : queue_index;
+  assign queue_in_index = hold_release ? held_read[held_head] : queue_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -245,7 +258,7 @@ module reasm_deliver
         end
         // the context's fragments must have their data written
         DELIVER_DRAIN: begin
-          if (!pending[current]) begin
+          if ((pending & current_onehot) == '0) begin
             state <= (selected.state == STATE_COMPLETE) ? DELIVER_FACT : DELIVER_PICK;
           end
         end
@@ -311,7 +324,7 @@ module reasm_deliver
 
   always_ff @(posedge clk) begin
     if (queue_pop) begin
-      current <= queue[queue_head];
+      current <= queue_read[queue_head];
     end
     if (state == DELIVER_DRAIN) begin
       aborted <= selected.state != STATE_COMPLETE;
