@@ -373,3 +373,82 @@ shown by any input, or only through an order that the interface leaves free.
    word reloaded after its step     packet of the entry updates it during the READ, an
    (control)                        order that the interface leaves free.
    ================================ ==================================================
+
+Own sign-off scripts
+--------------------
+
+The sign-off command leaves four of the specification's targets unmeasured,
+and the scripts below cover them. ``make checks`` runs every one of them and
+counts the failures. Each prints its figures as ``FIGURE name value`` lines
+and exits non-zero on a miss or when it cannot run (a missing file, a line it
+cannot read, a simulation that does not finish).
+
+.. table:: Own sign-off scripts
+
+   ==================== ============ =========================================== ===============================
+   Script               Make target  What it checks                              Limit
+   ==================== ============ =========================================== ===============================
+   check_scan.py        check-scan   chains traced from ``scan_in`` to           16 chains, 14 on core_clk, one
+                                     ``scan_out`` through buffers and            on cfg_clk, one on fab_clk,
+                                     inverters, then a random pattern shifted    none mixing clocks, every scan
+                                     through all of them in shift mode at        flop in a chain, no wrong bit
+                                     5.0 ns
+   check_xprop.py       check-xprop  four-state run from X: the handshake        no X or Z
+                                     outputs after reset, idle and with one
+                                     frame, and ``scan_out`` after a shift
+   check_vt.py          check-vt     SLVT cells among the standard cells of a    at most 32%
+                                     DEF or netlist (tap, fill, decap and
+                                     macros left out)
+   check_placed.py      check-placed standard cells, macros and utilization      figures only
+                                     (cells and macros over the core, the
+                                     extent of the rows) of the placed DEF
+   ==================== ============ =========================================== ===============================
+
+The inputs are make variables: ``SCAN_NETLIST`` (the netlist after scan
+stitching, and the routed netlist once the flow writes one), ``XPROP_RUNS``
+(the synthesized netlist and ``SCAN_NETLIST``), ``VT_DESIGN`` and
+``PLACED_DEF`` (both the placed DEF). Skew and insertion delay at the port
+registers are judged by the sign-off command's clocks check and have no script
+here.
+
+Both simulations use the kit's cell models without their timing, copied into
+the build folder with their names changed for the LVT and SLVT flavours, and
+the macro models of ``tb/models``. Every register starts at X.
+
+The scan testbench (``tests/scan/scan_shift_tb.sv``) holds scan_en and
+test_mode at 1 and drives the three clocks together at 5.0 ns. It reads each
+chain's length and polarity from the trace, drives a different random
+sequence into every ``scan_in`` and compares each ``scan_out`` with its input
+delayed by exactly the chain's length, inverted when the chain has an odd
+number of inversions. SDFH flops have only QN, so each flop is one inversion.
+The run lasts the longest chain plus 256 cycles, so every chain is compared
+over at least 256 bits.
+
+The four-state testbench (``tests/xprop/xprop_tb.sv``) runs core_clk at
+0.8695 ns, cfg_clk at half that rate with rising edges aligned and fab_clk at
+1.0 ns. It holds the three resets for 16 core cycles, releases them, and from
+then on checks ``mac_tready``, ``pay_tvalid``, ``dsc_tvalid``,
+``axil_awready``, ``axil_wready``, ``axil_bvalid``, ``axil_arready`` and
+``axil_rvalid`` at every falling core_clk edge. It waits for ``mac_tready``
+(the table clear, at most 600 cycles), idles for 300 cycles, reads STATUS,
+sends one 64-byte non-IP frame (EtherType 0x88B5) with a good FCS, which must
+give one descriptor and one last payload beat, and idles for 300 more. It then
+switches to shift mode and toggles ``scan_in`` for 2,048 cycles, after which
+``scan_out`` must be known for 64 cycles. Chains longer than 2,048 flops would
+fail this part.
+
+``make checks-faults`` shows each check failing on an input made bad on
+purpose, and fails itself if any check passes there.
+
+.. table:: Bad inputs of the own scripts
+
+   ============ ===================================================== ==========================================
+   Check        Bad input                                             Seen
+   ============ ===================================================== ==========================================
+   check-scan   the first scan flop in the netlist file with its      chain 14: 1,005 of 1,005 bits wrong
+                scan enable on ``mac_tvalid``, which is 0 in shift
+   check-xprop  the synthesized netlist with the cfg reset            ``axil_wready``, ``axil_bvalid`` and
+                synchronizer's asynchronous reset tied off            ``axil_rvalid`` unknown from the release
+   check-vt     the placed DEF with every LVT cell made SLVT          34.89% SLVT
+   check-placed the placed DEF cut after 2 MB                         no COMPONENTS section
+   ============ ===================================================== ==========================================
