@@ -725,6 +725,45 @@ def run_reasm_limits():
         case.send(datagrams[index][2][0], note="F1 completes the repeat")
 
     read_reasm_counters(case)
+    case.mark("every context covered while the fragment behind its cover is bad")
+    # one datagram's good pieces move the queue of fragments in their checks by zero to
+    # seven places each round, and the others fill every other context, so each context
+    # meets the hold on its completion at every place of that queue; a last round without
+    # the moving datagram takes its context too
+
+    def covered_round(number, count):
+        rounds = []
+        for index in range(count):
+            ident = 0x7200 + 16 * number + index
+            flow, segment, parts = miss_datagram(case, 140 + index, 1000,
+                                                 pieces=[(0, 512), (768, 232)], ident=ident)
+            rounds.append((flow, segment, ident))
+            case.send(parts[0], note="F1")
+            case.send(parts[1], note="last")
+        for flow, segment, ident in rounds:
+            case.send(raw_fragment(flow, segment[512:640], 512, True, ident),
+                      note="first gap piece")
+            case.send(raw_fragment(flow, segment[640:768], 640, True, ident, bad_fcs=True),
+                      note="second gap piece, bad FCS")
+        for flow, segment, ident in rounds:
+            case.send(raw_fragment(flow, segment[640:768], 640, True, ident),
+                      note="second gap piece again, completes")
+
+    case.drain()
+    mover, mover_segment, _ = miss_datagram(case, 90, 4096)
+    moved = 0
+    for shift in range(8):
+        for _ in range(shift):
+            case.send(raw_fragment(mover, mover_segment[moved:moved + 8], moved, True, 0x6090),
+                      note="moving piece at %d" % moved)
+            moved += 8
+        covered_round(shift, contexts - 1)
+    case.send(raw_fragment(mover, mover_segment[moved:], moved, False, 0x6090),
+              note="the moving datagram completes")
+    case.drain()
+    covered_round(8, contexts)
+
+    read_reasm_counters(case)
     case.mark("a context opened by a bad fragment, then a datagram for every context")
     # the bad fragment's context is free again at the next check, so every datagram after
     # it opens a context
