@@ -22,6 +22,13 @@ pages, bypass list and timeout. Time enters only through the timeout: the
 generator tells the model how many cycles each event takes, estimated from the
 beats offered and the waits.
 
+The number of reassembly contexts is read from the ``REASM_CONTEXTS``
+localparam of ``rtl/palmas_pkg.sv``, which is its only source. PARAMS and every
+run that depends on it (every context busy plus one, a datagram for every
+context behind bad fragments) follow it, so ``make cases`` is all that a change
+of the package needs. The runs have been generated, and the model's tests
+passed, with 4, 8 and 10 contexts.
+
 ``model/frames.py`` builds Ethernet, VLAN, IPv4 (with options), IPv6, TCP and
 UDP frames with correct or deliberately wrong checksums and FCS, pads them and
 cuts datagrams into fragments. ``model/gen_cases.py`` writes the runs with
@@ -42,6 +49,10 @@ cases:
   and the next frame of that entry
 * before a fragment whose outcome depends on a context or page that a
   completed or aborted datagram has not yet given back
+
+A context or page that a fragment that is not good took is free again at the
+next fragment's check, because the interface manual has the outcome of every
+earlier fragment known there, so no barrier follows a bad fragment.
 
 A fragment that could arrive near the ageing timeout of an open context stops
 the generator with an error.
@@ -113,6 +124,10 @@ where it failed. A run passes when its last line is ``BENCH PASS``.
    unknown values     no X on the handshake outputs once out of reset
    EARLY              the access goes out in the first cfg_clk cycle after the
                       reset
+   command responses  a CMD write of READ, CREDIT, SET_LOCAL, SET_KEY or
+                      SET_CONFIG has ``axil_bvalid`` high at most 32 cfg_clk
+                      edges after the edge that took the write, unless a core
+                      reset comes between them
    sustained figures  frame starts between MARK 1 and MARK 2 at most four cycles
                       apart, and every descriptor at most 12 cycles after its
                       frame's last beat
@@ -153,9 +168,10 @@ Events
    Op   Name   Fields and action
    ==== ====== ==================================================================
    0x01 BEAT   Offer one MAC beat. ``a`` idle cycles (``mac_tvalid`` low) come
-               before it, ``b[0]`` is ``mac_tlast``, ``b[1]`` is ``mac_tuser``,
-               ``d`` is ``mac_tkeep`` and ``data`` is ``mac_tdata``. Beats are
-               offered in order, and the testbench waits on ``mac_tready``.
+               before it, also inside a frame, ``b[0]`` is ``mac_tlast``,
+               ``b[1]`` is ``mac_tuser``, ``d`` is ``mac_tkeep`` and ``data``
+               is ``mac_tdata``. Beats are offered in order, and the testbench
+               waits on ``mac_tready``.
    0x02 WRITE  AXI4-Lite write of ``c`` to address ``a[11:0]`` with strobes
                ``b[3:0]``. ``d[1:0]`` is the expected BRESP. AW and W are
                issued together, and the thread waits for B before its next
@@ -262,7 +278,7 @@ Runs
 ----
 
 Each run keeps to a few hundred frames, so the twelve runs together simulate
-in about four seconds in Verilator, after a build of about twenty. Every run starts by polling STATUS until the core is ready,
+in about five seconds in Verilator, after a build of about twenty. Every run starts by polling STATUS until the core is ready,
 then sets the hash key, the four local addresses and the configuration, and
 installs its flows.
 
@@ -271,57 +287,71 @@ installs its flows.
    ============= ==================================================================== ========
    Run           Contents                                                             Findings
    ============= ==================================================================== ========
-   sustained     25 lone 64-byte TCP/IPv4 frames of one established flow, which       DR-3,
-                 start in every phase modulo 4, then 200 back to back, in sequence    DR-4
-                 and without idle cycles, with a CREDIT every 32 frames from the
-                 register thread, and the final credit and sequence read back
-   long          1,518-byte frames of one flow back to back, a long frame with a      DR-1
-                 bad FCS in its last beat and a read of the context showing
-                 rcv_next unchanged, resends, long UDP frames and long misses
+   sustained     25 lone 64-byte TCP/IPv4 frames of one established flow, which start DR-3,
+                 in every phase modulo 4, then 200 back to back, in sequence and      DR-4
+                 without idle cycles, with a CREDIT every 32 frames and a READ of the
+                 entry between them from the register thread, and the final credit
+                 and sequence read back
+   long          1,518-byte frames of one flow back to back, a long frame with a bad  DR-1
+                 FCS in its last beat and a read of the context showing rcv_next
+                 unchanged, resends, long UDP frames and long misses, a 66,000-byte
+                 frame
    mixed         VLAN, IPv4 options, IPv6, TCP, UDP, padding, empty payloads,         DR-2
                  sequence and credit outcomes, SYN and FIN, no_seq, 64 SYNs from
-                 different peers to one listener, a packet matching an
-                 established and a listening entry, misses, non-IP frames, an
-                 IPv6 extension header, a disabled local address, an established
-                 and a listening entry in each way with near misses that share its
-                 bucket and differ in one compared field, and lone frames starting
-                 in each phase modulo 4
-   errors        bad FCS, IP, TCP and UDP checksums, UDP zero checksum over IPv4
-                 and IPv6, ``mac_tuser``, runts down to one byte, IP lengths past
-                 the frame found at header time and at the end, frames cut inside
-                 each header, IPv4 headers of 44 to 60 bytes cut in the second
-                 beat, counters
-   fragments     in order, out of order, duplicates (F1, F1, F3, F2), established     DR-5,
-                 TCP datagrams stripped, misses and listening hits, bad               DR-9
-                 datagram checksums, partial overlaps with read-out, X.F1, Y.F2,
-                 X.F2, Y.F1 to two local addresses, fragments that are not good,
-                 malformed fragments, fragments with every IPv4 header length,
-                 with and without a VLAN tag, a bad fragment followed at once by
-                 fragments of its datagram, the last two pieces of three datagrams
-                 back to back with the second one bad, in eight rounds behind zero
-                 to seven other fragments, bad datagram checksums among frames with
-                 bad checksums (their counts meet), reassembly disabled
-   reasm_limits  every context busy plus one datagram, buffer full with a no-page     DR-8
-                 abort, second last fragment, end past the total, fifth range, a
-                 32 KB datagram in order and in reverse (every byte reaches the
-                 host once), the bypass list of four, timeouts (one after another
-                 datagram's fragments, an overlap abort after it), bad fragments in
-                 contexts of one to four ranges with the free pages counted after
-                 them by a datagram that just fits or needs one page more
+                 different peers to one listener, a packet matching an established
+                 and a listening entry, misses, non-IP frames, an IPv6 extension
+                 header, a disabled local address, an established and a listening
+                 entry in each way with near misses that share its bucket and differ
+                 in one compared field, and lone frames starting in each phase modulo
+                 4
+   errors        bad FCS, IP, TCP and UDP checksums, UDP zero checksum over IPv4 and
+                 IPv6, ``mac_tuser``, runts down to one byte, IP lengths past the
+                 frame found at header time and at the end, IP payload ends past
+                 65,535, frames cut inside each header, IPv4 headers of 44 to 60
+                 bytes cut in the second beat, counters
+   fragments     in order, out of order, duplicates (F1, F1, F3, F2), established TCP DR-5,
+                 datagrams stripped, misses and listening hits, bad datagram          DR-9
+                 checksums, partial overlaps with read-out, X.F1, Y.F2, X.F2, Y.F1 to
+                 two local addresses, fragments that are not good, malformed
+                 fragments, fragments with every IPv4 header length, with and without
+                 a VLAN tag, a bad fragment followed at once by fragments of its
+                 datagram, the last two pieces of three datagrams back to back with
+                 the second one bad, in eight rounds behind zero to seven other
+                 fragments, bad datagram checksums among frames with bad checksums
+                 (their counts meet), reassembly disabled, a good fragment right
+                 behind its bad copy, a bad first fragment followed by its good copy,
+                 a bad fragment joining two of four ranges followed by a fifth range
+   reasm_limits  every context busy plus one datagram, a datagram for every context   DR-8
+                 behind a bad first fragment and behind REASM_CONTEXTS + 1 of them
+                 back to back, buffer full with a no-page abort, a first fragment
+                 that needs two pages with one free, a 16 KB datagram and the next
+                 one in its pages, a 16 KB range read out, second last fragment, end
+                 past the total, fifth range (also with the host not ready), a 32 KB
+                 datagram in order and in reverse (every byte reaches the host once),
+                 the bypass list of four, timeouts (one after another datagram's
+                 fragments, an overlap abort after it, one that meets a fragment held
+                 mid-frame in its checks, one before a fragment that meets the
+                 context waiting to read out, none of a completed context whose
+                 delivery waits), bad fragments in contexts of one to four ranges
+                 with the free pages counted after them by a datagram that just fits
+                 or needs one page more
    commands      every cfg register, read-only writes, address bits 1:0, write
-                 strobes on DATA, unmapped addresses, installs rejected for a way
-                 in use and a duplicate key, unknown opcodes, REMOVE, READ,
-                 CREDIT with saturation, commands beside traffic of other flows,
-                 an INSTALL and a REMOVE in the bucket of a flow at line rate and
-                 CREDITs to that flow's entry, counters
+                 strobes on DATA, unmapped addresses, installs rejected for a way in
+                 use and a duplicate key, unknown opcodes, REMOVE, READ, CREDIT with
+                 saturation, commands beside traffic of other flows, a CREDIT
+                 reaching the core in every cycle around an update of its entry, an
+                 INSTALL and a REMOVE in the bucket of a flow at line rate and READs
+                 and CREDITs to that flow's entry, counters
    backpressure  mixed traffic with long frames and fragments under random            DR-1
                  ``pay_tready`` and ``dsc_tready``
    reset_core    core reset in mid-traffic with a frame cut, during an INSTALL        DR-6,
-                 (SLVERR), with three contexts half full and the same fragments       DR-7
-                 after it, accesses in the first cycle after it (core-bound after
-                 the clear, cfg register at once), an INSTALL in that cycle
-   reset_cfg     cfg reset in mid-command and mid-read with frames passing, and       DR-6
-                 accesses in its first cycle
+                 (SLVERR, then CMD_RESULT 0), with three contexts half full and the   DR-7
+                 same fragments after it, accesses in the first cycle after it (core-
+                 bound after the clear, cfg register at once), an INSTALL in that
+                 cycle
+   reset_cfg     cfg reset in mid-command, 0 to 22 cycles into a READ or a SET_LOCAL  DR-6
+                 in the core, and in mid-read, with frames passing, and accesses in
+                 its first cycle
    reset_fab     fab resets with the pass-through bus running and packet traffic
                  going on
    random        a seeded mix of all of the above except resets, with random
@@ -333,20 +363,44 @@ orders reaches the host byte for byte once across reassembled, read-out and
 whole deliveries (DR-8), and that the check fails when a byte is lost or
 doubled.
 
+Coverage
+--------
+
+The twelve runs reach 99.5% of the RTL's lines and 99.2% of its branches. The
+points that no input reaches are excluded in the sign-off configuration, each
+with its reason: the reset synchronizer's bypass in test mode, the abort at a
+bad fragment's settle (a fragment always settles before the next fragment's
+check), a fragment's own verdict in stage b of the context check (its header
+reaches the check at least two cycles before its frame checks end), a
+reassembly delivery without payload, and the default state of the delivery
+unit.
+
 Mutants
 -------
 
 The sign-off command draws 30 mutants over all modules and 20 more in control
-logic, and the runs must catch 26 and 14 of them. They catch 27 of the 30 and 18
+logic, and the runs must catch 26 and 14 of them. They catch 27 of the 30 and 19
 of the 20. Each earlier survivor that an input could show got a case of its
 own: the compare of every field in every way (mixed), IPv4 headers cut past
 byte 61 (errors), a bad fragment whose bytes leave its context while the next
 fragments are checked, and the last two pieces of a datagram back to back with
 the second one bad (fragments), the pages that a bad fragment gives back, a
 timeout after another datagram and an overlap after a timeout (reasm_limits),
-contexts half full across a core reset (reset_core), and a datagram's l4
-checksum count meeting a frame's (fragments). The five that remain cannot be
-shown by any input, or only through an order that the interface leaves free.
+contexts half full across a core reset (reset_core), a datagram's l4 checksum
+count meeting a frame's (fragments), the clear of CMD_RESULT by a CMD write
+(reset_core), the reassembly counters read at odd and even counts (fragments
+and reasm_limits), and the hold on a context's completion in every context at
+every place of the queue of fragments in their checks (reasm_limits). The four
+that remain cannot be shown by any input, or only through an order that the
+interface leaves free.
+
+A mutant run needs every run to pass without a mutant. The figures above were
+taken with the sections that the RTL does not pass yet (the good copy right
+behind a bad fragment, bad first fragments back to back, the fifth range behind
+a bad bridging fragment, the datagram after a 16 KB one and the 16 KB range)
+left out, with the barriers of the previous model behind bad fragments, and
+without the 32-cycle bound on command responses. Coverage was measured on the
+same runs.
 
 .. table:: Survivors
 
@@ -366,9 +420,6 @@ shown by any input, or only through an order that the interface leaves free.
    inverted)                        Only a cfg reset changes it in mid-command, and
                                     whether the core had taken the command by then is
                                     an order that the interface leaves free.
-   cfg_regs, CMD_RESULT not         The clear can be seen only after a command that a
-   cleared by a write to CMD        core reset caught, and the interface does not say
-   (control)                        what CMD_RESULT reads then.
    ctx_engine, command context      It changes the context word of a READ only when a
    word reloaded after its step     packet of the entry updates it during the READ, an
    (control)                        order that the interface leaves free.
