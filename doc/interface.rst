@@ -105,7 +105,9 @@ Frames in
 A frame is the Ethernet frame from the destination address to the FCS,
 inclusive. The MAC presents it in beats of 32 bytes. Every beat but the last has
 all 32 bytes valid, and the last beat has ``mac_tkeep`` contiguous from byte 0
-(1 to 32 bytes). ``mac_tuser`` is read on the last beat only.
+(1 to 32 bytes). ``mac_tuser`` is read on the last beat only. A frame is at
+most 65,535 bytes long, because lengths are 16-bit fields. The block does not
+check this limit, and what it delivers for a longer frame is not specified.
 
 ``mac_tready`` is a registered output. It is low while the core reset is
 asserted, during the table clear that follows it, when the block's buffers are
@@ -388,7 +390,9 @@ last fragment that ends before a held byte (reason 2); a fifth range (reason
 3); an end past 16 KB or no free page (reason 4).
 
 An absorbed fragment that turns out not to be good is dropped, and its context
-is left as before, so a context that it opened is freed again. A good one adds
+is left as before, so a context that it opened is freed again. The context and
+pages that a bad fragment opened or took are free at the next fragment's
+check. A good one adds
 its new bytes to the received length, merges its range with adjacent ones, and
 adds its data's one's-complement sum to the context's partial sum. A last
 fragment (MF clear) sets the total length. A fragment is checked against every
@@ -492,7 +496,9 @@ that response sees the command. For frames already inside the block the order
 is free. A credit return that meets a packet's update of the same entry is
 added to it, so credit is never lost. READ, CREDIT and the
 settings commands never wait for packets, and their write response comes at
-most 32 cfg_clk cycles after the slave has taken the write to CMD. An INSTALL or REMOVE waits while a packet between its lookup and
+most 32 cfg_clk cycles after the slave has taken the write to CMD (counted from
+the rising edge at which the write is taken to the first rising edge at which
+``axil_bvalid`` is high). An INSTALL or REMOVE waits while a packet between its lookup and
 its context update holds the entry, for at most 32 slots, after which no frame
 is looked up until it has run.
 
