@@ -92,7 +92,7 @@ module ctx_engine
   } verdict_t;
 
   typedef struct packed {
-    logic [2:0] context_index;
+    logic [CONTEXT_INDEX_BITS-1:0] context_index;
     logic [1:0] l4;
     logic l4_csum_error;
     logic [31:0] tcp_seq;

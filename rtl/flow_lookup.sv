@@ -125,7 +125,7 @@ module flow_lookup
   logic slot_lookup;
   logic slot_datagram;
   logic [FRAME_ID_BITS-1:0] slot_frame_id;
-  logic [2:0] slot_context;
+  logic [CONTEXT_INDEX_BITS-1:0] slot_context;
   logic [31:0] slot_hash;
   logic [7:0] slot_bucket_established;
   logic [7:0] slot_bucket_listening;

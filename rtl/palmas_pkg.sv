@@ -2,6 +2,7 @@ package palmas_pkg;
 
   // sizing
   localparam int REASM_CONTEXTS = 8;
+  localparam int CONTEXT_INDEX_BITS = (REASM_CONTEXTS > 1) ? $clog2(REASM_CONTEXTS) : 1;
   localparam int FRAME_ID_BITS = 4;
 
   // Entry that a read index selects in an array whose size is not a power of two. Each
@@ -120,7 +121,7 @@ package palmas_pkg;
   typedef struct packed {
     logic datagram;
     logic [FRAME_ID_BITS-1:0] frame_id;
-    logic [2:0] context_index;
+    logic [CONTEXT_INDEX_BITS-1:0] context_index;
     logic lookup;
     flow_key_t key;
     logic [31:0] hash;
@@ -132,7 +133,7 @@ package palmas_pkg;
   typedef struct packed {
     logic datagram;
     logic [FRAME_ID_BITS-1:0] frame_id;
-    logic [2:0] context_index;
+    logic [CONTEXT_INDEX_BITS-1:0] context_index;
     logic [1:0] hit;
     logic [1:0] way;
     logic [7:0] bucket;
@@ -173,7 +174,7 @@ package palmas_pkg;
 
   // completed datagram offered again for lookup, from reasm to flow_hash
   typedef struct packed {
-    logic [2:0] context_index;
+    logic [CONTEXT_INDEX_BITS-1:0] context_index;
     logic [31:0] src_addr;
     logic [1:0] local_index;
     logic [7:0] protocol;
@@ -183,7 +184,7 @@ package palmas_pkg;
 
   // facts of a completed datagram for its update and descriptor, from reasm to ctx_engine
   typedef struct packed {
-    logic [2:0] context_index;
+    logic [CONTEXT_INDEX_BITS-1:0] context_index;
     logic [1:0] l4;
     logic l4_csum_error;
     logic [31:0] tcp_seq;
@@ -195,7 +196,7 @@ package palmas_pkg;
 
   // outcome of a datagram's lookup and update, from ctx_engine to reasm
   typedef struct packed {
-    logic [2:0] context_index;
+    logic [CONTEXT_INDEX_BITS-1:0] context_index;
     logic [127:0] descriptor;
     logic strip;
     logic [15:0] start_offset;

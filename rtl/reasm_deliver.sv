@@ -358,7 +358,7 @@ module reasm_deliver
   assign csum_error = sum != 16'hFFFF && !(selected.key.udp && udp_checksum == 16'd0);
 
   assign rejoin_valid = state == DELIVER_REJOIN;
-  assign rejoin.context_index = 3'(current);
+  assign rejoin.context_index = current;
   assign rejoin.src_addr = selected.key.source;
   assign rejoin.local_index = selected.key.local_index;
   assign rejoin.protocol = selected.key.udp ? 8'd17 : 8'd6;
@@ -366,7 +366,7 @@ module reasm_deliver
   assign rejoin.dst_port = destination_port;
 
   assign dgram_info_valid = rejoin_valid && rejoin_ready;
-  assign dgram_info.context_index = 3'(current);
+  assign dgram_info.context_index = current;
   assign dgram_info.l4 = selected.key.udp ? L4_UDP : L4_TCP;
   assign dgram_info.l4_csum_error = csum_error;
   assign dgram_info.tcp_seq = selected.key.udp ? 32'd0 : sequence_number;

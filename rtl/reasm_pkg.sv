@@ -4,7 +4,7 @@ package reasm_pkg;
 
   // sizes
   localparam int CONTEXTS = REASM_CONTEXTS;
-  localparam int CONTEXT_BITS = $clog2(REASM_CONTEXTS);
+  localparam int CONTEXT_BITS = CONTEXT_INDEX_BITS;
   localparam int SLOTS = 4;
   localparam int INFLIGHT = 8;
   localparam int INFLIGHT_BITS = $clog2(INFLIGHT);

@@ -36,7 +36,7 @@ module flow_hash_tb;
   int checked = 0;
 
   task automatic expect_request(input logic datagram, input logic [FRAME_ID_BITS-1:0] frame_id,
-                                input logic [2:0] context_index, input logic lookup,
+                                input logic [CONTEXT_INDEX_BITS-1:0] context_index, input logic lookup,
                                 input logic [127:0] source, input logic [1:0] local_index,
                                 input logic [7:0] protocol, input logic [15:0] source_port,
                                 input logic [15:0] destination_port, input logic [31:0] hash_value,
@@ -134,7 +134,7 @@ module flow_hash_tb;
         hdr_valid = 1'b0;
         hdr = hdr_t'({$urandom, $urandom});
         rejoin_valid = 1'b1;
-        rejoin.context_index = 3'(context_index);
+        rejoin.context_index = CONTEXT_INDEX_BITS'(context_index);
         rejoin.src_addr = source[31:0];
         rejoin.local_index = 2'(local_index);
         rejoin.protocol = 8'(protocol);
@@ -149,7 +149,7 @@ module flow_hash_tb;
       @(negedge clk);
       hdr_valid = 1'b0;
       rejoin_valid = 1'b0;
-      expect_request(kind == 1, (kind == 1) ? '0 : frame_id, 3'(context_index), lookup[0], source,
+      expect_request(kind == 1, (kind == 1) ? '0 : frame_id, CONTEXT_INDEX_BITS'(context_index), lookup[0], source,
                      2'(local_index), 8'(protocol), 16'(source_port), 16'(destination_port), hash_value,
                      8'(bucket));
       requests++;

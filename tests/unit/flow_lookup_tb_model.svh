@@ -24,7 +24,7 @@ typedef struct {
 } frame_t;
 
 typedef struct {
-  bit [2:0] context_index;
+  bit [CONTEXT_INDEX_BITS-1:0] context_index;
   flow_key_t key;
   bit [7:0] bucket_established;
   bit [7:0] bucket_listening;

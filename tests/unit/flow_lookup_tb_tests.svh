@@ -37,7 +37,7 @@ endtask
 
 function automatic datagram_t make_datagram(input flow_key_t key, input bit [7:0] bucket_established,
                                             input bit [7:0] bucket_listening, input bit [31:0] seq,
-                                            input bit [15:0] payload, input bit [2:0] index);
+                                            input bit [15:0] payload, input bit [CONTEXT_INDEX_BITS-1:0] index);
   datagram_t datagram;
   datagram = '{default: 0};
   datagram.context_index = index;
@@ -259,7 +259,7 @@ task automatic test_lookup();
       default: begin
         if ($urandom_range(0, 3) == 0) begin
           offer_datagram(make_datagram(established_key[way], 8'd17, 8'd99, next_seq[way],
-                                       16'd100, 3'(way)));
+                                       16'd100, CONTEXT_INDEX_BITS'(way)));
           next_seq[way] += 100;
         end else begin
           frame = tcp_frame(both, 8'd50, 8'd60, seq_both, 16'd1);
@@ -478,7 +478,7 @@ task automatic test_credit();
     fork
       begin
         wait_cycles(frame.header_lead + 2 + offset);
-        offer_datagram(make_datagram(key, 8'd9, 8'd8, seq, 16'd100, 3'(offset + 3)));
+        offer_datagram(make_datagram(key, 8'd9, 8'd8, seq, 16'd100, CONTEXT_INDEX_BITS'(offset + 3)));
         seq += 100;
       end
       credit(8'd9, 2'd2, 20'd7);
