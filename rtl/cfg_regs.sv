@@ -187,23 +187,21 @@ module cfg_regs
   logic write_mapped;
   logic [31:0] read_value;
   logic read_mapped;
-  logic [31:0] data_read [16];
 
   assign write_mapped = (address < 10'h06 && address != 10'h03)
                      || (address >= 10'h08 && address < 10'h12)
                      || (address >= 10'h18 && address < 10'h20)
                      || (address >= 10'h40 && address < 10'h50);
 
-  // index codes past DATA9 read an entry too
-  for (genvar i = 0; i < 16; i++) begin : g_data_read
-    assign data_read[i] = data[entry_of(i, 10)];
-  end
-
   always_comb begin
     read_value = '0;
     read_mapped = 1'b1;
     if (address >= 10'h08 && address < 10'h12) begin
-      read_value = data_read[4'(address - 10'h08)];
+      for (int i = 0; i < 10; i++) begin
+        if (address[4:0] == 5'(8 + i)) begin
+          read_value = data[i];
+        end
+      end
     end else if (address >= 10'h18 && address < 10'h20) begin
       read_value = result[address[2:0]];
     end else begin
