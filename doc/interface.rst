@@ -364,7 +364,7 @@ Reassembly
 
 IPv4 TCP or UDP fragments with a local index are reassembled when reassembly is
 enabled. A context is matched by source address, local index, identification
-and protocol. There are ``REASM_CONTEXTS`` contexts (8 in this revision) and a
+and protocol. There are ``REASM_CONTEXTS`` contexts (4 in this revision) and a
 16 KB buffer in 1 KB pages. Offsets and lengths are in bytes of the IP payload.
 
 A fragment is checked at header time against its context, in this order:

@@ -197,6 +197,12 @@ cells in both revisions) and RVT where slack allows.
 Sizing
 ------
 
-``REASM_CONTEXTS`` (planned 8, accepted 4 to 10) moves the size most, and is
-set from the cell count of the first synthesis so that the placed design comes
-nearest 50,000 cells.
+``REASM_CONTEXTS`` (planned 8, accepted 4 to 10) moves the size most. The
+first synthesis of the full RTL gave 97,768 cells at 8 contexts, and a count
+by unit gave 92,065, 94,930, 97,462 and 100,362 cells at 4, 6, 8 and 10
+contexts, about 1,350 cells a context. Placement adds 12% to 14%. Four
+contexts come nearest the plan's 50,000 cells as placed, so this revision has
+4. The rest of the gap is in three units: the hash builds both Toeplitz hashes
+of a 288-bit string in one cycle (about 20,000 cells), the egress holds the
+decision chain of 256-bit beats (about 20,000), and the reassembly unit keeps
+its buffer logic whatever the number of contexts (about 13,500).

@@ -1,7 +1,7 @@
 package palmas_pkg;
 
   // sizing
-  localparam int REASM_CONTEXTS = 8;
+  localparam int REASM_CONTEXTS = 4;
   localparam int CONTEXT_INDEX_BITS = (REASM_CONTEXTS > 1) ? $clog2(REASM_CONTEXTS) : 1;
   localparam int FRAME_ID_BITS = 4;
 
