@@ -627,8 +627,8 @@ all of its fragments have retired. A complete datagram's first line gives the
 ports, the sequence, the flags, the header length and the UDP checksum field.
 The transport sum takes one term a cycle, and then ``rejoin`` and
 ``dgram_info`` go out together. Only one datagram is between rejoin and
-``dgram_done`` at a time, so the context index in those records, which has
-three bits, is not used to find the context. The descriptor and lines follow,
+``dgram_done`` at a time, so the context index in those records is carried
+but not used to find the context. The descriptor and lines follow,
 and the context is released. An aborted context delivers its ranges lowest
 first, each after a cycle that picks it and one that builds its descriptor.
 
