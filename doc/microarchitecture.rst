@@ -519,7 +519,7 @@ Contexts
 
 A context holds claims: the units (8 bytes) of every fragment absorbed into it,
 merged into at most four ranges at header time, before the fragment's verdict.
-A bad fragment's units leave the ranges again when its verdict is settled. The
+A bad fragment's claim is taken back when its verdict arrives. The
 total comes with the claim of the last fragment, and the partial sum and
 ``last_committed`` with its settle. Every other field is written when the
 context opens, so only the state is reset.
@@ -575,6 +575,14 @@ case cannot arise at the ports. A fragment that would be absorbed while the ring
 is full is delivered whole as well. The ring holds eight fragments, and the
 egress holds no more than five frames between first beat and descriptor.
 
+A fragment whose verdict is already bad in stage c changes no context, and the
+pages that it took return to the free count in the next cycle. Otherwise stage c
+keeps the fragment's claim, with the ranges that its merge replaced, until its
+verdict, since no later fragment reaches stage c before that verdict. A bad
+verdict restores those ranges, the claimed pages and the last-fragment flag,
+frees a context that the fragment opened and gives back its pages, in time for
+the next fragment's stage b.
+
 Settle and retire
 ~~~~~~~~~~~~~~~~~
 
@@ -585,17 +593,12 @@ settled in order, each once its verdict is in:
 * A good fragment adds its partial sum and, if it is the last fragment, sets
   ``last_committed``. The datagram is complete when one range covers all units
   up to the total and no later fragment of the context is unsettled.
-* A bad fragment gives its units back, which can split a range in two, and
-  clears the claimed total if it was the last fragment. A split that needs a
-  fifth range aborts the context with reason 3, and the bytes after the bad
-  fragment are not read out.
+* A bad fragment only moves the settle pointer, because the check has taken
+  back its claim already.
 
-A fragment retires once its data is written. A bad one then gives back the
-pages that it took and that no range uses, and a context that it leaves without
-ranges or fragments is released without a delivery. Each step is loaded from the
+A fragment retires once its data is written. Each step is loaded from the
 ring, prepared from its context in a cycle in which stages b and c hold no
-fragment of that context, and applied. A step that gives back units also waits
-for a cycle without a fragment header in stage a. Aborts found at header time
+fragment of that context, and applied. Aborts found at header time
 wait in a queue of their own until every fragment absorbed before them has
 settled, so deliveries follow the order of the fragments that caused them.
 
@@ -605,7 +608,9 @@ Pages and buffer writes
 The free page count counts pages not claimed by any context. The check claims
 the pages that a fragment needs and pushes their mask to a queue, from which one
 page a cycle is allocated ahead of the fragment's data. A context's release
-counts its claimed pages back and clears its table entries.
+counts its claimed pages back and clears its table entries. Pages given back by
+a bad fragment leave the table in the same way, and what is left of its request
+is dropped from the queue. Its beats write nothing from its verdict on.
 
 An absorbed beat is rotated in 2-byte steps so that each byte sits at its
 position in the line: frame byte ``p`` lands at datagram offset

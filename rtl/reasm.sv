@@ -49,12 +49,17 @@ module reasm
 
   // header-time check
 
-  logic                           busy_a;
   logic                           busy_b;
   logic                           busy_c;
   logic [CONTEXTS-1:0]            busy_context;
   logic [CONTEXTS-1:0]            check_target;
   context_update_t                check_update;
+  logic [CONTEXTS-1:0]            undo_target;
+  context_update_t                undo_update;
+  logic                           give_back;
+  logic [CONTEXT_BITS-1:0]        give_back_context;
+  logic [PAGES-1:0]               give_back_pages;
+  logic [4:0]                     give_back_count;
   logic                           push_valid;
   fragment_t                      push_fragment;
   verdict_t                       push_verdict;
@@ -72,7 +77,6 @@ module reasm
   logic [15:0]                    now;
   logic [CONTEXTS-1:0]            closing;
   logic [CONTEXTS-1:0]            aborting;
-  logic [CONTEXTS-1:0]            unsure;
   logic                           bypass_insert;
   datagram_key_t                  bypass_insert_key;
 
@@ -90,10 +94,8 @@ module reasm
     .now               (now),
     .closing           (closing),
     .aborting          (aborting),
-    .unsure            (unsure),
     .bypass_insert     (bypass_insert),
     .bypass_insert_key (bypass_insert_key),
-    .busy_a            (busy_a),
     .busy_b            (busy_b),
     .busy_c            (busy_c),
     .busy_context      (busy_context),
@@ -102,6 +104,12 @@ module reasm
     .frag_disposition  (frag_disposition),
     .target            (check_target),
     .update            (check_update),
+    .undo_target       (undo_target),
+    .undo_update       (undo_update),
+    .give_back         (give_back),
+    .give_back_context (give_back_context),
+    .give_back_pages   (give_back_pages),
+    .give_back_count   (give_back_count),
     .push_valid        (push_valid),
     .push_fragment     (push_fragment),
     .push_verdict      (push_verdict),
@@ -134,8 +142,8 @@ module reasm
   logic                           write_valid;
   fragment_t                      write_entry;
   logic [INFLIGHT_BITS-1:0]       write_index;
+  logic                           write_bad;
   logic [CONTEXTS-1:0]            pending;
-  logic [CONTEXTS-1:0]            pending_behind;
   logic [CONTEXTS-1:0]            unsettled_behind;
   logic [INFLIGHT_BITS:0]         push_count;
   logic [INFLIGHT_BITS:0]         settle_count;
@@ -165,10 +173,9 @@ module reasm
     .write_valid      (write_valid),
     .write_entry      (write_entry),
     .write_index      (write_index),
+    .write_bad        (write_bad),
     .pending          (pending),
-    .pending_behind   (pending_behind),
     .unsettled_behind (unsettled_behind),
-    .unsure           (unsure),
     .head_settled     (head_settled),
     .push_count       (push_count),
     .settle_count     (settle_count)
@@ -179,22 +186,14 @@ module reasm
   logic                           commit_busy;
   logic [CONTEXTS-1:0]            commit_target;
   context_update_t                commit_update;
-  logic [CONTEXTS-1:0]            commit_aborting;
   logic                           commit_push;
   logic [CONTEXT_BITS-1:0]        commit_index;
-  logic                           commit_bypass;
-  datagram_key_t                  commit_key;
-  logic                           give_back;
-  logic [CONTEXT_BITS-1:0]        give_back_context;
-  logic [PAGES-1:0]               give_back_pages;
   logic                           bad_event;
   logic                           done_event;
-  logic                           commit_abort_event;
 
   reasm_commit u_commit (
     .clk              (clk),
     .rst_n            (rst_n),
-    .header_busy      (busy_a),
     .context_busy     (busy_context),
     .hold             (hold_release),
     .entry            (ring_entry),
@@ -206,7 +205,6 @@ module reasm
     .settle_index     (settle_index),
     .settle_valid     (settle_valid),
     .contexts         (contexts),
-    .pending_behind   (pending_behind),
     .unsettled_behind (unsettled_behind),
     .busy             (commit_busy),
     .settle           (commit_settle),
@@ -214,17 +212,10 @@ module reasm
     .target           (commit_target),
     .update           (commit_update),
     .closing          (closing),
-    .aborting         (commit_aborting),
     .queue_push       (commit_push),
     .queue_index      (commit_index),
-    .bypass_insert    (commit_bypass),
-    .bypass_key       (commit_key),
-    .give_back        (give_back),
-    .give_back_context (give_back_context),
-    .give_back_pages  (give_back_pages),
     .bad_event        (bad_event),
-    .done_event       (done_event),
-    .abort_event      (commit_abort_event)
+    .done_event       (done_event)
   );
 
   // timeout
@@ -270,9 +261,9 @@ module reasm
     end
   end
 
-  assign aborting = commit_aborting | timeout_target;
-  assign bypass_insert = commit_bypass || timeout_launch;
-  assign bypass_insert_key = commit_bypass ? commit_key : timeout_key;
+  assign aborting = timeout_target;
+  assign bypass_insert = timeout_launch;
+  assign bypass_insert_key = timeout_key;
 
   // buffer pages
 
@@ -293,6 +284,7 @@ module reasm
     .give_back      (give_back),
     .give_back_context (give_back_context),
     .give_back_pages (give_back_pages),
+    .give_back_count (give_back_count),
     .owner_valid    (owner_valid),
     .owner_context  (owner_context),
     .owner_page     (owner_page),
@@ -366,8 +358,10 @@ module reasm
     logic            touch;
     context_update_t update;
 
-    assign touch = check_target[c] || commit_target[c] || timeout_target[c] || deliver_target[c] || release_target[c];
+    assign touch = check_target[c] || undo_target[c] || commit_target[c] || timeout_target[c] || deliver_target[c]
+                   || release_target[c];
     assign update = (check_target[c] ? check_update : '0)
+                  | (undo_target[c] ? undo_update : '0)
                   | (commit_target[c] ? commit_update : '0)
                   | (timeout_target[c] ? timeout_update : '0)
                   | (deliver_target[c] ? deliver_update : '0)
@@ -401,6 +395,7 @@ module reasm
     .entry_valid   (write_valid),
     .entry         (write_entry),
     .entry_index   (write_index),
+    .entry_bad     (write_bad),
     .advance       (write_advance),
     .done          (write_done),
     .done_index    (write_done_index),
@@ -457,7 +452,7 @@ module reasm
       events <= '0;
       events[EVENT_FRAG_ABSORBED] <= absorb_event;
       events[EVENT_DATAGRAM_DONE] <= done_event;
-      events[EVENT_CONTEXT_ABORTED] <= check_abort_event || commit_abort_event || timeout_launch;
+      events[EVENT_CONTEXT_ABORTED] <= check_abort_event || timeout_launch;
       events[EVENT_FRAG_DUPLICATE] <= duplicate_event;
       events[EVENT_FRAG_BAD] <= bad_event;
     end

@@ -20,14 +20,10 @@ module reasm_check
   input  logic [CONTEXTS-1:0]            closing,
   input  logic [CONTEXTS-1:0]            aborting,
 
-  // contexts with a fragment not yet settled whose verdict is not known good
-  input  logic [CONTEXTS-1:0]            unsure,
-
   input  logic                           bypass_insert,
   input  datagram_key_t                  bypass_insert_key,
 
   // occupancy, so that the background leaves the contexts alone
-  output logic                           busy_a,
   output logic                           busy_b,
   output logic                           busy_c,
   output logic [CONTEXTS-1:0]            busy_context,
@@ -38,6 +34,14 @@ module reasm_check
 
   output logic [CONTEXTS-1:0]            target,
   output context_update_t                update,
+
+  // a claim taken back at its bad verdict, and the pages it took
+  output logic [CONTEXTS-1:0]            undo_target,
+  output context_update_t                undo_update,
+  output logic                           give_back,
+  output logic [CONTEXT_BITS-1:0]        give_back_context,
+  output logic [PAGES-1:0]               give_back_pages,
+  output logic [4:0]                     give_back_count,
 
   output logic                           push_valid,
   output fragment_t                      push_fragment,
@@ -67,6 +71,9 @@ module reasm_check
 
   // open contexts whose claimed ranges make the whole datagram with good fragments only
   logic [CONTEXTS-1:0]            finished;
+
+  // a context opened by a fragment whose verdict turns out bad, freed this cycle
+  logic [CONTEXTS-1:0]            freeing;
 
   verdict_t                       fend_verdict;
 
@@ -132,7 +139,6 @@ module reasm_check
   logic                           c_has_context;
   logic                           c_after_c;
   logic                           c_covered;
-  logic                           c_unsure;
   logic [4:0]                     c_span_count;
   logic [CONTEXTS-1:0]            c_select;
   logic                           c_duplicate;
@@ -203,9 +209,6 @@ module reasm_check
   assign last_a = last_unit_a[10:0];
   assign last_p1_a = end_p7_a[14:3];
 
-  // any fragment header, a superset of the candidates that is quicker to find
-  assign busy_a = fragment_a;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       b_fragment <= 1'b0;
@@ -232,7 +235,7 @@ module reasm_check
     b_bypass <= bypass_hit_a || (match_a & aborting) != '0;
     b_near <= near_b_a;
     b_after_c <= near_c_a;
-    b_match <= match_a & ~closing & ~aborting;
+    b_match <= match_a & ~closing & ~aborting & ~freeing;
     if (fend_valid && fend.frame_id == hdr.frame_id) begin
       b_verdict <= fend_verdict;
     end else begin
@@ -367,7 +370,6 @@ module reasm_check
     c_has_context <= has_context_b;
     c_after_c <= b_after_c;
     c_covered <= covered_b && selected_b.last_claimed;
-    c_unsure <= (unsure & select_b) != '0;
     c_span_count <= count_pages(span_b);
     c_select <= select_b;
     c_duplicate <= duplicate_b;
@@ -409,6 +411,7 @@ module reasm_check
   logic                           joins;
   logic [4:0]                     need;
   logic [PAGES-1:0]               need_pages;
+  logic                           refused;
 
   // the free context to open is chosen a cycle ahead; one freed meanwhile waits a cycle
   logic [CONTEXTS-1:0]            free_next;
@@ -433,8 +436,9 @@ module reasm_check
 
   // A fragment behind the one that completes its datagram, but ahead of that one's settle, finds
   // the context finished and opens a new one, because fragments are handled in arrival order.
-  // The verdicts are sampled in stage b, which the verdict of the frame before is in time for.
-  assign c_finished = c_has_context && c_covered && !c_unsure && !c_after_c;
+  // Every earlier verdict is in by stage b and a bad claim is already taken back, so the ranges
+  // hold good fragments only.
+  assign c_finished = c_has_context && c_covered && !c_after_c;
   assign joins = c_has_context && !c_finished;
   assign need = joins ? c_need : c_span_count;
   assign need_pages = joins ? c_need_pages : c_span;
@@ -497,9 +501,13 @@ module reasm_check
     end
   end
 
+  // a fragment whose verdict is already bad claims nothing; its pages go back at once
+  assign push_verdict = (fend_valid && fend.frame_id == c_frame_id) ? fend_verdict : c_verdict;
+  assign refused = push_verdict.seen && !push_verdict.good;
+
   always_comb begin
     update = '0;
-    if (absorb && !joins) begin
+    if (absorb && !joins && !refused) begin
       update.state_we = 1'b1;
       update.state = STATE_OPEN;
       update.key_we = 1'b1;
@@ -517,7 +525,7 @@ module reasm_check
       update.opened_we = 1'b1;
       update.opened = now;
     end
-    if (absorb && joins) begin
+    if (absorb && joins && !refused) begin
       update.slot_we = c_write_slot | c_clear_slot;
       for (int s = 0; s < SLOTS; s++) begin
         if (c_write_slot[s]) begin
@@ -551,7 +559,6 @@ module reasm_check
   assign push_fragment.last = c_last;
   assign push_fragment.last_fragment = c_last_fragment;
   assign push_fragment.l4_offset = c_l4_offset;
-  assign push_verdict = (fend_valid && fend.frame_id == c_frame_id) ? fend_verdict : c_verdict;
   assign pages_taken = absorb ? need : 5'd0;
   assign alloc_push = absorb && need_pages != '0;
   assign alloc_context = target_index;
@@ -574,10 +581,103 @@ module reasm_check
   always_ff @(posedge clk) begin
     frag_frame_id <= c_frame_id;
     frag_disposition <= disposition;
-    last_has_context <= absorb || drop;
+    last_has_context <= (absorb && (joins || !refused)) || drop;
     last_aborted <= abort;
     last_target <= target;
   end
+
+  // The last claim whose verdict was still out at stage c is kept with the ranges it changed, as
+  // they were before. No other fragment is claimed before that verdict, so a bad one restores them.
+  logic                           claim_valid;
+  logic [FRAME_ID_BITS-1:0]       claim_frame_id;
+  logic [CONTEXTS-1:0]            claim_target;
+  logic [CONTEXT_BITS-1:0]        claim_index;
+  logic                           claim_opened;
+  logic                           claim_last;
+  logic [SLOTS-1:0]               claim_write_slot;
+  logic [SLOTS-1:0]               claim_clear_slot;
+  range_t                         claim_write_range;
+  range_t                         claim_clear_range;
+  logic [PAGES-1:0]               claim_pages;
+  logic [4:0]                     claim_count;
+  context_t                       claimed_context;
+  logic                           claim_ended;
+  logic                           undo;
+
+  // the ranges that a merge replaced: the left neighbour, the right one, or none
+  range_t                         left_piece;
+  range_t                         right_piece;
+
+  assign left_piece = {1'b1, c_merged.first, c_first - 11'd1};
+  assign right_piece = {1'b1, c_last + 11'd1, c_merged.last};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claim_valid <= 1'b0;
+    end else if (absorb) begin
+      claim_valid <= !push_verdict.seen;
+    end else if (claim_ended) begin
+      claim_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (absorb) begin
+      claim_frame_id <= c_frame_id;
+      claim_target <= target;
+      claim_index <= target_index;
+      claim_opened <= !joins;
+      claim_last <= c_last_fragment;
+      claim_write_slot <= joins ? c_write_slot : '1;
+      claim_clear_slot <= joins ? c_clear_slot : '0;
+      if (!joins) begin
+        claim_write_range <= '0;
+      end else if (c_merged.first != c_first) begin
+        claim_write_range <= left_piece;
+      end else if (c_merged.last != c_last) begin
+        claim_write_range <= right_piece;
+      end else begin
+        claim_write_range <= '0;
+      end
+      claim_clear_range <= right_piece;
+      claim_pages <= need_pages;
+      claim_count <= need;
+    end
+  end
+
+  always_comb begin
+    claimed_context = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (claim_target[c]) begin
+        claimed_context = claimed_context | contexts[c];
+      end
+    end
+  end
+
+  assign claim_ended = claim_valid && fend_valid && fend.frame_id == claim_frame_id;
+  assign undo = claim_ended && !fend_verdict.good;
+  assign undo_target = undo ? claim_target : '0;
+  assign freeing = (undo && claim_opened) ? claim_target : '0;
+
+  // a context that timed out meanwhile keeps its abort and reads out what is left
+  always_comb begin
+    undo_update = '0;
+    undo_update.state_we = claim_opened && claimed_context.state == STATE_OPEN;
+    undo_update.state = STATE_FREE;
+    undo_update.slot_we = claim_write_slot | claim_clear_slot;
+    for (int s = 0; s < SLOTS; s++) begin
+      undo_update.slot[s] = claim_write_slot[s] ? claim_write_range : claim_clear_range;
+    end
+    undo_update.claimed_load = 1'b1;
+    undo_update.claimed = claimed_context.claimed & ~claim_pages;
+    undo_update.last_claimed_we = claim_last;
+    undo_update.last_claimed = 1'b0;
+  end
+
+  assign give_back = (absorb && refused && need_pages != '0) || (undo && claim_pages != '0);
+  assign give_back_context = undo ? claim_index : target_index;
+  assign give_back_pages = undo ? claim_pages : need_pages;
+  assign give_back_count = undo ? claim_count : need;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -611,5 +711,14 @@ module reasm_check
       bypass_key[bypass_next] <= bypass_insert_key;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && absorb) begin
+      assert (!claim_valid)
+        else $error("reasm: fragment claimed before the verdict of the claim ahead of it");
+    end
+  end
+`endif
 
 endmodule

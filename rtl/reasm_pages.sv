@@ -15,6 +15,7 @@ module reasm_pages
   input  logic                           give_back,
   input  logic [CONTEXT_BITS-1:0]        give_back_context,
   input  logic [PAGES-1:0]               give_back_pages,
+  input  logic [4:0]                     give_back_count,
 
   output logic [PAGES-1:0]               owner_valid,
   output logic [PAGES-1:0][CONTEXT_BITS-1:0] owner_context,
@@ -38,8 +39,10 @@ module reasm_pages
   logic                           allocate;
   logic                           alloc_pop;
   logic [CONTEXT_BITS-1:0]        need_context;
+  logic                           cancel;
+  logic                           cancel_head;
 
-  assign allocate = wait_head != wait_tail;
+  assign allocate = wait_head != wait_tail && !cancel_head;
   assign need = wait_pages[wait_head[INFLIGHT_BITS-1:0]];
   assign need_context = wait_context[wait_head[INFLIGHT_BITS-1:0]];
   assign need_first = need & (~need + 1'b1);
@@ -60,9 +63,7 @@ module reasm_pages
       wait_head <= '0;
       wait_tail <= '0;
     end else begin
-      if (alloc_push) begin
-        wait_tail <= wait_tail + 1'b1;
-      end
+      wait_tail <= wait_tail + (INFLIGHT_BITS + 1)'(alloc_push) - (INFLIGHT_BITS + 1)'(cancel);
       if (alloc_pop) begin
         wait_head <= wait_head + 1'b1;
       end
@@ -174,11 +175,17 @@ module reasm_pages
     end
   end
 
+  // No fragment is claimed between a bad fragment's claim and its verdict, so a request still
+  // waiting then is that fragment's own, the last one queued. It is dropped, and allocates nothing
+  // in the cycle that its allocated pages are freed.
+  assign cancel = returning && wait_head != wait_tail;
+  assign cancel_head = cancel && wait_tail - wait_head == (INFLIGHT_BITS + 1)'(1);
+
   always_ff @(posedge clk) begin
     if (give_back) begin
       returning_context <= give_back_context;
       returning_pages <= give_back_pages;
-      returning_count <= count_pages(give_back_pages);
+      returning_count <= give_back_count;
     end
   end
 
@@ -216,6 +223,10 @@ module reasm_pages
     if (rst_n && allocate) begin
       assert (unused_first != '0)
         else $error("reasm: no buffer page left for a claimed page");
+    end
+    if (rst_n && cancel) begin
+      assert (!alloc_push)
+        else $error("reasm: page request behind a bad fragment's own");
     end
   end
 `endif

@@ -31,10 +31,9 @@ module reasm_ring
   output logic                           write_valid,
   output fragment_t                      write_entry,
   output logic [INFLIGHT_BITS-1:0]       write_index,
+  output logic                           write_bad,
   output logic [CONTEXTS-1:0]            pending,
-  output logic [CONTEXTS-1:0]            pending_behind,
   output logic [CONTEXTS-1:0]            unsettled_behind,
-  output logic [CONTEXTS-1:0]            unsure,
   output logic                           head_settled,
   output logic [INFLIGHT_BITS:0]         push_count,
   output logic [INFLIGHT_BITS:0]         settle_count
@@ -110,6 +109,7 @@ module reasm_ring
   assign write_valid = unwritten != '0;
   assign write_entry = entry[write_pointer];
   assign write_index = write_pointer;
+  assign write_bad = verdict[write_pointer].seen && !verdict[write_pointer].good;
 
   // entries are settled in order, so those from the settle pointer on are the unsettled ones
   logic [INFLIGHT-1:0]            unsettled;
@@ -122,20 +122,12 @@ module reasm_ring
 
   always_comb begin
     pending = '0;
-    pending_behind = '0;
     unsettled_behind = '0;
-    unsure = '0;
     for (int i = 0; i < INFLIGHT; i++) begin
       if (valid[i]) begin
         pending[entry[i].context_index] = 1'b1;
-        if (head_index != INFLIGHT_BITS'(i)) begin
-          pending_behind[entry[i].context_index] = 1'b1;
-        end
         if (unsettled[i] && settle_index != INFLIGHT_BITS'(i)) begin
           unsettled_behind[entry[i].context_index] = 1'b1;
-        end
-        if (unsettled[i] && !(verdict[i].seen && verdict[i].good)) begin
-          unsure[entry[i].context_index] = 1'b1;
         end
       end
     end

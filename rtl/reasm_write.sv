@@ -11,6 +11,7 @@ module reasm_write
   input  logic                           entry_valid,
   input  fragment_t                      entry,
   input  logic [INFLIGHT_BITS-1:0]       entry_index,
+  input  logic                           entry_bad,
   output logic                           advance,
   output logic                           done,
   output logic [INFLIGHT_BITS-1:0]       done_index,
@@ -40,6 +41,7 @@ module reasm_write
   logic [63:0]                    tail;
 
   logic                           data_beat;
+  logic                           writing;
   logic [1:0]                     straddle;
   logic [2:0]                     part;
   logic [255:0]                   rotated;
@@ -84,8 +86,10 @@ module reasm_write
     end
   end
 
-  // the first beat holds headers only, so it never writes
+  // The first beat holds headers only, so it never writes. A bad fragment's pages may already
+  // be given back, so from its verdict on it writes nothing.
   assign data_beat = absorb_valid && !absorb_beat.first;
+  assign writing = data_beat && !entry_bad;
   assign straddle = shift[4:3];
   assign part = shift[2:0];
 
@@ -185,7 +189,7 @@ module reasm_write
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      flush_we[line_next[0]] <= data_beat && part != 3'd0 && low_extent[straddle];
+      flush_we[line_next[0]] <= writing && part != 3'd0 && low_extent[straddle];
       flush_we[!line_next[0]] <= 1'b0;
       flush_addr <= low_addr;
       flush_word <= straddle;
@@ -199,7 +203,7 @@ module reasm_write
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_we <= '0;
-    end else if (data_beat) begin
+    end else if (writing) begin
       bank_we[line[0]] <= high_we;
       bank_we[!line[0]] <= low_we;
     end else if (flush) begin
@@ -237,11 +241,11 @@ module reasm_write
       assert (entry_valid && absorb_beat.frame_id == entry.frame_id)
         else $error("reasm: absorbed frame without its fragment record");
     end
-    if (rst_n && data_beat && high_we != '0) begin
+    if (rst_n && writing && high_we != '0) begin
       assert (high_mapped)
         else $error("reasm: fragment data for an unmapped page");
     end
-    if (rst_n && data_beat && low_we != '0) begin
+    if (rst_n && writing && low_we != '0) begin
       assert (low_mapped)
         else $error("reasm: fragment data for an unmapped page");
     end
