@@ -392,16 +392,13 @@ last fragment that ends before a held byte (reason 2); a fifth range (reason
 An absorbed fragment that turns out not to be good is dropped, and its context
 is left as before, so a context that it opened is freed again. The context and
 pages that a bad fragment opened or took are free at the next fragment's
-check. A good one adds
-its new bytes to the received length, merges its range with adjacent ones, and
+check. A good one adds its new bytes to the received length, merges its range with adjacent ones, and
 adds its data's one's-complement sum to the context's partial sum. A last
 fragment (MF clear) sets the total length. A fragment is checked against every
 fragment absorbed before it. The frame checks of a fragment end within four
 cycles of its last beat, before the check of the next frame's fragment needs
-them, so the outcome of every earlier fragment is known at that check. A bad
-fragment's bytes leave the held ranges when it is dropped, and if that splits
-a range so that the context would need a fifth range, the context aborts with
-reason 3 and the bytes after the bad fragment are not read out.
+them, so the outcome of every earlier fragment is known at that check, and a
+bad fragment's bytes are never held when the next fragment is checked.
 
 When the received length equals the total length, the datagram is looked up
 like a frame (ports and sequence from the first fragment's transport header),
