@@ -175,22 +175,24 @@ the repository follow the manuals and find no error.
         for ever, because only INSTALL and REMOVE take a slot.
    ==== =============================================================== ===========================================
 
-Two cases remain in the current rules, where good bytes are lost by design. The
-reassembly model lets the data check pass over them only where they occur.
+Two cases were found where good bytes are lost, and the manuals now rule both
+out at the ports. The reassembly model lets the data check pass over them only
+where they occur.
 
 L-1. A good fragment is dropped as a duplicate of a claim whose fragment then
 turns out bad. Its bytes reach the host in no delivery, and the datagram can
-only end by its timeout. The interface manual rules this out at the ports,
-because a fragment's frame checks end before the next fragment is checked.
+only end by its timeout.
 
 L-2. A bad fragment that bridged two ranges gives its units back, and the split
-needs a fifth range. The context aborts with reason 3 and the claims after the
-bad fragment are not read out. The microarchitecture manual states this, and
-the interface manual now does too.
+needs a fifth range, so the context aborts with reason 3 and loses the claims
+after the bad fragment.
 
-L-1 needs a fragment checked before an earlier fragment of its datagram has
-its verdict. L-2 needs only a bad fragment between two held ranges. The models have no frame timing, so the tests
-below sweep the gap between the two fragments.
+Both need a fragment checked while an earlier fragment's claim is still held
+after its verdict. The interface manual states that a fragment's frame checks
+end before the next fragment is checked and that a bad fragment's bytes are
+never held at that check, and the RTL undoes a bad claim in the cycle of its
+verdict. The models have no frame timing, so the tests below sweep the gap
+between the two fragments.
 
 The rule that a last fragment ending before a held byte aborts is not needed
 for the data: without it, the model's contexts never complete with a hole,
@@ -331,7 +333,7 @@ L-2, split that needs a fifth range
    then fragment F (offset 4608, 512, good) with 0 to 8 idle cycles before it.
    E has left the ranges at F's check, so F needs a fifth range: it aborts the
    context with reason 3 and is delivered whole, and the four ranges come as
-   kind 2 in ascending offset. Run fragments, section "a bad fragment joins two
+   kind 2 in ascending offset, with no byte lost. Run fragments, section "a bad fragment joins two
    of four ranges, then a fifth range".
 
 P-1, credit return against an update
