@@ -434,10 +434,15 @@ the gap between probe and update.
 
 A credit return reads its word in a free bank cycle, is kept current like a
 waiting word, adds its credit (saturating at 0xFFFFF) in a cycle without a
-result, and writes through the pending write register. A return that meets a
-packet's update of the same entry is thus applied before or after it, and
-takes no slot. An install's context word goes the same way, and is in the bank
-before its key is written. A read takes its word with the same forwarding.
+result, and writes through the pending write register. A packet's update of the
+same entry that is still waiting for its bank after one cycle in the pending
+write register takes the credit into its own write instead, because a flow at
+line rate has an update of its entry pending in every cycle without a result.
+The return's copy holds the waiting word by then, so the merge uses the
+return's own add and leaves the update stage's select as it was. A return that
+meets a packet's update of the same entry is thus applied before or after it,
+and takes no slot. An install's context word goes the same way, and is in the
+bank before its key is written. A read takes its word with the same forwarding.
 
 Commands, settings and counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -572,6 +572,8 @@ module ctx_engine
   command_state_t command_state;
   logic command_read_issue;
   logic command_go;
+  logic command_merge;
+  logic write_held;
   context_word_t command_word;
   context_word_t command_snooped;
   context_word_t command_new_word;
@@ -582,6 +584,14 @@ module ctx_engine
   assign command_go = command_state == COMMAND_OP && ctx_cmd_valid && !result_go && write_room
                    && !same_entry(write_bucket, write_way, write_valid, ctx_cmd.bucket,
                                      ctx_cmd.way);
+
+  // a credit return adds its credit to a waiting write of its entry, because at line
+  // rate that entry has an update pending in every cycle without a result. A write
+  // that has waited a cycle is also in the command's own copy, which the add reads.
+  assign command_merge = command_state == COMMAND_OP && ctx_cmd_valid
+                      && ctx_cmd.op == CONTEXT_CREDIT && write_held && !write_issue
+                      && same_entry(write_bucket, write_way, write_valid, ctx_cmd.bucket,
+                                    ctx_cmd.way);
   assign credit_sum = 21'(command_word.credit) + 21'(ctx_cmd.data[19:0]);
 
   always_comb begin
@@ -631,7 +641,7 @@ module ctx_engine
             end
           end
           COMMAND_OP: begin
-            if (command_go) begin
+            if (command_go || command_merge) begin
               command_state <= COMMAND_WRITE;
             end
           end
@@ -667,7 +677,9 @@ module ctx_engine
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
+      write_held <= 1'b0;
     end else begin
+      write_held <= write_valid && !write_issue;
       if (write_from_update || command_go) begin
         write_valid <= 1'b1;
       end else if (write_issue) begin
@@ -681,7 +693,7 @@ module ctx_engine
       write_bucket <= entry[0].bucket;
       write_way <= entry[0].way;
       write_word <= new_word;
-    end else if (command_go) begin
+    end else if (command_go || command_merge) begin
       write_bucket <= ctx_cmd.bucket;
       write_way <= ctx_cmd.way;
       write_word <= command_new_word;
@@ -766,6 +778,7 @@ module ctx_engine
                 && datagram_head.l4_csum_error));
       assert (!(entry_pop && same_entry(write_bucket, write_way, write_valid, entry[0].bucket,
                                         entry[0].way)));
+      assert (!(command_merge && (write_from_update || command_word != write_word)));
     end
   end
 
