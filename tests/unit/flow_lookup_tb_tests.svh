@@ -655,7 +655,7 @@ task automatic test_axi();
 
   wait_ready();
   check_register(REG_ID, 32'h544F_4531);
-  check_register(REG_PARAMS, 32'h00FF_0408);
+  check_register(REG_PARAMS, {16'h00FF, 8'd4, 8'(REASM_CONTEXTS)});
   check_register(REG_STATUS, 32'd1);
 
   // strobes on command data, read-only and unmapped addresses
