@@ -240,7 +240,7 @@ module reasm_deliver
     if (selected.last_committed && picked.last == total_last) begin
       range_length = {1'b0, selected.total} - range_offset;
     end else begin
-      range_length = {2'b00, picked.last - picked.first + 11'd1, 3'b000};
+      range_length = {1'b0, {1'b0, picked.last} - {1'b0, picked.first} + 12'd1, 3'b000};
     end
   end
 

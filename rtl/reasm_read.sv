@@ -34,7 +34,7 @@ module reasm_read
   logic [8:0]                     last_line;
 
   logic                           prep_valid;
-  logic [8:0]                     prep_line;
+  logic [9:0]                     prep_line;
   logic [7:0]                     prep_addr;
 
   logic                           issue;
@@ -47,18 +47,19 @@ module reasm_read
   logic                           out_last;
   logic                           accept;
   logic                           rewind;
-  logic [8:0]                     want;
+  logic [9:0]                     want;
   logic [3:0]                     want_page;
 
   assign issue = prep_valid && !bank_busy[prep_line[0]];
   assign accept = inflight && (fact || !out_valid || line_ready);
   assign rewind = inflight && !accept;
 
+  // the line after line 511 is 512, past every last line, rather than line 0
   always_comb begin
     if (rewind) begin
-      want = inflight_line;
+      want = {1'b0, inflight_line};
     end else if (issue) begin
-      want = prep_line + 9'd1;
+      want = prep_line + 10'd1;
     end else begin
       want = prep_line;
     end
@@ -85,7 +86,7 @@ module reasm_read
         active <= 1'b0;
       end
       // the start cycle only loads the first line, whose address is ready a cycle later
-      prep_valid <= !start && active && !done && want <= last_line && !(issue && prep_line == last_line && !rewind);
+      prep_valid <= !start && active && !done && want <= {1'b0, last_line};
       inflight <= issue && !rewind;
     end
   end
@@ -95,15 +96,15 @@ module reasm_read
       fact <= start_fact;
       context_index <= start_context;
       last_line <= end_line;
-      prep_line <= start_line;
+      prep_line <= {1'b0, start_line};
     end else begin
       prep_line <= want;
     end
     prep_addr <= {want_page, want[4:1]};
     if (issue) begin
-      inflight_line <= prep_line;
+      inflight_line <= prep_line[8:0];
       inflight_bank <= prep_line[0];
-      inflight_last <= prep_line == last_line;
+      inflight_last <= prep_line[8:0] == last_line;
     end
   end
 

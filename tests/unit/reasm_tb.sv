@@ -1006,6 +1006,47 @@ module reasm_tb;
     end_test();
   endtask
 
+  task automatic test_full_buffer();
+    datagram a;
+    datagram b;
+    datagram c;
+    datagram y;
+    start_test("full_buffer");
+    // every page in use, with a first fragment that needs two pages while one is free
+    for (int round = 0; round < 2; round++) begin
+      a = make_datagram(71 + 3 * round, 32'hc0a8_0a11, 2'd1, 16'h7200 + 16'(round), 1'b1, 16384 - 8 * round);
+      y = make_datagram(72 + 3 * round, 32'hc0a8_0a12, 2'd2, 16'h7300 + 16'(round), 1'b1, 3000);
+      for (int i = 0; i < 15; i++) begin
+        send_pieces(a, 1024, i, 5, 4);
+      end
+      queue_fragment(make_fragment(y, 0, 1480, 1'b1));
+      send_pieces(a, 1024, 15, 5, 4);
+      drain(60000);
+      // the next datagram lands in pages that the full one held
+      c = make_datagram(73 + 3 * round, 32'hc0a8_0a13, 2'd3, 16'h7400 + 16'(round), 1'b0, 2048);
+      send_datagram(c, 1024);
+      drain();
+    end
+    b = make_datagram(77, 32'hc0a8_0a14, 2'd0, 16'h7800, 1'b1, 15360);
+    send_datagram(b, 1024);
+    end_test();
+  endtask
+
+  task automatic test_buffer_range();
+    datagram a;
+    datagram b;
+    start_test("buffer_range");
+    // a range of all 2,048 units, read out when a fragment ends past 16 KB
+    a = make_datagram(78, 32'hc0a8_0a21, 2'd1, 16'h7900, 1'b1, 17408);
+    for (int i = 0; i < 17; i++) begin
+      send_pieces(a, 1024, i, 5, 4);
+    end
+    drain(60000);
+    b = make_datagram(79, 32'hc0a8_0a22, 2'd2, 16'h8000, 1'b0, 2048);
+    send_datagram(b, 1024);
+    end_test();
+  endtask
+
   task automatic test_reset();
     datagram a;
     start_test("reset");
@@ -1181,6 +1222,8 @@ module reasm_tb;
     if (which == "all" || which == "timeout") test_timeout();
     if (which == "all" || which == "bypass") test_bypass();
     if (which == "all" || which == "large") test_large();
+    if (which == "all" || which == "full_buffer") test_full_buffer();
+    if (which == "all" || which == "buffer_range") test_buffer_range();
     if (which == "all" || which == "reset") test_reset();
     if (which == "all" || which == "bad") test_bad();
     if (which == "all" || which == "bad_pages") test_bad_pages();
