@@ -38,6 +38,10 @@ if {[info exists ::env(SYNTH_UNITS)]} {
   set_keep_hierarchy {*}$::env(SYNTH_UNITS)
 }
 
+# the reset synchronizers' outputs stay nets of their own: merged into the logic they feed, the raw reset
+# reached the registers past the synchronizer whenever test_mode was 0
+set_dont_touch {core_rst_sync_n cfg_rst_sync_n fab_rst_sync_n}
+
 # the test controls stay free, as in the layout
 set test_ports_free 1
 read_sdc -read_dir /opt/signoff $sdc_file
