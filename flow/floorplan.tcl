@@ -174,4 +174,5 @@ set test_names [port_bits {scan_en test_mode scan_in scan_out}]
 place_edge north $test_names [expr {$fbus_east_hi + 2.0}] [expr {$die_width - $edge_lo}]
 
 source $flow_dir/scan_swap.tcl
+source $flow_dir/reset_mux.tcl
 write_stage floorplan
