@@ -15,7 +15,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_d
 # the repairs change only the cells on failing ends; their nets, and the nets of cells that moved, are routed again
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 0
 detailed_placement

@@ -12,7 +12,7 @@ report_worst_slack -min
 # repair on the routes' parasitics, and route what the repair changed; hold goes first, so that setup repair
 # sees the hold buffers, and a second round follows the rerouted nets
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 8
 repair_timing -setup -setup_margin 10
 detailed_placement

@@ -59,8 +59,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# the macros' supply pins are horizontal M4 bars: M5 straps over each macro pick them up every 2.16 um
-define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeram_256x128} -voltage_domains CORE -halo 0
+# the macros' supply pins are horizontal M4 bars: M5 straps over each macro pick them up every 2.16 um; the core
+# grid keeps 0.3 um above and below each macro, so that it leaves no M5 stub in the 0.24 um gap between stacked
+# macros, whose single via to a 2 um M8 strap breaks the two-cut rule
+define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeram_256x128} -voltage_domains CORE -halo {0 0.3 0 0.3}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 1.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
