@@ -36,7 +36,8 @@ $(FLOW_BUILD)/synth/palmas_toe.v: $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT)
 	@grep -h "cells" $(FLOW_BUILD)/synth/area.txt $(FLOW_BUILD)/synth/cell_usage.txt | head -3
 
 floorplan: $(call STAGE_DB,floorplan)
-$(call STAGE_DB,floorplan): $(FLOW_BUILD)/synth/palmas_toe.v flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_SCRIPTS) $(FLOW_SDC)
+$(call STAGE_DB,floorplan): $(FLOW_BUILD)/synth/palmas_toe.v flow/floorplan.tcl flow/scan_swap.tcl flow/reset_mux.tcl \
+                            $(FLOW_SCRIPTS) $(FLOW_SDC)
 	$(call run_stage,floorplan)
 
 pdn: $(call STAGE_DB,pdn)
@@ -86,9 +87,12 @@ $(FLOW_BUILD)/final/palmas_toe.gds: $(call STAGE_DB,final)
 	  -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/final/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_BUILD)/logs/gds.log > /dev/null
 
-# the whole sign-off, both modes and every corner, on the routed design
+# the whole sign-off, both modes and every corner, on the routed design, then the project's own checks
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff/full
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # the bump points of the sign-off configuration follow the grid
 signoff/palmas_toe.bumps.toml: $(call STAGE_DB,pdn) scripts/bumps.py
@@ -109,7 +113,7 @@ port-registers: $(call STAGE_DB,final)
 	$(call run_stage,port_registers)
 
 image-routed: $(call STAGE_DB,final)
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_BUILD)/final/palmas_toe.def IMAGE_PNG=$(FLOW_BUILD)/final/palmas_toe.png \
+	QT_QPA_PLATFORM=offscreen IMAGE_ROUTED=1 IMAGE_DEF=$(FLOW_BUILD)/final/palmas_toe.def IMAGE_PNG=$(FLOW_BUILD)/final/palmas_toe.png \
 	  openroad -exit flow/image.tcl > $(FLOW_BUILD)/logs/image_routed.log 2>&1
 
 # CI: the flow through global placement and scan, held to its checks

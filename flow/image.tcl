@@ -17,9 +17,11 @@ gui::show {
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible true
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
-  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  # the placement picture shows density, the routed one its wires
+  gui::set_display_controls "Heat Maps/Placement Density" visible [expr {![info exists ::env(IMAGE_ROUTED)]}]
   gui::fit
-  save_image -resolution 0.4 $::env(IMAGE_PNG)
+  save_image -resolution [expr {[info exists ::env(IMAGE_ROUTED)] ? 0.8 : 0.4}] $::env(IMAGE_PNG)
 } false
