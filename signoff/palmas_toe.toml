@@ -37,6 +37,11 @@ from = ["core_rst_n", "cfg_rst_n", "fab_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives each reset as a synchronous input"
 
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "registers are whole 32-bit words, so the byte offset of an AXI4-Lite address is ignored, as the interface manual's port table says"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
