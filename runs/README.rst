@@ -15,14 +15,29 @@ SRAMs' typical-only Liberty are estimates.
    r01   a1606be synthesis         -61 est.  \-         \-      \-       \-    97,768   14,030
    r02   a1606be global placement  -226.9    -20,043    \-      0.099    \-    109,565  16,872
    r03   a1606be placement, repair +10.9     0          +15.8   \-       \-    111,045  17,008
+   r05   a1606be detailed route    -138.2    -10,481    +10.0   0        21    \-       \-
+   r06   a1606be routed, ECO       +2.4      0          +7.8    0        0     \-       \-
+   r07   4dde6fc routed, sign-off  +1.7      0          +7.7    0        0     123,542  18,267
+   r08   a99bb2d routed            -122.4    -16,554    +1.9    0        0     115,298  17,086
    ===== ======= ================= ========= ========== ======= ======== ===== ======== ==========
 
-The overflow of r02 is the global placer's, not the router's. Nothing is
-routed yet, so no DRC count exists. Cells and area count standard cells only,
-without the 9,045 tap and end cells and the 16,854 um2 of the 20 macros. r04
-estimates the static drop of r03 (2.41% on VDD, 1.98% on VSS). The records:
+From r05 on, WNS, TNS and hold are the flow's own figures on its last
+parasitics (global routes in r05, extraction after that), and overflow and DRC
+are the global and detailed router's. r05 stopped at detailed routing, so its
+figures are those of global route. The overflow of r02 is the global placer's,
+not the router's, and no DRC count exists before routing. Cells and area count
+standard cells only, without the 9,045 tap and end cells and the 16,854 um2 of
+the 20 macros. r04 estimates the static drop of r03 (2.41% on VDD, 1.98% on
+VSS). The records:
 
 - ``r01_synthesis.rst``: cell count by unit and by ``REASM_CONTEXTS``
 - ``r02_global_placement.rst``: the CI flow, scan chains and the equivalence check
 - ``r03_placement.rst``: timing after repair, with ``r03_worst_path.txt`` and ``placed_r03.png``
 - ``r04_ir.rst``: the static drop at the first placement
+- ``r05_first_route.rst``: clock tree, SRAM clocks and cfg_clk balance, and
+  the router violations between stacked macros
+- ``r06_route_detours.rst``: detours under the grid's via stacks, and the
+  four-row vias that removed them
+- ``r07_signoff.rst``: the first whole sign-off, with ``r07_signoff.txt``
+- ``r08_contexts_4.rst``: four reassembly contexts, the ctx_engine credit path,
+  and the grid's single vias between stacked macros, with ``routed_r08.png``
