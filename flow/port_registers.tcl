@@ -24,10 +24,10 @@ set inputs [lmap port [get_ports -filter "direction == input"] {
   expr {[get_name $port] in $controls ? [continue] : $port}
 }]
 set registers {}
-foreach pin [all_fanout -from $inputs -endpoints_only -flat] {
+foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
   dict set registers [get_name [$pin instance]] 1
 }
-foreach pin [all_fanin -to [all_outputs] -startpoints_only -flat] {
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
   if {[$pin instance] ne "NULL"} {
     dict set registers [get_name [$pin instance]] 1
   }
@@ -44,8 +44,9 @@ foreach clock {core_clk cfg_clk fab_clk} {
     set worst 0.0
     set worst_pin ""
     foreach name [dict keys $registers] {
+      # clock gates sit higher in the tree on purpose and are no sinks of it
       set pin [get_pins -quiet $name/CLK]
-      if {$pin eq ""} {
+      if {$pin eq "" || [get_pins -quiet $name/GCLK] ne ""} {
         continue
       }
       set time [arrival $pin $clock $scene]

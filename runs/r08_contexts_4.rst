@@ -45,6 +45,13 @@ checks structure and crossings pass on the layout of the run before the grid
 fix, whose netlist is the same. The removal checks of the synchronizer flops
 meet by 135 ps or more in the flow's own timing.
 
+``make port-registers`` holds the registers on port paths to the mean
+arrival of their clock, as sign-off's clocks check does (ASAP7: 30 ps). On the
+final database the worst is -18.2 ps (``u_rx_ingress.beat[15]``, core_clk at
+SS), +5.6 ps on cfg_clk and +4.4 ps on fab_clk, so none lies outside. Clock
+gates on port paths sit 50 to 95 ps early, as gates do, and are no sinks of
+the tree there.
+
 .. table:: Size
 
    ============================ =========== ===========
