@@ -1011,7 +1011,49 @@ def run_reasm_limits():
     assert all(context is not None for context in model.contexts)
     for index, (_, _, parts) in enumerate(opened):
         case.send(parts[1], note="datagram %d F2 completes" % (index + 1))
+
+    read_reasm_counters(case)
+    case.mark("timeouts of 8 and 37 units, the tick count past 511")
+    case.drain()
+    timeout_streams(case, 8, 4, 200)
+    timeout_streams(case, 37, (TICKS_REACHED - model.now // pm.TIMEOUT_UNIT) // 39 + 1, 220)
+    assert model.now > TICKS_REACHED * pm.TIMEOUT_UNIT
+    set_config(case, reassembly=True, timeout=0)
+    read_reasm_counters(case)
     return case
+
+
+# a context's age is the difference of two tick counts, so a wrong carry in the count shows
+# only while a context is open across it. Contexts stay open until tick 560 or later, past
+# the carry into bit 9 at tick 512; the carries into bits 10 to 15 would take too long.
+TICKS_REACHED = 560
+
+
+def timeout_streams(case, timeout, periods, first_index):
+    """Two streams of three-piece datagrams, half a period apart so that some context
+    is open at every tick. F2 comes timeout - 2 units after F1 and is absorbed, F3 comes
+    timeout + 1 units after it and finds the context aborted."""
+    model = case.model
+    unit = pm.TIMEOUT_UNIT
+    period = (timeout + 2) * unit
+    set_config(case, reassembly=True, timeout=timeout)
+    case.drain()
+    start = model.now
+    sends = []
+    for stream in range(2):
+        for number in range(periods):
+            index = first_index + 2 * number + stream
+            parts = miss_datagram(case, index, 3000, pieces=1024)[2]
+            opened = start + stream * period // 2 + number * period
+            sends.append((opened, parts[0], "F1, opens a context"))
+            sends.append((opened + (timeout - 2) * unit, parts[1],
+                          "F2, %d units after F1: absorbed" % (timeout - 2)))
+            sends.append((opened + (timeout + 1) * unit + 64, parts[2],
+                          "F3, %d units after F1: bypassed" % (timeout + 1)))
+    for time, frame, note in sorted(sends, key=lambda send: send[0]):
+        assert model.now <= time
+        case.send(frame, idle=time - model.now, note="timeout %d, %s" % (timeout, note))
+    case.drain()
 
 
 # commands: register map, command outcomes, commands beside traffic
