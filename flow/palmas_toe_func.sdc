@@ -76,9 +76,9 @@ foreach {outside inputs outputs} [list $core_outside $core_scan_in $core_scan_ou
 
 # resets
 set resets [get_ports {core_rst_n cfg_rst_n fab_rst_n}]
+# a reset is asserted asynchronously, so it keeps no hold relation to any clock
+set_false_path -hold -from $resets
 if {![info exists ::test_ports_free] || !$::test_ports_free} {
-  # a reset is asserted asynchronously, so it keeps no hold relation to any clock
-  set_false_path -hold -from $resets
   # in functional mode a reset reaches only its synchronizer, which gets the longest bound allowed
   set_max_delay -ignore_clock_latency 800 -from $resets
 } else {
@@ -87,9 +87,4 @@ if {![info exists ::test_ports_free] || !$::test_ports_free} {
   # only under the tester's 5 ns clocks there, so they get a bound of their own in the layout
   set_max_delay 4000 -from [get_ports {scan_en test_mode core_rst_n cfg_rst_n fab_rst_n}]
   set_min_delay 0 -from [get_ports {scan_en test_mode}]
-  # shift mode releases each reset against every clock, so the layout holds the resets to the removal checks
-  # of the synchronizer flops as that mode times them
-  foreach outside [list $core_outside $cfg_outside $fab_outside] {
-    set_input_delay {*}$outside -min 0 -add_delay $resets
-  }
 }
