@@ -64,6 +64,27 @@ the tree there.
    core_clk sinks               20,515      19,506
    ============================ =========== ===========
 
+Sign-off on this RTL
+--------------------
+
+``signoff run ... --only structure,crossings,slack,electrical,clocks`` ran on
+the layout before the grid fix (``build/signoff/fixes``, 22 min). Structure,
+crossings and electrical passed, and slack failed only at func SS:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.4191 ns (at least 0), cfg_rst_n to _092770__bypass/A2;
+        295 of 42840 endpoints miss, by 19.9 ns in all
+
+Register to register, the worst is ctx_engine's -119 ps. The -419 ps came
+from the flow's own constraints: this run gave the layout's resets an input
+delay of -min 0 against every clock, to repair the removal checks that shift
+mode fails. Against the unrelated functional periods those became hold checks
+with large requirements, and repair strung 30 hold buffers (1.2 ns) on
+``cfg_rst_n``. The removal checks then passed, but the reset's 800 ps bound
+did not. The constraint is taken back, so the removal checks of shift mode
+fail as in r07 until the layout times them against the reset's own clock.
+
 Not checked
 -----------
 
