@@ -294,7 +294,7 @@ installs its flows.
                  and sequence read back
    long          1,518-byte frames of one flow back to back, a long frame with a bad  DR-1
                  FCS in its last beat and a read of the context showing rcv_next
-                 unchanged, resends, long UDP frames and long misses, a 66,000-byte
+                 unchanged, resends, long UDP frames and long misses, a 65,535-byte
                  frame
    mixed         VLAN, IPv4 options, IPv6, TCP, UDP, padding, empty payloads,         DR-2
                  sequence and credit outcomes, SYN and FIN, no_seq, 64 SYNs from

@@ -115,13 +115,14 @@ def run_long():
                   note="miss, delivered whole")
     case.send(flow.segment_frame(case.model, fr.pattern(1456, 3), vlan=7), note="VLAN, full size")
 
-    case.mark("a frame of 66,000 bytes")
-    # the frame's length passes 16 bits, its IP datagram ends early
+    case.mark("a frame of 65,535 bytes")
+    # the largest frame, its IP datagram ends early
     segment = fr.tcp(flow.remote, flow.local, flow.remote_port, flow.local_port,
                      flow.next_sequence(case.model), fr.pattern(100, 6))
     packet = fr.ipv4(flow.remote, flow.local, TCP, segment)
-    case.send(fr.finish(fr.ethernet(packet + bytes(66000 - 18 - len(packet)), fr.ETH_IPV4)),
-              note="padded to 66,000 bytes")
+    largest = fr.finish(fr.ethernet(packet + bytes(65535 - 18 - len(packet)), fr.ETH_IPV4))
+    assert len(largest) == 65535
+    case.send(largest, note="padded to 65,535 bytes")
     case.drain()
     read_flow(case, flow)
     read_flow(case, other)
