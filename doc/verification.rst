@@ -278,7 +278,7 @@ Runs
 ----
 
 Each run keeps to a few hundred frames, so the twelve runs together simulate
-in about five seconds in Verilator, after a build of about twenty. Every run starts by polling STATUS until the core is ready,
+in about ten seconds in Verilator, after a build of about twenty. Every run starts by polling STATUS until the core is ready,
 then sets the hash key, the four local addresses and the configuration, and
 installs its flows.
 
@@ -334,7 +334,9 @@ installs its flows.
                  context waiting to read out, none of a completed context whose
                  delivery waits), bad fragments in contexts of one to four ranges
                  with the free pages counted after them by a datagram that just fits
-                 or needs one page more
+                 or needs one page more, timeouts of 8 and 37 units with a context
+                 open at every tick up to tick 560, each with a fragment 2 units
+                 before its timeout and one 1 unit after it
    commands      every cfg register, read-only writes, address bits 1:0, write
                  strobes on DATA, unmapped addresses, installs rejected for a way in
                  use and a duplicate key, unknown opcodes, REMOVE, READ, CREDIT with
@@ -366,20 +368,21 @@ doubled.
 Coverage
 --------
 
-The twelve runs reach 99.5% of the RTL's lines and 99.2% of its branches. The
-points that no input reaches are excluded in the sign-off configuration, each
-with its reason: the reset synchronizer's bypass in test mode, the abort at a
-bad fragment's settle (a fragment always settles before the next fragment's
-check), a fragment's own verdict in stage b of the context check (its header
-reaches the check at least two cycles before its frame checks end), a
-reassembly delivery without payload, and the default state of the delivery
-unit.
+The twelve runs reach 99.7% of the RTL's lines and 99.3% of its branches. No
+input reaches the reset synchronizer's bypass in test mode, a fragment's own
+verdict in stage b of the context check (its header reaches the check at least
+two cycles before its frame checks end), a reassembly delivery without payload,
+or the default state of the delivery unit. The saturated length in the checksum
+unit is taken only by a frame longer than 65,535 bytes, which the interface
+leaves unspecified, so no run sends one. The runs also leave out a probe hit
+that enters the context engine's entry queue in the cycle in which its oldest
+entry leaves.
 
 Mutants
 -------
 
 The sign-off command draws 30 mutants over all modules and 20 more in control
-logic, and the runs must catch 26 and 14 of them. They catch 27 of the 30 and 19
+logic, and the runs must catch 26 and 14 of them. They catch 26 of the 30 and 19
 of the 20. Each earlier survivor that an input could show got a case of its
 own: the compare of every field in every way (mixed), IPv4 headers cut past
 byte 61 (errors), a bad fragment whose bytes leave its context while the next
@@ -389,18 +392,14 @@ timeout after another datagram and an overlap after a timeout (reasm_limits),
 contexts half full across a core reset (reset_core), a datagram's l4 checksum
 count meeting a frame's (fragments), the clear of CMD_RESULT by a CMD write
 (reset_core), the reassembly counters read at odd and even counts (fragments
-and reasm_limits), and the hold on a context's completion in every context at
-every place of the queue of fragments in their checks (reasm_limits). The four
-that remain cannot be shown by any input, or only through an order that the
-interface leaves free.
+and reasm_limits), the hold on a context's completion in every context at
+every place of the queue of fragments in their checks, and a wrong carry in
+the timeout's tick count, with timeouts of 8 and 37 units and a context open at
+every tick up to tick 560 (reasm_limits). The five that remain cannot be shown
+by any input, or only through an order that the interface leaves free.
 
-A mutant run needs every run to pass without a mutant. The figures above were
-taken with the sections that the RTL does not pass yet (the good copy right
-behind a bad fragment, bad first fragments back to back, the fifth range behind
-a bad bridging fragment, the datagram after a 16 KB one and the 16 KB range)
-left out, with the barriers of the previous model behind bad fragments, and
-without the 32-cycle bound on command responses. Coverage was measured on the
-same runs.
+A mutant run needs every run to pass without a mutant, and every run passes on
+the RTL. Coverage is measured on the same runs.
 
 .. table:: Survivors
 
@@ -412,6 +411,11 @@ same runs.
    from the previous beat always    or 18 bytes and the IPv4 header a multiple of 4,
                                     so bytes 0 and 1 of that word always come from the
                                     previous beat.
+   reasm, counter events register   A pulse computed in the first cycle of a core
+   without its reset                reset reaches the counters in the second, and the
+                                    reset synchronizer holds the core in reset for at
+                                    least two cycles, so the counters are still in
+                                    reset when it arrives.
    ctx_engine_fifo, third store     Reassembly hands over one datagram at a time and
    entry of the datagram queue      waits for its answer, so the datagram queue never
    loaded when it is not written    holds a second entry and its store never loads.
