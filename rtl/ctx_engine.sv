@@ -671,8 +671,12 @@ module ctx_engine
   // pending write register
 
   logic write_from_update;
+  logic write_load_update;
 
-  assign write_from_update = result_go && current_established && accepted;
+  // every established update loads the word, accepted or not, to keep the credit
+  // check off its select, and only write_valid waits for the check
+  assign write_load_update = result_go && current_established;
+  assign write_from_update = write_load_update && accepted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -689,7 +693,7 @@ module ctx_engine
   end
 
   always_ff @(posedge clk) begin
-    if (write_from_update) begin
+    if (write_load_update) begin
       write_bucket <= entry[0].bucket;
       write_way <= entry[0].way;
       write_word <= new_word;
