@@ -62,5 +62,35 @@ top-level testbench.
                                                           first placement.
    ===== ======================================= ======== ========================================= ===================================
 
-Results of the covering runs are in the README's table of targets and in
-runs/.
+Results
+-------
+
+.. table:: Results of the covering tests and runs
+
+   ===== ==================================================================
+   ID    Result
+   ===== ==================================================================
+   DR-1  ``long`` passes: back-to-back 1,518-byte frames at line rate, and
+         rcv_next unchanged by the frame with a bad FCS
+   DR-2  ``mixed`` passes: 64 SYNs from different remote pairs hit the
+         listener, and the established entry wins
+   DR-3  ``sustained`` passes: descriptor_latency 10 over lone frames in
+         every phase modulo 4 and the back-to-back section
+   DR-4  ``sustained`` passes: cycles_per_packet 4.00 with credit returns
+         every 32 packets, final credit read back; ``commands`` checks each
+         CREDIT is answered within 32 cfg cycles during line-rate traffic
+   DR-5  ``fragments`` passes
+   DR-6  ``reset_core`` and ``reset_cfg`` pass
+   DR-7  ``reset_core`` passes, with three contexts half full at the reset
+   DR-8  ``reasm_limits`` passes; the model's own test checks that every
+         byte of a 32 KB datagram reaches the host once in every order
+   DR-9  ``fragments`` passes
+   DR-10 run r02: all 20 macros placed legally in their columns; the CI
+         floorplan check passes and fails on four planted faults
+   DR-11 run r04: 2.41% on VDD and 1.98% on VSS at the first placement
+         with estimated power; sign-off ``ir`` has not yet run on a workload
+         that passes on the final netlist
+   ===== ==================================================================
+
+The bench results are from the RTL and cases at the commit that the README
+names.
