@@ -19,6 +19,7 @@ SRAMs' typical-only Liberty are estimates.
    r06   a1606be routed, ECO       +2.4      0          +7.8    0        0     \-       \-
    r07   4dde6fc routed, sign-off  +1.7      0          +7.7    0        0     123,542  18,267
    r08   a99bb2d routed            -122.4    -16,554    +1.9    0        0     115,298  17,086
+   r09   7754211 routed            +10.6     0          +8.9    0        0     111,480  16,836
    ===== ======= ================= ========= ========== ======= ======== ===== ======== ==========
 
 From r05 on, WNS, TNS and hold are the flow's own figures on its last
@@ -41,3 +42,5 @@ VSS). The records:
 - ``r07_signoff.rst``: the first whole sign-off, with ``r07_signoff.txt``
 - ``r08_contexts_4.rst``: four reassembly contexts, the ctx_engine credit path,
   and the grid's single vias between stacked macros, with ``routed_r08.png``
+- ``r09_update_check.rst``: the update's credit check taken off the pending
+  write's select, with ``routed_r09.png``
