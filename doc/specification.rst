@@ -122,6 +122,24 @@ With the plan's logic estimate of 8,500 um2, macros and logic take about
 25,350 um2, so the core is about 50,700 um2, or 247 by 206 um. The outline is
 fixed at RTL freeze from the measured cell area.
 
+The RTL freeze candidate is the RTL of commit 7754211, with four reassembly
+contexts. Its synthesis gives 88,834 cells in 29,852 um2, macros included, and
+the floorplan's own count gives 30,194 um2. At 50% utilization and 1.2 wide to
+1 high that makes the outline below, which the floorplan script derives from
+the synthesized netlist on every run.
+
+.. table:: Outline at the freeze candidate
+
+   ====== ===================== ==========
+   Box    Size (um)             Area (um2)
+   ====== ===================== ==========
+   core   269.622 x 224.100     60,422
+   die    273.942 x 228.420     62,574
+   ====== ===================== ==========
+
+The plan's 8,500 um2 of logic grew to about 13,300 um2 at synthesis and
+16,800 um2 as placed, so the core is 19% larger than the first estimate.
+
 .. code-block:: text
 
     north:  clocks, resets, test, AXI4-Lite          fbus_in (middle)
