@@ -8,54 +8,75 @@ checks and rewrites the flow's receive state, reassembles IPv4 fragments, and
 hands payload and a 128-bit completion descriptor to host DMA. The base
 revision targets 1.15 GHz, and an ECO revision 1.19 GHz.
 
-![placed layout](runs/placed_r03.png)
+![routed layout](runs/routed_r09.png)
 
-**Status: not signed off.** The design is placed and meets setup at the slow
-corner before the clock tree. Routing, the whole sign-off run and the ECO
-revision are open.
+**Status: not signed off.** The base revision is routed to GDS and meets setup
+and hold in the flow's own timing at 0.8695 ns. The last whole sign-off run
+(r07, on an earlier RTL) ended SIGNOFF FAIL, and its misses and the fixes that
+followed are in `runs/r07_signoff.rst` and `runs/r08_contexts_4.rst`. The
+ECO revision at 0.840 ns is not started.
 
 ## Targets and results
 
-Figures are from RTL commit a1606be (layout runs r01 to r04 in `runs/`) and
-from the bench at the commit named in each row.
+Layout figures are from RTL commit 7754211, the RTL freeze candidate (run r09),
+unless the row names another run. Bench, coverage and mutant figures are from
+a CI run of commit a7acd79, which holds that RTL and the cases of a133777.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Sustained throughput, 64-byte frames | 4 cycles a packet | 4.00 | bench run `sustained` |
 | Descriptor latency from last beat | at most 12 cycles | 10 | bench run `sustained` |
-| Placed setup slack at SS, 0.8695 ns | 0 (about -43 ps at placement) | +10.9 ps | r03 |
-| Cells as placed | about 50,000 | 111,045 | r03 |
-| SLVT share of cells | at most 32% | 10.8% | r03 |
-| Starting utilization | 50% | 50.0% | r02 |
-| Static IR drop estimate, first placement | at most 3% a rail | 2.41% VDD, 1.98% VSS | r04 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | not yet run whole | |
+| Setup at SS, 0.8695 ns, placed | about -43 ps or better | +13.1 ps | r09, flow timing |
+| Setup at SS, 0.8695 ns, routed | 0 | +10.6 ps | r09, flow timing |
+| Hold, routed | 0 | +8.9 ps | r09, flow timing |
+| Whole sign-off | SIGNOFF PASS | FAIL, 17 checks passed and 12 failed | r07 (RTL 4dde6fc) |
+| Cells as placed | about 50,000 | 111,480 | r09 |
+| SLVT share of cells | at most 32% | 6.8% | r09 |
+| Starting utilization | 50% | 50.0% | r09 floorplan |
+| Static IR drop | at most 3% a rail | 2.41% VDD, 1.98% VSS (estimate at placement) | r04 |
+| Line coverage, all runs | at least 90% | 99.7% | sign-off coverage check |
+| Branch coverage, all runs | at least 90% | 99.3% | sign-off coverage check |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | sign-off mutant check |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the Python reference model and the Murphi
-models, the full RTL at full size, the self-checking testbench (all twelve
-runs pass), constraints by mode, synthesis, floorplan, power grid, scan and
-placement at 0.8695 ns, the IR estimate at placement, and the CI flow.
+models, the full RTL at full size with four reassembly contexts, the
+self-checking testbench (all twelve runs pass, with coverage and mutants in
+CI), constraints by mode, synthesis, floorplan, power grid, scan (16 chains),
+placement, clock tree, routing, the routed ECO stage and GDS, the project's own
+scripts (scan shift, four-state run, SLVT share, cells as placed), and the CI
+flow.
 
-Open: clock tree, routing, GDS and the whole sign-off run; coverage; the ECO
-revision at 0.840 ns; the size, which is about twice the planned 50,000 cells
-(`runs/r01_synthesis.rst`). Every miss is listed in `signoff/pending`.
+Open:
+
+- A whole sign-off run on the freeze candidate. The last one (r07) failed on
+  the bench runs that the later RTL fixes made pass, on a reset path that
+  synthesis had merged with the synchronizer's bypass mux (fixed in the flow),
+  on slew at four pins (fixed in the flow), and on the items that stay in
+  `signoff/pending`: the removal checks of the cfg reset synchronizer in shift
+  mode, and the record row. Gate-level simulation, power and IR drop were not
+  measured there, because the workload run failed on that RTL.
+- The size: 111,480 cells as placed against about 50,000 planned. Four
+  contexts are the nearest the sizing parameter gets (`runs/r01_synthesis.rst`).
+- The ECO revision at 0.840 ns.
 
 ## Using it
 
 The project needs the sign-off command `signoff`, the simulator, the
 synthesis and layout tools and the equivalence checker installed on this
-machine, and Verilator, OpenROAD, Yosys and Python 3. `tools/README.rst` says
-which tool runs each step, with their versions.
+machine, and Verilator, OpenROAD, KLayout, Yosys and Python 3.
+`tools/README.rst` says which tool runs each step, with their versions.
 
 | Command | Does |
 |---|---|
-| `make ci` | the CI test: sign-off's lock, design, bench and mutant checks, the flow through global placement and scan, equivalence, the early sign-off run and the floorplan check |
+| `make ci` | the CI test: sign-off's lock, design, bench, mutant and coverage checks, the flow through global placement and scan, equivalence, the early sign-off run and the floorplan check |
 | `make bench` | the twelve testbench runs in Verilator |
 | `make cases` | regenerates the test cases from the reference model |
 | `make model` | the Murphi models (needs the `rumur` package) |
-| `make place` | synthesis, floorplan, power grid, scan and placement |
-| `make signoff` | the whole flow and the whole sign-off run |
+| `make place`, `make gds` | the flow to placement, or to GDS |
+| `make checks` | the project's own sign-off scripts |
+| `make signoff` | the whole flow, the whole sign-off run and the own scripts |
 
 The test command is `make ci`.
 
@@ -64,7 +85,7 @@ The test command is `make ci`.
 - `doc/specification.rst`: clocks, budgets, floorplan, power and test plan
 - `doc/interface.rst`: everything seen at the ports and registers
 - `doc/microarchitecture.rst`: units, records and timing inside
-- `doc/verification.rst`: testbench, case files and runs
+- `doc/verification.rst`: testbench, case files, runs and own scripts
 - `doc/models.rst`: the Murphi models
 - `doc/design_review.rst`: the review findings and what covers them
 - `doc/integration.rst`: notes for the chip team
