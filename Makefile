@@ -6,7 +6,7 @@ BUILD := build
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 THREADS ?= 8
 
-.PHONY: all ci signoff handoff lint clean
+.PHONY: all ci clean
 
 all: place
 

@@ -9,7 +9,9 @@ in the Palmas-TOE specification.
 Views
 -----
 
-``make handoff`` builds every view from the repository. Until the block is
+``make gds`` builds the GDS, the routed netlist, the DEF and the extracted
+parasitics from the repository. The abstract LEF, the Liberty views and the
+hand-off copies of the constraints are not built yet. Until the block is
 signed off, the views come from the best routed database, and the README says
 so.
 
