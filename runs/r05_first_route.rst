@@ -59,8 +59,10 @@ The router converged from 38,205 violations to 21 in four rounds (2 min 26 s,
    violation type: Metal Spacing
        srcs: net:_022677_ inst:u_reasm.g_bank\[0\].g_word\[3\].u_buffer.u_macro
        bbox = (83.1160, 104.0160) - (83.1400, 104.0640) on Layer M4
-   [WARNING DRT-9910] 21 violations are left after 4 rounds; this layout does not close.
    [ERROR DPL-0050] No fillers found for LVTN.
+
+The router ended with 21 violations left after four rounds (its log line is
+in the tools' log excerpts).
 
 Every violation lay where two macros of a column meet: the wire into the upper
 macro's ``rd_out[0]``, 0.048 um above its bottom edge, stood too close to the
