@@ -44,3 +44,5 @@ VSS). The records:
   and the grid's single vias between stacked macros, with ``routed_r08.png``
 - ``r09_update_check.rst``: the update's credit check taken off the pending
   write's select, with ``routed_r09.png``
+- ``r10_signoff_checks.rst``: sign-off's slack, electrical, clocks, power and
+  drop checks on the database of r09

@@ -10,11 +10,12 @@ revision targets 1.15 GHz, and an ECO revision 1.19 GHz.
 
 ![routed layout](runs/routed_r09.png)
 
-**Status: not signed off.** The base revision is routed to GDS and meets setup
-and hold in the flow's own timing at 0.8695 ns. The last whole sign-off run
-(r07, on an earlier RTL) ended SIGNOFF FAIL, and its misses and the fixes that
-followed are in `runs/r07_signoff.rst` and `runs/r08_contexts_4.rst`. The
-ECO revision at 0.840 ns is not started.
+**Status: not signed off.** The base revision is routed to GDS. On the freeze
+candidate, sign-off's slack, electrical, clocks and power checks (r10) pass
+except the shift-mode removal of the cfg reset synchronizer's flops. The last
+whole sign-off run (r07, on an earlier RTL) ended SIGNOFF FAIL, and its misses
+and the fixes that followed are in `runs/r07_signoff.rst` and
+`runs/r08_contexts_4.rst`. The ECO revision at 0.840 ns is not started.
 
 ## Targets and results
 
@@ -27,8 +28,10 @@ a CI run of commit a7acd79, which holds that RTL and the cases of a133777.
 | Sustained throughput, 64-byte frames | 4 cycles a packet | 4.00 | bench run `sustained` |
 | Descriptor latency from last beat | at most 12 cycles | 10 | bench run `sustained` |
 | Setup at SS, 0.8695 ns, placed | about -43 ps or better | +13.1 ps | r09, flow timing |
-| Setup at SS, 0.8695 ns, routed | 0 | +10.6 ps | r09, flow timing |
-| Hold, routed | 0 | +8.9 ps | r09, flow timing |
+| Setup at SS, 0.8695 ns, routed | 0 | +16.2 ps (func SS) | r10, sign-off slack check |
+| Hold, routed, every corner | 0 | +8.5 ps func, -36 ps shift (cfg reset synchronizer removal) | r10, sign-off slack check |
+| Registers on port paths from their clock's mean arrival | at most 30 ps | 29.2 ps | r10, sign-off clocks check |
+| Power of the sustained workload | none | 158.4 mW, 132.6 of it the macros' (estimate) | r10, sign-off power check |
 | Whole sign-off | SIGNOFF PASS | FAIL, 17 checks passed and 12 failed | r07 (RTL 4dde6fc) |
 | Cells as placed | about 50,000 | 111,480 | r09 |
 | SLVT share of cells | at most 32% | 6.8% | r09 |
