@@ -55,11 +55,11 @@ Open:
 
 - A whole sign-off run on the freeze candidate. The last one (r07) failed on
   the bench runs that the later RTL fixes made pass, on a reset path that
-  synthesis had merged with the synchronizer's bypass mux (fixed in the flow),
-  on slew at four pins (fixed in the flow), and on the items that stay in
-  `signoff/pending`: the removal checks of the cfg reset synchronizer in shift
-  mode, and the record row. Gate-level simulation, power and IR drop were not
-  measured there, because the workload run failed on that RTL.
+  synthesis had merged with the synchronizer's bypass mux and on slew at four
+  pins (both fixed in the flow). On the freeze candidate only the slack,
+  electrical, clocks, power and drop checks have run (r10). What stays in
+  `signoff/pending` is the shift-mode removal of the cfg reset synchronizer's
+  flops and the record row.
 - The size: 111,480 cells as placed against about 50,000 planned. Four
   contexts are the nearest the sizing parameter gets (`runs/r01_synthesis.rst`).
 - The ECO revision at 0.840 ns.
