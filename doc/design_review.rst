@@ -88,8 +88,8 @@ Results
    DR-10 run r02: all 20 macros placed legally in their columns; the CI
          floorplan check passes and fails on four planted faults
    DR-11 run r04: 2.41% on VDD and 1.98% on VSS at the first placement
-         with estimated power; sign-off ``ir`` has not yet run on a workload
-         that passes on the final netlist
+         with estimated power; run r10: sign-off ``ir`` reads 1.12% on VDD
+         and 1.11% on VSS at the sustained workload's power
    ===== ==================================================================
 
 The bench results are from the RTL and cases at the commit that the README

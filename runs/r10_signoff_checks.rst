@@ -46,3 +46,15 @@ The workload (the sustained run) passes on the final netlist. Its power is
 The drop check stopped because the bump points had been generated for the die
 of r07, which was larger. ``make signoff/palmas_toe.bumps.toml`` generated them
 again from this die, and ``--only power,ir`` ran again (``build/signoff/r09_ir``).
+That run passed:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1082 s
+         drop/VDD: 1.1176 % (at most 3), 7.82 mV at clkbuf_2_0_0_fab_clk (94.392, 102.33)
+         drop/VSS: 1.1079 % (at most 3), 7.75 mV at macro_clock_1222783 (82.62, 226.26)
+
+The drop of 1.12% on VDD and 1.11% on VSS at the workload's 158.4 mW is under
+the 3% limit. The bumps are modelled whole on the M9 straps, 482 points on VDD
+and 384 on VSS.
+

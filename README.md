@@ -11,8 +11,8 @@ revision targets 1.15 GHz, and an ECO revision 1.19 GHz.
 ![routed layout](runs/routed_r09.png)
 
 **Status: not signed off.** The base revision is routed to GDS. On the freeze
-candidate, sign-off's slack, electrical, clocks and power checks (r10) pass
-except the shift-mode removal of the cfg reset synchronizer's flops. The last
+candidate, sign-off's slack, electrical, clocks, power and drop checks (r10)
+pass except the shift-mode removal of the cfg reset synchronizer's flops. The last
 whole sign-off run (r07, on an earlier RTL) ended SIGNOFF FAIL, and its misses
 and the fixes that followed are in `runs/r07_signoff.rst` and
 `runs/r08_contexts_4.rst`. The ECO revision at 0.840 ns is not started.
@@ -36,7 +36,7 @@ a CI run of commit a7acd79, which holds that RTL and the cases of a133777.
 | Cells as placed | about 50,000 | 111,480 | r09 |
 | SLVT share of cells | at most 32% | 6.8% | r09 |
 | Starting utilization | 50% | 50.0% | r09 floorplan |
-| Static IR drop | at most 3% a rail | 2.41% VDD, 1.98% VSS (estimate at placement) | r04 |
+| Static IR drop at the workload's power | at most 3% a rail | 1.12% VDD, 1.11% VSS (estimate: macro power) | r10, sign-off ir check |
 | Line coverage, all runs | at least 90% | 99.7% | sign-off coverage check |
 | Branch coverage, all runs | at least 90% | 99.3% | sign-off coverage check |
 | Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | sign-off mutant check |
