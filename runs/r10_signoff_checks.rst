@@ -1,5 +1,5 @@
 r10: sign-off's timing, electrical, clock and power checks on the freeze candidate
-================================================================================
+==================================================================================
 
 ``signoff run signoff/palmas_toe.toml -j 4 --only slack,electrical,clocks,power,ir``
 read the routed database of r09 (RTL 7754211) in 38 minutes
