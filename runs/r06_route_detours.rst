@@ -44,17 +44,17 @@ carries.
 
 .. table:: The same flow, before and after the via fix
 
-   ========================= ============ ============
-   Figure                    full arrays  four rows
-   ========================= ============ ============
-   global route, before      -332.3 ps    -23.7 ps
-   global route, after       -41.7 ps     +0.55 ps
-   extracted, before ECO     -349.3 ps    +2.4 ps
-   final setup WNS, TNS      -212.2, -11,759  +2.4, 0
-   final hold                +7.8 ps      +7.8 ps
-   slew violations           72           0
-   detailed route            95 s         32 s
-   ========================= ============ ============
+   ===================== =============== =========
+   Figure                full arrays     four rows
+   ===================== =============== =========
+   global route, before  -332.3 ps       -23.7 ps
+   global route, after   -41.7 ps        +0.55 ps
+   extracted, before ECO -349.3 ps       +2.4 ps
+   final setup WNS, TNS  -212.2, -11,759 +2.4, 0
+   final hold            +7.8 ps         +7.8 ps
+   slew violations       72              0
+   detailed route        95 s            32 s
+   ===================== =============== =========
 
 The clock tree of this run had 335 to 351 ps of latency on core_clk at the
 slow corner, and ten delay cells brought cfg_clk to 7.3 ps of it. Hold repair
