@@ -41,6 +41,11 @@ a CI run of commit a7acd79, which holds that RTL and the cases of a133777.
 | Branch coverage, all runs | at least 90% | 99.3% | sign-off coverage check |
 | Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | sign-off mutant check |
 
+The RTL freeze candidate is the RTL of commit 7754211. Its outline at 50%
+starting utilization, 1.2 wide to 1 high, is a core of 269.622 x 224.100 um
+(60,422 um2) in a die of 273.942 x 228.420 um (62,574 um2), as the
+specification's Floorplan section derives.
+
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the Python reference model and the Murphi
