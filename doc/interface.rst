@@ -347,7 +347,9 @@ first fragment.
    110:95   ident         IPv4 identification
    94:63    source        IPv4 source address
    62:47    offset        first byte of the range in the IP payload
-   46:16    zero
+   46       last          the range ends at the total length (its last
+                          fragment is held)
+   45:16    zero
    15:0     length        bytes of the range, which are the payload
    ======== ============= =============================================================
 

@@ -179,18 +179,18 @@ def frame_descriptor(kind=KIND_FRAME, stripped=0, hit=0, l3=0, l4=0, vlan=0, fcs
             | flow_tag << 80 | hash_value << 48 | (sequence & MASK32) << 16 | length)
 
 
-def range_descriptor(reason, protocol, local_index, ident, source, offset, length):
+def range_descriptor(reason, protocol, local_index, ident, source, offset, length, last):
     return (KIND_RANGE << 124 | reason << 121 | protocol << 113 | local_index << 111
-            | ident << 95 | (source & MASK32) << 63 | offset << 47 | length)
+            | ident << 95 | (source & MASK32) << 63 | offset << 47 | int(last) << 46 | length)
 
 
 def describe(descriptor):
     kind = descriptor >> 124
     length = descriptor & 0xFFFF
     if kind == KIND_RANGE:
-        return "range reason %d protocol %d index %d ident %#x offset %d length %d" % (
+        return "range reason %d protocol %d index %d ident %#x offset %d length %d last %d" % (
             descriptor >> 121 & 7, descriptor >> 113 & 0xFF, descriptor >> 111 & 3,
-            descriptor >> 95 & 0xFFFF, descriptor >> 47 & 0xFFFF, length)
+            descriptor >> 95 & 0xFFFF, descriptor >> 47 & 0xFFFF, length, descriptor >> 46 & 1)
     errors = [name for bit, name in ((115, "fcs"), (114, "mac"), (113, "length"), (112, "ip"),
                                      (111, "l4")) if descriptor >> bit & 1]
     text = "%s hit %d l3 %d l4 %d%s%s%s status %d queue %d tag %#x seq %#x length %d" % (
@@ -724,7 +724,7 @@ class PalmasModel:
         source, local_index, ident, protocol = context.key
         for start, end in context.ranges:
             descriptor = range_descriptor(reason, protocol, local_index, ident, source, start,
-                                          end - start)
+                                          end - start, end == context.total)
             self.deliver(self.reasm_out, descriptor, context.data[start:end],
                          "range %d+%d reason %d" % (start, end - start, reason))
         if context.key in self.bypass:
