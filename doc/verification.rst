@@ -190,7 +190,10 @@ Events
    0x06 WAIT   The register thread waits ``a`` core cycles.
    0x07 READY  Output backpressure. ``b[0]`` makes ``pay_tready`` random,
                ``b[1]`` makes ``dsc_tready`` random, and ``c[7:0]`` is the
-               percentage of cycles held low (0 is always ready).
+               percentage of cycles held low (0 is always ready). With
+               ``b[2]`` set the event only holds ``pay_tready`` low for the
+               next ``a`` core cycles, and the register responses are taken
+               as before.
    0x08 POLL   AXI4-Lite read of address ``a[11:0]``, repeated until
                ``(rdata & d) == c``.
    0x09 MARK   Marker number ``a``, printed by the register thread. In the
@@ -203,10 +206,18 @@ Events
    0x0B FBUS   ``b[0]`` set starts random traffic on ``fbus_in``, checked as
                ``fbus_out(t) == fbus_in(t-1)`` in fab_clk cycles (zero while the
                fab reset is asserted). ``b[0]`` clear stops it.
+   0x0C EITHER Frame deliveries ``c`` and ``c+1`` are a pair of alternatives,
+               and so are the next ``a - 1`` pairs after them. Exactly one of
+               each pair arrives. Once the second of a pair has arrived, no
+               later pair of the event may give its first.
    0xFF END    End of events. The testbench waits for every expected output
                (with a watchdog), checks that nothing extra arrived, and prints
                ``BENCH PASS`` as its last line.
    ==== ====== ==================================================================
+
+A core RESET with ``c[15:8]`` between 1 and 99 asserts ``core_rst_n`` that many
+hundredths of a core period after a rising edge of ``core_clk``, instead of at
+a falling edge.
 
 A DRAIN or RESET with ``c[1]`` set gives the expected delivery counts in
 ``d``: ``d[15:0]`` frame deliveries and ``d[31:16]`` reassembly deliveries, as

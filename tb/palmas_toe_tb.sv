@@ -35,6 +35,7 @@ module palmas_toe_tb;
   localparam logic [7:0] OP_MARK = 8'h09;
   localparam logic [7:0] OP_EARLY = 8'h0A;
   localparam logic [7:0] OP_FBUS = 8'h0B;
+  localparam logic [7:0] OP_EITHER = 8'h0C;
   localparam logic [7:0] OP_END = 8'hFF;
 
   // delivery record types
@@ -169,6 +170,10 @@ module palmas_toe_tb;
   int delivery_beats [2][DELIVERY_LIMIT];
   int next_delivery [2] = '{0, 0};
 
+  // frame deliveries that open a pair of alternatives, by the EITHER event that pairs them
+  int pair_group [DELIVERY_LIMIT];
+  bit pair_switched [int];
+
   // payloads owed by descriptors already taken, oldest first
   int owner_queue [$];
   int owner_number [$];
@@ -233,6 +238,7 @@ module palmas_toe_tb;
   bit pay_random = 1'b0;
   bit dsc_random = 1'b0;
   int stall_percent = 0;
+  int pay_hold_cycles = 0;
   logic pay_ready_q = 1'b1;
   logic dsc_ready_q = 1'b1;
   int unsigned ready_state = 32'h1;
@@ -443,11 +449,22 @@ module palmas_toe_tb;
       if (op === OP_END) begin
         event_count = i;
       end else if (!(op inside {OP_BEAT, OP_WRITE, OP_READ, OP_DRAIN, OP_RESET, OP_WAIT, OP_READY,
-                                OP_POLL, OP_MARK, OP_EARLY, OP_FBUS})) begin
+                                OP_POLL, OP_MARK, OP_EARLY, OP_FBUS, OP_EITHER})) begin
         fail($sformatf("%s: event %0d has operation %0h", events_path, i, op));
       end
     end
     if (event_count < 0) fail($sformatf("%s: no end event within %0d events", events_path, EVENT_LIMIT));
+
+    foreach (pair_group[i]) pair_group[i] = -1;
+    for (int i = 0; i < event_count; i++) begin
+      if (events[i][351:344] == OP_EITHER) begin
+        for (int pair = 0; pair < int'(events[i][343:328]); pair++) begin
+          int first = int'(events[i][319:288]) + 2 * pair;
+          if (first + 1 >= DELIVERY_LIMIT) fail($sformatf("%s: event %0d pairs deliveries past the limit", events_path, i));
+          pair_group[first] = i;
+        end
+      end
+    end
 
     index_deliveries(FRAME_QUEUE, frame_path);
     index_deliveries(REASM_QUEUE, reasm_path);
@@ -536,9 +553,23 @@ module palmas_toe_tb;
   function automatic void take_descriptor(logic [127:0] data, int edge_cycle);
     int queue = -1;
     int index;
+    int chosen = 0;
 
     for (int q = 0; q < 2 && queue < 0; q++) begin
       if (next_delivery[q] < delivery_count[q] && expected_descriptor(q, next_delivery[q]) === data) queue = q;
+    end
+
+    // once the second of a pair is taken, the later pairs of its event may give only their second
+    if (queue < 0 && pair_group[next_delivery[FRAME_QUEUE]] >= 0
+        && expected_descriptor(FRAME_QUEUE, next_delivery[FRAME_QUEUE] + 1) === data) begin
+      queue = FRAME_QUEUE;
+      chosen = 1;
+      pair_switched[pair_group[next_delivery[FRAME_QUEUE]]] = 1'b1;
+    end
+    if (queue == FRAME_QUEUE && chosen == 0 && pair_group[next_delivery[FRAME_QUEUE]] >= 0
+        && pair_switched.exists(pair_group[next_delivery[FRAME_QUEUE]])) begin
+      fail($sformatf("frame delivery %0d: the first of its pair after a second one of event %0d: %s",
+                     next_delivery[FRAME_QUEUE], pair_group[next_delivery[FRAME_QUEUE]], describe(data)));
     end
 
     // after a cut without counts, the first delivery of a queue may skip its lost predecessors
@@ -571,9 +602,10 @@ module palmas_toe_tb;
     end
 
     resync[queue] = 1'b0;
-    index = next_delivery[queue];
+    index = next_delivery[queue] + chosen;
     if (trace) $display("cycle %0d: %s delivery %0d: %s", edge_cycle, queue_name(queue), index, describe(data));
     next_delivery[queue]++;
+    if (queue == FRAME_QUEUE && pair_group[index - chosen] >= 0) next_delivery[queue]++;
     deliveries_by_queue[queue]++;
     if (delivery_beats[queue][index] > 0) begin
       owner_queue.push_back(queue * DELIVERY_LIMIT + index);
@@ -857,6 +889,10 @@ module palmas_toe_tb;
     if (dsc_random) begin
       ready_state = shuffled(ready_state);
       dsc_ready_q = ready_state % 100 >= stall_percent;
+    end
+    if (pay_hold_cycles > 0) begin
+      pay_ready_q = 1'b0;
+      pay_hold_cycles--;
     end
   end
 
@@ -1145,7 +1181,14 @@ module palmas_toe_tb;
     end
     cut_transfer = -1;
 
-    if (domain == 0) begin
+    if (domain == 0 && c[15:8] != 8'd0) begin
+      // asserted a set part of the period after a rising edge
+      if (c[15:8] > 8'd99) fail($sformatf("event %0d: reset %0d hundredths of a period after the edge", index, c[15:8]));
+      @(posedge core_clk);
+      #(core_period * real'(c[15:8]) / 100.0);
+      core_rst_n = 1'b0;
+      mac_reset_pending = 1'b1;
+    end else if (domain == 0) begin
       if ($realtime != core_fall_time) core_drive_point();
       core_rst_n = 1'b0;
       mac_reset_pending = 1'b1;
@@ -1295,9 +1338,13 @@ module palmas_toe_tb;
           end
         end
         OP_READY: begin
-          pay_random = b[0];
-          dsc_random = b[1];
-          stall_percent = int'(c[7:0]);
+          if (b[2]) begin
+            pay_hold_cycles = int'(a);
+          end else begin
+            pay_random = b[0];
+            dsc_random = b[1];
+            stall_percent = int'(c[7:0]);
+          end
         end
         OP_POLL: poll(index, a[11:0], c, d);
         OP_MARK: $display("MARK %0d at core cycle %0d", a, core_cycle);
