@@ -313,8 +313,11 @@ installs its flows.
                  and a listening entry, misses, non-IP frames, an IPv6 extension
                  header, a disabled local address, an established and a listening
                  entry in each way with near misses that share its bucket and differ
-                 in one compared field, and lone frames starting in each phase modulo
-                 4
+                 in one compared field, lone frames starting in each phase modulo 4,
+                 and IPv6 TCP frames with ``mac_tvalid`` low for 20 or 40 cycles
+                 after the first or second beat (the data offset is byte 66), each
+                 followed by a frame after 100 idle cycles and by a frame before an
+                 idle MAC
    errors        bad FCS, IP, TCP and UDP checksums, UDP zero checksum over IPv4 and
                  IPv6, ``mac_tuser``, runts down to one byte, IP lengths past the
                  frame found at header time and at the end, IP payload ends past
@@ -331,7 +334,10 @@ installs its flows.
                  fragments, bad datagram checksums among frames with bad checksums
                  (their counts meet), reassembly disabled, a good fragment right
                  behind its bad copy, a bad first fragment followed by its good copy,
-                 a bad fragment joining two of four ranges followed by a fifth range
+                 a bad fragment joining two of four ranges followed by a fifth range,
+                 and datagrams without UDP checksum whose first fragment comes first
+                 with a payload bit error, ``mac_tuser`` or a bad IP header checksum,
+                 before or after the last fragment, then good
    reasm_limits  every context busy plus one datagram, a datagram for every context   DR-8
                  behind a bad first fragment and behind REASM_CONTEXTS + 1 of them
                  back to back, buffer full with a no-page abort, a first fragment
@@ -347,21 +353,31 @@ installs its flows.
                  with the free pages counted after them by a datagram that just fits
                  or needs one page more, timeouts of 8 and 37 units with a context
                  open at every tick up to tick 560, each with a fragment 2 units
-                 before its timeout and one 1 unit after it
+                 before its timeout and one 1 unit after it, a 2,000-byte datagram
+                 without checksum with a hole and a fragment past the known total in
+                 either order (reason 2, hole bypassed), and the read-out of a
+                 no-page abort with its last bit and local index, alone and beside
+                 a datagram to another local address with the same source and
+                 identification, which completes
    commands      every cfg register, read-only writes, address bits 1:0, write
                  strobes on DATA, unmapped addresses, installs rejected for a way in
                  use and a duplicate key, unknown opcodes, REMOVE, READ, CREDIT with
                  saturation, commands beside traffic of other flows, a CREDIT
                  reaching the core in every cycle around an update of its entry, an
                  INSTALL and a REMOVE in the bucket of a flow at line rate and READs
-                 and CREDITs to that flow's entry, counters
+                 and CREDITs to that flow's entry, counters, a REMOVE and an INSTALL
+                 in the way of a frame whose payload ``pay_tready`` holds for 500
+                 cycles, with a READ of the new context word, and a REMOVE of a flow
+                 at line rate, which must run within 32 slots (frames that can fall
+                 on either side of it are pairs of a hit and a miss)
    backpressure  mixed traffic with long frames and fragments under random            DR-1
                  ``pay_tready`` and ``dsc_tready``
    reset_core    core reset in mid-traffic with a frame cut, during an INSTALL        DR-6,
                  (SLVERR, then CMD_RESULT 0), with three contexts half full and the   DR-7
                  same fragments after it, accesses in the first cycle after it (core-
                  bound after the clear, cfg register at once), an INSTALL in that
-                 cycle
+                 cycle, core resets asserted 10, 35, 60 and 85 hundredths of a period
+                 after a rising edge while a payload leaves
    reset_cfg     cfg reset in mid-command, 0 to 22 cycles into a READ or a SET_LOCAL  DR-6
                  in the core, and in mid-read, with frames passing, and accesses in
                  its first cycle

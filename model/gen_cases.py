@@ -9,10 +9,14 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import frames as fr  # noqa: E402
 import palmas_model as pm  # noqa: E402
-from casefile import Case, DOMAIN_CORE, DOMAIN_CFG, DOMAIN_FAB, FULL  # noqa: E402
+from casefile import (Case, DOMAIN_CORE, DOMAIN_CFG, DOMAIN_FAB, FULL, OP_READY,  # noqa: E402
+                      OP_RESET, OP_WRITE)
 from flows import (Flow, LOCAL_ADDRESSES, RSS_KEY, credit, install, read_busy_flow,  # noqa: E402
                    read_counters, read_entry, read_flow, remove, set_config, set_key, set_local,
                    setup)
+
+# pairs frame deliveries as alternatives of which exactly one arrives
+OP_EITHER = 0x0C
 
 TCP = fr.PROTO_TCP
 UDP = fr.PROTO_UDP
@@ -295,6 +299,20 @@ def run_mixed():
                     if model.listening_hash(UDP, way % 2, p) & 0xFF == bucket)
         case.send(fr.udp_frame(A("10.1.4.9"), listener.local, 5000, port, fr.pattern(8)),
                   note="listening: protocol differs")
+
+    case.mark("gaps inside the headers of an IPv6 TCP frame")
+    # the TCP data offset is byte 66, in the third beat, and mac_tvalid falls after the first
+    # or the second beat; a frame that ends before an idle MAC must still leave
+    for beat, gap in ((1, 20), (2, 20), (1, 40), (2, 40)):
+        frame = tcp6.segment_frame(case.model, fr.pattern(200, beat + gap))
+        assert frame[12:14] == b"\x86\xdd" and 66 // 32 == 2
+        case.send(frame, pause=(beat, gap),
+                  note="%d idle cycles after beat %d, data offset at byte 66" % (gap, beat))
+        case.send(tcp4.segment_frame(case.model, fr.pattern(40, gap)), idle=100,
+                  note="next frame after 100 idle cycles")
+        case.send(tcp6.segment_frame(case.model, fr.pattern(90, beat)), pause=(beat, gap),
+                  note="%d idle cycles after beat %d, then the MAC idle" % (gap, beat))
+        case.drain()
 
     case.mark("frame start phases")
     # two beats and 20 to 23 idle cycles apart, so each start moves one phase modulo 4
@@ -675,6 +693,37 @@ def run_fragments():
         assert model.counters[pm.CNT_REASSEMBLED] == reassembled + 1
 
     read_reasm_counters(case)
+    case.mark("a datagram without checksum behind a fragment that is not good")
+    # no UDP checksum can catch the bad fragment's bytes, so only its own verdict keeps them out
+    for number, error in enumerate(("payload bit error", "mac_tuser", "IP header checksum")):
+        for second_first in (False, True):
+            ident = 0x1500 + 2 * number + int(second_first)
+            segment = fr.udp(udp.remote, udp.local, udp.remote_port, udp.local_port,
+                             fr.pattern(2392, 90 + 2 * number + int(second_first)), "zero")
+            first = raw_fragment(udp, segment[:1480], 0, True, ident)
+            second = raw_fragment(udp, segment[1480:], 1480, False, ident)
+            bad, tuser = first, False
+            if number == 0:
+                flipped = bytearray(first)
+                flipped[14 + 20 + 700] ^= 0x10
+                bad = bytes(flipped)
+            elif number == 1:
+                tuser = True
+            else:
+                bad = fr.ip_frame(fr.ipv4(udp.remote, udp.local, UDP, segment[:1480], ident=ident,
+                                          more_fragments=True, bad_checksum=True))
+            reassembled = model.counters[pm.CNT_REASSEMBLED]
+            if second_first:
+                case.send(second, note="F2, last")
+            case.send(bad, tuser=tuser, note="F1 with a %s: dropped" % error)
+            if not second_first:
+                case.send(second, note="F2, last: the datagram is not complete")
+            assert model.counters[pm.CNT_REASSEMBLED] == reassembled
+            case.send(first, note="F1 again, good: completes")
+            assert model.counters[pm.CNT_REASSEMBLED] == reassembled + 1
+            assert model.reasm_out[-1].payload == segment[8:]
+
+    read_reasm_counters(case)
     case.mark("a bad first fragment, then its good copy")
     # the bad one opens the context and gives it back before the good one's check
     for idle in range(9):
@@ -853,6 +902,80 @@ def run_reasm_limits():
     case.send(raw_fragment(flow, segment[800:808], 800, True, 0x7003), note="middle")
     case.send(raw_fragment(flow, segment[400:408], 400, False, 0x7003),
               note="last before a held byte: abort")
+
+    read_reasm_counters(case)
+    case.mark("a hole, then a fragment past the known total")
+    # a UDP datagram without checksum of 2,000 bytes never completes, whatever fills the hole
+    holder = Flow("10.4.201.1", 1, 3901, 4001, protocol=UDP, queue=6, tag=0x60A)
+    install(case, holder)
+    stranger = Flow("10.4.201.2", 0, 3902, 4002, protocol=UDP)
+    for flow, ident, past_total_second in ((holder, 0x7010, False), (stranger, 0x7011, False),
+                                           (holder, 0x7012, True), (stranger, 0x7013, True)):
+        segment = fr.udp(flow.remote, flow.local, flow.remote_port, flow.local_port,
+                         fr.pattern(1992, ident & 0xFF), "zero")
+        beyond = raw_fragment(flow, fr.pattern(1000, 3), 4000, True, ident)
+        aborted = model.counters[pm.CNT_ABORTED]
+        reassembled = model.counters[pm.CNT_REASSEMBLED]
+        case.send(raw_fragment(flow, segment[:504], 0, True, ident), note="[0,504)")
+        if past_total_second:
+            case.send(beyond, note="[4000,5000) not last")
+            case.send(raw_fragment(flow, segment[1504:], 1504, False, ident),
+                      note="last [1504,2000) ends before a held byte: abort")
+        else:
+            case.send(raw_fragment(flow, segment[1504:], 1504, False, ident), note="last [1504,2000)")
+            case.send(beyond, note="[4000,5000) ends past the total: abort")
+        assert model.counters[pm.CNT_ABORTED] == aborted + 1
+        ranges = model.reasm_out[-2:]
+        assert [range_.descriptor >> 121 & 7 for range_ in ranges] == [pm.REASON_SECOND_LAST] * 2
+        assert [range_.descriptor >> 46 & 1 for range_ in ranges] == [0, int(not past_total_second)]
+        case.send(raw_fragment(flow, segment[504:1504], 504, True, ident),
+                  note="the hole [504,1504): bypassed")
+        assert model.counters[pm.CNT_REASSEMBLED] == reassembled
+
+    read_reasm_counters(case)
+    case.mark("read-out of a no-page abort: last bit and local index")
+    # the middle fragment needs datagram page 2, which the first and the last leave unclaimed;
+    # a datagram of 3,000 bytes cut at 1,480 would need no page of its own for it
+    case.drain()
+    assert all(context is None for context in model.contexts)
+
+    def no_page_parts(flow, ident, seed):
+        segment = flow.datagram(model, fr.pattern(3992, seed))
+        pieces = [(0, 1480), (3960, 40), (1480, 1480), (2960, 1000)]
+        return flow.fragments(segment, pieces, ident=ident)
+
+    lone = no_page_parts(Flow("10.4.202.1", 1, 3903, 4003, protocol=UDP), 0x7020, 5)
+    case.send(lone[0], note="[0,1480)")
+    case.send(lone[1], note="last [3960,4000)")
+    filler = miss_datagram(case, 203, 14 * 1024)[2]
+    send_all(case, filler[:13], note="filler holds 13 pages,")
+    assert model.free_pages == 0
+    case.send(lone[2], note="[1480,2960) finds no page: abort")
+    ranges = model.reasm_out[-2:]
+    assert [range_.descriptor >> 121 & 7 for range_ in ranges] == [pm.REASON_NO_PAGE] * 2
+    assert [range_.descriptor >> 46 & 1 for range_ in ranges] == [0, 1]
+    assert [range_.descriptor >> 111 & 3 for range_ in ranges] == [1, 1]
+    case.send(lone[3], note="[2960,3960): bypassed")
+    case.send(filler[13], note="filler completes")
+
+    case.drain()
+    twins = [no_page_parts(Flow("10.4.202.2", index, 3904, 4004, protocol=UDP), 0x7021, 6 + index)
+             for index in range(2)]
+    for index, parts in enumerate(twins):
+        case.send(parts[0], note="local index %d: [0,1480)" % index)
+        case.send(parts[1], note="local index %d: last [3960,4000)" % index)
+    filler = miss_datagram(case, 204, 11 * 1024)[2]
+    send_all(case, filler[:10], note="filler holds 10 pages,")
+    assert model.free_pages == 0
+    case.send(twins[0][2], note="local index 0: [1480,2960) finds no page: abort")
+    ranges = model.reasm_out[-2:]
+    assert [range_.descriptor >> 111 & 3 for range_ in ranges] == [0, 0]
+    assert [range_.descriptor >> 46 & 1 for range_ in ranges] == [0, 1]
+    reassembled = model.counters[pm.CNT_REASSEMBLED]
+    send_all(case, twins[1][2:], note="local index 1, the same source and identification:")
+    assert model.counters[pm.CNT_REASSEMBLED] == reassembled + 1
+    case.send(twins[0][3], note="local index 0: [2960,3960): bypassed")
+    case.send(filler[10], note="filler completes")
 
     read_reasm_counters(case)
     case.mark("fifth range")
@@ -1212,10 +1335,85 @@ def run_commands():
     read_entry(case, neighbour.bucket, neighbour.way)
     assert stream.credit_left(model) == 0x80000 - 160 * 6 + returned
 
+    case.mark("REMOVE and INSTALL in the way of a frame that the host holds")
+    # the host holds pay_tready low while the frame is mid-flight, so the frame's update
+    # waits and the REMOVE waits for it; the INSTALL after it must keep its own context
+    holder = Flow("10.5.0.20", 0, 10020, 90, rcv_next=0x4000, queue=11, tag=0x70B)
+    install(case, holder)
+    port = next(p for p in range(20000, 65536) if Flow("10.5.0.20", 0, p, 90).home_bucket(model)
+                == holder.bucket)
+    successor = Flow("10.5.0.20", 0, port, 90, rcv_next=0x9000, credit=0x12345, queue=12,
+                     tag=0x70C)
+    case.drain()
+    case.wait(24)
+    hold_payload(case, 500)
+    for index, value in enumerate(entry_data(successor)):
+        case.write(pm.REG_DATA + 4 * index, value)
+    case.send(holder.segment_frame(model, fr.pattern(1400, 1)),
+              note="flow tag %d, its payload held by the host" % holder.tag)
+    case.write(pm.REG_CMD, holder.bucket << 8 | holder.way << 4 | pm.OP_REMOVE,
+               note="REMOVE flow tag %d while its frame is held" % holder.tag)
+    case.write(pm.REG_CMD, holder.bucket << 8 | holder.way << 4 | pm.OP_INSTALL,
+               note="INSTALL flow tag %d in the same bucket and way" % successor.tag)
+    case.read(pm.REG_CMD_RESULT)
+    successor.bucket, successor.way = holder.bucket, holder.way
+    read_flow(case, successor, fence=False)
+    assert successor.entry(model).context == successor.context()
+    case.drain()
+    case.send(successor.segment_frame(model, fr.pattern(300, 2)), note="frame of the new entry")
+    case.send(holder.segment_frame(payload=fr.pattern(300, 3), seq=0x4000 + 1400),
+              note="frame of the removed flow: miss")
+    case.drain()
+    read_flow(case, successor)
+
     case.mark("counters after traffic")
     read_counters(case)
     case.read(pm.REG_STATUS, mask=0x3)
+
+    case.mark("REMOVE of a flow at line rate")
+    # the REMOVE goes out 120 cycles into a stream of back-to-back frames of its entry and
+    # runs within 32 slots; frames whose lookup can fall on either side of it are pairs of a
+    # hit and a miss, and the counters are not read after them
+    steady = Flow("10.5.0.21", 1, 10021, 91, rcv_next=0x100, queue=13, tag=0x70D)
+    install(case, steady)
+    case.drain()
+    wait = 120
+    first_pair, pairs, frames = wait // 4 - 12, 70, 110
+    removal = steady.bucket << 8 | steady.way << 4 | pm.OP_REMOVE
+    case.wait(wait)
+    case.note("REMOVE flow tag %d, its frames going on" % steady.tag)
+    case.event(OP_WRITE, a=pm.REG_CMD, b=0xF, c=removal, d=pm.OKAY)
+    for number in range(frames):
+        if number == first_pair:
+            case.event(OP_EITHER, a=pairs, c=len(model.frame_out))
+        if number == first_pair + pairs:
+            model.write(pm.REG_CMD, removal)
+        frame = steady.segment_frame(model, fr.pattern(6, number))
+        if first_pair <= number < first_pair + pairs:
+            case.send(frame, note="hit, or miss once the REMOVE has run")
+            model.frame_out.append(miss_alternative(model, steady, frame))
+        else:
+            case.send(frame, note="hit" if number < first_pair else "miss")
+    case.read(pm.REG_CMD_RESULT, note="the REMOVE has finished")
+    case.drain()
     return case
+
+
+def hold_payload(case, cycles):
+    """pay_tready low for a number of cycles, register responses taken as usual."""
+    case.note("pay_tready low for %d cycles" % cycles)
+    case.event(OP_READY, a=cycles, b=0x4)
+
+
+def miss_alternative(model, flow, frame):
+    """The delivery of a frame of the flow had its entry been removed."""
+    entry = flow.entry(model)
+    counters = list(model.counters)
+    entry.key &= ~(1 << 63)
+    model.receive(frame, note="the same frame after the REMOVE")
+    entry.key |= 1 << 63
+    model.counters = counters
+    return model.frame_out.pop()
 
 
 # traffic mixes shared by the backpressure, reset and random runs
@@ -1477,6 +1675,23 @@ def run_reset_core():
     for parts in halves:
         case.send(parts[0], note="F1 completes")
 
+    case.mark("core reset between clock edges with a payload in flight")
+    for fraction in (10, 35, 60, 85):
+        for _ in range(3):
+            traffic.frame(("est", "long", "miss"))
+        case.send(traffic.established(flows[0], 1400), note="its payload leaves at the reset")
+        case.send_partial(traffic.established(flows[1], 1000), 2)
+        reset_between(case, fraction, cycles=5)
+        case.poll_ready()
+        setup(case)
+        for flow in flows:
+            flow.bucket = None
+            install(case, flow)
+        case.drain()
+        for _ in range(4):
+            traffic.frame(("est", "long"))
+        case.drain()
+
     case.mark("cfg register in the first cycle after a core reset")
     case.reset(DOMAIN_CORE, cycles=3)
     case.early()
@@ -1495,6 +1710,16 @@ def run_reset_core():
         read_flow(case, flow)
     read_counters(case)
     return case
+
+
+def reset_between(case, fraction, cycles):
+    """Core reset in mid-traffic, asserted a set part of the period after a rising edge."""
+    case.reset(DOMAIN_CORE, cycles=cycles, cut=True)
+    position = max(index for index, line in enumerate(case.lines)
+                   if not line.startswith("//") and int(line, 16) >> 344 == OP_RESET)
+    word = int(case.lines[position], 16) | fraction << 296
+    case.lines[position] = "%088x" % word
+    case.note("asserted %d hundredths of a period after a rising edge" % fraction)
 
 
 def run_reset_cfg():
