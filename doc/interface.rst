@@ -14,7 +14,7 @@ Ports
    Port           Dir   Width Description
    ============== ===== ===== =========================================================
    core_clk       in    1     packet path clock, 0.8695 ns (base), 0.840 ns (ECO)
-   core_rst_n     in    1     core reset, active low, asserted asynchronously
+   core_rst_n     in    1     core reset, active low
    cfg_clk        in    1     register clock, core_clk divided by two, rising edges aligned
    cfg_rst_n      in    1     register reset, active low
    fab_clk        in    1     pass-through clock, 1.0 ns, asynchronous to the others
@@ -544,9 +544,12 @@ transfer is held until the master takes it.
 Resets
 ------
 
-Each domain has its own reset. Each is asserted asynchronously and released
-through two flops of its clock. No port accepts a transfer while the logic
-behind it is in reset.
+Each domain has its own reset port, asynchronous to every clock. Two flops of
+the domain's clock sample it, so the domain's logic enters reset at the third
+rising edge at which the port is low, and leaves it at the third at which the
+port is high. The clock must run while the port is low, and a pulse shorter
+than three cycles of the clock may be missed. No port accepts a transfer while
+the logic behind it is in reset.
 
 .. table:: A reset of one domain alone
 

@@ -53,11 +53,15 @@ Paths between core_clk and cfg_clk are timed as synchronous single-cycle paths
 of the faster clock. No path crosses between fab_clk and the other clocks in
 ``func``, so the pass-through stage needs no synchronizer.
 
-Each domain has its own active-low reset, asserted asynchronously and released
-through a two-flop synchronizer (``palmas_reset_sync``) clocked by its domain.
-ASAP7's scan flops have no asynchronous reset, so every other register uses
-the synchronized reset synchronously. In test_mode the synchronizer is
-bypassed, so that scan controls the reset.
+Each domain has its own active-low reset, sampled by a two-flop synchronizer
+(``palmas_reset_sync``) clocked by its domain. Its assertion and its release
+both reach the domain on a clock edge, so every register takes the reset
+synchronously and the reset net is timed like any register path. An
+asynchronous assertion would reach thousands of synchronous reset inputs
+untimed, and registers could leave the reset's first edge in different states.
+ASAP7's scan flops have no asynchronous reset, and no register of the block
+uses one. In test_mode the synchronizer is bypassed, so that scan controls the
+reset.
 
 Port budgets
 ~~~~~~~~~~~~

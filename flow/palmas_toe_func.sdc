@@ -76,7 +76,10 @@ foreach {outside inputs outputs} [list $core_outside $core_scan_in $core_scan_ou
 
 # resets
 set resets [get_ports {core_rst_n cfg_rst_n fab_rst_n}]
-# a reset is asserted asynchronously, so it keeps no hold relation to any clock
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$cfg_outside 0 [get_ports cfg_rst_n]
+set_input_delay {*}$fab_outside 0 [get_ports fab_rst_n]
+# a reset port is asynchronous to every clock, so it keeps no hold relation to any of them
 set_false_path -hold -from $resets
 if {![info exists ::test_ports_free] || !$::test_ports_free} {
   # in functional mode a reset reaches only its synchronizer, which gets the longest bound allowed

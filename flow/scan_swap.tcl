@@ -13,6 +13,12 @@ foreach inst [$block getInsts] {
   if {![regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(L|R|SL)$} $master -> edge drive vt]} {
     continue
   }
+
+  # the reset synchronizers stay out of the chains: test_mode deselects their outputs, and a chain
+  # through a first stage would give it a second input
+  if {[string match {u_*_reset.stage*} [$inst getName]]} {
+    continue
+  }
   set twin [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
   if {$twin eq "NULL"} {
     error "scan swap: $master of [$inst getName] has no scan twin"

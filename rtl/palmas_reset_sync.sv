@@ -8,14 +8,11 @@ module palmas_reset_sync (
   logic stage1_n;
   logic stage2_n;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage1_n <= 1'b0;
-      stage2_n <= 1'b0;
-    end else begin
-      stage1_n <= 1'b1;
-      stage2_n <= stage1_n;
-    end
+  // the reset port is sampled like any other asynchronous input, so assertion reaches the
+  // domain on a clock edge as release does, and every load sees one timed reset edge
+  always_ff @(posedge clk) begin
+    stage1_n <= rst_in_n;
+    stage2_n <= stage1_n;
   end
 
   // scan controls the reset directly in test mode

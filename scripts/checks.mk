@@ -56,7 +56,7 @@ checks-faults:
 	@mkdir -p $(FAULTS_BUILD)
 	awk '!done && /^ *SDFH/ { flop = 1 } flop && !done && sub(/\.SE\([^)]*\)/, ".SE(mac_tvalid)") { done = 1 } { print }' \
 	  $(SCAN_NETLIST) > $(FAULTS_BUILD)/scan_enable_cut.v
-	sed -E "/u_cfg_reset\.stage[12]_n/,/\);/ s/\.RESETN\(cfg_rst_n\)/.RESETN($(TIE_HIGH))/" \
+	sed -E "/u_cfg_reset\.stage1_n/,/\);/ s/\.D\(cfg_rst_n\)/.D($(TIE_HIGH))/" \
 	  $(BUILD)/flow/synth/palmas_toe.v > $(FAULTS_BUILD)/cfg_reset_cut.v
 	sed -E 's/^( *- \S+ \w+)_ASAP7_75t_L /\1_ASAP7_75t_SL /' $(VT_DESIGN) > $(FAULTS_BUILD)/all_slvt.def
 	head -c 2000000 $(PLACED_DEF) > $(FAULTS_BUILD)/truncated.def

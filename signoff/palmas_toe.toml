@@ -29,7 +29,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n", "fab_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through the two-flop reset synchronizer of its domain"
+reason = "each reset port is sampled by the two-flop reset synchronizer of its domain, which gives its assertion and its release"
 
 [[crossing]]
 scheme = "other"
