@@ -641,6 +641,9 @@ The transport sum takes one term a cycle, and then ``rejoin`` and
 but not used to find the context. The descriptor and lines follow,
 and the context is released. An aborted context delivers its ranges lowest
 first, each after a cycle that picks it and one that builds its descriptor.
+Once the last fragment has settled, no range goes past the total, so the range
+whose last unit holds the final byte is the one that ends at the total. That
+range takes its length from the total and sets ``last`` in its descriptor.
 
 A 256-cycle prescaler advances a 16-bit tick count, which a context stamps when
 it opens. One context is probed a cycle, and an expired one aborts in a cycle

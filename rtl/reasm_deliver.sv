@@ -160,6 +160,7 @@ module reasm_deliver
   logic [15:0]                    range_offset;
   logic [15:0]                    range_length;
   logic [10:0]                    total_last;
+  logic                           range_last;
   logic [15:0]                    payload_end;
   logic [15:0]                    pay_start_offset;
 
@@ -236,8 +237,11 @@ module reasm_deliver
   assign total_last = 11'((selected.total - 15'd1) >> 3);
   assign range_offset = {2'b00, picked.first, 3'b000};
 
+  // only the range holding the last fragment ends in the total's unit, since no range goes past it
+  assign range_last = selected.last_committed && picked.last == total_last;
+
   always_comb begin
-    if (selected.last_committed && picked.last == total_last) begin
+    if (range_last) begin
       range_length = {1'b0, selected.total} - range_offset;
     end else begin
       range_length = {1'b0, {1'b0, picked.last} - {1'b0, picked.first} + 12'd1, 3'b000};
@@ -348,7 +352,7 @@ module reasm_deliver
     end
     if (state == DELIVER_BUILD) begin
       dsc <= {KIND_RANGE, selected.reason, selected.key.udp ? 8'd17 : 8'd6, selected.key.local_index,
-              selected.key.ident, selected.key.source, range_offset, 31'd0, range_length};
+              selected.key.ident, selected.key.source, range_offset, range_last, 30'd0, range_length};
       pay_length <= range_length;
       pay_start_offset <= range_offset;
     end
