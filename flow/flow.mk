@@ -87,6 +87,33 @@ $(FLOW_BUILD)/final/palmas_toe.gds: $(call STAGE_DB,final)
 	  -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/final/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_BUILD)/logs/gds.log > /dev/null
 
+# hand-off views of the routed block: the abstract, a timing view for each corner and the constraints of each mode,
+# beside copies of the GDS, the routed netlist and the parasitics
+VIEWS_BUILD ?= $(BUILD)/views
+VIEWS_CORNERS := SS TT FF
+VIEWS_MODES := func shift
+
+# $(call views_session,SETTING,LOG)
+views_session = FLOW_BUILD=$(CURDIR)/$(FLOW_BUILD) VIEWS_OUT=$(abspath $(VIEWS_BUILD)) $(1) \
+                $(call layout,flow/views.tcl) 2>&1 | tee $(VIEWS_BUILD)/logs/$(2).log > /dev/null
+
+.PHONY: views
+views: $(FLOW_BUILD)/final/palmas_toe.gds
+	@mkdir -p $(VIEWS_BUILD)/logs
+	@rm -f $(VIEWS_BUILD)/palmas_toe* $(VIEWS_BUILD)/logs/*
+	@set -o pipefail; for mode in $(VIEWS_MODES); do \
+	  $(call views_session,VIEWS_MODE=$$mode,$$mode) && test -s $(VIEWS_BUILD)/palmas_toe_$$mode.sdc || exit 1; \
+	done
+	@test -s $(VIEWS_BUILD)/palmas_toe.lef
+	@set -o pipefail; for corner in $(VIEWS_CORNERS); do \
+	  TIMEFORMAT="$$corner: %R s"; \
+	  { time $(call views_session,VIEWS_CORNER=$$corner,$$corner); } 2>> $(VIEWS_BUILD)/logs/times.txt || exit 1; \
+	  test -s $(VIEWS_BUILD)/palmas_toe_$$corner.lib || exit 1; \
+	done
+	@cat $(VIEWS_BUILD)/logs/times.txt
+	@if grep -E '$(LAYOUT_UNMATCHED)' $(VIEWS_BUILD)/logs/*.log; then echo "views: a constraint matches nothing"; exit 1; fi
+	cp $(FLOW_BUILD)/final/palmas_toe.gds $(FLOW_BUILD)/final/palmas_toe.v $(FLOW_BUILD)/final/palmas_toe.spef $(VIEWS_BUILD)/
+
 # the whole sign-off, both modes and every corner, on the routed design, then the project's own checks
 signoff: gds
 	@status=0; \
