@@ -9,24 +9,49 @@ in the Palmas-TOE specification.
 Views
 -----
 
-``make gds`` builds the GDS, the routed netlist, the DEF and the extracted
-parasitics from the repository. The abstract LEF, the Liberty views and the
-hand-off copies of the constraints are not built yet. Until the block is
-signed off, the views come from the best routed database, and the README says
-so.
+``make views`` writes the hand-off views of the routed block to
+``build/views`` (``VIEWS_BUILD`` names another folder), beside copies of the
+GDS, the routed netlist and the parasitics that ``make gds`` leaves in
+``build/flow/final``. Every view comes from the final database. Until the block
+is signed off, that is the best routed database, and the README says so.
 
 .. table:: Hand-off views
 
-   ================== ======================================================
-   View               Content
-   ================== ======================================================
-   GDS                the block with its cells, macros as references
-   LEF                abstract with pins, obstructions on M1 to M7, grid pins
-   Liberty            slow, typical and fast timing views of the block
-   netlist            routed Verilog netlist with scan
-   SPEF               extracted parasitics at each corner
-   SDC                one constraint file for each mode (func, shift)
-   ================== ======================================================
+   ======================== =======================================================
+   File                     Content
+   ======================== =======================================================
+   ``palmas_toe.gds``       the block with its cells, SRAMs as empty references
+   ``palmas_toe.lef``       abstract with signal pins on M4 and M5, grid pins on M9
+                            and obstructions on every layer in use
+   ``palmas_toe.v``         routed Verilog netlist with scan
+   ``palmas_toe.spef``      extracted parasitics, for every corner
+   ``palmas_toe_SS.lib``    timing view at SS (0.63 V, 100 C)
+   ``palmas_toe_TT.lib``    timing view at TT (0.70 V, 25 C)
+   ``palmas_toe_FF.lib``    timing view at FF (0.77 V, 0 C)
+   ``palmas_toe_func.sdc``  constraints of the functional mode
+   ``palmas_toe_shift.sdc`` constraints of scan shift
+   ======================== =======================================================
+
+The ASAP7 kit has one set of extraction rules, so the final stage's extraction
+serves every corner. The timing views are timed with it.
+
+Each timing view is written in a layout session of its own, with only that
+corner's libraries loaded, so that no other corner's delays reach it. The
+views are of the functional mode, so ``scan_en`` and ``test_mode`` are held at
+0 and have no arcs. Their constraints are the functional mode's without
+``set_driving_cell``, because the chip times the drivers of the block's
+inputs, clocks included, in its own netlist. The setup and hold checks at the
+inputs include the block's on-chip variation derates, and the clock-to-output
+arcs do not, so the chip's derate applies to those.
+
+The SRAMs have a typical view only, which the slow and fast views of the block
+rest on as well. Arcs of those views that pass through an SRAM are estimates.
+
+The two constraint files are the committed constraints of each mode, as the
+block is signed off, read on the final database and written back flat. The
+port budgets count from the clock arrival at the block's registers, and the
+files name the register clock pin that stands for it, so they need no other
+file.
 
 Clocks and resets
 -----------------
