@@ -647,8 +647,10 @@ range takes its length from the total and sets ``last`` in its descriptor.
 
 A 256-cycle prescaler advances a 16-bit tick count, which a context stamps when
 it opens. One context is probed a cycle, and an expired one aborts in a cycle
-in which stages b and c are empty and no commit step runs. A fragment in stage a
-that matched it is then treated as a bypass hit.
+in which stages b and c are empty and no commit step runs. A context whose
+opening fragment still awaits its verdict does not abort, because a bad verdict
+must free it as if it had never opened. A fragment in stage a that matched an
+aborting context is treated as a bypass hit.
 
 Egress
 ------

@@ -52,6 +52,7 @@ module reasm
   logic                           busy_b;
   logic                           busy_c;
   logic [CONTEXTS-1:0]            busy_context;
+  logic [CONTEXTS-1:0]            opening;
   logic [CONTEXTS-1:0]            check_target;
   context_update_t                check_update;
   logic [CONTEXTS-1:0]            undo_target;
@@ -99,6 +100,7 @@ module reasm
     .busy_b            (busy_b),
     .busy_c            (busy_c),
     .busy_context      (busy_context),
+    .opening           (opening),
     .frag_valid        (frag_valid),
     .frag_frame_id     (frag_frame_id),
     .frag_disposition  (frag_disposition),
@@ -238,8 +240,10 @@ module reasm
     .request_target (timeout_candidate)
   );
 
-  // a fragment in stage a that matched the context sees it abort through the mask
-  assign timeout_launch = timeout_request && !busy_b && !busy_c && !commit_busy && !hold_release;
+  // A context opened by a fragment whose verdict is still out waits, because a bad verdict frees
+  // it as if never opened. A fragment in stage a that matched the context sees it abort through the mask.
+  assign timeout_launch = timeout_request && !busy_b && !busy_c && !commit_busy && !hold_release
+                          && (timeout_candidate & opening) == '0;
   assign timeout_target = timeout_launch ? timeout_candidate : '0;
 
   always_comb begin

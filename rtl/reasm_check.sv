@@ -28,6 +28,9 @@ module reasm_check
   output logic                           busy_c,
   output logic [CONTEXTS-1:0]            busy_context,
 
+  // a context whose opening fragment's verdict is still out, which must not time out
+  output logic [CONTEXTS-1:0]            opening,
+
   output logic                           frag_valid,
   output logic [FRAME_ID_BITS-1:0]       frag_frame_id,
   output logic [1:0]                     frag_disposition,
@@ -658,11 +661,12 @@ module reasm_check
   assign undo = claim_ended && !fend_verdict.good;
   assign undo_target = undo ? claim_target : '0;
   assign freeing = (undo && claim_opened) ? claim_target : '0;
+  assign opening = (claim_valid && claim_opened) ? claim_target : '0;
 
-  // a context that timed out meanwhile keeps its abort and reads out what is left
+  // a joined context that timed out meanwhile keeps its abort and reads out what is left
   always_comb begin
     undo_update = '0;
-    undo_update.state_we = claim_opened && claimed_context.state == STATE_OPEN;
+    undo_update.state_we = claim_opened;
     undo_update.state = STATE_FREE;
     undo_update.slot_we = claim_write_slot | claim_clear_slot;
     for (int s = 0; s < SLOTS; s++) begin
