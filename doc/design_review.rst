@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below was worked through as a
 concrete case, and the plan was changed as the fix says. The last column names
 the test or run that covers it. Bench runs are the ``+test=`` runs of the
-top-level testbench.
+top-level testbench. DR-12 to DR-17 came from a second reading of the plan
+against the requirements, after the first full pass.
 
 .. table:: Findings
 
@@ -60,6 +61,39 @@ top-level testbench.
          reads about 3.2% at the block's power            the M9 straps, straps widest over the     with estimated power; sign-off
          density.                                         macro columns, drop estimated at the      ``ir`` on every full run
                                                           first placement.
+   DR-12 A UDP datagram of 2,000 bytes as        high     Completion needs one merged range from    bench run ``reasm_limits``: both
+         [0,504), the last fragment                       byte 0 to the total. A fragment that      orders, to an installed flow and
+         [1504,2000) and a stray [4000,5000)              ends past the known total, or a last      to a miss
+         reached its total by byte count and              fragment that ends before a held byte,
+         would deliver 1,000 bytes never                  aborts the context (reason 2).
+         received.
+   DR-13 An install or remove that had waited    high     After 32 waiting slots no slot starts, so bench run ``commands``: a frame held
+         32 slots took a slot while a frame of            no new probe takes the entry, and the     by pay_tready for 500 cycles with
+         the entry was still between probe and            write still waits until no packet         a REMOVE and an INSTALL in its
+         update, and that frame's update then             between probe and update holds the        way, then a READ; a REMOVE of a
+         rewrote the new flow's context.                  bucket and way.                           flow at line rate
+   DR-14 A first fragment with a payload bit     high     A fragment's claim on its context is kept bench run ``fragments``: a bad
+         error wrote its data before its FCS              only until its verdict. FCS, mac_tuser,   first fragment (FCS, mac_tuser,
+         failed. A good second fragment then              the IP header checksum and the length     IP header checksum) before and
+         completed the datagram with the bad              make it bad, and a bad fragment gives     after the good last one
+         data under a clean descriptor.                   back its range, pages, total and flags
+                                                          and adds no sum.
+   DR-15 A reset asserted asynchronously just    high     The synchronizer samples the reset port   sign-off ``slack``: the reset ports
+         before a clock edge reached thousands            with two flops without clear, so          reach only the synchronizers' first
+         of synchronous reset inputs untimed:             assertion and release reach the domain    flops and every reset load is timed
+         pay_tdata could clear while pay_tvalid           on a clock edge and the reset net is      from the second; bench run
+         stayed high.                                     timed.                                    ``reset_core``: resets between edges
+   DR-16 After an abort with no free page, the   medium   Bit 46 of the read-out descriptor marks   bench run ``reasm_limits``: a
+         read-out did not say which range ends            the range that ends at the total length.  no-page abort of a 4,000-byte
+         the datagram, so the host could not              The local index was already in it.        datagram, and two datagrams to two
+         finish it.                                                                                 local addresses with equal source,
+                                                                                                    identification and protocol
+   DR-17 A gap of 20 cycles after the first      medium   The chain stalls while a frame that has   bench run ``mixed``: IPv6 TCP
+         beat of a frame whose headers end in             started into it waits for its next beat,  frames with mac_tvalid low for 20
+         its third beat could push that beat to           so a frame's beats stay in consecutive    or 40 cycles after the first or
+         the chain's exit undecided, or lock              stages and the first reaches the join     second beat, then a frame after
+         the chain.                                       with its plan. Once the last beat is in,  100 idle cycles
+                                                          the chain moves without input.
    ===== ======================================= ======== ========================================= ===================================
 
 Results

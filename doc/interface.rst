@@ -391,11 +391,19 @@ The abort reason is the first of these that applies: a partial overlap
 last fragment that ends before a held byte (reason 2); a fifth range (reason
 3); an end past 16 KB or no free page (reason 4).
 
-An absorbed fragment that turns out not to be good is dropped, and its context
-is left as before, so a context that it opened is freed again. The context and
-pages that a bad fragment opened or took are free at the next fragment's
-check. A good one adds its new bytes to the received length, merges its range with adjacent ones, and
-adds its data's one's-complement sum to the context's partial sum. A last
+A fragment is good when it has no FCS error, no mac_tuser, no IP header
+checksum error and no length error. An absorbed fragment that turns out not to
+be good is dropped, and its context is left as before, so a context that it
+opened is freed again, and the context does not time out while it waits for
+that verdict. The context and pages that a bad fragment opened or took are
+free at the next fragment's check. A good one adds its new bytes to the
+received length, merges its range with adjacent ones, and adds its data's
+one's-complement sum to the context's partial sum.
+
+An abort is decided at header time, before the fragment's verdict, so a
+fragment that later turns out bad can still abort its context. Nothing is lost
+by it: the held ranges are read out, and the bad fragment itself is delivered
+whole with its error bits. A last
 fragment (MF clear) sets the total length. A fragment is checked against every
 fragment absorbed before it. The frame checks of a fragment end within four
 cycles of its last beat, before the check of the next frame's fragment needs
