@@ -774,4 +774,5 @@ Clock gates (``palmas_clock_gate``) stop the decision chain, the reassembly
 context registers, the header field registers and the settings when they hold.
 Each gate's enable is ORed with the reset of its domain, so a gated register
 takes its synchronous reset. Each domain's reset comes from a
-``palmas_reset_sync``, and every other register resets synchronously.
+``palmas_reset_sync``, whose two flops sample the reset port without a clear of
+their own, and every other register resets synchronously.
