@@ -107,21 +107,24 @@ where it failed. A run passes when its last line is ``BENCH PASS``.
    payloads           each beat equals the expected beat of the oldest
                       descriptor still owed a payload, ``pay_tkeep`` is
                       contiguous, all ones except on the last beat
-   stream rules       ``pay_*`` and ``dsc_*`` hold while valid and not ready
+   stream rules       ``pay_*`` and ``dsc_*`` hold while valid and not ready,
+                      except into an edge at which the core is in reset
    completeness       every expected delivery arrives and nothing follows
                       the last one
    register responses BRESP, RRESP and RDATA under the mask, no response
                       before the request is taken or without a transfer, and
                       a response held until it is taken
-   core reset         ``mac_tready``, ``pay_tvalid`` and ``dsc_tvalid`` low
-                      while it is asserted, ``mac_tready`` low for the 256
-                      cycles of the clear, no core-bound transfer taken in
-                      either
-   cfg reset          AWREADY, WREADY, ARREADY, BVALID and RVALID low while it
-                      is asserted
+   core reset         ``mac_tready`` low before every edge at which the core is
+                      in reset or clearing, and no core-bound transfer taken
+                      at those edges, ``pay_tvalid`` and ``dsc_tvalid`` low
+                      after every edge at which it is in reset
+   cfg reset          AWREADY, WREADY and ARREADY low before every edge at
+                      which the cfg logic is in reset, BVALID and RVALID low
+                      after every such edge
    pass-through       ``fbus_out`` is ``fbus_in`` of the previous fab_clk edge,
-                      and zero while the fab reset is asserted
-   unknown values     no X on the handshake outputs once out of reset
+                      and zero after every edge at which the fab logic is in
+                      reset
+   unknown values     no X on the handshake outputs once a reset has acted
    EARLY              the access goes out in the first cfg_clk cycle after the
                       reset
    command responses  a CMD write of READ, CREDIT, SET_LOCAL, SET_KEY or
@@ -135,6 +138,13 @@ where it failed. A run passes when its last line is ``BENCH PASS``.
                       1,000,000 core cycles, a POLL that fails 2,000 times,
                       8,192 quiet cycles with deliveries missing
    ================== ===========================================================
+
+The reset windows are counted in rising edges of the domain's clock. The
+logic is in reset at each edge from the third with the port low to the second
+with the port high, and the core clears the table at the 256 edges after that.
+The logic runs as before at the first two edges with the port low. A pulse
+shorter than three edges may be missed, so no reset window is checked for it,
+and the logic counts as running again at the third edge with the port high.
 
 Case file format
 ----------------

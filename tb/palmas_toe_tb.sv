@@ -210,15 +210,15 @@ module palmas_toe_tb;
   int window_first_start = 0;
   int window_last_start = 0;
 
-  // reset tracking, consecutive edges with the port low or high
-  int core_low_edges = 0;
-  int core_high_edges = 0;
-  int cfg_low_edges = 0;
-  int cfg_high_edges = 0;
-  int fab_low_edges = 0;
-  int fab_high_edges = 0;
-  bit fab_started = 1'b0;
-  logic core_blocked = 1'b1;
+  // reset tracking by domain (0 core, 1 cfg, 2 fab), counted at the domain's rising edges
+  localparam int STATE_UNKNOWN = 0;
+  localparam int STATE_RESET = 1;
+  localparam int STATE_RUN = 2;
+  localparam int STATE_PULSE = 3;
+  int low_edges [3] = '{0, 0, 0};
+  int high_edges [3] = '{0, 0, 0};
+  int low_run [3] = '{0, 0, 0};
+  int logic_state [3] = '{STATE_UNKNOWN, STATE_UNKNOWN, STATE_UNKNOWN};
   real reset_release_time = 0.0;
 
   // thread coordination
@@ -276,6 +276,10 @@ module palmas_toe_tb;
 
   // masked payload for the stability check
   logic [255:0] pay_kept_data;
+  bit payload_stalled = 1'b0;
+  bit descriptor_stalled = 1'b0;
+  logic [288:0] stalled_payload = '0;
+  logic [127:0] stalled_descriptor = '0;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
@@ -729,6 +733,62 @@ module palmas_toe_tb;
     do @(posedge core_strobe); while (cfg_clk !== 1'b0);
   endtask
 
+  // reset windows
+
+  // the logic enters reset at the third rising edge with the port low and leaves it at the third with the port
+  // high. A shorter pulse may be missed, so the logic counts as unknown until the port has been high for three edges.
+  function automatic void count_reset_edge(int domain, logic port_n);
+    if (port_n === 1'b1) begin
+      if (low_edges[domain] > 0) low_run[domain] = low_edges[domain];
+      high_edges[domain]++;
+      low_edges[domain] = 0;
+    end else begin
+      low_edges[domain]++;
+      high_edges[domain] = 0;
+    end
+    if (low_edges[domain] >= 3 || (high_edges[domain] >= 1 && high_edges[domain] <= 2 && low_run[domain] >= 3)) begin
+      logic_state[domain] = STATE_RESET;
+    end else if (high_edges[domain] >= 1 && high_edges[domain] <= 2) begin
+      if (logic_state[domain] != STATE_UNKNOWN) logic_state[domain] = STATE_PULSE;
+    end else if (high_edges[domain] == 3 && logic_state[domain] != STATE_UNKNOWN) begin
+      logic_state[domain] = STATE_RUN;
+    end
+  endfunction
+
+  // a port's ready is low in every cycle that ends in an edge at which the reset acts, from the third edge
+  // with the port low to the second with it high, while its valids and state are reset after those edges
+  function automatic bit reset_at_next_edge(int domain, logic port_n);
+    if (port_n !== 1'b1) return low_edges[domain] >= 2;
+    if (low_edges[domain] > 0) return low_edges[domain] >= 3;
+    return high_edges[domain] <= 1 && low_run[domain] >= 3;
+  endfunction
+
+  // the table clear writes at the 256 edges after the core leaves reset
+  function automatic bit clear_at_next_edge();
+    int next_high;
+    int run;
+    if (core_rst_n !== 1'b1 || logic_state[0] == STATE_UNKNOWN) return 1'b0;
+    next_high = low_edges[0] > 0 ? 1 : high_edges[0] + 1;
+    run = low_edges[0] > 0 ? low_edges[0] : low_run[0];
+    return run >= 3 && next_high >= 3 && next_high <= 2 + CLEAR_CYCLES;
+  endfunction
+
+  function automatic bit core_blocked();
+    return reset_at_next_edge(0, core_rst_n) || clear_at_next_edge();
+  endfunction
+
+  always @(posedge core_clk) begin : core_reset_edges
+    count_reset_edge(0, core_rst_n);
+  end
+
+  always @(posedge cfg_clk) begin : cfg_reset_edges
+    count_reset_edge(1, cfg_rst_n);
+  end
+
+  always @(posedge fab_clk) begin : fab_reset_edges
+    count_reset_edge(2, fab_rst_n);
+  end
+
   // core side monitor
   always @(posedge core_strobe) begin : core_monitor
     int edge_cycle;
@@ -736,32 +796,40 @@ module palmas_toe_tb;
 
     edge_cycle = core_cycle + 1;
 
-    if (core_rst_n === 1'b1) begin
-      core_high_edges++;
-      core_low_edges = 0;
-    end else begin
-      core_low_edges++;
-      core_high_edges = 0;
+    if (reset_at_next_edge(0, core_rst_n) && mac_tready !== 1'b0) begin
+      fail($sformatf("mac_tready %b before an edge at which the core is in reset", mac_tready));
     end
-    core_blocked <= core_low_edges >= 2 || (core_high_edges >= 1 && core_high_edges <= CLEAR_CYCLES);
-
-    if (core_low_edges >= 3 && {mac_tready, pay_tvalid, dsc_tvalid} !== 3'b000) begin
-      fail($sformatf("mac_tready %b pay_tvalid %b dsc_tvalid %b while the core reset is asserted",
-                     mac_tready, pay_tvalid, dsc_tvalid));
+    if (logic_state[0] == STATE_RESET && {pay_tvalid, dsc_tvalid} !== 2'b00) begin
+      fail($sformatf("pay_tvalid %b dsc_tvalid %b while the core is in reset", pay_tvalid, dsc_tvalid));
     end
-    if (core_high_edges >= 1 && core_high_edges <= CLEAR_CYCLES && mac_tready !== 1'b0) begin
-      fail($sformatf("mac_tready %b during the table clear, %0d cycles after the core reset", mac_tready, core_high_edges));
+    if (clear_at_next_edge() && mac_tready !== 1'b0) begin
+      fail($sformatf("mac_tready %b during the table clear, %0d cycles after the core reset", mac_tready,
+                     high_edges[0] - 1));
     end
-    if (core_high_edges >= 3 && $isunknown({mac_tready, pay_tvalid, dsc_tvalid})) begin
+    if ((logic_state[0] == STATE_RESET || logic_state[0] == STATE_RUN) && $isunknown({mac_tready, pay_tvalid, dsc_tvalid})) begin
       fail($sformatf("unknown output: mac_tready %b pay_tvalid %b dsc_tvalid %b", mac_tready, pay_tvalid, dsc_tvalid));
     end
 
+    // stream rules, which a cycle ending in an edge at which the reset acts may break
+    if (logic_state[0] == STATE_RUN && !reset_at_next_edge(0, core_rst_n)) begin
+      if (payload_stalled && (pay_tvalid !== 1'b1 || {pay_tkeep, pay_tlast, pay_kept_data} !== stalled_payload)) begin
+        fail("payload stream changed while pay_tvalid was high and pay_tready low");
+      end
+      if (descriptor_stalled && (dsc_tvalid !== 1'b1 || dsc_tdata !== stalled_descriptor)) begin
+        fail("descriptor stream changed while dsc_tvalid was high and dsc_tready low");
+      end
+    end
+    payload_stalled = pay_tvalid === 1'b1 && pay_tready !== 1'b1;
+    descriptor_stalled = dsc_tvalid === 1'b1 && dsc_tready !== 1'b1;
+    stalled_payload = {pay_tkeep, pay_tlast, pay_kept_data};
+    stalled_descriptor = dsc_tdata;
+
     // outputs
-    if (core_high_edges >= 1 && dsc_tvalid === 1'b1 && dsc_tready === 1'b1) begin
+    if (dsc_tvalid === 1'b1 && dsc_tready === 1'b1) begin
       take_descriptor(dsc_tdata, edge_cycle);
       progress_cycle = core_cycle;
     end
-    if (core_high_edges >= 1 && pay_tvalid === 1'b1 && pay_tready === 1'b1) begin
+    if (pay_tvalid === 1'b1 && pay_tready === 1'b1) begin
       take_payload_beat(pay_tlast, pay_tkeep, pay_tdata);
       progress_cycle = core_cycle;
     end
@@ -798,42 +866,31 @@ module palmas_toe_tb;
     if (core_cycle > RUN_LIMIT) fail($sformatf("watchdog: run longer than %0d core cycles;%s", RUN_LIMIT, pending_summary()));
   end
 
-  // stream rules
-  payload_held: assert property (@(posedge core_strobe) disable iff (core_rst_n !== 1'b1)
-      pay_tvalid && !pay_tready |=> pay_tvalid && $stable(pay_tkeep) && $stable(pay_tlast) && $stable(pay_kept_data))
-    else fail("payload stream changed while pay_tvalid was high and pay_tready low");
-
-  descriptor_held: assert property (@(posedge core_strobe) disable iff (core_rst_n !== 1'b1)
-      dsc_tvalid && !dsc_tready |=> dsc_tvalid && $stable(dsc_tdata))
-    else fail("descriptor stream changed while dsc_tvalid was high and dsc_tready low");
-
   // register side monitor, once a cfg cycle
   always @(posedge core_strobe) begin : cfg_monitor
     logic [4:0] handshakes;
     if (cfg_clk === 1'b0) begin
-      if (cfg_rst_n === 1'b1) begin
-        cfg_high_edges++;
-        cfg_low_edges = 0;
-      end else begin
-        cfg_low_edges++;
-        cfg_high_edges = 0;
-      end
       handshakes = {axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid};
-      if (cfg_low_edges >= 3 && handshakes !== 5'b00000) begin
-        fail($sformatf("awready wready arready bvalid rvalid %b while the cfg reset is asserted", handshakes));
+      if (reset_at_next_edge(1, cfg_rst_n) && handshakes[4:2] !== 3'b000) begin
+        fail($sformatf("awready wready arready %b before an edge at which the cfg logic is in reset", handshakes[4:2]));
       end
-      if (cfg_high_edges >= 3 && $isunknown(handshakes)) begin
+      if (logic_state[1] == STATE_RESET && handshakes[1:0] !== 2'b00) begin
+        fail($sformatf("bvalid rvalid %b while the cfg logic is in reset", handshakes[1:0]));
+      end
+      if ((logic_state[1] == STATE_RESET || logic_state[1] == STATE_RUN) && $isunknown(handshakes)) begin
         fail($sformatf("unknown output: awready wready arready bvalid rvalid %b", handshakes));
       end
-      if (cfg_high_edges >= 3 && !axi_active && (axil_bvalid === 1'b1 || axil_rvalid === 1'b1)) begin
+
+      // the master drops its transfer as soon as the port is low
+      if (logic_state[1] == STATE_RUN && low_edges[1] == 0 && cfg_rst_n === 1'b1 && !axi_active && (axil_bvalid === 1'b1 || axil_rvalid === 1'b1)) begin
         fail($sformatf("response without a transfer: bvalid %b rvalid %b", axil_bvalid, axil_rvalid));
       end
 
       // a response waits unchanged until it is taken
-      if (cfg_high_edges >= 2 && write_response_stalled && (axil_bvalid !== 1'b1 || axil_bresp !== stalled_bresp)) begin
+      if (logic_state[1] == STATE_RUN && write_response_stalled && (axil_bvalid !== 1'b1 || axil_bresp !== stalled_bresp)) begin
         fail("write response changed while axil_bvalid was high and axil_bready low");
       end
-      if (cfg_high_edges >= 2 && read_response_stalled && (axil_rvalid !== 1'b1 || {axil_rresp, axil_rdata} !== stalled_read)) begin
+      if (logic_state[1] == STATE_RUN && read_response_stalled && (axil_rvalid !== 1'b1 || {axil_rresp, axil_rdata} !== stalled_read)) begin
         fail("read response changed while axil_rvalid was high and axil_rready low");
       end
       write_response_stalled = axil_bvalid === 1'b1 && !axil_bready;
@@ -845,23 +902,14 @@ module palmas_toe_tb;
 
   // fabric pass-through
   always @(posedge fab_strobe) begin : fbus_monitor
-    if (fab_rst_n === 1'b1) begin
-      fab_high_edges++;
-      fab_low_edges = 0;
-    end else begin
-      fab_low_edges++;
-      fab_high_edges = 0;
-    end
-
-    if (fab_low_edges >= 3) begin
-      if (fbus_out !== '0) fail($sformatf("fbus_out 0x%0h not zero while the fab reset is asserted", fbus_out));
-    end else if (fab_high_edges >= 4) begin
+    if (logic_state[2] == STATE_RESET) begin
+      if (fbus_out !== '0) fail($sformatf("fbus_out 0x%0h not zero while the fab logic is in reset", fbus_out));
+    end else if (logic_state[2] == STATE_RUN) begin
       if (fbus_out !== fbus_expected) begin
         fail($sformatf("fbus_out 0x%0h, expected fbus_in of the previous edge 0x%0h", fbus_out, fbus_expected));
       end
-      fab_started = 1'b1;
-    end else if (fab_started && fbus_out !== '0 && fbus_out !== fbus_expected) begin
-      fail($sformatf("fbus_out 0x%0h next to a fab reset edge, expected zero or 0x%0h", fbus_out, fbus_expected));
+    end else if (logic_state[2] == STATE_PULSE && fbus_out !== '0 && fbus_out !== fbus_expected) begin
+      fail($sformatf("fbus_out 0x%0h after a short fab reset, expected zero or 0x%0h", fbus_out, fbus_expected));
     end
     fbus_expected = fbus_in;
   end
@@ -955,7 +1003,7 @@ module palmas_toe_tb;
       // the response of a bounded command, counted from the edge that took the write to the
       // first edge with axil_bvalid high, unless a core reset comes between them
       if (bounded && taken_edge >= 0 && response_open && !in_reset) begin
-        if (core_rst_n !== 1'b1) core_reset_between = 1'b1;
+        if (core_rst_n !== 1'b1 || logic_state[0] != STATE_RUN) core_reset_between = 1'b1;
         if (axil_bvalid === 1'b1) begin
           response_open = 1'b0;
           if (!core_reset_between) begin
@@ -989,7 +1037,7 @@ module palmas_toe_tb;
           got_response = response_sampled;
           got_data = data_sampled;
         end
-        if (address_now && core_bound(axi_address, axi_write) && core_blocked) begin
+        if (address_now && core_bound(axi_address, axi_write) && core_blocked()) begin
           fail({what, ": taken while the core is in reset or clearing"});
         end
         if (trace && address_now) $display("cycle %0d: %s: address taken", core_cycle + 1, what);
