@@ -365,10 +365,12 @@ installs its flows.
                  open at every tick up to tick 560, each with a fragment 2 units
                  before its timeout and one 1 unit after it, a 2,000-byte datagram
                  without checksum with a hole and a fragment past the known total in
-                 either order (reason 2, hole bypassed), and the read-out of a
-                 no-page abort with its last bit and local index, alone and beside
-                 a datagram to another local address with the same source and
-                 identification, which completes
+                 either order (reason 2, hole bypassed), the read-out of a no-page
+                 abort with its last bit and local index, alone and beside a
+                 datagram to another local address with the same source and
+                 identification, which completes, and a 9,000-byte first fragment
+                 with a bad FCS that outlasts a timeout of one unit, after which the
+                 datagram's good fragments are reassembled and no abort is counted
    commands      every cfg register, read-only writes, address bits 1:0, write
                  strobes on DATA, unmapped addresses, installs rejected for a way in
                  use and a duplicate key, unknown opcodes, REMOVE, READ, CREDIT with

@@ -1100,6 +1100,29 @@ def run_reasm_limits():
     case.ready()
     case.drain()
 
+    read_reasm_counters(case)
+    case.mark("a bad first fragment that outlasts a timeout of one unit")
+    # the tick comes while the bad fragment's verdict is out, and its context must be freed
+    # as if never opened, so the datagram stays out of the bypass list and no abort is counted
+    set_config(case, reassembly=True, timeout=1)
+    flow, segment, parts = miss_datagram(case, 84, 9000, pieces=[(0, 8968), (8968, 32)])
+    ident = 0x6000 + 84
+    bad = raw_fragment(flow, segment[:8968], 0, True, ident, bad_fcs=True)
+    assert len(bad) // 32 > pm.TIMEOUT_UNIT
+    aborted = model.counters[pm.CNT_ABORTED]
+    reassembled = model.counters[pm.CNT_REASSEMBLED]
+    case.send(bad, note="[0,8968), bad FCS, %d beats" % ((len(bad) + 31) // 32))
+    case.drain()
+    read_reasm_counters(case)
+    # the good copy is as long as the bad one, so its own context needs a longer timeout
+    set_config(case, reassembly=True, timeout=4)
+    case.send(parts[0], note="[0,8968) again, good")
+    case.send(parts[1], note="last [8968,9000) completes")
+    assert model.counters[pm.CNT_ABORTED] == aborted
+    assert model.counters[pm.CNT_REASSEMBLED] == reassembled + 1
+    assert len(model.reasm_out[-1].payload) == 9000
+    case.drain()
+
     set_config(case, reassembly=True, timeout=0)
     read_counters(case)
 
