@@ -145,6 +145,8 @@ with the port high, and the core clears the table at the 256 edges after that.
 The logic runs as before at the first two edges with the port low. A pulse
 shorter than three edges may be missed, so no reset window is checked for it,
 and the logic counts as running again at the third edge with the port high.
+Every RESET of the runs therefore holds its port low for at least three cycles
+of its domain's clock, and the generator stops with an error on a shorter one.
 
 Case file format
 ----------------
@@ -392,7 +394,7 @@ installs its flows.
                  after a rising edge while a payload leaves
    reset_cfg     cfg reset in mid-command, 0 to 22 cycles into a READ or a SET_LOCAL  DR-6
                  in the core, and in mid-read, with frames passing, and accesses in
-                 its first cycle
+                 its first cycle, also after a reset of 3 cycles, the shortest
    reset_fab     fab resets with the pass-through bus running and packet traffic
                  going on
    random        a seeded mix of all of the above except resets, with random

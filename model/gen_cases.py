@@ -1612,6 +1612,19 @@ def run_backpressure():
 
 # resets of one domain alone
 
+# a reset pulse shorter than three cycles of its domain's clock may be missed, so none is written
+SHORTEST_RESET = 3
+
+
+def check_resets(case):
+    for line in case.lines:
+        if line.startswith("//"):
+            continue
+        word = int(line, 16)
+        if word >> 344 == OP_RESET and word >> 328 & 0xFFFF < SHORTEST_RESET:
+            raise ValueError("%s: a reset held for %d cycles" % (case.name, word >> 328 & 0xFFFF))
+
+
 def entry_data(flow):
     return ([fr.mapped(flow.remote) >> 32 * i & pm.MASK32 for i in range(4)]
             + [flow.key() & pm.MASK32, flow.key() >> 32, flow.context() & pm.MASK32,
@@ -1803,7 +1816,7 @@ def run_reset_cfg():
     case.early()
     case.read(pm.REG_COUNTERS + 4, note="core-bound in the first cycle: core is ready")
     case.read(pm.REG_RESULT, note="a cfg register read")
-    case.reset(DOMAIN_CFG, cycles=2)
+    case.reset(DOMAIN_CFG, cycles=SHORTEST_RESET)
     case.early()
     case.write(pm.REG_DATA + 4, 0xBEEF0001, note="DATA1 in the first cycle")
     case.read(pm.REG_DATA + 4)
@@ -1927,6 +1940,7 @@ def main():
     arguments = parser.parse_args()
     for name in arguments.runs:
         case = RUNS[name]()
+        check_resets(case)
         case.finish(os.path.join(arguments.out, name))
         print("%-13s %5d frames, %4d frame and %4d reassembly deliveries"
               % (name, case.frames, len(case.model.frame_out), len(case.model.reasm_out)))
