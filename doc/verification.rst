@@ -541,10 +541,10 @@ purpose, and fails itself if any check passes there.
    ============ ===================================================== ==========================================
    Check        Bad input                                             Seen
    ============ ===================================================== ==========================================
-   check-scan   the first scan flop in the netlist file with its      chain 14: 1,005 of 1,005 bits wrong
+   check-scan   the first scan flop in the netlist file with its      chain 14: 933 of 933 bits wrong
                 scan enable on ``mac_tvalid``, which is 0 in shift
    check-xprop  the synthesized netlist with the cfg reset            ``axil_wready``, ``axil_bvalid`` and
-                synchronizer's asynchronous reset tied off            ``axil_rvalid`` unknown from the release
-   check-vt     the placed DEF with every LVT cell made SLVT          34.89% SLVT
+                synchronizer's first flop fed from a constant 1       ``axil_rvalid`` unknown from the release
+   check-vt     the placed DEF with every LVT and RVT cell made SLVT  100% SLVT
    check-placed the placed DEF cut after 2 MB                         no COMPONENTS section
    ============ ===================================================== ==========================================

@@ -58,7 +58,7 @@ checks-faults:
 	  $(SCAN_NETLIST) > $(FAULTS_BUILD)/scan_enable_cut.v
 	sed -E "/u_cfg_reset\.stage1_n/,/\);/ s/\.D\(cfg_rst_n\)/.D($(TIE_HIGH))/" \
 	  $(BUILD)/flow/synth/palmas_toe.v > $(FAULTS_BUILD)/cfg_reset_cut.v
-	sed -E 's/^( *- \S+ \w+)_ASAP7_75t_L /\1_ASAP7_75t_SL /' $(VT_DESIGN) > $(FAULTS_BUILD)/all_slvt.def
+	sed -E 's/^( *- \S+ \w+)_ASAP7_75t_[LR] /\1_ASAP7_75t_SL /' $(VT_DESIGN) > $(FAULTS_BUILD)/all_slvt.def
 	head -c 2000000 $(PLACED_DEF) > $(FAULTS_BUILD)/truncated.def
 	@failed=0; \
 	for fault in "check-scan SCAN_NETLIST=$(FAULTS_BUILD)/scan_enable_cut.v" \
