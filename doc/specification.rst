@@ -126,11 +126,17 @@ With the plan's logic estimate of 8,500 um2, macros and logic take about
 25,350 um2, so the core is about 50,700 um2, or 247 by 206 um. The outline is
 fixed at RTL freeze from the measured cell area.
 
-The RTL freeze candidate is the RTL of commit 7754211, with four reassembly
-contexts. Its synthesis gives 88,834 cells in 29,852 um2, macros included, and
-the floorplan's own count gives 30,194 um2. At 50% utilization and 1.2 wide to
-1 high that makes the outline below, which the floorplan script derives from
-the synthesized netlist on every run.
+The outline was derived from the first RTL freeze candidate, the RTL of
+commit 7754211 with four reassembly contexts. Its synthesis gives 88,834 cells
+in 29,852 um2, macros included, and the floorplan's own count gives 30,194 um2.
+At 50% utilization and 1.2 wide to 1 high that makes the outline below. The
+floorplan script holds it fixed, and its log gives the utilization that a
+netlist reaches in it. The CI floorplan check fails on any other die.
+
+The review cases DR-12 to DR-17 changed the reset synchronizer and two rules
+of the reassembly unit, so the freeze candidate is now the RTL of commit
+9dd3208. Its synthesis gives 89,209 cells, and the floorplan counts 30,181 um2,
+50.0% of the same core.
 
 .. table:: Outline at the freeze candidate
 

@@ -3,7 +3,7 @@ read_stage synth
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# outline from the netlist's area, macros included
+# macros, and the netlist's area against the outline
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -13,17 +13,13 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-set utilization 0.50
-set aspect 1.2
+
+# outline fixed at RTL freeze: 50% of the freeze candidate's area, die 1.2 wide to 1 high
 set margin 2.16
 set row_height 0.27
 set site_width 0.054
-set core_target [expr {$cell_area / $utilization}]
-# the die, not the core, is 1.2 wide to 1 high: the core height h solves (1.2 h + 0.4 margin) h = core area
-set core_height [expr {(-0.4 * $margin + sqrt(0.16 * $margin * $margin + 4.0 * $aspect * $core_target)) / (2.0 * $aspect)}]
-set core_width [expr {$core_target / $core_height}]
-set rows [expr {int(round($core_height / $row_height))}]
-set sites [expr {int(round($core_width / $site_width))}]
+set sites 4993
+set rows 830
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]

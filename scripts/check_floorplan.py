@@ -16,6 +16,10 @@ LEFS = ["lef/asap7sc7p5t_28_L_1x_220121a.lef", "lef/asap7sc7p5t_28_R_1x_220121a.
         "lef/asap7sc7p5t_28_SL_1x_220121a.lef", "lef/fakeram_256x64.lef", "lef/fakeram_256x128.lef"]
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 CORE_CHAINS = 14
+# outline fixed at RTL freeze (specification, Floorplan), and the starting utilization
+DIE_UM = (273.942, 228.420)
+ASPECT = 1.2
+START_UTILIZATION = 0.5
 
 
 class Design:
@@ -85,12 +89,12 @@ def check(design, sizes, faults, legal):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
     # outline and utilization
-    aspect = setting("flow/floorplan.tcl", "aspect")
-    start = setting("flow/floorplan.tcl", "utilization")
+    aspect = ASPECT
+    start = START_UTILIZATION
     if abs(width / height - aspect) > 0.02 * aspect:
         faults.append(f"outline {width:.2f} x {height:.2f} um is not {aspect} wide to 1 high")
-    if start != 0.5:
-        faults.append(f"the floorplan starts at {start:.0%} utilization, not 50%")
+    if abs(width - DIE_UM[0]) > 0.001 or abs(height - DIE_UM[1]) > 0.001:
+        faults.append(f"die {width:.3f} x {height:.3f} um is not the frozen {DIE_UM[0]} x {DIE_UM[1]} um")
     missing = {master for master, *_ in design.components.values() if master not in sizes}
     if missing:
         faults.append(f"no size for {', '.join(sorted(missing)[:3])}")
