@@ -124,6 +124,26 @@ Results
    DR-11 run r04: 2.41% on VDD and 1.98% on VSS at the first placement
          with estimated power; run r10: sign-off ``ir`` reads 1.12% on VDD
          and 1.11% on VSS at the sustained workload's power
+   DR-12 ``reasm_limits`` passes: both orders abort with reason 2 and
+         read out the held ranges, and the datagram is never delivered
+         complete
+   DR-13 ``commands`` passes: the REMOVE is answered after the held frame's
+         descriptor, the READ returns the installed word exactly, and the
+         REMOVE of a flow at line rate is answered within 152 cycles
+   DR-14 ``fragments`` passes for all three errors, each before and after
+         the good last fragment. ``reasm_limits`` adds a bad 9,000-byte
+         first fragment under a timeout of one unit, which found that a
+         context could time out while its opening fragment awaited its
+         verdict. The fix is in RTL 9dd3208, and the RTL before it fails
+         that run at the abort counter.
+   DR-15 ``reset_core`` passes with resets 10, 35, 60 and 85 hundredths of a
+         period after an edge. The bench checks each reset window in rising
+         edges, and a synchronizer one flop longer fails ``reset_core``,
+         ``reset_cfg`` and ``reset_fab``. See run r16 for sign-off.
+   DR-16 ``reasm_limits`` passes: last is set only on the range that ends at
+         the total, and the local index separates the two datagrams
+   DR-17 ``mixed`` passes: every gapped frame is delivered stripped and
+         correct, and the frame after 100 idle cycles leaves
    ===== ==================================================================
 
 The bench results are from the RTL and cases at the commit that the README
