@@ -61,8 +61,10 @@ the block's pins, because paths between them are timed as synchronous. The
 block balances its own insertion delays for both clocks at the registers that
 cross between them. fab_clk is independent.
 
-The three resets may be asserted in any order and at any time. Each is
-released synchronously inside the block. The MAC that drives ``mac_*`` and the
+The three resets may be asserted in any order and at any time. Two flops of
+each domain's clock sample its reset, so the clock must run while the reset is
+low, and a pulse must last at least three cycles of that clock. Assertion and
+release both take effect at the third rising edge after the pin changes. The MAC that drives ``mac_*`` and the
 DMA that takes ``pay_*`` and ``dsc_*`` must be reset with ``core_rst_n``,
 because a core reset cuts frames and deliveries in progress. The AXI4-Lite
 master is expected to be reset with ``cfg_rst_n``.
