@@ -79,15 +79,16 @@ set resets [get_ports {core_rst_n cfg_rst_n fab_rst_n}]
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$cfg_outside 0 [get_ports cfg_rst_n]
 set_input_delay {*}$fab_outside 0 [get_ports fab_rst_n]
-# a reset port is asynchronous to every clock, so it keeps no hold relation to any of them
-set_false_path -hold -from $resets
 if {![info exists ::test_ports_free] || !$::test_ports_free} {
-  # in functional mode a reset reaches only its synchronizer, which gets the longest bound allowed
+  # in functional mode a reset reaches only its synchronizer: it keeps no hold relation to the clock, and its
+  # setup gets the longest bound allowed
+  set_false_path -hold -from $resets
   set_max_delay -ignore_clock_latency 800 -from $resets
 } else {
   set_input_delay {*}$core_outside 0 [get_ports {scan_en test_mode}]
   # with test_mode free the resets pass the synchronizers' bypass too; like scan_en and test_mode they move
-  # only under the tester's 5 ns clocks there, so they get a bound of their own in the layout
+  # only under the tester's 5 ns clocks there, so they get bounds of their own in the layout, hold included,
+  # because shift mode times them against the clock at the synchronizers' first flops too
   set_max_delay 4000 -from [get_ports {scan_en test_mode core_rst_n cfg_rst_n fab_rst_n}]
-  set_min_delay 0 -from [get_ports {scan_en test_mode}]
+  set_min_delay 0 -from [get_ports {scan_en test_mode core_rst_n cfg_rst_n fab_rst_n}]
 }
