@@ -80,15 +80,19 @@ set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$cfg_outside 0 [get_ports cfg_rst_n]
 set_input_delay {*}$fab_outside 0 [get_ports fab_rst_n]
 if {![info exists ::test_ports_free] || !$::test_ports_free} {
-  # in functional mode a reset reaches only its synchronizer: it keeps no hold relation to the clock, and its
-  # setup gets the longest bound allowed
+  # a reset port is asynchronous to every clock, so it keeps no hold relation to any of them
   set_false_path -hold -from $resets
+  # in functional mode a reset reaches only its synchronizer, which gets the longest bound allowed
   set_max_delay -ignore_clock_latency 800 -from $resets
 } else {
   set_input_delay {*}$core_outside 0 [get_ports {scan_en test_mode}]
-  # with test_mode free the resets pass the synchronizers' bypass too; like scan_en and test_mode they move
-  # only under the tester's 5 ns clocks there, so they get bounds of their own in the layout, hold included,
-  # because shift mode times them against the clock at the synchronizers' first flops too
+  # in shift mode the tester drives every reset against all three clocks, through the bypass and into each
+  # synchronizer's first flop, so the layout sees each reset against each clock
+  foreach outside [list $core_outside $cfg_outside $fab_outside] {
+    set_input_delay {*}$outside 0 -add_delay $resets
+  }
+  # the test controls and resets move only under the tester's 5 ns clocks, so they get bounds of their own
   set_max_delay 4000 -from [get_ports {scan_en test_mode core_rst_n cfg_rst_n fab_rst_n}]
+  # a hold bound too, which the layout repairs like any other
   set_min_delay 0 -from [get_ports {scan_en test_mode core_rst_n cfg_rst_n fab_rst_n}]
 }
