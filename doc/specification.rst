@@ -206,8 +206,10 @@ Test
 Scan is full scan with ASAP7's SDFH flops, whose QN output makes every chain
 invert. Flops are swapped after the floorplan and stitched by location after
 the first global placement into 16 chains: 14 on core_clk, one on cfg_clk and
-one on fab_clk. No chain mixes clocks, and no chain ends on a synchronizer's
-first stage. The reset synchronizers' flops are the only registers outside
+one on fab_clk. Once the clock tree is built, the chains are stitched again by
+clock leaf: each chain takes whole leaves, and the flops of one leaf follow
+each other, so that most shift paths see no skew and need no hold buffer.
+No chain mixes clocks, and no chain ends on a synchronizer's first stage. The reset synchronizers' flops are the only registers outside
 the chains. scan_en has its own buffer tree.
 
 Clock gates (``palmas_clock_gate``, an integrated clock gate whose test enable

@@ -500,8 +500,8 @@ cannot read, a simulation that does not finish).
                                      extent of the rows) of the placed DEF
    ==================== ============ =========================================== ===============================
 
-The inputs are make variables: ``SCAN_NETLIST`` (the netlist after scan
-stitching, and the routed netlist once the flow writes one), ``XPROP_RUNS``
+The inputs are make variables: ``SCAN_NETLIST`` (the routed netlist, since
+the chains are stitched again after the clock tree), ``XPROP_RUNS``
 (the synthesized netlist and ``SCAN_NETLIST``), ``VT_DESIGN`` and
 ``PLACED_DEF`` (both the placed DEF). Skew and insertion delay at the port
 registers are judged by the sign-off command's clocks check and have no script

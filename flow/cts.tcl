@@ -130,6 +130,8 @@ foreach scene {SS FF} {
 }
 close $report
 
+source $flow_dir/scan_restitch.tcl
+
 # port budgets follow the tree from here on
 read_sdc $flow_dir/palmas_toe_func.sdc
 set_propagated_clock [all_clocks]

@@ -57,7 +57,7 @@ $(call STAGE_DB,place): $(call STAGE_DB,scan) flow/place.tcl
 	$(call run_stage,place)
 
 cts: $(call STAGE_DB,cts)
-$(call STAGE_DB,cts): $(call STAGE_DB,place) flow/cts.tcl
+$(call STAGE_DB,cts): $(call STAGE_DB,place) flow/cts.tcl flow/scan_restitch.tcl
 	$(call run_stage,cts)
 
 global-route: $(call STAGE_DB,global_route)

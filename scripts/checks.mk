@@ -5,7 +5,7 @@ BUILD ?= build
 include tools/gate_sim.mk
 
 CHECKS_BUILD ?= $(BUILD)/checks
-SCAN_NETLIST ?= $(BUILD)/flow/scan/palmas_toe.v
+SCAN_NETLIST ?= $(BUILD)/flow/final/palmas_toe.v
 XPROP_RUNS ?= synth=$(BUILD)/flow/synth/palmas_toe.v scan=$(SCAN_NETLIST)
 VT_DESIGN ?= $(BUILD)/flow/place/palmas_toe.def
 PLACED_DEF ?= $(BUILD)/flow/place/palmas_toe.def
