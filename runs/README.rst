@@ -20,6 +20,10 @@ SRAMs' typical-only Liberty are estimates.
    r07   4dde6fc routed, sign-off  +1.7      0          +7.7    0        0     123,542  18,267
    r08   a99bb2d routed            -122.4    -16,554    +1.9    0        0     115,298  17,086
    r09   7754211 routed            +10.6     0          +8.9    0        0     111,480  16,836
+   r12   9dd3208 routed            +20.1     0          +8.5    0        0     114,623  17,144
+   r13   9dd3208 routed            +30.6     0          +8.4    0        0     113,533  17,106
+   r15   9dd3208 routed            +16.2     0          +8.4    0        0     115,550  17,209
+   r17   9dd3208 routed            +13.3     0          +7.5    0        0     107,995  16,723
    ===== ======= ================= ========= ========== ======= ======== ===== ======== ==========
 
 From r05 on, WNS, TNS and hold are the flow's own figures on its last
@@ -46,3 +50,14 @@ VSS). The records:
   write's select, with ``routed_r09.png``
 - ``r10_signoff_checks.rst``: sign-off's slack, electrical, clocks, power and
   drop checks on the database of r09
+- ``r13_review_fixes.rst``: the review fixes (DR-12 to DR-17), the outline
+  that r12 let drift, and the flow in the frozen outline
+- ``r16_signoff.rst``: the whole sign-off of r15, with r11 and r14, which were
+  stopped, and the reset bypass that r14's crossing check found
+- ``r17_scan_leaves.rst``: the chains stitched again by clock leaf, and the
+  hold bound on the reset synchronizers' first flops
+- ``r18_signoff.rst``: the whole sign-off of r17, with ``r18_signoff.txt``
+  and ``routed_r17.png``
+
+r11, r14, r16 and r18 are sign-off runs on the databases of r09, r13, r15 and
+r17, and make no database of their own.
