@@ -541,7 +541,7 @@ purpose, and fails itself if any check passes there.
    ============ ===================================================== ==========================================
    Check        Bad input                                             Seen
    ============ ===================================================== ==========================================
-   check-scan   the first scan flop in the netlist file with its      chain 14: 933 of 933 bits wrong
+   check-scan   the first scan flop in the netlist file with its      chain 14: 947 of 947 bits wrong
                 scan enable on ``mac_tvalid``, which is 0 in shift
    check-xprop  the synthesized netlist with the cfg reset            ``axil_wready``, ``axil_bvalid`` and
                 synchronizer's first flop fed from a constant 1       ``axil_rvalid`` unknown from the release
