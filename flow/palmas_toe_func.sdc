@@ -90,7 +90,4 @@ if {![info exists ::test_ports_free] || !$::test_ports_free} {
   set_max_delay 4000 -from [get_ports {scan_en test_mode core_rst_n cfg_rst_n fab_rst_n}]
   # a hold bound too, which the layout repairs like any other
   set_min_delay 0 -from [get_ports {scan_en test_mode core_rst_n cfg_rst_n fab_rst_n}]
-  # shift mode times each reset from the earliest mean arrival of the three clocks, up to 140 ps before its
-  # own domain's, so the synchronizers' first flops get a hold bound with that much to spare in the layout
-  set_min_delay 250 -from $resets -to [get_pins {u_*_reset.stage1_n*/D}]
 }

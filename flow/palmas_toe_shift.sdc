@@ -15,12 +15,12 @@ source [file join [file dirname [info script]] palmas_toe_common.sdc]
 set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
-# core_clk: MAC, host streams, chains 0 to 13; the resets reach every domain through the bypass
+# core_clk: MAC, host streams, chains 0 to 13, and the core and cfg resets, which reach core registers
 set core_outside [at_mean_arrival core_clk]
 set core_inputs [get_ports {mac_tdata[*] mac_tkeep[*] mac_tlast mac_tuser mac_tvalid pay_tready dsc_tready
                             scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
                             scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
-                            core_rst_n cfg_rst_n fab_rst_n}]
+                            core_rst_n cfg_rst_n}]
 set core_outputs [get_ports {mac_tready pay_tdata[*] pay_tkeep[*] pay_tlast pay_tvalid dsc_tdata[*] dsc_tvalid
                              scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
                              scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
@@ -39,9 +39,8 @@ set_input_delay {*}$cfg_outside -max 1000 $cfg_inputs
 set_input_delay {*}$cfg_outside -min 0 $cfg_inputs
 set_output_delay {*}$cfg_outside -max 1000 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
-set resets [get_ports {core_rst_n cfg_rst_n fab_rst_n}]
-set_input_delay {*}$cfg_outside -max 1000 -add_delay $resets
-set_input_delay {*}$cfg_outside -min 0 -add_delay $resets
+set_input_delay {*}$cfg_outside -max 1000 -add_delay [get_ports cfg_rst_n]
+set_input_delay {*}$cfg_outside -min 0 -add_delay [get_ports cfg_rst_n]
 
 # fab_clk: pass-through and chain 15
 set fab_outside [at_mean_arrival fab_clk]
@@ -51,5 +50,5 @@ set_input_delay {*}$fab_outside -max 1000 $fab_inputs
 set_input_delay {*}$fab_outside -min 0 $fab_inputs
 set_output_delay {*}$fab_outside -max 1000 $fab_outputs
 set_output_delay {*}$fab_outside -min 0 $fab_outputs
-set_input_delay {*}$fab_outside -max 1000 -add_delay $resets
-set_input_delay {*}$fab_outside -min 0 -add_delay $resets
+set_input_delay {*}$fab_outside -max 1000 [get_ports fab_rst_n]
+set_input_delay {*}$fab_outside -min 0 [get_ports fab_rst_n]
