@@ -24,6 +24,7 @@ SRAMs' typical-only Liberty are estimates.
    r13   9dd3208 routed            +30.6     0          +8.4    0        0     113,533  17,106
    r15   9dd3208 routed            +16.2     0          +8.4    0        0     115,550  17,209
    r17   9dd3208 routed            +13.3     0          +7.5    0        0     107,995  16,723
+   r19   9dd3208 routed            +17.6     0          +8.5    0        0     108,950  16,691
    ===== ======= ================= ========= ========== ======= ======== ===== ======== ==========
 
 From r05 on, WNS, TNS and hold are the flow's own figures on its last
@@ -56,8 +57,9 @@ VSS). The records:
   stopped, and the reset bypass that r14's crossing check found
 - ``r17_scan_leaves.rst``: the chains stitched again by clock leaf, and the
   hold bound on the reset synchronizers' first flops
-- ``r18_signoff.rst``: the whole sign-off of r17, with ``r18_signoff.txt``
-  and ``routed_r17.png``
+- ``r20_signoff.rst``: the reset hold bound of r17 undone by r18, shift
+  mode's reset timing, and the whole sign-off of r19, with
+  ``r20_signoff.txt`` and ``routed_r19.png``
 
-r11, r14, r16 and r18 are sign-off runs on the databases of r09, r13, r15 and
-r17, and make no database of their own.
+r11, r14, r16, r18 and r20 are sign-off runs on the databases of r09, r13,
+r15, r17 and r19, and make no database of their own.

@@ -24,7 +24,9 @@ A first try timed every reset against all three clocks in the layout, as shift
 mode does. That moved timing-driven placement so far that a path in the header
 extractor, a carry chain of about 30 gates, missed by 103 ps after placement
 repair, and neither a higher repair effort nor a higher price on period closed
-it. It was taken back for the bound on the three paths alone.
+it. It was taken back for the bound on the three paths alone. That bound was
+taken back too (``r20_signoff.rst``): its hold buffers broke the functional
+bound on the reset port.
 
 .. table:: Before and after (slow corner, 0.8695 ns, flow figures)
 
