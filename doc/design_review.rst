@@ -139,7 +139,8 @@ Results
    DR-15 ``reset_core`` passes with resets 10, 35, 60 and 85 hundredths of a
          period after an edge. The bench checks each reset window in rising
          edges, and a synchronizer one flop longer fails ``reset_core``,
-         ``reset_cfg`` and ``reset_fab``. See run r16 for sign-off.
+         ``reset_cfg`` and ``reset_fab``. Run r20: sign-off's slack, crossing and
+         gate-level checks pass with the synchronizers without clear.
    DR-16 ``reasm_limits`` passes: last is set only on the range that ends at
          the total, and the local index separates the two datagrams
    DR-17 ``mixed`` passes: every gapped frame is delivered stripped and
