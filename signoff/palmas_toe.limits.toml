@@ -1,7 +1,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 cells as placed; this is a ceiling at twice that
+# first estimated at about 50,000 cells as placed; the first synthesis counted 92,065 with four
+# reassembly contexts, and the size check holds synthesis to 1.5 times this
 cells = 100000
 
 [timing]
@@ -106,3 +107,8 @@ max = 4.0
 [[goal]]
 figure = "bench_descriptor_latency"
 max = 12
+
+# outline fixed at RTL freeze: 50% starting utilization, 1.2 wide to 1 high (die 273.942 x 228.420 um)
+[[goal]]
+figure = "die_area_um2"
+max = 62574
