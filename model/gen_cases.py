@@ -1808,6 +1808,33 @@ def run_reset_cfg():
         case.read(pm.REG_RESULT + 24)
     read_flow(case, entry)
 
+    case.mark("cfg reset in a REMOVE of a free way and in a CREDIT of zero")
+    # The cfg reset clears CMD and DATA while the core may still run the command from its
+    # copy. A REMOVE of a free way and a CREDIT of zero change nothing whether they ran or
+    # were dropped, so the entry at bucket 0 way 0, which the cleared CMD names, must stay.
+    guard = Flow("10.9.0.1", 3, 60001, 6001, rcv_next=0x600D0001, credit=0x1234, queue=12,
+                 tag=0xC01, local=LOCAL_ADDRESSES[3])
+    install(case, guard, way=0, bucket=0)
+    free_bucket, free_way = 0xA5, 3
+    assert not model.table[free_bucket][free_way].valid
+    assert entry.entry(model).context != guard.entry(model).context
+    for delay in range(20):
+        case.write(pm.REG_CMD, free_bucket << 8 | free_way << 4 | pm.OP_REMOVE,
+                   note="REMOVE of a free way, cut %d cycles after the write was taken" % delay)
+        case.wait(delay)
+        case.reset(DOMAIN_CFG, cycles=3)
+        case.read(pm.REG_CMD_RESULT)
+    read_flow(case, guard)
+    for delay in range(20):
+        case.write(pm.REG_DATA, 0)
+        case.write(pm.REG_CMD, entry.bucket << 8 | entry.way << 4 | pm.OP_CREDIT,
+                   note="CREDIT of zero, cut %d cycles after the write was taken" % delay)
+        case.wait(delay)
+        case.reset(DOMAIN_CFG, cycles=3)
+        case.read(pm.REG_CMD_RESULT)
+    read_flow(case, guard)
+    read_flow(case, entry)
+
     case.mark("cfg reset in mid-read")
     case.drain()
     case.read(pm.REG_COUNTERS, note="core-bound read, cut by the reset")
