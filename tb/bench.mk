@@ -53,3 +53,21 @@ bench-sim:
 	$(call simulate,$(BENCH_DIR)/simulator/files.f,$(BENCH_TOP),$(BENCH_SEED),+test=$(TEST) +seed=$(BENCH_SEED) $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD_NS)) \
 	  2>&1 | tee $(BENCH_DIR)/simulator/$(TEST).log; \
 	test $${PIPESTATUS[0]} -eq 0 && test "$$(tail -n 1 $(BENCH_DIR)/simulator/$(TEST).log)" = "BENCH PASS"
+
+# proofs for mutants that no input can show
+MUTANT_PROOFS := $(sort $(wildcard tb/formal/*.sby))
+
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	@mkdir -p $(BUILD)/formal
+	@failed=0; \
+	for proof in $(MUTANT_PROOFS); do \
+	  name=$$(basename $$proof .sby); \
+	  if sby -f -d $(BUILD)/formal/$$name $$proof > $(BUILD)/formal/$$name.log 2>&1; then \
+	    echo "$$name: pass"; \
+	  else \
+	    echo "$$name: FAIL"; failed=$$((failed+1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0
