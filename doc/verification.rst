@@ -423,7 +423,7 @@ Mutants
 -------
 
 The sign-off command draws 30 mutants over all modules and 20 more in control
-logic, and the runs must catch 26 and 14 of them. They catch 26 of the 30 and 19
+logic, and the runs must catch 26 and 14 of them. They catch 27 of the 30 and 19
 of the 20. Each earlier survivor that an input could show got a case of its
 own: the compare of every field in every way (mixed), IPv4 headers cut past
 byte 61 (errors), a bad fragment whose bytes leave its context while the next
@@ -434,10 +434,21 @@ contexts half full across a core reset (reset_core), a datagram's l4 checksum
 count meeting a frame's (fragments), the clear of CMD_RESULT by a CMD write
 (reset_core), the reassembly counters read at odd and even counts (fragments
 and reasm_limits), the hold on a context's completion in every context at
-every place of the queue of fragments in their checks, and a wrong carry in
+every place of the queue of fragments in their checks, a wrong carry in
 the timeout's tick count, with timeouts of 8 and 37 units and a context open at
-every tick up to tick 560 (reasm_limits). The five that remain cannot be shown
-by any input, or only through an order that the interface leaves free.
+every tick up to tick 560 (reasm_limits), and the core's copy of a command
+taken from the cfg registers in every cycle (reset_cfg). That copy follows CMD
+and DATA when a cfg reset clears them, so reset_cfg cuts a REMOVE of a free way
+and a CREDIT of zero with cfg resets 0 to 19 cycles after the write was taken.
+Either command leaves the table as it was, whether the core ran it or dropped
+it, so the entry at bucket 0 way 0, which the cleared CMD names, is read back
+unchanged. The copy that reloads is caught at 7 and 8 cycles.
+
+The four that remain cannot be shown by any input, or only through an order
+that the interface leaves free. The second of them rests on a formal proof in
+``tb/formal``, which ``make mutant-proofs`` runs. The proof was seen to fail at
+its first step on a copy of ``reasm_commit`` whose apply flag had lost its
+reset.
 
 A mutant run needs every run to pass without a mutant, and every run passes on
 the RTL. Coverage is measured on the same runs.
@@ -447,27 +458,35 @@ the RTL. Coverage is measured on the same runs.
    ================================ ==================================================
    Mutant                           Why no run catches it
    ================================ ==================================================
-   reasm_write, byte 1 of the word  The data of a fragment starts 2 or 6 bytes into
-   cut by the beat boundary taken   its 8-byte word, because the Ethernet header is 14
-   from the previous beat always    or 18 bytes and the IPv4 header a multiple of 4,
-                                    so bytes 0 and 1 of that word always come from the
-                                    previous beat.
-   reasm, counter events register   A pulse computed in the first cycle of a core
-   without its reset                reset reaches the counters in the second, and the
-                                    reset synchronizer holds the core in reset for at
-                                    least two cycles, so the counters are still in
-                                    reset when it arrives.
-   ctx_engine_fifo, third store     Reassembly hands over one datagram at a time and
-   entry of the datagram queue      waits for its answer, so the datagram queue never
-   loaded when it is not written    holds a second entry and its store never loads.
-   flow_cmd, command copy clock     The copy then loads in every cycle, but the cfg
-   gate open (test enable           side holds the command still until its answer.
-   inverted)                        Only a cfg reset changes it in mid-command, and
-                                    whether the core had taken the command by then is
-                                    an order that the interface leaves free.
-   ctx_engine, command context      It changes the context word of a READ only when a
-   word reloaded after its step     packet of the entry updates it during the READ, an
-   (control)                        order that the interface leaves free.
+   reasm_write, line 108: byte 1    The header extractor gives ``l4_offset`` only the
+   of the word cut by the beat      values 14, 18 and 34 + 4k, so the low three bits
+   boundary always taken from the   of the shift (``part``) are 2 or 6 for every
+   previous beat                    absorbed fragment. Byte 1 of that word comes from
+                                    the previous beat with or without the mutant.
+   reasm, line 454: counter events  A core reset acts at two edges or more. The
+   register without its reset       register takes a pulse from before the reset at
+                                    the first edge, and the counters are still in
+                                    reset at the second. From the first edge on, the
+                                    sources of every event are zero for any inputs and
+                                    any earlier state, which the proof
+                                    ``reasm_events_after_reset`` shows by induction.
+                                    Only a pulse shorter than three cycles, which the
+                                    interface allows to be missed, can act at a
+                                    single edge.
+   ctx_engine_fifo, line 64: store  Reassembly sends a datagram's facts only after the
+   2 of the datagram queue loaded   answer to the previous one, and that answer is
+   when the queue is not written    registered from the pop of its entry. The queue is
+                                    empty at every push, so ``store_write`` is never
+                                    set, the write pointer stays 0, and store 2 loads
+                                    only in reset with or without the mutant.
+   ctx_engine, line 664: command    The word of a READ is then reloaded from the
+   context word reloaded after its  pending write in the one to three cycles between
+   step (control)                   its read and the result's capture by the register
+                                    slave. It changes only when a packet of the same
+                                    entry is written in those cycles. That packet was
+                                    accepted before the write response, so the
+                                    interface leaves its order against the READ free,
+                                    and either word is a correct result.
    ================================ ==================================================
 
 Own sign-off scripts
