@@ -47,8 +47,9 @@ proc ungated_root {net} {
 proc center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-# each SRAM takes a buffer of its own on the net that feeds the nearest register leaf, so that it is clocked
-# with the registers around its pins
+# each SRAM takes a buffer of its own on the net three tree stages above the nearest register leaf, so that
+# it is clocked about two stages ahead of the registers around its pins. Its inputs need 50 ps of hold and
+# had over 150 ps of setup slack at SS, and its read data starts the key compare
 set leaves {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -87,7 +88,16 @@ foreach pin $macro_pins {
       set best_distance $distance
     }
   }
-  $pin connect [[$best findITerm A] getNet]
+  set feed [[$best findITerm A] getNet]
+  for {set level 0} {$level < 2} {incr level} {
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set feed [[[$iterm getInst] findITerm A] getNet]
+        break
+      }
+    }
+  }
+  $pin connect $feed
   set side [expr {[$inst getOrient] eq "MY" ? 1.0 : -1.0}]
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins [$inst getName]/clk] \
     -location [list [expr {$pin_x / double($dbu) + $side * 1.5}] [expr {$pin_y / double($dbu)}]] \
@@ -109,15 +119,17 @@ proc arrival {pin clock scene} {
 }
 
 # cfg_clk registers exchange single-cycle paths with core_clk ones, so delay cells at the cfg_clk root bring
-# its mean arrival up to core_clk's
+# its mean arrival up to core_clk's. The smaller cfg_clk tree is early by more at FF than at SS, and hold is
+# met at FF, so the balance is made there
 set step 0
-while {[set gap [expr {[mean_clock_arrival core_clk SS] - [mean_clock_arrival cfg_clk SS]}]] > 8.0} {
+while {[set gap [expr {[mean_clock_arrival core_clk FF] - [mean_clock_arrival cfg_clk FF]}]] > 4.0} {
   set root [get_nets -of_objects [get_ports cfg_clk]]
   insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $root -buffer_name cfg_clk_delay_$step -net_name cfg_clk_delay_$step
   estimate_parasitics -placement
   incr step
 }
-puts "cts: $step delay cells at the cfg_clk root, [format %.1f $gap] ps left"
+puts "cts: $step delay cells at the cfg_clk root, [format %.1f $gap] ps left at FF,\
+  [format %.1f [expr {[mean_clock_arrival core_clk SS] - [mean_clock_arrival cfg_clk SS]}]] ps at SS"
 
 set report [open $build_dir/reports/cts_arrivals.txt w]
 foreach scene {SS FF} {
@@ -139,9 +151,8 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# setup and hold at both corners; hold gets its margin at global route, where the clock nets' routes move the skew
+# setup only: hold is repaired at global route, on the clock nets' routes
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 0
 detailed_placement
 check_placement -verbose
 

@@ -34,6 +34,9 @@ foreach corner $flow_corners {
   read_liberty {*}$scene $lib_dir/fakeram_256x128.lib
 }
 
+# options of the hold repair that only some tools have, set by the hooks
+set hold_repair_options {}
+
 # stages that start from a built clock tree
 set tree_stages {cts global_route detail_route final}
 
