@@ -26,7 +26,8 @@ define run_stage
 endef
 
 .PHONY: synth floorplan pdn place-global scan place cts global-route detail-route eco gds signoff flow-check \
-        port-registers ci-flow ci-equivalence ci-early ci-floorplan ir image image-routed
+        port-registers ci-flow ci-equivalence ci-early ci-floorplan ir image image-routed \
+        hold-classes scan-ends extraction-compare
 
 synth: $(FLOW_BUILD)/synth/palmas_toe.v
 $(FLOW_BUILD)/synth/palmas_toe.v: $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT)
@@ -138,6 +139,21 @@ image: $(call STAGE_DB,place)
 port-registers: export CHECK_STAGE := final
 port-registers: $(call STAGE_DB,final)
 	$(call run_stage,port_registers)
+
+# hold buffers by the class of the pins they delay, with cells, area and leakage of the block
+hold-classes: $(call STAGE_DB,final)
+	$(call run_stage,hold_classes)
+	@cat $(FLOW_BUILD)/reports/hold_classes.txt
+
+# distance from each scan pin to the flop at that end of its chain
+scan-ends: $(call STAGE_DB,final)
+	$(call run_stage,scan_ends)
+
+# the flow's extraction against the sign-off's, endpoint by endpoint, from a sign-off run's parasitics
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/full/parasitics
+extraction-compare: export SIGNOFF_PARASITICS := $(abspath $(SIGNOFF_PARASITICS))
+extraction-compare: $(call STAGE_DB,final)
+	$(call run_stage,extraction_compare)
 
 image-routed: $(call STAGE_DB,final)
 	QT_QPA_PLATFORM=offscreen IMAGE_ROUTED=1 IMAGE_DEF=$(FLOW_BUILD)/final/palmas_toe.def IMAGE_PNG=$(FLOW_BUILD)/final/palmas_toe.png \
