@@ -7,8 +7,8 @@ include tools/gate_sim.mk
 CHECKS_BUILD ?= $(BUILD)/checks
 SCAN_NETLIST ?= $(BUILD)/flow/final/palmas_toe.v
 XPROP_RUNS ?= synth=$(BUILD)/flow/synth/palmas_toe.v scan=$(SCAN_NETLIST)
-VT_DESIGN ?= $(BUILD)/flow/place/palmas_toe.def
-PLACED_DEF ?= $(BUILD)/flow/place/palmas_toe.def
+VT_DESIGN ?= $(BUILD)/flow/final/palmas_toe.def
+PLACED_DEF ?= $(BUILD)/flow/final/palmas_toe.def
 CHECK_TARGETS := check-scan check-xprop check-vt check-placed
 
 .PHONY: checks checks-faults $(CHECK_TARGETS)
