@@ -1,3 +1,4 @@
+set flow_corners {SS FF}
 source [file join [file dirname [info script]] settings.tcl]
 read_stage final
 set block [ord::get_db_block]
@@ -73,5 +74,18 @@ for {set index 0} {[set scan_in [$block findBTerm "scan_in\[$index\]"]] ne "NULL
     [lindex [pin_place $scan_in] 0] [lindex [pin_place $scan_out] 0]]
 }
 puts $report "longest end: [format %.1f $longest] um, pin to flop, Manhattan"
+
+# what those wires cost in shift mode: the scan ports' worst setup at SS and hold at FF
+read_sdc $flow_dir/palmas_toe_shift.sdc
+set_propagated_clock [all_clocks]
+foreach corner $flow_corners {
+  read_spef -corner $corner $build_dir/final/palmas_toe.spef
+}
+foreach {label delay corner} {setup max SS hold min FF} {
+  set from [lindex [find_timing_paths -from [get_ports scan_in*] -path_delay $delay -corner $corner] 0]
+  set to [lindex [find_timing_paths -to [get_ports scan_out*] -path_delay $delay -corner $corner] 0]
+  puts $report [format "shift %s at %s: from scan_in %.1f ps, to scan_out %.1f ps (period 5,000 ps)" $label $corner \
+    [expr {[$from slack] * 1e12}] [expr {[$to slack] * 1e12}]]
+}
 close $report
 puts [read [open $build_dir/reports/scan_ends.txt]]
