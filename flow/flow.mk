@@ -88,32 +88,39 @@ $(FLOW_BUILD)/final/palmas_toe.gds: $(call STAGE_DB,final)
 	  -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/final/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_BUILD)/logs/gds.log > /dev/null
 
-# hand-off views of the routed block: the abstract, a timing view for each corner and the constraints of each mode,
-# beside copies of the GDS, the routed netlist and the parasitics
+# hand-off views of a routed revision: the abstract, a timing view for each corner and the constraints of each
+# mode, beside copies of the GDS, the routed netlist and the parasitics
 VIEWS_BUILD ?= $(BUILD)/views
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
 
-# $(call views_session,SETTING,LOG)
-views_session = FLOW_BUILD=$(CURDIR)/$(FLOW_BUILD) VIEWS_OUT=$(abspath $(VIEWS_BUILD)) $(1) \
-                $(call layout,flow/views.tcl) 2>&1 | tee $(VIEWS_BUILD)/logs/$(2).log > /dev/null
+# $(call views_session,LAYOUT_BUILD,OUT,PERIOD,SETTING,LOG)
+views_session = FLOW_BUILD=$(abspath $(1)) VIEWS_OUT=$(abspath $(2)) CORE_PERIOD=$(3) $(4) \
+                $(call layout,flow/views.tcl) 2>&1 | tee $(2)/logs/$(5).log > /dev/null
 
-.PHONY: views
-views: $(FLOW_BUILD)/final/palmas_toe.gds
-	@mkdir -p $(VIEWS_BUILD)/logs
-	@rm -f $(VIEWS_BUILD)/palmas_toe* $(VIEWS_BUILD)/logs/*
+# $(call write_views,LAYOUT_BUILD,OUT,PERIOD): LAYOUT_BUILD/final holds the routed database, netlist, SPEF and GDS
+define write_views
+	@mkdir -p $(2)/logs
+	@rm -f $(2)/palmas_toe* $(2)/logs/*
 	@set -o pipefail; for mode in $(VIEWS_MODES); do \
-	  $(call views_session,VIEWS_MODE=$$mode,$$mode) && test -s $(VIEWS_BUILD)/palmas_toe_$$mode.sdc || exit 1; \
+	  $(call views_session,$(1),$(2),$(3),VIEWS_MODE=$$mode,$$mode) && test -s $(2)/palmas_toe_$$mode.sdc || exit 1; \
 	done
-	@test -s $(VIEWS_BUILD)/palmas_toe.lef
+	@test -s $(2)/palmas_toe.lef
 	@set -o pipefail; for corner in $(VIEWS_CORNERS); do \
 	  TIMEFORMAT="$$corner: %R s"; \
-	  { time $(call views_session,VIEWS_CORNER=$$corner,$$corner); } 2>> $(VIEWS_BUILD)/logs/times.txt || exit 1; \
-	  test -s $(VIEWS_BUILD)/palmas_toe_$$corner.lib || exit 1; \
+	  { time $(call views_session,$(1),$(2),$(3),VIEWS_CORNER=$$corner,$$corner); } 2>> $(2)/logs/times.txt || exit 1; \
+	  test -s $(2)/palmas_toe_$$corner.lib || exit 1; \
 	done
-	@cat $(VIEWS_BUILD)/logs/times.txt
-	@if grep -E '$(LAYOUT_UNMATCHED)' $(VIEWS_BUILD)/logs/*.log; then echo "views: a constraint matches nothing"; exit 1; fi
-	cp $(FLOW_BUILD)/final/palmas_toe.gds $(FLOW_BUILD)/final/palmas_toe.v $(FLOW_BUILD)/final/palmas_toe.spef $(VIEWS_BUILD)/
+	@cat $(2)/logs/times.txt
+	@if grep -E '$(LAYOUT_UNMATCHED)' $(2)/logs/*.log; then echo "views: a constraint matches nothing"; exit 1; fi
+	cp $(1)/final/palmas_toe.gds $(1)/final/palmas_toe.v $(1)/final/palmas_toe.spef $(2)/
+endef
+
+.PHONY: views views-base
+views: views-base
+
+views-base: $(FLOW_BUILD)/final/palmas_toe.gds
+	$(call write_views,$(FLOW_BUILD),$(VIEWS_BUILD)/base,$(CORE_PERIOD))
 
 # the whole sign-off, both modes and every corner, on the routed design, then the project's own checks
 signoff: gds
