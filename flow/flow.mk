@@ -27,7 +27,7 @@ endef
 
 .PHONY: synth floorplan pdn place-global scan place cts global-route detail-route eco gds signoff flow-check \
         port-registers ci-flow ci-equivalence ci-early ci-floorplan ir image image-routed \
-        hold-classes scan-ends extraction-compare
+        hold-classes scan-ends extraction-compare port-registers-fault
 
 synth: $(FLOW_BUILD)/synth/palmas_toe.v
 $(FLOW_BUILD)/synth/palmas_toe.v: $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT)
@@ -122,11 +122,24 @@ views: views-base
 views-base: $(FLOW_BUILD)/final/palmas_toe.gds
 	$(call write_views,$(FLOW_BUILD),$(VIEWS_BUILD)/base,$(CORE_PERIOD))
 
-# the whole sign-off, both modes and every corner, on the routed design, then the project's own checks
-signoff: gds
+# the whole sign-off of each revision, both modes and every corner, with its figures recorded, and the project's
+# own checks on it; RELEASE=1 applies the release bars as well
+SIGNOFF_FLAGS := --record $(if $(RELEASE),--release)
+SIGNOFF_REVISIONS ?= signoff-base
+
+signoff:
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff/full || status=1; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  $(MAKE) --no-print-directory $$revision || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: signoff-base
+signoff-base: gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory port-registers || status=1; \
 	exit $$status
 
 # the bump points of the sign-off configuration follow the grid
@@ -161,6 +174,18 @@ SIGNOFF_PARASITICS ?= $(BUILD)/signoff/full/parasitics
 extraction-compare: export SIGNOFF_PARASITICS := $(abspath $(SIGNOFF_PARASITICS))
 extraction-compare: $(call STAGE_DB,final)
 	$(call run_stage,extraction_compare)
+
+# the same check on a copy with a late port register in each clock, which it must fail
+port-registers-fault: $(call STAGE_DB,final)
+	@mkdir -p $(FLOW_BUILD)/port_fault
+	set -o pipefail; FLOW_BUILD=$(CURDIR)/$(FLOW_BUILD) FAULT_BUILD=$(CURDIR)/$(FLOW_BUILD)/port_fault \
+	  $(call layout,flow/port_registers_fault.tcl) 2>&1 | tee $(FLOW_BUILD)/logs/port_registers_fault.log > /dev/null
+	@if FLOW_BUILD=$(CURDIR)/$(FLOW_BUILD)/port_fault CHECK_STAGE=final $(call layout,flow/port_registers.tcl) \
+	     > $(FLOW_BUILD)/logs/port_registers_on_fault.log 2>&1; then \
+	  echo "port-registers: passed its bad input"; exit 1; \
+	fi
+	@grep -h "beyond" $(FLOW_BUILD)/port_fault/reports/final_port_registers.txt
+	@echo "port-registers: failed on its bad input, as it must"
 
 image-routed: $(call STAGE_DB,final)
 	QT_QPA_PLATFORM=offscreen IMAGE_ROUTED=1 IMAGE_DEF=$(FLOW_BUILD)/final/palmas_toe.def IMAGE_PNG=$(FLOW_BUILD)/final/palmas_toe.png \

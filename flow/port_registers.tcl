@@ -33,11 +33,11 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
   }
 }
 
-# the allowance of the sign-off clocks check on ASAP7: 5% of the period or 30 ps
-set allowance 30.0
+# the allowance of the sign-off clocks check on ASAP7: 5% of the clock's period, and never under 30 ps
 set report [open $build_dir/reports/${stage}_port_registers.txt w]
 set outside 0
 foreach clock {core_clk cfg_clk fab_clk} {
+  set allowance [expr {max(30.0, 0.05 * [get_property [get_clocks $clock] period])}]
   foreach scene {SS FF} {
     set mean [mean_clock_arrival $clock $scene]
     set count 0
@@ -64,9 +64,16 @@ foreach clock {core_clk cfg_clk fab_clk} {
         puts $report "$clock $scene [format %+6.1f $gap] ps $name"
       }
     }
-    puts $report "$clock $scene: $count port registers, mean [format %.1f $mean] ps, worst [format %+.1f $worst] ps at $worst_pin"
+    puts $report "$clock $scene: $count port registers, mean [format %.1f $mean] ps, worst [format %+.1f $worst] ps at $worst_pin,\
+      allowance [format %.1f $allowance] ps"
+    if {!$count} {
+      error "port registers: none found on $clock"
+    }
   }
 }
-puts $report "port registers beyond $allowance ps of their clock's mean: $outside"
+puts $report "port registers beyond their allowance: $outside"
 close $report
-puts "port registers beyond $allowance ps of their clock's mean: $outside"
+puts "port registers beyond their allowance: $outside"
+if {$outside} {
+  error "port registers: $outside beyond their allowance"
+}
