@@ -143,6 +143,12 @@ image-routed: $(call STAGE_DB,final)
 	QT_QPA_PLATFORM=offscreen IMAGE_ROUTED=1 IMAGE_DEF=$(FLOW_BUILD)/final/palmas_toe.def IMAGE_PNG=$(FLOW_BUILD)/final/palmas_toe.png \
 	  openroad -exit flow/image.tcl > $(FLOW_BUILD)/logs/image_routed.log 2>&1
 
+# the routed block by unit, with the macros and pin sides named; the script needs KLayout's Python module
+.PHONY: image-units
+image-units: $(call STAGE_DB,final)
+	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py $(FLOW_BUILD)/final/palmas_toe.def \
+	  $(FLOW_BUILD)/final/palmas_toe_units.png --lef $(CELL_LEFS)
+
 # CI: the flow through global placement and scan, held to its checks
 ci-flow: export CHECK_STAGE := scan
 ci-flow: $(call STAGE_DB,scan)
