@@ -411,7 +411,8 @@ def main():
     view_box = db.DBox(die.left - 4 * TEXT_UM - tick, bottom, die.right + 4 * TEXT_UM + tick,
                        die.top + tick + 1.0 + 3 * 1.4 * TEXT_UM)
     picture.save(args.png, view_box)
-    print("picture: %s, %d cells in %d units, %d macros" % (args.png, len(kind), len(area), len(macros)))
+    print("picture: %s, %d cells in %d units, %d clock tree cells, %d hold buffers, %d macros" % (
+        args.png, sum(1 for value in kind.values() if value == "unit"), len(area), clock_count, hold_count, len(macros)))
 
 
 if __name__ == "__main__":
