@@ -133,7 +133,7 @@ def describe(mode, check, corner, paths, figure):
         arrival.insert(0, "edge %s" % ps(worst["edge"]))
     if worst["input_delay"] is not None:
         arrival.append("input delay %s" % ps(worst["input_delay"]))
-    arrival.append("data %s in %d stages" % (ps(worst["data"]), worst["stages"]))
+    arrival.append("data %s in %d stage%s" % (ps(worst["data"]), worst["stages"], "" if worst["stages"] == 1 else "s"))
     lines.append("  arrival %s = %s" % (ps(worst["arrival"]), " + ".join(arrival)))
 
     name, time = worst["capture_edge"]
@@ -170,7 +170,7 @@ def main():
     try:
         report = json.loads((args.folder / "report.json").read_text())
         figures = report["figures"]
-        lines.append("%s: %s" % (report["name"], report["verdict"]))
+        lines.append("%s, %s: SIGNOFF %s" % (report["name"], args.folder.name, report["verdict"]))
     except (OSError, ValueError, KeyError, TypeError) as error:
         failures.append("report.json can't be read: %s" % error)
 
