@@ -25,6 +25,7 @@ SRAMs' typical-only Liberty are estimates.
    r15   9dd3208 routed            +16.2     0          +8.4    0        0     115,550  17,209
    r17   9dd3208 routed            +13.3     0          +7.5    0        0     107,995  16,723
    r19   9dd3208 routed            +17.6     0          +8.5    0        0     108,950  16,691
+   r21   9dd3208 routed            +20.3     0          +5.1    0        0     104,302  16,352
    ===== ======= ================= ========= ========== ======= ======== ===== ======== ==========
 
 From r05 on, WNS, TNS and hold are the flow's own figures on its last
@@ -60,6 +61,9 @@ VSS). The records:
 - ``r20_signoff.rst``: the reset hold bound of r17 undone by r18, shift
   mode's reset timing, and the whole sign-off of r19, with
   ``r20_signoff.txt`` and ``routed_r19.png``
+- ``r21_hold_buffers.rst``: hold buffers by class and their causes, the
+  hold margin measured against sign-off's extraction, and the scan chain
+  ends, with ``routed_r21.png`` and the picture by unit ``layout_r21.png``
 
 r11, r14, r16, r18 and r20 are sign-off runs on the databases of r09, r13,
 r15, r17 and r19, and make no database of their own.
