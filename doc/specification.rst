@@ -53,6 +53,17 @@ Paths between core_clk and cfg_clk are timed as synchronous single-cycle paths
 of the faster clock. No path crosses between fab_clk and the other clocks in
 ``func``, so the pass-through stage needs no synchronizer.
 
+The core_clk tree serves the registers and the SRAMs' clock pins. Each SRAM
+hangs, behind a buffer of its own, on the tree net three stages above the
+register leaf nearest its pins, so it is clocked about two buffer stages (5 to
+32 ps at SS in r21) ahead of those registers. Its inputs need 50 ps of hold
+and have over 200 ps of setup slack at SS in r21, and its read data starts the key
+compare, so the early clock takes hold buffers off the inputs and gives time
+to the compare. The cfg_clk tree is balanced to core_clk's mean register
+arrival at FF, where hold binds. Hold is repaired on global routes and after
+routing only, to 5 ps past met, which is the most that sign-off's extraction
+read below the flow's at endpoints near a hold miss (r19, 4.7 ps).
+
 Each domain has its own active-low reset, sampled by a two-flop synchronizer
 (``palmas_reset_sync``) clocked by its domain. Its assertion and its release
 both reach the domain on a clock edge, so every register takes the reset
