@@ -71,3 +71,63 @@ the specification counts for each macro, so they are estimates, as are the
 paths through the SRAMs. The DRC deck ran on 129 of the die's 644 windows,
 which is how the sign-off command samples a die of this size. ``--record``
 wrote ``runs/signoff.csv`` from this run.
+
+Worst paths
+-----------
+
+r20's own output folder was not kept. The worst paths below come from a later
+run of sign-off's slack, clocks and parasitics checks (``--only``) on r19's
+database, rebuilt from the same commit with the same DEF checksum. Its setup
+and hold figures equal r20's. ``scripts/worst_paths.py`` wrote the block.
+
+::
+
+   palmas_toe, base_timing: SIGNOFF PARTIAL
+
+   func, setup at SS: slack 22.9 ps (MET), group core_clk
+     from u_hdr_extract.next_index[0]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by core_clk)
+     to   u_hdr_extract.hdr_fields[93]$_DFF_P_ (rising edge-triggered flip-flop clocked by core_clk)
+     arrival 1141.4 = launch clock 365.2 + data 776.2 in 26 stages
+     required 1164.4 = edge core_clk 869.5 + capture clock 316.1 + uncertainty -25.0 + CRPR 21.4 + setup -17.6
+     largest steps (ps):
+        52.1  _112317_/Y (OR2x2_ASAP7_75t_R)
+        48.5  u_hdr_extract.next_index[0]$_DFFE_PP_/QN (SDFHx4_ASAP7_75t_SL)
+        42.3  rebuffer23003/Y (BUFx3_ASAP7_75t_SL)
+        38.0  _112342_/Y (AO32x1_ASAP7_75t_L)
+     worst by group (ps): core_clk 22.9, fab_clk 117.8, cfg_clk 162.6, path delay 202.1
+     report.json: 22.9 ps
+
+   func, hold at FF: slack 8.4 ps (MET), group core_clk
+     from u_flow_cmd.hash_key[319]$_DFF_P_ (rising edge-triggered flip-flop clocked by core_clk)
+     to   u_flow_cmd.hash_key[315]$_DFF_P_ (rising edge-triggered flip-flop clocked by core_clk)
+     arrival 216.6 = launch clock 192.4 + data 24.2 in 1 stage
+     required 208.2 = edge core_clk 0.0 + capture clock 220.9 + uncertainty 8.0 + CRPR -28.6 + hold 7.9
+     largest steps (ps):
+        24.1  u_flow_cmd.hash_key[319]$_DFF_P_/QN (SDFHx4_ASAP7_75t_SL)
+         0.2  u_flow_cmd.hash_key[315]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+     worst by group (ps): core_clk 8.4, cfg_clk 9.6, fab_clk 12.0
+     report.json: 8.4 ps
+
+   shift, setup at SS: slack 2513.7 ps (MET), group core_clk
+     from core_rst_n (input port clocked by core_clk)
+     to   mac_tready (output port clocked by core_clk)
+     arrival 1828.3 = launch clock 367.0 + input delay 1000.0 + data 461.3 in 10 stages
+     required 4342.0 = edge core_clk 5000.0 + capture clock 367.0 + uncertainty -25.0 + output delay -1000.0
+     largest steps (ps):
+        75.9  rebuffer9502/Y (INVx1_ASAP7_75t_R)
+        75.7  rebuffer12247/Y (INVx2_ASAP7_75t_R)
+        69.0  input16353/Y (BUFx2_ASAP7_75t_R)
+        63.0  rebuffer9453/Y (BUFx6f_ASAP7_75t_SL)
+     worst by group (ps): core_clk 2513.7, cfg_clk 2526.0, fab_clk 3274.1
+     report.json: 2513.7 ps
+
+   shift, hold at FF: slack 8.4 ps (MET), group core_clk
+     from u_flow_cmd.hash_key[319]$_DFF_P_ (rising edge-triggered flip-flop clocked by core_clk)
+     to   u_flow_cmd.hash_key[315]$_DFF_P_ (rising edge-triggered flip-flop clocked by core_clk)
+     arrival 216.6 = launch clock 192.4 + data 24.2 in 1 stage
+     required 208.2 = edge core_clk 0.0 + capture clock 220.9 + uncertainty 8.0 + CRPR -28.6 + hold 7.9
+     largest steps (ps):
+        24.1  u_flow_cmd.hash_key[319]$_DFF_P_/QN (SDFHx4_ASAP7_75t_SL)
+         0.2  u_flow_cmd.hash_key[315]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+     worst by group (ps): core_clk 8.4, cfg_clk 9.6, fab_clk 9.6
+     report.json: 8.4 ps
