@@ -77,8 +77,8 @@ Worst paths
 
 r20's own output folder was not kept. The worst paths below come from a later
 run of sign-off's slack, clocks and parasitics checks (``--only``) on r19's
-database, rebuilt from the same commit with the same DEF checksum. Its setup
-and hold figures equal r20's. ``scripts/worst_paths.py`` wrote the block.
+database, rebuilt from the same flow and RTL with the same flow figures
+(+17.6 ps, +8.5 ps, 108,950 cells). Its setup and hold figures equal r20's. ``scripts/worst_paths.py`` wrote the block.
 
 ::
 
