@@ -123,8 +123,9 @@ views-base: $(FLOW_BUILD)/final/palmas_toe.gds
 	$(call write_views,$(FLOW_BUILD),$(VIEWS_BUILD)/base,$(CORE_PERIOD))
 
 # the whole sign-off of each revision, both modes and every corner, with its figures recorded, and the project's
-# own checks on it; RELEASE=1 applies the release bars as well
-SIGNOFF_FLAGS := --record $(if $(RELEASE),--release)
+# own checks on it; RELEASE=1 makes it the release run instead, which compares the figures with the record
+SIGNOFF_FLAGS := $(if $(RELEASE),--release,--record)
+SIGNOFF_RUN := $(if $(RELEASE),release,full)
 SIGNOFF_REVISIONS ?= signoff-base
 
 signoff:
@@ -137,7 +138,7 @@ signoff:
 .PHONY: signoff-base
 signoff-base: gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SIGNOFF_RUN) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory port-registers || status=1; \
 	exit $$status
