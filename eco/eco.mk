@@ -1,0 +1,101 @@
+# timing ECO revision: core_clk at 0.840 ns by repair rounds on the routed base
+
+ECO_BASE ?= $(FLOW_BUILD)/final
+ECO_BUILD := $(BUILD)/eco
+ECO_CONFIG := signoff/palmas_toe_eco.toml
+ECO_PERIOD := 840
+ECO_SETUP_MARGIN ?= 20
+ECO_ROUNDS := 1 2 3
+ECO_FINAL := $(ECO_BUILD)/final
+ECO_SCRIPTS := eco/timing.tcl $(FLOW_SCRIPTS)
+
+# sign-off's own extraction of a round's DEF, one SPEF a corner
+eco_spef = $(BUILD)/signoff/eco_$(1)/parasitics/$(2).spef
+
+# $(call eco_session,SCRIPT,ROUND,SPEF_ROUND,SETTINGS)
+eco_session = mkdir -p $(ECO_BUILD)/$(2) && set -o pipefail && FLOW_BUILD=$(CURDIR)/$(ECO_BUILD) CORE_PERIOD=$(ECO_PERIOD) \
+              ECO_ROUND=$(2) ECO_SPEF_SS=$(call eco_spef,$(3),SS) ECO_SPEF_FF=$(call eco_spef,$(3),FF) $(4) \
+              $(call layout,eco/$(1).tcl) 2>&1 | tee $(ECO_BUILD)/$(2)/$(1).log > /dev/null
+
+# a round meets when setup and hold pass at both corners on its own extraction
+eco_met = awk '/_wns_/ && $$2 < 0 { missed = 1 } END { exit missed }' $(ECO_BUILD)/$(1)/timing.txt
+
+.PRECIOUS: $(call eco_spef,round%,SS) $(ECO_BUILD)/round%/timing.txt $(ECO_BUILD)/round%/equivalence.txt
+.PHONY: eco-rounds eco-final eco-gds eco-signoff eco-paths
+
+eco-rounds: $(ECO_BUILD)/round0/report.txt eco-final
+
+# round 0 is the base as the flow left it
+$(ECO_BUILD)/round0/palmas_toe.odb: $(ECO_BASE)/palmas_toe.odb $(ECO_BASE)/palmas_toe.def $(ECO_BASE)/palmas_toe.v
+	@mkdir -p $(@D)
+	ln -sf $(abspath $^) $(@D)/
+
+$(call eco_spef,round%,SS): $(ECO_BUILD)/round%/palmas_toe.odb
+	signoff run $(ECO_CONFIG) --only parasitics -j 4 -D eco_def=$(ECO_BUILD)/round$*/palmas_toe.def \
+	  --out $(BUILD)/signoff/eco_round$*
+
+# timing of a round on sign-off's parasitics, with the worst paths of each corner
+$(ECO_BUILD)/round%/timing.txt: $(ECO_BUILD)/round%/palmas_toe.odb $(call eco_spef,round%,SS) eco/measure.tcl $(ECO_SCRIPTS)
+	$(call eco_session,measure,round$*,round$*)
+
+# a round repairs the failing ends of the round before it, timed on that round's extraction
+define eco_round
+$(ECO_BUILD)/round$(1)/palmas_toe.odb: $(ECO_BUILD)/round$(2)/palmas_toe.odb $(call eco_spef,round$(2),SS) \
+                                       eco/round.tcl $(ECO_SCRIPTS)
+	start=$$$$(date +%s); \
+	$(call eco_session,round,round$(1),round$(2),ECO_FROM=round$(2) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)) && \
+	echo "round_seconds $$$$(( $$$$(date +%s) - start ))" > $(ECO_BUILD)/round$(1)/seconds.txt
+$(ECO_BUILD)/round$(1)/report.txt: $(ECO_BUILD)/round$(1)/equivalence.txt
+endef
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round),$(word $(round),0 $(ECO_ROUNDS)))))
+
+# every round is proved equal to the RTL, like the base, and to the base's netlist register by register
+$(ECO_BUILD)/round%/equivalence.txt: $(ECO_BUILD)/round%/palmas_toe.odb
+	set -o pipefail; $(call equivalence,$(ECO_BUILD)/round$*/palmas_toe.v,$(FLOW_BUILD)/synth/stages, \
+	  $(ECO_BUILD)/round$*/equivalence_rtl,$(RTL_FILES)) 2>&1 | tee $(ECO_BUILD)/round$*/equivalence_rtl.log > /dev/null
+	set -o pipefail; $(call equivalence_to_netlist,$(ECO_BUILD)/round$*/palmas_toe.v,$(ECO_BASE)/palmas_toe.v, \
+	  $(ECO_BUILD)/round$*/equivalence_base) 2>&1 | tee $(ECO_BUILD)/round$*/equivalence_base.log > /dev/null
+	for proof in rtl base; do \
+	  echo "equivalence_$$proof $$(grep -o 'Verdict: [A-Z-]* (exit [0-9])' $(ECO_BUILD)/round$*/equivalence_$$proof.log | tail -1)"; \
+	done > $@
+
+# a round's figures: timing on sign-off's extraction, instances changed since the base, SLVT share
+$(ECO_BUILD)/round%/report.txt: $(ECO_BUILD)/round%/timing.txt eco/changes.py scripts/check_vt.py
+	set -o pipefail; { cat $<; \
+	  python3 eco/changes.py $(ECO_BASE)/palmas_toe.def $(ECO_BUILD)/round$*/palmas_toe.def; \
+	  python3 scripts/check_vt.py $(ECO_BUILD)/round$*/palmas_toe.def; \
+	  cat $(wildcard $(ECO_BUILD)/round$*/seconds.txt $(ECO_BUILD)/round$*/equivalence.txt); } | tee $@
+
+# rounds run until one meets, and that round, its equivalence proved, is the ECO revision
+eco-final: $(ECO_FINAL)/palmas_toe.odb
+$(ECO_FINAL)/palmas_toe.odb: $(ECO_BUILD)/round$(firstword $(ECO_ROUNDS))/report.txt
+	@for round in $(ECO_ROUNDS); do \
+	  $(MAKE) --no-print-directory $(ECO_BUILD)/round$$round/report.txt || exit 1; \
+	  if $(call eco_met,round$$round); then \
+	    echo "eco: round $$round meets"; \
+	    mkdir -p $(@D) $(ECO_BUILD)/logs; \
+	    cp $(foreach type,odb def v spef,$(ECO_BUILD)/round$$round/palmas_toe.$(type)) $(@D)/; \
+	    echo "round$$round" > $(@D)/round.txt; \
+	    exit 0; \
+	  fi; \
+	done; \
+	echo "eco: no round of $(ECO_ROUNDS) meets"; exit 1
+
+# the twenty worst setup paths of the base at the ECO's period, with their slack in the ECO revision
+eco-paths: $(ECO_FINAL)/palmas_toe.odb eco/worst_paths.py
+	python3 eco/worst_paths.py $(ECO_BUILD)/round0/reports/setup_paths_SS.txt --count 20 \
+	  --after $(ECO_BUILD)/$$(cat $(ECO_FINAL)/round.txt)/reports/setup_paths_SS.txt > runs/eco_base_paths.txt
+
+# the flow's own GDS rule, run on the ECO's folder
+eco-gds: $(ECO_FINAL)/palmas_toe.gds
+$(ECO_FINAL)/palmas_toe.gds: $(ECO_FINAL)/palmas_toe.odb
+	rm -f $@
+	$(MAKE) --no-print-directory -f flow/flow.mk -o $< FLOW_BUILD=$(ECO_BUILD) $@
+
+# the whole sign-off of the ECO revision, then the project's own checks on its netlist and DEF
+eco-signoff: eco-gds
+	@status=0; \
+	signoff run $(ECO_CONFIG) -j 4 --out $(BUILD)/signoff/eco_full || status=1; \
+	$(MAKE) --no-print-directory checks SCAN_NETLIST=$(ECO_FINAL)/palmas_toe.v VT_DESIGN=$(ECO_FINAL)/palmas_toe.def \
+	  CHECKS_BUILD=$(BUILD)/checks_eco || status=1; \
+	exit $$status

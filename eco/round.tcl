@@ -1,0 +1,166 @@
+set flow_corners {SS FF}
+source [file join [file dirname [info script]] ../flow/settings.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+set previous $::env(ECO_FROM)
+set round $::env(ECO_ROUND)
+lappend tree_stages $previous
+read_stage $previous
+set block [ord::get_db_block]
+set reports $build_dir/$round/reports
+file mkdir $reports
+
+# sign-off's extraction of the previous round
+read_spef -corner SS $::env(ECO_SPEF_SS)
+read_spef -corner FF $::env(ECO_SPEF_FF)
+report_round_timing $reports/start.txt
+
+# every instance before the repair
+proc instance_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [instance_state $inst]
+}
+
+# sizing and threshold swaps first, buffers only where those leave a miss
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -sequence {vt_swap size} -setup_margin $::env(ECO_SETUP_MARGIN)
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -sequence {vt_swap size buffer} -setup_margin $::env(ECO_SETUP_MARGIN)
+}
+
+# hold repair only where an end misses, since the repair also pads ends that meet narrowly and each pad is one
+# more changed instance
+if {[sta::worst_slack -min -scene SS] < 0 || [sta::worst_slack -min -scene FF] < 0} {
+  repair_timing -hold -hold_margin 0
+}
+
+# only new and resized cells are placed again
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# nets on new, moved and resized cells lose their wires, except where a threshold swap kept the pins in place
+proc same_footprint {old new} {
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    return 0
+  }
+  foreach mterm [$old getMTerms] {
+    set twin [$new findMTerm [$mterm getName]]
+    if {$twin eq "NULL"} {
+      return 0
+    }
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+    set twin_shapes {}
+    foreach mpin [$twin getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend twin_shapes [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+    if {$shapes ne $twin_shapes} {
+      return 0
+    }
+  }
+  return 1
+}
+set db [ord::get_db]
+set added 0
+set resized 0
+set moved 0
+set swapped 0
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  set state [instance_state $inst]
+  if {![dict exists $before $name]} {
+    incr added
+  } else {
+    lassign [dict get $before $name] old_master location orient nets
+    if {$state eq [dict get $before $name]} {
+      continue
+    }
+    if {$old_master ne [$master getName]} {
+      incr resized
+    }
+    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+      incr moved
+    }
+    if {$location eq [$inst getLocation] && $orient eq [$inst getOrient] && $nets eq [lindex $state 3]
+        && [same_footprint [$db findMaster $old_master] $master]} {
+      incr swapped
+      continue
+    }
+    foreach net $nets {
+      if {$net ne ""} {
+        dict set touched $net 1
+      }
+    }
+  }
+  foreach net [lindex $state 3] {
+    if {$net ne ""} {
+      dict set touched $net 1
+    }
+  }
+}
+foreach name [dict keys $before] {
+  if {[$block findInst $name] eq "NULL"} {
+    foreach net [lindex [dict get $before $name] 3] {
+      if {$net ne ""} {
+        dict set touched $net 1
+      }
+    }
+  }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: $added added, $resized resized ($swapped in place with the same footprint), $moved moved, $rerouted nets to route"
+
+global_route -end_incremental
+detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $reports/antennas.txt
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+
+# the database and DEF are written before extraction, which drops the router's patches
+write_stage $round
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/$round/palmas_toe.spef
+read_spef $build_dir/$round/palmas_toe.spef
+report_round_timing $reports/end.txt
