@@ -21,7 +21,7 @@ eco_session = mkdir -p $(ECO_BUILD)/$(2) && set -o pipefail && FLOW_BUILD=$(CURD
 eco_met = awk '/_wns_/ && $$2 < 0 { missed = 1 } END { exit missed }' $(ECO_BUILD)/$(1)/timing.txt
 
 .PRECIOUS: $(call eco_spef,round%,SS) $(ECO_BUILD)/round%/timing.txt $(ECO_BUILD)/round%/equivalence.txt
-.PHONY: eco-rounds eco-final eco-gds eco-signoff eco-paths
+.PHONY: eco-rounds eco-final eco-gds eco-paths
 
 eco-rounds: $(ECO_BUILD)/round0/report.txt eco-final
 
@@ -92,10 +92,21 @@ $(ECO_FINAL)/palmas_toe.gds: $(ECO_FINAL)/palmas_toe.odb
 	rm -f $@
 	$(MAKE) --no-print-directory -f flow/flow.mk -o $< FLOW_BUILD=$(ECO_BUILD) $@
 
-# the whole sign-off of the ECO revision, then the project's own checks on its netlist and DEF
-eco-signoff: eco-gds
+# the whole sign-off of the ECO revision with its figures recorded (RELEASE=1: the release run), then the project's
+# own checks and the port register check on its netlist, DEF and database
+ECO_CHECKS := SCAN_NETLIST=$(ECO_FINAL)/palmas_toe.v VT_DESIGN=$(ECO_FINAL)/palmas_toe.def \
+              PLACED_DEF=$(ECO_FINAL)/palmas_toe.def XPROP_RUNS=eco=$(ECO_FINAL)/palmas_toe.v CHECKS_BUILD=$(BUILD)/checks_eco
+
+.PHONY: signoff-eco views-eco
+signoff-eco: eco-gds
 	@status=0; \
-	signoff run $(ECO_CONFIG) -j 4 --out $(BUILD)/signoff/eco_full || status=1; \
-	$(MAKE) --no-print-directory checks SCAN_NETLIST=$(ECO_FINAL)/palmas_toe.v VT_DESIGN=$(ECO_FINAL)/palmas_toe.def \
-	  CHECKS_BUILD=$(BUILD)/checks_eco || status=1; \
+	signoff run $(ECO_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco_$(SIGNOFF_RUN) || status=1; \
+	$(MAKE) --no-print-directory checks $(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -o $(ECO_FINAL)/palmas_toe.odb port-registers FLOW_BUILD=$(ECO_BUILD) \
+	  CORE_PERIOD=$(ECO_PERIOD) || status=1; \
 	exit $$status
+
+# the ECO revision's hand-off views, at its own period
+views: views-eco
+views-eco: $(ECO_FINAL)/palmas_toe.gds
+	$(call write_views,$(ECO_BUILD),$(VIEWS_BUILD)/eco,$(ECO_PERIOD))

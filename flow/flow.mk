@@ -126,7 +126,7 @@ views-base: $(FLOW_BUILD)/final/palmas_toe.gds
 # own checks on it; RELEASE=1 makes it the release run instead, which compares the figures with the record
 SIGNOFF_FLAGS := $(if $(RELEASE),--release,--record)
 SIGNOFF_RUN := $(if $(RELEASE),release,full)
-SIGNOFF_REVISIONS ?= signoff-base
+SIGNOFF_REVISIONS ?= signoff-base signoff-eco
 
 signoff:
 	@status=0; \
