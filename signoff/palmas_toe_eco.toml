@@ -5,7 +5,7 @@ design = "design.json"
 # cfg_clk is core_clk divided by two from the same PLL, rising edges aligned
 related_clocks = [["core_clk", "cfg_clk"]]
 
-# the layout that is judged; the ECO's rounds extract an earlier one with -D eco_def=DEF
+# the layout that is judged, or with -D eco_def=DEF the round that an extraction reads
 [vars]
 eco_def = "build/eco/final/palmas_toe.def"
 
@@ -91,7 +91,7 @@ figure = "period_ns"
 max = 0.840
 
 # instances added, resized or moved over all rounds, in percent of the base's instances: standard cells and the
-# 20 macros, without fill, tap and end cells
+# 20 macros, without fill, tap and end cells. A cell that was resized and moved counts twice, so the figure errs high.
 [[goal]]
 figure = "eco_changed_pct"
 value = "100 * (cells_added + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed + 20)"
