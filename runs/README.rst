@@ -26,6 +26,7 @@ SRAMs' typical-only Liberty are estimates.
    r17   9dd3208 routed            +13.3     0          +7.5    0        0     107,995  16,723
    r19   9dd3208 routed            +17.6     0          +8.5    0        0     108,950  16,691
    r21   9dd3208 routed            +20.3     0          +5.1    0        0     104,302  16,352
+   r22   9dd3208 routed, sign-off  +29.2     0          +3.2    0        0     104,302  16,352
    ===== ======= ================= ========= ========== ======= ======== ===== ======== ==========
 
 From r05 on, WNS, TNS and hold are the flow's own figures on its last
@@ -35,7 +36,8 @@ figures are those of global route. The overflow of r02 is the global placer's,
 not the router's, and no DRC count exists before routing. Cells and area count
 standard cells only, without the 9,045 tap and end cells and the 16,854 um2 of
 the 20 macros. r04 estimates the static drop of r03 (2.41% on VDD, 1.98% on
-VSS). The records:
+VSS). r22 gives sign-off's timing of r21's layout, rebuilt from a fresh clone.
+The records:
 
 - ``r01_synthesis.rst``: cell count by unit and by ``REASM_CONTEXTS``
 - ``r02_global_placement.rst``: the CI flow, scan chains and the equivalence check
@@ -64,6 +66,8 @@ VSS). The records:
 - ``r21_hold_buffers.rst``: hold buffers by class and their causes, the
   hold margin measured against sign-off's extraction, and the scan chain
   ends, with ``routed_r21.png`` and the picture by unit ``layout_r21.png``
+- ``r22_signoff.rst``: the base revision's whole sign-off from a fresh clone,
+  the frozen base of the ECO revision, with ``r22_signoff.txt``
 
 r11, r14, r16, r18 and r20 are sign-off runs on the databases of r09, r13,
 r15, r17 and r19, and make no database of their own.

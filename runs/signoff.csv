@@ -2,16 +2,16 @@ name,figure,value
 palmas_toe,bench_cycles,3532
 palmas_toe,bench_cycles_per_packet,4
 palmas_toe,bench_descriptor_latency,10
-palmas_toe,cell_area_um2,16691.1
+palmas_toe,cell_area_um2,16351.9
 palmas_toe,core_area_um2,60422.3
 palmas_toe,die_area_um2,62573.8
 palmas_toe,excepted_endpoints,12
 palmas_toe,exceptions,6
-palmas_toe,hold_slack_ns,0.008388
+palmas_toe,hold_slack_ns,0.003177
 palmas_toe,max_delays_ns,0.8
 palmas_toe,period_ns,0.8695
-palmas_toe,power_mw,158.676
-palmas_toe,setup_slack_ns,0.022947
+palmas_toe,power_mw,158.756
+palmas_toe,setup_slack_ns,0.029225
 palmas_toe,synth_cells,89189
 palmas_toe,timed_endpoints,87217
-palmas_toe,wire_length_um,1.16164e+06
+palmas_toe,wire_length_um,1.1618e+06
