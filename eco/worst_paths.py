@@ -39,13 +39,15 @@ def launch_side(text, start):
     edge = next((float(match.group(2)) for match in map(EDGE.match, lines) if match), 0.0)
     steps = list(points(lines))
     start_instance = start if "/" not in start else start.rsplit("/", 1)[0]
-    # the clock path ends at the launching register's clock pin; a port starts at its own line
+    # the clock path ends at the launching register's clock pin, the first of its pins in the path (a register
+    # that feeds itself shows its data pin again at the end); a port starts at its own line
     first = 0
     launch_arrival = 0.0
     for index, step in enumerate(steps):
         if step["pin"].rsplit("/", 1)[0] == start_instance and not step["output"]:
             first = index + 1
             launch_arrival = step["time"] - edge
+            break
     external = re.search(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[v^]? ?input external delay", text, re.M)
     if external:
         launch_arrival = float(external.group(2)) - float(external.group(1)) - edge
