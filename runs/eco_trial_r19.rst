@@ -1,5 +1,5 @@
-ECO rounds: core_clk at 0.840 ns on the routed base
-===================================================
+ECO trial: core_clk at 0.840 ns on r19's database
+=================================================
 
 The ECO revision takes core_clk from 0.8695 to 0.840 ns (cfg_clk 1.680 ns,
 fab_clk unchanged at 1.000 ns) on the routed and frozen base, with the RTL,
@@ -15,13 +15,18 @@ of RTL 9dd3208 with the flow and constraints of commit 2bb27e3, rebuilt for
 it. It matches r19 in cells (108,950 placed) and in the flow's slack at
 0.8695 ns (+17.6 ps, hold +8.5 ps).
 
+This trial ran the ECO scripts on r19's database, before the base was frozen,
+to try them out. The rounds that count ran on the frozen base (r22) and are
+recorded in ``r23_eco.rst``; ``eco_base_paths.txt`` now holds that base's
+twenty worst paths.
+
 The base at 0.840 ns
 --------------------
 
 On sign-off's extraction the base misses by 7.4 ps at SS, with 5 ends and
 18.6 ps of TNS in the flow's timing. Sign-off's own timing session of the same
 extraction reads -6.6 ps. ``eco/worst_paths.py`` lists the twenty worst setup
-paths in ``eco_base_paths.txt``, with the slack of each end in the ECO
+paths, with the slack of each end in the ECO
 revision.
 
 .. table:: The twenty worst setup paths of the base at SS
@@ -170,7 +175,7 @@ No whole sign-off run was made of the ECO revision. Its gate-level
 simulation, sign-off's equivalence, RTL, structure and crossing checks,
 macros, grid, routing, antennas, power, drop, DRC, LVS, corners, constraints
 and exceptions are open, as are the project's own scripts on its netlist and
-DEF. ``make eco-signoff`` runs all of these. The parasitics check passed on
+DEF. ``make signoff-eco`` runs all of these. The parasitics check passed on
 the same DEF as part of round 1's extraction. The buffer step and the hold
 repair of a round were not exercised, since the base needed neither, and no
 second round ran.
