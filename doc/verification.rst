@@ -516,15 +516,24 @@ cannot read, a simulation that does not finish).
                                      macros left out)
    check_placed.py      check-placed standard cells, macros and utilization      figures only
                                      (cells and macros over the core, the
-                                     extent of the rows) of the placed DEF
+                                     extent of the rows) of the final DEF
    ==================== ============ =========================================== ===============================
 
 The inputs are make variables: ``SCAN_NETLIST`` (the routed netlist, since
 the chains are stitched again after the clock tree), ``XPROP_RUNS``
 (the synthesized netlist and ``SCAN_NETLIST``), ``VT_DESIGN`` and
-``PLACED_DEF`` (both the placed DEF). Skew and insertion delay at the port
-registers are judged by the sign-off command's clocks check and have no script
-here.
+``PLACED_DEF`` (both the final DEF, where the SLVT limit applies). ``make
+signoff`` runs them on each revision: on the base's files, and with every
+input set to the ECO revision's final netlist and DEF.
+
+The flow's port register report (``make port-registers``) gives each
+register on a port path its clock arrival against the clock's mean at SS and
+FF, and fails when one lies beyond 5% of its clock's period (at least 30 ps),
+the allowance of sign-off's clocks check, or when a clock has none. ``make
+signoff`` runs it on each revision at its own period, and ``make
+port-registers-fault`` shows it failing on a copy of the final database with
+six buffers under one port register of each clock (5 registers beyond their
+allowance, up to +139 ps at SS).
 
 Both simulations use the kit's cell models without their timing, copied into
 the build folder with their names changed for the LVT and SLVT flavours, and
@@ -564,6 +573,6 @@ purpose, and fails itself if any check passes there.
                 scan enable on ``mac_tvalid``, which is 0 in shift
    check-xprop  the synthesized netlist with the cfg reset            ``axil_wready``, ``axil_bvalid`` and
                 synchronizer's first flop fed from a constant 1       ``axil_rvalid`` unknown from the release
-   check-vt     the placed DEF with every LVT and RVT cell made SLVT  100% SLVT
-   check-placed the placed DEF cut after 2 MB                         no COMPONENTS section
+   check-vt     the final DEF with every LVT and RVT cell made SLVT   100% SLVT
+   check-placed the final DEF cut after 2 MB                          no COMPONENTS section
    ============ ===================================================== ==========================================
