@@ -6,7 +6,10 @@ requirements and the plan. Each finding below was worked through as a
 concrete case, and the plan was changed as the fix says. The last column names
 the test or run that covers it. Bench runs are the ``+test=`` runs of the
 top-level testbench. DR-12 to DR-17 came from a second reading of the plan
-against the requirements, after the first full pass.
+against the requirements, after the first full pass. DR-18 to DR-20 came from
+a review of the clock plan's change in r21 (SRAMs clocked ahead of their
+registers, cfg_clk balanced at FF, hold repaired on routes only), worked
+through on the sign-off reports of r22 and the ECO's round 1.
 
 .. table:: Findings
 
@@ -94,6 +97,26 @@ against the requirements, after the first full pass.
          the chain's exit undecided, or lock              stages and the first reaches the join     second beat, then a frame after
          the chain.                                       with its plan. Once the last beat is in,  100 idle cycles
                                                           the chain moves without input.
+   DR-18 cfg_clk is balanced at the two clocks'  medium   None in the frozen base, which meets      run r22: hold at FF of every
+         mean register arrivals, not at the               hold in sign-off. The ECO's routed hold   cfg_clk to core_clk end; the ECO's
+         registers that cross. At FF the                  repair reads sign-off's own parasitics.   rounds on sign-off's extraction
+         cfg_clk to core_clk captures come 6.6            A later layout balances cfg_clk at the
+         ps after their launches on average and           crossing registers.
+         up to 18.9 ps. The worst (into
+         ``u_flow_cmd.command_data[42]``) has
+         +5.3 ps, where sign-off's extraction
+         read 7.5 ps below the flow's, more
+         than the flow's 5 ps hold margin.
+   DR-19 The SRAMs' lead was quoted as 5 to 32   low      The specification and r21 quote 5 to 36   run r22: hold into every SRAM input
+         ps ahead of the registers' mean at SS.           ps against the mean at the tree stage,    at FF
+         The tree stage shows up to 36 ps, and            and the block's worst hold path, into an
+         against the register that drives it              SRAM input, as its own case.
+         the SRAM of the block's worst hold
+         path is only about 2 ps ahead.
+   DR-20 The plan hangs the SRAMs on the         low      This table records the change; the        runs r21 and r22
+         register tree "so that they are not              specification's clock tree section
+         clocked early", and r21 clocks them two          states the lead and its reason.
+         stages early, with no review row.
    ===== ======================================= ======== ========================================= ===================================
 
 Results
@@ -145,6 +168,14 @@ Results
          the total, and the local index separates the two datagrams
    DR-17 ``mixed`` passes: every gapped frame is delivered stripped and
          correct, and the frame after 100 idle cycles leaves
+   DR-18 run r22: hold at FF +5.3 ps on the worst cfg_clk to core_clk
+         end, +3.2 ps on the block; the ECO's round 1 leaves those ends
+         as they are, and r23 is the ECO's sign-off
+   DR-19 run r22: +3.2 ps at FF into ``u_reasm.g_bank[1].g_word[3]``'s
+         ``wd_in[1]``, the block's worst hold; into SRAMs at SS +63.9 ps
+   DR-20 runs r21 and r22: setup into the SRAMs +218.3 ps and from their
+         read data +81.1 ps at SS in r22; +188.8 ps and +51.5 ps at
+         0.840 ns in the ECO's round 1
    ===== ==================================================================
 
 The bench results are from the RTL and cases at the commit that the README

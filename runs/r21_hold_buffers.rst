@@ -56,8 +56,10 @@ each SRAM was clocked 4 to 25 ps after the registers around its pins at SS,
 through a buffer of its own on the net that fed the nearest register leaf.
 Their input paths had at least 156 ps of setup slack at SS, and their read
 data starts the key compare. The SRAM's buffer now hangs on the net three tree
-stages above that leaf, which clocks the SRAMs 5 to 32 ps before the
-registers' mean at SS, and leaves 471 pins with buffers.
+stages above that leaf, which clocks the SRAMs 5 to 36 ps before the
+registers' mean at SS at the tree stage, and leaves 471 pins with buffers.
+Against the register that drives it, the SRAM of the block's worst hold path
+is only about 2 ps ahead (DR-19).
 
 cfg_clk was balanced to core_clk at SS and came out 11.3 ps early at FF, where
 hold binds, because its smaller tree scales differently between corners. It
