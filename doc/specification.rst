@@ -55,14 +55,18 @@ of the faster clock. No path crosses between fab_clk and the other clocks in
 
 The core_clk tree serves the registers and the SRAMs' clock pins. Each SRAM
 hangs, behind a buffer of its own, on the tree net three stages above the
-register leaf nearest its pins, so it is clocked about two buffer stages (5 to
-32 ps at SS in r21) ahead of those registers. Its inputs need 50 ps of hold
+register leaf nearest its pins, so it is clocked about two buffer stages ahead
+of those registers (5 to 36 ps before the registers' mean at SS at the tree
+stage of r21; the SRAM of the block's worst hold path is only about 2 ps ahead
+of the register that drives it, DR-19). Its inputs need 50 ps of hold
 and have over 200 ps of setup slack at SS in r21, and its read data starts the key
 compare, so the early clock takes hold buffers off the inputs and gives time
 to the compare. The cfg_clk tree is balanced to core_clk's mean register
 arrival at FF, where hold binds. Hold is repaired on global routes and after
 routing only, to 5 ps past met, which is the most that sign-off's extraction
-read below the flow's at endpoints near a hold miss (r19, 4.7 ps).
+read below the flow's at endpoints near a hold miss in r19 (4.7 ps). In r21 it
+read up to 7.5 ps below at 32 endpoints, all of which meet in sign-off
+(DR-18).
 
 Each domain has its own active-low reset, sampled by a two-flop synchronizer
 (``palmas_reset_sync``) clocked by its domain. Its assertion and its release
@@ -258,3 +262,46 @@ decision chain of 256-bit beats (about 20,000), and the reassembly unit keeps
 its buffer logic whatever the number of contexts (about 13,500). The hash is
 the first candidate for area recovery in a later revision. Nothing was added
 or removed for size.
+
+ECO revision
+------------
+
+The ECO revision runs core_clk at 0.840 ns (cfg_clk 1.680 ns, fab_clk
+unchanged) on the routed base, which is frozen: its RTL, flow scripts and
+constraints stay, so that ``make`` rebuilds it exactly, and the ECO is the
+scripts in ``eco/`` that ``make eco-gds`` runs on its database. The frozen
+base is the database of run r22, built in a fresh clone from commit 2648b62
+(RTL 9dd3208), whose whole sign-off passed. The functional
+constraints take the period from the variable ``core_period``, so the port
+budgets (35% of the period on the MAC stream, 50% on the host side, 45% of
+cfg_clk on AXI4-Lite) follow it, and fbus stays at 500 ps. Shift mode stays at
+5.0 ns.
+
+Each round reads sign-off's own extraction of the round before, one SPEF a
+corner, swaps Vt and sizes cells on the ends that miss setup at SS by less
+than 20 ps, repairs hold only at ends that miss, places only the new and
+resized cells, routes only their nets, and is proved equivalent both to the
+RTL and to the base's netlist. Rounds stop at the first that meets setup and
+hold at SS and FF on its own extraction, at most three, and that round is the
+ECO revision. No RTL, macro, pin or grid layer changes, and the ECO's
+sign-off configuration holds this in its [frozen] table against the base's
+routed DEF.
+
+The changed instances are counted over all rounds against the base: an
+instance added, resized or moved. The count covers standard cells and the 20
+macros, and leaves out fill, tap and end cells. It must stay within 3% of the
+base's 104,322 such instances, 3,129.
+
+.. table:: ECO rounds on the frozen base (flow timing on sign-off's extraction)
+
+   ===== ========= ========= ======== ========= ======= =========================
+   Round Setup SS  TNS SS    Hold FF  Changed   SLVT    Equivalence
+   ===== ========= ========= ======== ========= ======= =========================
+   0     -5.9 ps   -19.6 ps  +3.4 ps  0         18.32%  base
+   1     +18.7 ps  0         +3.4 ps  215       18.46%  RTL and base netlist:
+                                      (0.21%)           proved
+   ===== ========= ========= ======== ========= ======= =========================
+
+Round 1 made 217 resizing moves, 174 of them Vt swaps, which leave 215 cells
+of another size or Vt than in the base. The legalizer moved 11 of them, and
+the round added no cell. @ECOSIGNOFF@

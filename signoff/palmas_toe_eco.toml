@@ -24,6 +24,10 @@ vars = { core_period = "840" }
 name = "shift"
 sdc = ["flow/palmas_toe_shift.sdc"]
 
+# the sustained workload at the ECO's period, which the bench takes as a plusarg
+[power]
+workload = "test=sustained +period_ns=0.840"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
