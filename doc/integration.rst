@@ -96,8 +96,8 @@ functional mode, and has no hold relation to any clock. In scan shift every
 input and output has 1.0 ns outside the block at 5.0 ns.
 
 The block meets these budgets within its own sign-off slack: setup +29.2 ps at
-SS in the base (r22) and @E_SETUP@ in the ECO revision (r23), hold +3.2 ps
-and @E_HOLD@ at FF, every port path included.
+SS in the base (r22) and +20.7 ps in the ECO revision (r23), hold +3.2 ps
+and +3.1 ps at FF, every port path included.
 
 Clocks and resets
 -----------------
@@ -136,8 +136,8 @@ Power and drop
 
 The sustained workload of back-to-back 64-byte frames draws 158.8 mW at TT in
 the base (r22), 132.6 mW of it the 20 macros at the power the specification
-counts for them, and @E_POWER@ in the ECO revision (r23). The static drop at
-that power is 0.99% of VDD in the base and @E_IR@ in the ECO revision, fed
+counts for them, and 161.9 mW in the ECO revision (r23). The static drop at
+that power is 0.99% of VDD in the base and 1.03% in the ECO revision, fed
 from the bump pads on M9, against 3% a rail for the block alone. The chip's
 own drop to the bumps comes on top. Both figures are estimates, since they
 rest on the macros' assigned power and typical-only view.
