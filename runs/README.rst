@@ -27,6 +27,7 @@ SRAMs' typical-only Liberty are estimates.
    r19   9dd3208 routed            +17.6     0          +8.5    0        0     108,950  16,691
    r21   9dd3208 routed            +20.3     0          +5.1    0        0     104,302  16,352
    r22   9dd3208 routed, sign-off  +29.2     0          +3.2    0        0     104,302  16,352
+   r23   9dd3208 ECO, sign-off     +20.7     0          +3.1    0        0     104,302  16,352
    ===== ======= ================= ========= ========== ======= ======== ===== ======== ==========
 
 From r05 on, WNS, TNS and hold are the flow's own figures on its last
@@ -36,7 +37,8 @@ figures are those of global route. The overflow of r02 is the global placer's,
 not the router's, and no DRC count exists before routing. Cells and area count
 standard cells only, without the 9,045 tap and end cells and the 16,854 um2 of
 the 20 macros. r04 estimates the static drop of r03 (2.41% on VDD, 1.98% on
-VSS). r22 gives sign-off's timing of r21's layout, rebuilt from a fresh clone.
+VSS). r22 gives sign-off's timing of r21's layout, rebuilt from a fresh clone,
+and r23 sign-off's timing of the ECO revision at 0.840 ns.
 The records:
 
 - ``r01_synthesis.rst``: cell count by unit and by ``REASM_CONTEXTS``
@@ -68,6 +70,10 @@ The records:
   ends, with ``routed_r21.png`` and the picture by unit ``layout_r21.png``
 - ``r22_signoff.rst``: the base revision's whole sign-off from a fresh clone,
   the frozen base of the ECO revision, with ``r22_signoff.txt``
+- ``eco_trial_r19.rst``: the ECO scripts tried on r19's database
+- ``r23_eco.rst``: the ECO revision at 0.840 ns on the frozen base, its
+  twenty worst paths before (``eco_base_paths.txt``), its round and its
+  sign-off, with ``r23_signoff.txt``
 
 r11, r14, r16, r18 and r20 are sign-off runs on the databases of r09, r13,
 r15, r17 and r19, and make no database of their own.

@@ -15,3 +15,4 @@ palmas_toe,setup_slack_ns,0.029225
 palmas_toe,synth_cells,89189
 palmas_toe,timed_endpoints,87217
 palmas_toe,wire_length_um,1.1618e+06
+palmas_toe_eco,power_mw,161.877
