@@ -308,7 +308,7 @@ the round added no cell.
 
 The ECO revision's whole sign-off (run r23) passed every check but power,
 whose workload ran at the base's period because the configuration did not yet
-pass the bench the ECO's; with that corrected, power (161.9 mW) and drop
+pass the bench the ECO's, and the drop check, which needs the power figure; with that corrected, power (161.9 mW) and drop
 (1.03%) pass on the same layout. Setup is +20.7 ps at SS and hold +3.1 ps at
 FF in both modes, and the gate-level sustained run gives 4.00 cycles a
 packet. A whole run of the corrected configuration is still to be made.

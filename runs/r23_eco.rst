@@ -76,13 +76,12 @@ Sign-off of the ECO revision
 ----------------------------
 
 ``make signoff-eco`` ran the whole sign-off of ``signoff/palmas_toe_eco.toml``
-in both modes at SS, TT and FF with ``--record``. By the time this record
-was landed, 95 minutes in, every check that had ended had passed but power,
-and drc, mutants, goals and record were still running, so the run was
-stopped with the landing and wrote no record. The finished checks were lock,
-size, structure, design, bench, coverage, placement, crossings, equiv, frozen,
-lvs, parasitics, slack, corners, grid, macros, gatesim, rtl, exceptions,
-constrained, clocks, sdc and routing. Power failed on one item: the workload, the
+in both modes at SS, TT and FF with ``--record``. It ended ``SIGNOFF FAIL
+palmas_toe_eco (not signed off): 27 passed; failed: power, ir``. Every other
+check passed, DRC and the mutants (27 of 30, 19 of 20) included, and the goals
+hold (0.840 ns, 0.217% changed: 215 resized and 11 moved, counted together).
+The drop check could not run without the power figure. Power failed on one
+item: the workload, the
 bench's sustained run, ran core_clk at the base's 0.8695 ns while the mode
 signs off at 0.840 ns ("the workload test=sustained runs core_clk at 0.87 ns,
 and the mode func signs it off at 0.84 ns; pass the bench that period in
@@ -102,13 +101,13 @@ not signed off by one whole run yet.
    core_clk period                    0.8695 ns         0.840 ns          0.840 ns (ECO goal)
    setup, func, SS                    +29.2 ps          +20.7 ps          0
    hold, func and shift, FF           +3.2 ps           +3.1 ps           0
-   port registers from mean arrival   36.7 ps           39.8 ps (own)     5% of the period
+   port registers from mean arrival   36.7 ps           36.7 ps           5% of the period
    power of the sustained run (TT)    158.8 mW          161.9 mW          none
    static drop                        0.99%             1.03%             3% a rail
    changed instances                  \-                215, 0.21%        3% (ECO goal)
    gate-level sustained run           4.00 cycles a     4.00 cycles a     4
                                       packet            packet
-   DRC, router violations             0, 0              not finished, 0   0
+   DRC, router violations             0, 0              0, 0              0
    ================================== ================= ================= =====================
 
 The gate-level runs of sign-off start the final netlist from three random
@@ -127,8 +126,61 @@ the cells as placed (104,302) passed, and so did the port register check at
 same clone on the same build folder, since its own recipe would run them only
 after the sign-off ended.
 
-Sign-off's own port register figure and the frozen check's counts are written
-only at the end of a run, so the table gives the flow's port register check
-and ``eco/changes.py``'s count for them. The worst paths of this run, which
-``scripts/worst_paths.py`` reads from the finished run's report, wait for the
-whole run of the corrected configuration, with DRC and the mutants.
+Worst paths
+-----------
+
+``scripts/worst_paths.py`` wrote the block below from the run's folder.
+
+::
+
+   palmas_toe_eco, eco_full: SIGNOFF FAIL
+
+   func, setup at SS: slack 20.7 ps (MET), group core_clk
+     from u_reasm.u_deliver.current[0]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by core_clk)
+     to   u_flow_hash.req[35]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by core_clk)
+     arrival 1095.4 = launch clock 384.2 + data 711.2 in 24 stages
+     required 1116.1 = edge core_clk 840.0 + capture clock 320.6 + uncertainty -25.0 + CRPR 10.6 + setup -30.1
+     largest steps (ps):
+        59.7  _154024_/Y (AO332x1_ASAP7_75t_L)
+        55.7  u_reasm.u_deliver.current[0]$_DFFE_PP_/QN (SDFHx4_ASAP7_75t_SL)
+        46.5  rebuffer7399/Y (INVx8_ASAP7_75t_SL)
+        43.0  _160748_/Y (XOR2x2_ASAP7_75t_SL)
+     worst by group (ps): core_clk 20.7, cfg_clk 105.9, fab_clk 107.6, path delay 174.8
+     report.json: 20.7 ps
+
+   func, hold at FF: slack 3.1 ps (MET), group core_clk
+     from u_reasm.u_write.word_data[193]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by core_clk)
+     to   u_reasm.g_bank[1].g_word[3].u_buffer.u_macro (rising edge-triggered flip-flop clocked by core_clk)
+     arrival 265.0 = launch clock 192.0 + data 73.0 in 2 stages
+     required 261.8 = edge core_clk 0.0 + capture clock 210.1 + uncertainty 8.0 + CRPR -6.3 + hold 50.0
+     largest steps (ps):
+        43.7  u_reasm.u_write.word_data[193]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+        22.9  _101017_/Y (INVx2_ASAP7_75t_R)
+         6.4  u_reasm.g_bank[1].g_word[3].u_buffer.u_macro/wd_in[1] (fakeram_256x64)
+     worst by group (ps): core_clk 3.1, cfg_clk 3.5, fab_clk 8.2
+     report.json: 3.1 ps
+
+   shift, setup at SS: slack 2499.4 ps (MET), group core_clk
+     from core_rst_n (input port clocked by core_clk)
+     to   mac_tready (output port clocked by core_clk)
+     arrival 1842.9 = launch clock 367.3 + input delay 1000.0 + data 475.6 in 11 stages
+     required 4342.3 = edge core_clk 5000.0 + capture clock 367.3 + uncertainty -25.0 + output delay -1000.0
+     largest steps (ps):
+        65.1  rebuffer12247/Y (INVx2_ASAP7_75t_R)
+        59.4  rebuffer25851/Y (INVx3_ASAP7_75t_SL)
+        54.5  _092976__bypass/Y (AO22x2_ASAP7_75t_SL)
+        52.2  input16353/Y (BUFx3_ASAP7_75t_R)
+     worst by group (ps): core_clk 2499.4, cfg_clk 2593.0, fab_clk 3271.3
+     report.json: 2499.4 ps
+
+   shift, hold at FF: slack 3.1 ps (MET), group core_clk
+     from u_reasm.u_write.word_data[193]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by core_clk)
+     to   u_reasm.g_bank[1].g_word[3].u_buffer.u_macro (rising edge-triggered flip-flop clocked by core_clk)
+     arrival 265.0 = launch clock 192.0 + data 73.0 in 2 stages
+     required 261.8 = edge core_clk 0.0 + capture clock 210.1 + uncertainty 8.0 + CRPR -6.3 + hold 50.0
+     largest steps (ps):
+        43.7  u_reasm.u_write.word_data[193]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+        22.9  _101017_/Y (INVx2_ASAP7_75t_R)
+         6.4  u_reasm.g_bank[1].g_word[3].u_buffer.u_macro/wd_in[1] (fakeram_256x64)
+     worst by group (ps): core_clk 3.1, cfg_clk 3.5, fab_clk 5.6
+     report.json: 3.1 ps

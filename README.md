@@ -15,10 +15,11 @@ rounds on the routed base, which carries line rate at 64-byte frames.
 **Status.** Both revisions come from one fresh clone: the base, rebuilt from
 the committed files, passed its whole sign-off (r22, SIGNOFF PASS), and is the
 frozen base of the ECO revision, whose one timing ECO round met 0.840 ns with
-215 changed instances. The ECO revision's whole sign-off (r23) passed every check
-that had ended by this landing but power, whose workload ran at the base's
-period by a fault of the configuration; with the configuration corrected,
-power and drop pass. It is therefore not yet signed off by one whole run. The
+215 changed instances. The ECO revision's whole sign-off (r23) passed 27 checks and
+failed power, whose workload ran at the base's period by a fault of the
+configuration, and the drop check that needs its figure; with the
+configuration corrected, power and drop pass on the same layout. It is
+therefore not yet signed off by one whole run. The
 figures below come from the commits named here: the base's layout from
 2648b62 and its sign-off at 437dd70, the ECO revision's rounds at 60592be and its sign-off at fa76a45, all
 with the RTL frozen at 9dd3208. Release 1.0
@@ -30,7 +31,7 @@ release runs (`make signoff RELEASE=1`, one per revision) have not run.
 
 | Target | Limit | Base, 0.8695 ns | ECO, 0.840 ns |
 |---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (r22) | not yet: power failed on the workload's period, since corrected (r23) |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (r22) | SIGNOFF FAIL: 27 passed, power and drop failed on the workload's period, since corrected and passing (r23) |
 | Setup at SS | 0 | +29.2 ps (r22) | +20.7 ps (r23) |
 | Hold at FF, both modes | 0 | +3.2 ps (r22) | +3.1 ps (r23) |
 | Sustained throughput, 64-byte frames | 4 cycles a packet | 4.00 (bench, r22) | 4.00 (gate-level runs of the final netlist, r23) |
@@ -39,15 +40,15 @@ release runs (`make signoff RELEASE=1`, one per revision) have not run.
 | Changed instances against the base | at most 3% | \- | 215, 0.21% (r23) |
 | Equivalence with the frozen base | proved each round | \- | proved, round 1 (r23) |
 | SLVT share of cells | at most 32% | 18.3% (r22) | 18.5% (r23) |
-| Registers on port paths from mean arrival | 5% of the period | 36.7 ps of 43.5 (r22) | 39.8 ps of 42.0 (own check, r23) |
+| Registers on port paths from mean arrival | 5% of the period | 36.7 ps of 43.5 (r22) | 36.7 ps of 42.0 (r23) |
 | Power of the sustained run (estimate) | none | 158.8 mW, 132.6 of it macros (r22) | 161.9 mW, 134.8 of it macros (r23, power rerun) |
 | Static IR drop (estimate) | at most 3% a rail | 0.99% (r22) | 1.03% (r23, power rerun) |
 | Die area | at most 62,574 um2 | 62,574 um2 (r22) | 62,574 um2, frozen (r23) |
 | Cells as placed | about 109,000 (corrected plan) | 104,302 (r22) | 104,302, none added (r23) |
 | Hold buffers | none | 1,394 (r21, was 5,972 in r19) | 1,394, none added (r23) |
 | Line and branch coverage | at least 90% | 99.7%, 99.3% (r22) | 99.7%, 99.3%, same RTL and bench (r23) |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 (r22) | same RTL and bench as r22 |
-| DRC, router violations | 0 | 0, 0 (r22) | router 0; sign-off routing check passed (r23) |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 (r22) | 27 of 30, 19 of 20 (r23) |
+| DRC, router violations | 0 | 0, 0 (r22) | 0, 0 (r23) |
 
 r22 is the base's whole sign-off in a fresh clone (`runs/r22_signoff.rst`),
 r21 its layout (`runs/r21_hold_buffers.rst`), and r23 the ECO revision's rounds
