@@ -128,9 +128,20 @@ SIGNOFF_FLAGS := $(if $(RELEASE),--release,--record)
 SIGNOFF_RUN := $(if $(RELEASE),release,full)
 SIGNOFF_REVISIONS ?= signoff-base signoff-eco
 
+# The ECO revision's layout needs only the base's routed database, and its extractions are partial sign-off
+# runs, so it is built beside the base's whole sign-off; the two whole runs still go one after the other.
 signoff:
-	@status=0; \
+	@$(MAKE) --no-print-directory gds
+	@status=0; eco=; \
+	if [ -n "$(filter signoff-eco,$(SIGNOFF_REVISIONS))" ]; then \
+	  mkdir -p $(BUILD)/logs; echo "signoff: the ECO revision's layout is built beside, log $(BUILD)/logs/eco_gds.log"; \
+	  $(MAKE) --no-print-directory eco-gds > $(BUILD)/logs/eco_gds.log 2>&1 & eco=$$!; \
+	fi; \
 	for revision in $(SIGNOFF_REVISIONS); do \
+	  if [ $$revision = signoff-eco ] && [ -n "$$eco" ]; then \
+	    if wait $$eco; then cat $(BUILD)/logs/eco_gds.log; \
+	    else tail -20 $(BUILD)/logs/eco_gds.log; echo "signoff: the ECO revision's layout failed"; status=1; continue; fi; \
+	  fi; \
 	  $(MAKE) --no-print-directory $$revision || status=1; \
 	done; \
 	exit $$status

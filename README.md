@@ -121,7 +121,7 @@ machine, and Verilator, OpenROAD, KLayout, Yosys and Python 3.
 | `make place`, `make gds` | the base's flow to placement, or to GDS |
 | `make eco-gds` | the ECO revision: rounds on the routed base, each proved equivalent, to GDS |
 | `make checks` | the project's own sign-off scripts on the base |
-| `make signoff` | both revisions to GDS, each one's whole sign-off with `--record`, the own scripts and the port register check on each; `RELEASE=1` runs the release bars instead |
+| `make signoff` | both revisions to GDS (the ECO revision's layout built beside the base's sign-off), each one's whole sign-off with `--record` in turn, the own scripts and the port register check on each; `RELEASE=1` runs the release bars instead |
 | `make views` | the hand-off views of both revisions in `build/views/base` and `build/views/eco` |
 | `make hold-classes`, `make scan-ends`, `make image-units` | layout reports: hold buffers by class, scan chain ends, the picture by unit |
 
