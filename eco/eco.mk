@@ -86,6 +86,12 @@ eco-paths: $(ECO_FINAL)/palmas_toe.odb eco/worst_paths.py
 	python3 eco/worst_paths.py $(ECO_BUILD)/round0/reports/setup_paths_SS.txt --count 20 \
 	  --after $(ECO_BUILD)/$$(cat $(ECO_FINAL)/round.txt)/reports/setup_paths_SS.txt > runs/eco_base_paths.txt
 
+# the ECO revision by unit, with the instances changed since the base marked
+.PHONY: image-eco
+image-eco: $(ECO_FINAL)/palmas_toe.odb
+	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py $(ECO_FINAL)/palmas_toe.def $(ECO_FINAL)/palmas_toe_units.png \
+	  --lef $(CELL_LEFS) --changed $(ECO_BASE)/palmas_toe.def
+
 # the flow's own GDS rule, run on the ECO's folder
 eco-gds: $(ECO_FINAL)/palmas_toe.gds
 $(ECO_FINAL)/palmas_toe.gds: $(ECO_FINAL)/palmas_toe.odb

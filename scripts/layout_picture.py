@@ -12,6 +12,9 @@ TEXT_UM = 4.2
 SMALL_TEXT_UM = 3.4
 BIN_UM = 2.0
 SMALL_UNIT_SHARE = 0.01
+MARK_UM = 1.2
+# fill, tap and decap cells are not instances of the design, and are left out of the changes
+PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
 UNIT_COLORS = [0x4e79a7, 0xf28e2b, 0x59a14f, 0xe15759, 0x76b7b2, 0xedc948, 0xb07aa1, 0xff9da7, 0x9c755f,
                0x8cd17d, 0x6b3fa0]
@@ -258,6 +261,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("png")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--changed", metavar="BASE_DEF",
+                        help="mark the instances added, resized or moved since this DEF of the same design")
     args = parser.parse_args()
 
     sizes, classes, outputs = read_lef(args.lef)
@@ -331,6 +336,35 @@ def main():
             macro_fill[color] = picture.layer(color, frame=0x202020, width=2)
         macro_fill[color].insert(box)
         macro_names.append((function, place, box))
+    # instances changed since a base DEF, marked over everything else
+    changes = collections.Counter()
+    if args.changed:
+        base = {name: (master, x, y, orient) for name, master, x, y, orient in read_def(args.changed)["components"]
+                if not PHYSICAL.match(master)}
+        if not base:
+            sys.exit("layout_picture: %s has no instances" % args.changed)
+        marks = picture.layer(0xd00000, frame=0x000000, width=1)
+        present = set()
+        for name, master, x, y, orient in design["components"]:
+            if PHYSICAL.match(master):
+                continue
+            present.add(name)
+            before = base.get(name)
+            if before is None:
+                changes["added"] += 1
+            else:
+                resized, moved = before[0] != master, before[1:] != (x, y, orient)
+                if not (resized or moved):
+                    continue
+                changes["resized"] += resized
+                changes["moved"] += moved
+                changes["changed"] += 1
+            width, height = sizes[master]
+            center_x, center_y = x * scale + width / 2, y * scale + height / 2
+            marks.insert(db.DBox(center_x - MARK_UM, center_y - MARK_UM, center_x + MARK_UM, center_y + MARK_UM))
+        changes["removed"] = len(set(base) - present)
+        print("changed since %s: %s" % (args.changed, ", ".join("%s %d" % item for item in sorted(changes.items()))))
+
     pin_shapes = {}
     text_shapes = picture.layer(0x000000)
     for function, place, box in macro_names:
@@ -404,6 +438,9 @@ def main():
     notes = ["shares of cell area. logic without a unit in its name counts with the unit that it feeds.",
              "not shaded: %d clock tree cells, %d hold buffers, taps and fill." % (clock_count, hold_count),
              "die %.1f x %.1f um, core %.1f x %.1f um." % (die.width(), die.height(), core.width(), core.height())]
+    if args.changed:
+        notes.append("red: %d instances changed since the base (%d resized, %d moved), %d added, %d removed." % (
+            changes["changed"], changes["resized"], changes["moved"], changes["added"], changes["removed"]))
     for line in notes:
         picture.text(text_shapes, line, die.left, note_y, SMALL_TEXT_UM, anchor="left")
         note_y -= 1.4 * TEXT_UM

@@ -123,7 +123,7 @@ machine, and Verilator, OpenROAD, KLayout, Yosys and Python 3.
 | `make checks` | the project's own sign-off scripts on the base |
 | `make signoff` | both revisions to GDS (the ECO revision's layout built beside the base's sign-off), each one's whole sign-off with `--record` in turn, the own scripts and the port register check on each; `RELEASE=1` runs the release bars instead |
 | `make views` | the hand-off views of both revisions in `build/views/base` and `build/views/eco` |
-| `make hold-classes`, `make scan-ends`, `make image-units` | layout reports: hold buffers by class, scan chain ends, the picture by unit |
+| `make hold-classes`, `make scan-ends`, `make image-units`, `make image-eco` | layout reports: hold buffers by class, scan chain ends, the picture by unit, and the ECO revision's with its changed instances marked |
 
 The test command is `make ci`.
 
