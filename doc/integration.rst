@@ -26,6 +26,11 @@ patterns and one interface serve both.
 fab_clk is 1.000 ns in both. The base carries line rate for frames of 67
 bytes and more, and the ECO revision for 64-byte frames.
 
+Both revisions are release 1.0, commit 0cc7b6b: one ``make signoff
+RELEASE=1`` of a fresh clone rebuilt both and passed each one's whole
+sign-off at the release bars (run r24), and ``make views`` in that clone
+wrote the views below.
+
 Views
 -----
 
@@ -55,7 +60,9 @@ final routed database.
 The ASAP7 kit has one set of extraction rules, so one extraction serves every
 corner. Each timing view is written in a layout session of its own, with only
 that corner's libraries loaded, so that no other corner's delays reach it. The
-views are of the functional mode, with ``scan_en`` and ``test_mode`` held at
+clock-to-output of ``dsc_tvalid`` at its smallest load reads 505 ps in the SS
+view and 292 ps in the FF view of both revisions, so the fast view carries
+the fast delays. The views are of the functional mode, with ``scan_en`` and ``test_mode`` held at
 0. Their constraints are the functional mode's at the revision's period,
 without ``set_driving_cell``, because the chip times the drivers of the
 block's inputs, clocks included, in its own netlist. The setup and hold checks
@@ -96,8 +103,8 @@ functional mode, and has no hold relation to any clock. In scan shift every
 input and output has 1.0 ns outside the block at 5.0 ns.
 
 The block meets these budgets within its own sign-off slack: setup +29.2 ps at
-SS in the base (r22) and +20.7 ps in the ECO revision (r23), hold +3.2 ps
-and +3.1 ps at FF, every port path included.
+SS in the base (r22, r24) and +20.7 ps in the ECO revision (r23, r24), hold
++3.2 ps and +3.1 ps at FF, every port path included.
 
 Clocks and resets
 -----------------
@@ -136,7 +143,7 @@ Power and drop
 
 The sustained workload of back-to-back 64-byte frames draws 158.8 mW at TT in
 the base (r22), 132.6 mW of it the 20 macros at the power the specification
-counts for them, and 161.9 mW in the ECO revision (r23). The static drop at
+counts for them, and 161.9 mW in the ECO revision (r24). The static drop at
 that power is 0.99% of VDD in the base and 1.03% in the ECO revision, fed
 from the bump pads on M9, against 3% a rail for the block alone. The chip's
 own drop to the bumps comes on top. Both figures are estimates, since they

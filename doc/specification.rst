@@ -311,4 +311,16 @@ whose workload ran at the base's period because the configuration did not yet
 pass the bench the ECO's, and the drop check, which needs the power figure; with that corrected, power (161.9 mW) and drop
 (1.03%) pass on the same layout. Setup is +20.7 ps at SS and hold +3.1 ps at
 FF in both modes, and the gate-level sustained run gives 4.00 cycles a
-packet. A whole run of the corrected configuration is still to be made.
+packet. The first whole run of the corrected configuration is the release
+run r24: SIGNOFF PASS with 30 checks, the figures as r23's, power 161.9 mW and
+drop 1.03%.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 0cc7b6b: RTL 9dd3208, the base's flow of r21, the ECO's
+scripts and configuration. One ``make signoff RELEASE=1`` in a fresh clone of
+it with an empty build folder rebuilt both revisions to GDS (the same DEFs as
+r22 and r23) and passed the whole sign-off of each at the release bars
+(r24): the base with 29 checks, the ECO revision with 30, and the own scripts
+and the port register check on each.

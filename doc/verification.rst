@@ -450,6 +450,12 @@ that the interface leaves free. The second of them rests on a formal proof in
 its first step on a copy of ``reasm_commit`` whose apply flag had lost its
 reset.
 
+The sign-off command also tries to prove that a survivor changes no output,
+for about a minute each. For the ctx_engine_fifo survivor that proof ended
+in time only in the ECO revision's release run (r24), which then drew another
+mutant and caught it (28 of 30); in the other runs it did not, so the figure
+reads 27 or 28 of 30 with the same RTL and bench.
+
 A mutant run needs every run to pass without a mutant, and every run passes on
 the RTL. Coverage is measured on the same runs.
 

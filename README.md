@@ -12,47 +12,50 @@ rounds on the routed base, which carries line rate at 64-byte frames.
 
 ![the routed base by unit, macros labelled](runs/layout_r21.png)
 
-**Status.** Both revisions come from one fresh clone: the base, rebuilt from
-the committed files, passed its whole sign-off (r22, SIGNOFF PASS), and is the
-frozen base of the ECO revision, whose one timing ECO round met 0.840 ns with
-215 changed instances. The ECO revision's whole sign-off (r23) passed 27 checks and
-failed power, whose workload ran at the base's period by a fault of the
-configuration, and the drop check that needs its figure; with the
-configuration corrected, power and drop pass on the same layout. It is
-therefore not yet signed off by one whole run. The
-figures below come from the commits named here: the base's layout from
-2648b62 and its sign-off at 437dd70, the ECO revision's rounds at 60592be and its sign-off at fa76a45, all
-with the RTL frozen at 9dd3208. Release 1.0
-is not yet made: its candidate is the commit of this README, whose design,
-flow and ECO files are those of fa76a45 that built both revisions, and its
-release runs (`make signoff RELEASE=1`, one per revision) have not run.
+**Status.** Release 1.0 is commit 0cc7b6b. One `make signoff RELEASE=1` in
+a fresh clone of it, with an empty build folder, rebuilt the base and the ECO
+revision to GDS and ran the whole sign-off of each with the release bars:
+both ended SIGNOFF PASS (run r24: the base 29 checks, the ECO revision 30),
+and the own scripts and the port register check passed on each. The layouts
+came out with the DEF checksums of r22 (the frozen base) and r23 (the ECO
+revision's round 1), so the figures below hold for the GDS that `make`
+rebuilds. Commits after 0cc7b6b add only records, documents, this README and
+a picture option. The RTL is frozen at 9dd3208.
+
+![the ECO revision by unit, macros labelled, its changed instances in red](runs/layout_eco_r24.png)
 
 ## Targets and results
 
 | Target | Limit | Base, 0.8695 ns | ECO, 0.840 ns |
 |---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (r22) | SIGNOFF FAIL: 27 passed, power and drop failed on the workload's period, since corrected and passing (r23) |
-| Setup at SS | 0 | +29.2 ps (r22) | +20.7 ps (r23) |
-| Hold at FF, both modes | 0 | +3.2 ps (r22) | +3.1 ps (r23) |
-| Sustained throughput, 64-byte frames | 4 cycles a packet | 4.00 (bench, r22) | 4.00 (gate-level runs of the final netlist, r23) |
-| Descriptor latency from last beat | at most 12 cycles | 10 (r22) | 10 (gate-level, r23) |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS at release, 29 checks (r24); with `--record`, 28 (r22) | SIGNOFF PASS at release, 30 checks (r24); the `--record` run r23 failed power on its workload's period, since corrected |
+| Setup at SS | 0 | +29.2 ps (r24) | +20.7 ps (r24) |
+| Hold at FF, both modes | 0 | +3.2 ps (r24) | +3.1 ps (r24) |
+| Sustained throughput, 64-byte frames | 4 cycles a packet | 4.00 (bench and gate-level, r24) | 4.00 (gate-level runs of the final netlist, r24) |
+| Descriptor latency from last beat | at most 12 cycles | 10 (r24) | 10 (gate-level, r24) |
 | Line rate at 64-byte frames | 297.6 Mpps | 287.5 Mpps, line rate from 67 bytes | 297.6 Mpps, 64-byte frames at 4 cycles a packet |
-| Changed instances against the base | at most 3% | \- | 215, 0.21% (r23) |
-| Equivalence with the frozen base | proved each round | \- | proved, round 1 (r23) |
-| SLVT share of cells | at most 32% | 18.3% (r22) | 18.5% (r23) |
-| Registers on port paths from mean arrival | 5% of the period | 36.7 ps of 43.5 (r22) | 36.7 ps of 42.0 (r23) |
-| Power of the sustained run (estimate) | none | 158.8 mW, 132.6 of it macros (r22) | 161.9 mW, 134.8 of it macros (r23, power rerun) |
-| Static IR drop (estimate) | at most 3% a rail | 0.99% (r22) | 1.03% (r23, power rerun) |
-| Die area | at most 62,574 um2 | 62,574 um2 (r22) | 62,574 um2, frozen (r23) |
-| Cells as placed | about 109,000 (corrected plan) | 104,302 (r22) | 104,302, none added (r23) |
+| Changed instances against the base | at most 3% | \- | 215, 0.217% (r24) |
+| Equivalence with the frozen base | proved each round | \- | proved, round 1 (r24, as r23) |
+| SLVT share of cells | at most 32% | 18.3% (r24) | 18.5% (r24) |
+| Registers on port paths from mean arrival | 5% of the period | 36.7 ps of 43.5 (r24) | 36.7 ps of 42.0 (r24) |
+| Power of the sustained run (estimate) | none | 158.8 mW, 132.6 of it macros (r24) | 161.9 mW, 134.8 of it macros (r24) |
+| Static IR drop (estimate) | at most 3% a rail | 0.99% (r24) | 1.03% (r24) |
+| Die area | at most 62,574 um2 | 62,574 um2 (r24) | 62,574 um2, frozen (r24) |
+| Cells as placed | about 109,000 (corrected plan) | 104,302 (r24) | 104,302, none added (r24) |
 | Hold buffers | none | 1,394 (r21, was 5,972 in r19) | 1,394, none added (r23) |
-| Line and branch coverage | at least 90% | 99.7%, 99.3% (r22) | 99.7%, 99.3%, same RTL and bench (r23) |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 (r22) | 27 of 30, 19 of 20 (r23) |
-| DRC, router violations | 0 | 0, 0 (r22) | 0, 0 (r23) |
+| Line and branch coverage | at least 90% | 99.7%, 99.3% (r24) | 99.7%, 99.3% (r24) |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 (r24) | 28 of 30, 19 of 20 (r24) |
+| DRC, router violations | 0 | 0, 0 (r24) | 0, 0 (r24) |
 
-r22 is the base's whole sign-off in a fresh clone (`runs/r22_signoff.rst`),
-r21 its layout (`runs/r21_hold_buffers.rst`), and r23 the ECO revision's rounds
-and whole sign-off in the same clone (`runs/r23_eco.rst`). Power, drop and the
+Every figure comes from the layouts built at 0cc7b6b, whose DEFs equal those
+of r21, r22 and r23. r24 is the release
+run of both revisions from one fresh clone (`runs/r24_release.rst`, with the
+worst paths of each), r22 the base's recorded sign-off
+(`runs/r22_signoff.rst`), r21 its layout (`runs/r21_hold_buffers.rst`), and
+r23 the ECO revision's rounds and its recorded sign-off (`runs/r23_eco.rst`).
+The ECO's mutant figure is one better than the base's on the same RTL and
+bench because the sign-off command's proof that one survivor changes no
+output ended within its time limit in that run only. Power, drop and the
 paths through the SRAMs rest on the SRAMs' typical-only Liberty, so they are
 estimates.
 
@@ -62,12 +65,12 @@ Closed:
 
 - The specification, interface, microarchitecture and verification manuals,
   the reference model and the Murphi models, the design review (DR-1 to
-  DR-17), the RTL frozen at 9dd3208 with four reassembly contexts, the
+  DR-20), the RTL frozen at 9dd3208 with four reassembly contexts, the
   testbench with coverage and mutants, constraints by mode, and the flow from
   synthesis to GDS.
-- The base revision: signed off from a fresh clone (r22), with the outline
-  held by the limits' die-area goal and the size estimate corrected in the
-  specification's Sizing section.
+- The base revision: signed off from a fresh clone with `--record` (r22) and
+  at the release bars (r24), with the outline held by the limits' die-area
+  goal and the size estimate corrected in the specification's Sizing section.
 - The weaknesses of the first full pass: hold buffers by class, each fixed at
   its cause or explained (r21); the twenty worst setup paths of the frozen base
   at 0.840 ns, each closed by sizing and Vt swaps (`runs/eco_base_paths.txt`);
@@ -75,28 +78,35 @@ Closed:
   or order-free (verification manual); the scan chain ends shown harmless by
   the shift-mode figures (r21); the picture by unit; and the worst paths in
   each sign-off record.
-- The ECO revision's scripts (`eco/`), its sign-off configuration
-  (`signoff/palmas_toe_eco.toml`) and the hand-off views of both revisions
-  (`make views`).
+- The ECO revision at 0.840 ns: its scripts (`eco/`), one round of Vt swaps
+  and sizing proved equivalent to the RTL and to the base's netlist, 215
+  changed instances (0.217%), its sign-off configuration
+  (`signoff/palmas_toe_eco.toml`), and its whole sign-off at the release bars
+  (r24).
+- Release 1.0: one `make signoff RELEASE=1` of a fresh clone of 0cc7b6b
+  rebuilt both revisions and passed both release runs, the own scripts and the
+  port register checks (r24); `make views` built both revisions' hand-off views
+  in the same clone.
 
 Open:
 
-- Release 1.0: the release runs of both configurations. Each whole sign-off
-  takes about 90 minutes and only one runs at a time, so they were left for
-  after the two recorded runs.
-- `make signoff` of both revisions ran in one fresh clone as two calls, the
-  base first and then the ECO revision after a pull that added only the ECO's
-  configuration and make rules. One uninterrupted call has not run.
+- The ECO revision's `--record` run: r23 ended SIGNOFF FAIL on power's
+  workload period, a configuration fault corrected before r24. Its recorded
+  figures are r23's, with power and drop from a `--only power,ir --record`
+  run on the same layout, and r24's release run matched all 19 of them. A
+  whole `--record` run of the corrected configuration was started after r24.
 - DR-18: cfg_clk is balanced at the two clocks' mean arrivals rather than at
   the registers that cross, which leaves the cfg_clk to core_clk hold paths
-  +5.3 ps at FF. The frozen base meets sign-off, and a later layout balances
+  +5.3 ps at FF. Both revisions meet sign-off, and a later layout balances
   at the crossing registers.
 
 Weaknesses:
 
 - The header extractor's field select, about 25 gates from `next_index`, is
-  the worst path of both revisions, with its capture flops behind a clock gate
-  27 ps early. The ECO closed it with Vt swaps and sizing.
+  the base's worst path, with its capture flops behind a clock gate 27 ps
+  early. The ECO closed it with Vt swaps and sizing; the ECO revision's worst
+  is then a 24-stage path from the reassembly read-out to the flow hash's
+  request register (+20.7 ps at SS).
 - Hold at FF is +3.2 ps in the base, into an SRAM input with a 50 ps hold
   time. Sign-off's extraction read up to 7.5 ps less hold than the flow's at
   32 endpoints near a miss in r21, so the flow's 5 ps margin is thin there.
@@ -104,6 +114,10 @@ Weaknesses:
   mean arrival while the port registers are clocked up to 30 ps later.
 - The rtl check rests on 20,000 random cycles for 72 of 64,065 compare
   points in the egress's entry registers.
+- The mutant figure reads 27 or 28 of 30 on the same RTL and bench: the
+  sign-off command's proof that the ctx_engine_fifo survivor changes no output
+  ends within its time limit only in some runs (r24's ECO run), and otherwise
+  the mutant counts as a survivor. Both figures meet the bar of 26.
 
 ## Using it
 
