@@ -96,6 +96,22 @@ paths of the base ran, and the others are scattered over the reassembly
 unit, the channels between the SRAM columns, and the flow hash and context
 engine regions.
 
+The ECO revision's recorded run
+-------------------------------
+
+After the release runs, the whole sign-off of the ECO configuration ran once
+more in the same clone on the same layout, with ``--record`` and at ``-j 8``
+(``signoff run signoff/palmas_toe_eco.toml -j 8 --record``), since r23, the
+ECO's earlier ``--record`` run, had ended SIGNOFF FAIL on the power
+workload's period. It ended ``SIGNOFF PASS palmas_toe_eco: 29 passed; not
+applicable: antenna, rebuilt, levels, faults, record`` in 77 minutes, the
+record written rather than compared. It wrote the same 17 figures that r23
+and its power rerun had recorded, so ``runs/signoff.csv`` changed only in the
+order of its rows. Mutants read 27 of 30 and 19 of 20 in this run (the
+survivor's proof did not end in time). The mutant check ended 14 minutes
+into the run at ``-j 8``, against 111 minutes at ``-j 4`` in the release
+run, where it was the last check to end.
+
 Notes
 -----
 
@@ -105,12 +121,10 @@ same views, so they are estimates. The DRC deck ran on 129 of the die's 644
 windows, as the sign-off command samples a die of this size. The equivalence
 with the RTL rests, for 72 of 64,065 compare points in the egress's entry
 registers, on 20,000 random cycles, as the command's note says. The four
-mutant survivors are those that the verification manual explains. The
-``--record`` run of the ECO revision (r23) ended SIGNOFF FAIL on the power
-workload's period, which was corrected before this run; no ``--record`` run
-of the corrected ECO configuration was made, and its recorded figures are
-r23's, with power and drop from the ``--only power,ir --record`` run on the
-same layout. The release run's record check compares this run with them.
+mutant survivors are those that the verification manual explains. The release
+runs' record check compared their figures with those of r22 and r23 (with
+r23's power and drop rerun); the recorded run above wrote the same figures
+again.
 
 Worst paths
 -----------

@@ -27,8 +27,8 @@ palmas_toe_eco,exceptions,6
 palmas_toe_eco,hold_slack_ns,0.003137
 palmas_toe_eco,max_delays_ns,0.8
 palmas_toe_eco,period_ns,0.84
+palmas_toe_eco,power_mw,161.877
 palmas_toe_eco,setup_slack_ns,0.020702
 palmas_toe_eco,synth_cells,89189
 palmas_toe_eco,timed_endpoints,87217
 palmas_toe_eco,wire_length_um,1.16176e+06
-palmas_toe_eco,power_mw,161.877
