@@ -313,7 +313,8 @@ pass the bench the ECO's, and the drop check, which needs the power figure; with
 FF in both modes, and the gate-level sustained run gives 4.00 cycles a
 packet. The first whole run of the corrected configuration is the release
 run r24: SIGNOFF PASS with 30 checks, the figures as r23's, power 161.9 mW and
-drop 1.03%.
+drop 1.03%. A whole ``--record`` run on the same layout after it also ended
+SIGNOFF PASS (29 checks, the record written) and recorded the same figures.
 
 Release 1.0
 -----------

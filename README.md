@@ -16,7 +16,8 @@ rounds on the routed base, which carries line rate at 64-byte frames.
 a fresh clone of it, with an empty build folder, rebuilt the base and the ECO
 revision to GDS and ran the whole sign-off of each with the release bars:
 both ended SIGNOFF PASS (run r24: the base 29 checks, the ECO revision 30),
-and the own scripts and the port register check passed on each. The layouts
+and the own scripts and the port register check passed on each. A whole
+`--record` run of the ECO revision on the same layout then also passed. The layouts
 came out with the DEF checksums of r22 (the frozen base) and r23 (the ECO
 revision's round 1), so the figures below hold for the GDS that `make`
 rebuilds. Commits after 0cc7b6b add only records, documents, this README and
@@ -28,7 +29,7 @@ a picture option. The RTL is frozen at 9dd3208.
 
 | Target | Limit | Base, 0.8695 ns | ECO, 0.840 ns |
 |---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS at release, 29 checks (r24); with `--record`, 28 (r22) | SIGNOFF PASS at release, 30 checks (r24); the `--record` run r23 failed power on its workload's period, since corrected |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS at release, 29 checks (r24); with `--record`, 28 (r22) | SIGNOFF PASS at release, 30 checks, and with `--record`, 29 (both r24) |
 | Setup at SS | 0 | +29.2 ps (r24) | +20.7 ps (r24) |
 | Hold at FF, both modes | 0 | +3.2 ps (r24) | +3.1 ps (r24) |
 | Sustained throughput, 64-byte frames | 4 cycles a packet | 4.00 (bench and gate-level, r24) | 4.00 (gate-level runs of the final netlist, r24) |
@@ -82,7 +83,8 @@ Closed:
   and sizing proved equivalent to the RTL and to the base's netlist, 215
   changed instances (0.217%), its sign-off configuration
   (`signoff/palmas_toe_eco.toml`), and its whole sign-off at the release bars
-  (r24).
+  and with `--record` (r24; the earlier `--record` run r23 failed power on a
+  configuration fault, since corrected).
 - Release 1.0: one `make signoff RELEASE=1` of a fresh clone of 0cc7b6b
   rebuilt both revisions and passed both release runs, the own scripts and the
   port register checks (r24); `make views` built both revisions' hand-off views
@@ -90,11 +92,6 @@ Closed:
 
 Open:
 
-- The ECO revision's `--record` run: r23 ended SIGNOFF FAIL on power's
-  workload period, a configuration fault corrected before r24. Its recorded
-  figures are r23's, with power and drop from a `--only power,ir --record`
-  run on the same layout, and r24's release run matched all 19 of them. A
-  whole `--record` run of the corrected configuration was started after r24.
 - DR-18: cfg_clk is balanced at the two clocks' mean arrivals rather than at
   the registers that cross, which leaves the cfg_clk to core_clk hold paths
   +5.3 ps at FF. Both revisions meet sign-off, and a later layout balances
@@ -116,7 +113,7 @@ Weaknesses:
   points in the egress's entry registers.
 - The mutant figure reads 27 or 28 of 30 on the same RTL and bench: the
   sign-off command's proof that the ctx_engine_fifo survivor changes no output
-  ends within its time limit only in some runs (r24's ECO run), and otherwise
+  ends within its time limit only in some runs (r24's ECO release run), and otherwise
   the mutant counts as a survivor. Both figures meet the bar of 26.
 
 ## Using it
