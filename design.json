@@ -18,6 +18,7 @@
     "rtl/flow_cmd.sv",
     "rtl/flow_hash.sv",
     "rtl/flow_lookup.sv",
+    "rtl/flow_request.sv",
     "rtl/hdr_extract.sv",
     "rtl/palmas_clock_gate.sv",
     "rtl/palmas_reset_sync.sv",

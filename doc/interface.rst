@@ -502,7 +502,10 @@ response has been given. A frame whose first beat is accepted after
 that response sees the command. For frames already inside the block the order
 is free. A credit return that meets a packet's update of the same entry is
 added to it, so credit is never lost. READ, CREDIT and the
-settings commands never wait for packets, and their write response comes at
+settings commands never wait for packets to finish. SET_KEY takes effect in a
+cycle between two packets' hashes, at most four core_clk cycles after it
+starts, so that each packet's buckets and hash come from one key. The write
+response of these commands comes at
 most 32 cfg_clk cycles after the slave has taken the write to CMD (counted from
 the rising edge at which the write is taken to the first rising edge at which
 ``axil_bvalid`` is high). An INSTALL or REMOVE waits while a packet between its lookup and

@@ -13,10 +13,11 @@ Frames enter at the west edge and move east. ``rx_ingress`` registers each beat
 and gives it a frame number (``frame_id``, four bits, counting frames). The beat
 stream fans out to four consumers: ``rx_fcs``, ``hdr_extract``, ``csum_unit``
 and the decision chain in ``egress``. ``hdr_extract`` gives one header record
-(``hdr_t``) a frame. ``flow_hash`` turns it into a lookup request
+(``hdr_t``) a frame. ``flow_request`` turns it into a lookup request
 (``lookup_req_t``), and ``reasm`` checks fragments against its contexts. The
-lookup pipeline (``flow_lookup``) probes the key macros and gives one lookup
-result (``lookup_res_t``) a request, in request order. ``rx_fcs`` and
+lookup pipeline (``flow_lookup``) hashes each request in its slot
+(``flow_hash``), probes the key macros and gives one lookup result
+(``lookup_res_t``) a request, in request order. ``rx_fcs`` and
 ``csum_unit`` give one end-of-frame record (``fend_t``) a frame.
 ``ctx_engine`` pairs each result with its frame's end record, runs the context
 update and builds the descriptor. ``egress`` holds the frame's beats in the
@@ -38,10 +39,10 @@ asserted equal.
    hdr_extract  Ethernet, VLAN, IPv4/IPv6, TCP/UDP fields, local match      core
    csum_unit    IPv4 header sum, transport sum with pseudo-header, partial  core
                 sum of fragments
-   flow_hash    Toeplitz hashes, buckets, lookup requests (frames and       core
-                reassembled datagrams)
-   flow_lookup  request queue, slot scheduler, key macros, two probes a     core
-                slot, command access to the key macros
+   flow_request lookup requests (frames and reassembled datagrams)          core
+   flow_lookup  request queue, slot scheduler, Toeplitz hashes              core
+                (``flow_hash``), key macros, two probes a slot, command
+                access to the key macros
    ctx_engine   context banks, read-check-write update, descriptor build    core
    flow_cmd     command execution, settings, counters, table clear          core
    cfg_regs     AXI4-Lite slave, cfg registers, command hand-off            cfg
@@ -56,28 +57,28 @@ Records
 
 .. table:: Records between units
 
-   ============== =========== ==================== ==========================
-   Record         From        To                   When
-   ============== =========== ==================== ==========================
-   beat_t         rx_ingress  rx_fcs, hdr_extract, each accepted beat, the
-                              csum_unit, egress    cycle after acceptance
-   hdr_t          hdr_extract flow_hash, reasm,    once a frame, at most 2
-                              csum_unit, egress,   cycles after the beat that
-                              ctx_engine           completes the headers, and
-                                                   never after the frame's
-                                                   fend_t
-   lookup_req_t   flow_hash   flow_lookup          1 cycle after hdr_t, or
-                                                   for a datagram when the
-                                                   input is free
-   frag result    reasm       flow_lookup          at most 3 cycles after the
-                                                   fragment's hdr_t
-   lookup_res_t   flow_lookup ctx_engine, egress   one a request, in order
-   fend_t         csum_unit   ctx_engine, reasm    at most 4 cycles after the
-                                                   last beat
-   descriptor     ctx_engine  egress               frames that are delivered
-   datagram done  ctx_engine  reasm                each reassembled datagram
-   reasm delivery reasm       egress               descriptor, then lines
-   ============== =========== ==================== ==========================
+   ============== ============ ==================== ==========================
+   Record         From         To                   When
+   ============== ============ ==================== ==========================
+   beat_t         rx_ingress   rx_fcs, hdr_extract, each accepted beat, the
+                               csum_unit, egress    cycle after acceptance
+   hdr_t          hdr_extract  flow_request, reasm, once a frame, at most 2
+                               csum_unit, egress,   cycles after the beat that
+                               ctx_engine           completes the headers, and
+                                                    never after the frame's
+                                                    fend_t
+   lookup_req_t   flow_request flow_lookup          1 cycle after hdr_t, or
+                                                    for a datagram when the
+                                                    input is free
+   frag result    reasm        flow_lookup          at most 3 cycles after the
+                                                    fragment's hdr_t
+   lookup_res_t   flow_lookup  ctx_engine, egress   one a request, in order
+   fend_t         csum_unit    ctx_engine, reasm    at most 4 cycles after the
+                                                    last beat
+   descriptor     ctx_engine   egress               frames that are delivered
+   datagram done  ctx_engine   reasm                each reassembled datagram
+   reasm delivery reasm        egress               descriptor, then lines
+   ============== ============ ==================== ==========================
 
 A request with ``lookup`` clear (non-IP, ``other``, local miss, fragment,
 short headers) makes no probe. Its result still takes its place in the order,
@@ -301,20 +302,65 @@ ingress register.
                   words, 0x0000 only when every byte is zero; for fragments
    ============== ================================================================
 
+Lookup requests
+~~~~~~~~~~~~~~~
+
+``flow_request`` registers ``lookup_req_t`` in the cycle after ``hdr_t``. In a
+cycle without ``hdr_t`` (``rejoin_ready`` is the inverse of ``hdr_valid``) a
+rejoin request is taken instead: the source is ::ffff followed by its IPv4
+source, the local address is local address register ``local_index`` as it is
+in that cycle, and the request has ``datagram`` and ``lookup`` set and its
+``context_index``. A datagram's ``frame_id`` and a frame's ``context_index``
+are 0. The request carries the whole established string, so that a later
+SET_LOCAL cannot change the hash of a request already taken.
+
 Flow hash
 ~~~~~~~~~
 
-``flow_hash`` forms both Toeplitz hashes in the cycle of ``hdr_t`` and
-registers ``lookup_req_t``. The established hash is a full AND-XOR array of the
-288 input bits on the key, about 18,000 cells, because the latency budget
-leaves no room for a second cycle. The listening hash uses only the 26 input
-bits that can be set and the 8 bits of its bucket. In a cycle without ``hdr_t``
-(``rejoin_ready`` is the inverse of ``hdr_valid``) a rejoin request is taken
-instead: the source is ::ffff followed by its IPv4 source, the destination is
-local address register ``local_index``, and the request has ``datagram`` and
-``lookup`` set and its ``context_index``. A datagram's ``frame_id`` and a
-frame's ``context_index`` are 0, and ``hash`` is 0 when ``lookup`` is clear, as
-the descriptor reports it. The buckets are formed in every case.
+``flow_hash`` sits in ``flow_lookup`` and hashes the request of each slot. The
+two buckets must reach the key macro address in the slot's start cycle, so
+both are formed whole from the next request in that cycle: the established
+bucket as eight outputs of the AND-XOR array over the 288-bit string, and the
+listening bucket over the 26 bits that can be set. Bits 31:8 of the
+established hash go only into the result, which is registered at the end of
+phase 2, so they are formed over four cycles from a quarter of the string
+each, and summed.
+
+.. table:: Hash bits 31:8 by cycle
+
+   ========= ============================== =================================
+   Cycle     String bits                    Read from
+   ========= ============================== =================================
+   start     128 to 199                     next request, local address 127:56
+   phase 0   200 to 271                     queue head, local address 55:0
+                                            and remote port
+   phase 1   0 to 71                        compare key, remote address
+                                            127:56
+   phase 2   72 to 127 and 272 to 287       compare key, remote address 55:0
+                                            and local port
+   ========= ============================== =================================
+
+The request is read where it already sits in each cycle, so the hash keeps no
+copy of it. The request stays at the queue head through phase 0, and the
+compare key is loaded from it at the end of phase 0 and can be replaced by a
+command read only at the end of phase 2. Each step multiplies 72 string bits by
+a 95-bit window of the key chosen by the step, into a 24-bit sum register that
+is clock gated outside the slot. A slot without lookup is hashed too, and its
+result carries a zero hash.
+
+A request must be hashed with one key whole, from its buckets to bit 31.
+SET_KEY therefore copies its ten data words when it starts and writes the key
+only in a cycle in which no slot is in its start cycle or phases 0 and 1
+(``hash_key_free``). Back-to-back slots leave one such cycle in four, so the
+answer comes at most four cycles later than it did in the one-cycle hash.
+Requests taken before the write and hashed after it use the new key, which the
+interface manual allows for frames already inside the block.
+
+The one-cycle hash of release 1.0 formed all 32 bits in the cycle of
+``hdr_t``, about 19,400 cells in a count with the units kept apart. This one
+uses about 8,600, and the request queue grows by the 128-bit local address of
+each entry (about 700 cells), because the string must wait in the queue for
+its slot.
 
 Lookup core
 -----------
@@ -329,8 +375,8 @@ can run in the cycle its result appears.
    ===== ========================================================================
    Cycle Step
    ===== ========================================================================
-   L+3   ``lookup_req_t`` valid, the slot starts, established bucket registered
-         into the key macro address
+   L+3   ``lookup_req_t`` valid, the slot starts, both buckets hashed, the
+         established one registered into the key macro address
    L+4   phase 0: key macros read at the established bucket
    L+5   phase 1: established compare registered, key macros read at the
          listening bucket, context banks read at the established bucket

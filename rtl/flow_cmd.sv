@@ -17,6 +17,7 @@ module flow_cmd
   input  logic [EVENTS-1:0]   events,
 
   output settings_t           settings,
+  input  logic                hash_key_free,
   output logic                table_clear_busy,
   output logic                clear_valid,
   output logic [7:0]          clear_bucket,
@@ -37,10 +38,11 @@ module flow_cmd
   input  logic [63:0]         ctx_cmd_data
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     HOST_IDLE,
     HOST_KEY,
     HOST_CONTEXT,
+    HOST_HASH_KEY,
     HOST_ACK
   } host_state_t;
 
@@ -76,7 +78,7 @@ module flow_cmd
   host_state_t host_state;
   logic start;
   logic set_local;
-  logic set_key;
+  logic key_write;
   logic set_config;
   logic drop;
   logic [31:0] read_data;
@@ -86,14 +88,13 @@ module flow_cmd
   logic [3:0] opcode;
   logic [1:0] way;
   logic [7:0] bucket;
-  logic [255:0] command_data;
+  logic [319:0] command_data;
   logic command_clk;
   logic [1:0] key_op;
   logic [1:0] context_op;
 
   assign start = host_state == HOST_IDLE && core_req_valid && core_ready && cfg_rst_n;
   assign set_local = start && core_req.command && core_req.opcode == CMD_SET_LOCAL;
-  assign set_key = start && core_req.command && core_req.opcode == CMD_SET_KEY;
   assign set_config = start && core_req.command && core_req.opcode == CMD_SET_CONFIG;
 
   palmas_clock_gate u_command_gate (
@@ -107,7 +108,7 @@ module flow_cmd
     opcode <= core_req.opcode;
     way <= core_req.way;
     bucket <= core_req.bucket;
-    command_data <= core_req.data[255:0];
+    command_data <= core_req.data;
   end
 
   always_ff @(posedge clk) begin
@@ -136,6 +137,10 @@ module flow_cmd
                   core_ack <= 1'b0;
                   ctx_cmd_valid <= 1'b1;
                 end
+                CMD_SET_KEY: begin
+                  host_state <= HOST_HASH_KEY;
+                  core_ack <= 1'b0;
+                end
                 default: begin
                 end
               endcase
@@ -152,6 +157,12 @@ module flow_cmd
               host_state <= HOST_ACK;
               core_ack <= !drop && cfg_rst_n;
             end
+          end
+        end
+        HOST_HASH_KEY: begin
+          if (hash_key_free) begin
+            host_state <= HOST_ACK;
+            core_ack <= !drop && cfg_rst_n;
           end
         end
         HOST_CONTEXT: begin
@@ -270,12 +281,16 @@ module flow_cmd
 
   // key byte 0 is DATA0 bits 31:24 and the key's most significant byte
   for (genvar i = 0; i < 10; i++) begin : g_key_word
-    assign key_in[319 - 32 * i -: 32] = core_req.data[32 * i +: 32];
+    assign key_in[319 - 32 * i -: 32] = command_data[32 * i +: 32];
   end
+
+  // a new key waits for a cycle between two slots' hashes, so that every
+  // request is hashed with one key whole
+  assign key_write = host_state == HOST_HASH_KEY && hash_key_free;
 
   palmas_clock_gate u_key_gate (
     .clk         (clk),
-    .enable      (set_key || !rst_n),
+    .enable      (key_write || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (key_clk)
   );

@@ -4,8 +4,10 @@ module flow_lookup
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     test_enable,
+  input  logic [319:0]             hash_key,
+  output logic                     hash_key_free,
 
-  // requests from flow_hash
+  // requests from flow_request
   input  logic                     req_valid,
   input  lookup_req_t              req,
   output logic                     queue_almost_full,
@@ -126,7 +128,6 @@ module flow_lookup
   logic slot_datagram;
   logic [FRAME_ID_BITS-1:0] slot_frame_id;
   logic [CONTEXT_INDEX_BITS-1:0] slot_context;
-  logic [31:0] slot_hash;
   logic [7:0] slot_bucket_established;
   logic [7:0] slot_bucket_listening;
   lookup_req_t next_req;
@@ -142,6 +143,31 @@ module flow_lookup
   assign probe_next = (slot_start && next_req.lookup)
                    || (slot_active && slot_phase == 2'd0 && slot_lookup);
   assign queue_pop = slot_active && slot_phase == 2'd0;
+
+  // hash of the slot's request: the buckets at the start, bits 31:8 by phase 2
+
+  logic [7:0] start_bucket_established;
+  logic [7:0] start_bucket_listening;
+  logic [23:0] hash_high;
+  flow_key_t compare_key;
+
+  flow_hash u_hash (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .test_enable        (test_enable),
+    .hash_key           (hash_key),
+    .start              (slot_start),
+    .request            (next_req),
+    .head               (queue_head),
+    .held_key           (compare_key),
+    .bucket_established (start_bucket_established),
+    .bucket_listening   (start_bucket_listening),
+    .hash_high          (hash_high)
+  );
+
+  // a new key may take effect after any cycle but the start and phases 0 and
+  // 1, so that every slot hashes with one key
+  assign hash_key_free = !slot_start && !(slot_active && !slot_phase[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -166,9 +192,8 @@ module flow_lookup
       slot_datagram <= next_req.datagram;
       slot_frame_id <= next_req.frame_id;
       slot_context <= next_req.context_index;
-      slot_hash <= next_req.hash;
-      slot_bucket_established <= next_req.bucket_established;
-      slot_bucket_listening <= next_req.bucket_listening;
+      slot_bucket_established <= start_bucket_established;
+      slot_bucket_listening <= start_bucket_listening;
     end
   end
 
@@ -294,7 +319,7 @@ module flow_lookup
     if (clear_valid) begin
       key_addr <= clear_bucket;
     end else if (probe_next) begin
-      key_addr <= slot_start ? next_req.bucket_established : slot_bucket_listening;
+      key_addr <= slot_start ? start_bucket_established : slot_bucket_listening;
     end else begin
       key_addr <= key_cmd.bucket;
     end
@@ -345,9 +370,9 @@ module flow_lookup
 
   // compare next to the read data
   // the key and type to compare with are registered in the read cycle, so
-  // command keys never sit on the probe path
+  // command keys never sit on the probe path; the hash reads the key in
+  // phases 1 and 2, before a command read can replace it at the end of phase 2
 
-  flow_key_t compare_key;
   logic compare_listening;
   logic [3:0] match;
 
@@ -495,7 +520,7 @@ module flow_lookup
       res.frame_id <= slot_frame_id;
       res.context_index <= slot_context;
       res.frag_disposition <= frag_merge ? frag_head.disposition : FRAG_NONE;
-      res.hash <= slot_lookup ? slot_hash : '0;
+      res.hash <= slot_lookup ? {hash_high, slot_bucket_established} : '0;
       res.hit <= HIT_NONE;
       if (slot_lookup && established_hit) begin
         res.hit <= HIT_ESTABLISHED;

@@ -124,9 +124,7 @@ package palmas_pkg;
     logic [CONTEXT_INDEX_BITS-1:0] context_index;
     logic lookup;
     flow_key_t key;
-    logic [31:0] hash;
-    logic [7:0] bucket_established;
-    logic [7:0] bucket_listening;
+    logic [127:0] local_addr;
   } lookup_req_t;
 
   // lookup result, one a request in request order

@@ -106,6 +106,7 @@ module palmas_toe (
   logic                     req_valid;
   lookup_req_t              req;
   logic                     queue_almost_full;
+  logic                     hash_key_free;
   logic                     res_valid;
   lookup_res_t              res;
   logic                     frag_valid;
@@ -229,7 +230,7 @@ module palmas_toe (
     .events       (csum_events)
   );
 
-  flow_hash u_flow_hash (
+  flow_request u_flow_request (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
     .hdr_valid    (hdr_valid),
@@ -248,6 +249,8 @@ module palmas_toe (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
     .test_enable       (test_enable),
+    .hash_key          (settings.hash_key),
+    .hash_key_free     (hash_key_free),
     .req_valid         (req_valid),
     .req               (req),
     .queue_almost_full (queue_almost_full),
@@ -319,6 +322,7 @@ module palmas_toe (
     .core_ready       (core_ready),
     .events           (events),
     .settings         (settings),
+    .hash_key_free    (hash_key_free),
     .table_clear_busy (table_clear_busy),
     .clear_valid      (clear_valid),
     .clear_bucket     (clear_bucket),
