@@ -17,6 +17,7 @@ include model/model.mk
 include model/murphi.mk
 include $(wildcard tests/unit/*.mk)
 -include scripts/checks.mk
+include scripts/area.mk
 include eco/eco.mk
 
 # ci: every step runs, and the summary line counts them
