@@ -556,16 +556,28 @@ module ctx_engine
     events[EVENT_L4_CSUM_ERROR] = datagram_l4_error && !frame_l4_error;
   end
 
+  // a frame's descriptor and a datagram's answer never leave in one cycle, so they share
+  // the descriptor register
+  logic [CONTEXT_INDEX_BITS-1:0] done_context;
+  logic done_strip;
+  logic [15:0] done_start;
+  logic [15:0] done_length;
+
   always_ff @(posedge clk) begin
     if (result_go) begin
       dsc <= descriptor;
-      dgram_done.context_index <= current.result.context_index;
-      dgram_done.descriptor <= descriptor;
-      dgram_done.strip <= current_established;
-      dgram_done.start_offset <= current_established ? 16'(datagram_head.header_length) : '0;
-      dgram_done.length <= length;
+      done_context <= current.result.context_index;
+      done_strip <= current_established;
+      done_start <= current_established ? 16'(datagram_head.header_length) : '0;
+      done_length <= length;
     end
   end
+
+  assign dgram_done.context_index = done_context;
+  assign dgram_done.descriptor = dsc;
+  assign dgram_done.strip = done_strip;
+  assign dgram_done.start_offset = done_start;
+  assign dgram_done.length = done_length;
 
   // context commands
 

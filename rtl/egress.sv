@@ -709,16 +709,25 @@ module egress
 
   assign ingress_hold = hold || queue_almost_full;
 
-  // events
+  // events, only those counted here
+
+  logic descriptor_sent;
+  logic payload_sent;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      events <= '0;
+      descriptor_sent <= 1'b0;
+      payload_sent <= 1'b0;
     end else begin
-      events <= '0;
-      events[EVENT_DESCRIPTOR] <= dsc_tvalid && dsc_tready;
-      events[EVENT_PAYLOAD] <= pay_tvalid && pay_tready && pay_tlast;
+      descriptor_sent <= dsc_tvalid && dsc_tready;
+      payload_sent <= pay_tvalid && pay_tready && pay_tlast;
     end
+  end
+
+  always_comb begin
+    events = '0;
+    events[EVENT_DESCRIPTOR] = descriptor_sent;
+    events[EVENT_PAYLOAD] = payload_sent;
   end
 
 endmodule

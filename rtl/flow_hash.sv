@@ -6,13 +6,11 @@ module flow_hash
   input  logic         test_enable,
   input  logic [319:0] hash_key,
 
-  // the slot's request, read where it sits in each cycle of the slot:
-  // the next request at the start, the queue head in phase 0, and the
-  // registered compare key in phases 1 and 2
+  // the slot's request: the next request at the start, the queue head in
+  // phase 0, when the hash keeps what phases 1 and 2 read
   input  logic         start,
   input  lookup_req_t  request,
   input  lookup_req_t  head,
-  input  flow_key_t    held_key,
 
   // at the start
   output logic   [7:0] bucket_established,
@@ -84,35 +82,50 @@ module flow_hash
   assign bucket_listening = low_byte(listening_text, hash_key);
 
   // bits 31:8, a quarter of the string a cycle
-  // step      string bits      from
-  // start     128 to 199       local address 127:56
-  // head      200 to 271       local address 55:0, remote port
-  // held high 0 to 71          remote address 127:56
-  // held low  72 to 127, 272 to 287   remote address 55:0, local port
+  // step      string bits                from
+  // start     128 to 199                 local address 127:56
+  // head      200 to 271                 local address 55:0, remote port
+  // held high 0 to 71                    remote address 127:56
+  // held low  72 to 127, 272 to 287      remote address 55:0, local port
 
+  // the step rests at start between slots, where a slot can begin, so the selects
+  // of the chunk and the windows never wait for the late start signal
   step_t step;
-  step_t select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      step <= STEP_HELD_LOW;
-    end else if (start) begin
-      step <= STEP_HEAD;
-    end else if (step != STEP_HELD_LOW) begin
+      step <= STEP_START;
+    end else if (start || step != STEP_START) begin
       step <= step_t'(step + 2'd1);
     end
   end
 
-  assign select = start ? STEP_START : step;
+  // the remote address and local port held for phases 1 and 2, near the arrays; the
+  // compare key holds them too, but beside the key macros' read ports
+  logic [127:0] held_address;
+  logic [15:0] held_port;
+  logic held_clk;
+
+  palmas_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (step == STEP_HEAD),
+    .test_enable (test_enable),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_address <= head.key.remote_addr;
+    held_port <= head.key.local_port;
+  end
 
   logic [COLUMNS-1:0] chunk;
 
   always_comb begin
-    case (select)
+    case (step)
       STEP_START: chunk = request.local_addr[127:56];
       STEP_HEAD: chunk = {head.local_addr[55:0], head.key.remote_port};
-      STEP_HELD_HIGH: chunk = held_key.remote_addr[127:56];
-      default: chunk = {held_key.remote_addr[55:0], held_key.local_port};
+      STEP_HELD_HIGH: chunk = held_address[127:56];
+      default: chunk = {held_address[55:0], held_port};
     endcase
   end
 
@@ -132,13 +145,13 @@ module flow_hash
   endfunction
 
   always_comb begin
-    case (select)
+    case (step)
       STEP_START: window_low = window_at(hash_key, 128);
       STEP_HEAD: window_low = window_at(hash_key, 200);
       STEP_HELD_HIGH: window_low = window_at(hash_key, 0);
       default: window_low = window_at(hash_key, 72);
     endcase
-    case (select)
+    case (step)
       STEP_START: window_port = window_at(hash_key, 128);
       STEP_HEAD: window_port = window_at(hash_key, 200);
       STEP_HELD_HIGH: window_port = window_at(hash_key, 0);
@@ -201,7 +214,7 @@ module flow_hash
 
   palmas_clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (start || step != STEP_HELD_LOW),
+    .enable      (start || step == STEP_HEAD || step == STEP_HELD_HIGH),
     .test_enable (test_enable),
     .gated_clk   (sum_clk)
   );

@@ -149,7 +149,6 @@ module flow_lookup
   logic [7:0] start_bucket_established;
   logic [7:0] start_bucket_listening;
   logic [23:0] hash_high;
-  flow_key_t compare_key;
 
   flow_hash u_hash (
     .clk                (clk),
@@ -159,7 +158,6 @@ module flow_lookup
     .start              (slot_start),
     .request            (next_req),
     .head               (queue_head),
-    .held_key           (compare_key),
     .bucket_established (start_bucket_established),
     .bucket_listening   (start_bucket_listening),
     .hash_high          (hash_high)
@@ -370,9 +368,9 @@ module flow_lookup
 
   // compare next to the read data
   // the key and type to compare with are registered in the read cycle, so
-  // command keys never sit on the probe path; the hash reads the key in
-  // phases 1 and 2, before a command read can replace it at the end of phase 2
+  // command keys never sit on the probe path
 
+  flow_key_t compare_key;
   logic compare_listening;
   logic [3:0] match;
 
@@ -499,19 +497,29 @@ module flow_lookup
   assign listening_match = listening_way;
   assign listening_hit = listening_match != 4'd0;
 
+  logic event_established;
+  logic event_listening;
+  logic event_miss;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
-      events <= '0;
+      event_established <= 1'b0;
+      event_listening <= 1'b0;
+      event_miss <= 1'b0;
     end else begin
       res_valid <= result_cycle;
-      events <= '0;
-      if (result_cycle && slot_lookup) begin
-        events[EVENT_HIT_ESTABLISHED] <= established_hit;
-        events[EVENT_HIT_LISTENING] <= !established_hit && listening_hit;
-        events[EVENT_MISS] <= !established_hit && !listening_hit;
-      end
+      event_established <= result_cycle && slot_lookup && established_hit;
+      event_listening <= result_cycle && slot_lookup && !established_hit && listening_hit;
+      event_miss <= result_cycle && slot_lookup && !established_hit && !listening_hit;
     end
+  end
+
+  always_comb begin
+    events = '0;
+    events[EVENT_HIT_ESTABLISHED] = event_established;
+    events[EVENT_HIT_LISTENING] = event_listening;
+    events[EVENT_MISS] = event_miss;
   end
 
   always_ff @(posedge clk) begin
