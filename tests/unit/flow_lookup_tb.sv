@@ -90,6 +90,7 @@ module flow_lookup_tb;
   logic req_valid = 1'b0;
   lookup_req_t req = '0;
   logic queue_almost_full;
+  logic hash_key_free;
   logic frag_valid = 1'b0;
   logic [FRAME_ID_BITS-1:0] frag_frame_id = '0;
   logic [1:0] frag_disposition = '0;
@@ -177,6 +178,7 @@ module flow_lookup_tb;
     .core_ready       (core_ready),
     .events           (lookup_events | context_events | other_events | frame_events),
     .settings         (settings),
+    .hash_key_free    (hash_key_free),
     .table_clear_busy (table_clear_busy),
     .clear_valid      (clear_valid),
     .clear_bucket     (clear_bucket),
@@ -197,6 +199,8 @@ module flow_lookup_tb;
     .clk               (core_clk),
     .rst_n             (core_rst_n),
     .test_enable       (1'b0),
+    .hash_key          (settings.hash_key),
+    .hash_key_free     (hash_key_free),
     .req_valid         (req_valid),
     .req               (req),
     .queue_almost_full (queue_almost_full),
@@ -275,6 +279,7 @@ module flow_lookup_tb;
     $finish;
   end
 
+  `include "flow_hash_ref.svh"
   `include "flow_lookup_tb_model.svh"
   `include "flow_lookup_tb_bus.svh"
   `include "flow_lookup_tb_tests.svh"

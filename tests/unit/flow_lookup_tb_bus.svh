@@ -191,6 +191,18 @@ task automatic credit(input bit [7:0] bucket, input bit [1:0] way, input bit [19
   table_context[bucket][way] = word;
 endtask
 
+// the key is also kept by the bench, which hashes every request with it
+task automatic set_hash_key(input bit [319:0] key);
+  bit [319:0] data;
+  for (int i = 0; i < 10; i++) begin
+    data[32 * i +: 32] = key[319 - 32 * i -: 32];
+  end
+  set_data(data);
+  command(CMD_SET_KEY, 2'd0, 8'd0);
+  hash_key_model = key;
+  solve_buckets();
+endtask
+
 task automatic set_config(input bit reasm_enable, input bit [7:0] miss_queue,
                           input bit [15:0] timeout);
   set_data({256'd0, 16'd0, timeout, 16'd0, miss_queue, 7'd0, reasm_enable}, 2);
@@ -212,6 +224,8 @@ task automatic reset_core(input int cycles = 4);
     end
   end
   miss_queue_model = '0;
+  hash_key_model = '0;
+  solve_buckets();
 endtask
 
 task automatic reset_cfg(input int cycles = 3);

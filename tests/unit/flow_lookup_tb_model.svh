@@ -6,8 +6,6 @@ typedef struct {
   bit [1:0] disposition;
   flow_key_t key;
   bit [7:0] bucket_established;
-  bit [7:0] bucket_listening;
-  bit [31:0] hash;
   bit [1:0] l3;
   bit [1:0] l4;
   bit vlan;
@@ -27,8 +25,6 @@ typedef struct {
   bit [CONTEXT_INDEX_BITS-1:0] context_index;
   flow_key_t key;
   bit [7:0] bucket_established;
-  bit [7:0] bucket_listening;
-  bit [31:0] hash;
   bit [1:0] l4;
   bit l4_csum_error;
   bit [31:0] seq;
@@ -105,6 +101,67 @@ always @(posedge core_clk) begin
     info_at.delete(now);
   end
 end
+
+// hash key in use, and the destination addresses that move an established
+// string to each bucket
+
+bit [319:0] hash_key_model = '0;
+bit bucket_reachable [256];
+bit [127:0] bucket_offset [256];
+
+// the established bucket is linear in the destination address, so the span of
+// the destination bits' columns gives an address for every bucket
+function automatic void solve_buckets();
+  for (int b = 0; b < 256; b++) begin
+    bucket_reachable[b] = b == 0;
+    bucket_offset[b] = '0;
+  end
+  for (int j = 0; j < 128; j++) begin
+    bit [7:0] column;
+    column = 8'(toeplitz(established_text('0, 128'd1 << j, '0, '0), hash_key_model));
+    for (int b = 0; b < 256; b++) begin
+      if (bucket_reachable[b] && !bucket_reachable[b ^ int'(column)]) begin
+        bucket_reachable[b ^ int'(column)] = 1'b1;
+        bucket_offset[b ^ int'(column)] = bucket_offset[b] ^ (128'd1 << j);
+      end
+    end
+  end
+endfunction
+
+function automatic bit [31:0] established_hash(input flow_key_t key, input bit [127:0] destination);
+  return toeplitz(established_text(key.remote_addr, destination, key.remote_port, key.local_port),
+                  hash_key_model);
+endfunction
+
+function automatic bit [7:0] listening_bucket(input flow_key_t key);
+  return 8'(toeplitz(listening_text(key.protocol, key.local_index, key.local_port), hash_key_model));
+endfunction
+
+// a local address that puts the key's established probe in the given bucket
+function automatic bit [127:0] destination_for(input flow_key_t key, input bit [7:0] bucket);
+  bit [127:0] base;
+  bit [31:0] hash;
+  bit [7:0] need;
+  base = {key.remote_port, key.local_port, key.remote_addr[95:0]};
+  hash = established_hash(key, base);
+  need = bucket ^ hash[7:0];
+  if (!bucket_reachable[need]) begin
+    fail($sformatf("no local address gives established bucket %0d", bucket));
+  end
+  return base ^ bucket_offset[need];
+endfunction
+
+// the key with its local port moved until its listening probe reads the given bucket
+function automatic flow_key_t in_listening_bucket(input flow_key_t key, input bit [7:0] bucket);
+  for (int n = 0; n < 65536; n++) begin
+    if (listening_bucket(key) == bucket) begin
+      return key;
+    end
+    key.local_port++;
+  end
+  fail($sformatf("no local port gives listening bucket %0d", bucket));
+  return key;
+endfunction
 
 // model of the lookup and the update
 
@@ -194,6 +251,9 @@ function automatic longint send_frame(input frame_t frame);
   bit [127:0] descriptor;
   bit [FRAME_ID_BITS-1:0] frame_id;
   bit good;
+  bit [127:0] destination;
+  bit [7:0] bucket_listening;
+  bit [31:0] hash;
 
   frame_id = FRAME_ID_BITS'(next_frame_id);
   next_frame_id++;
@@ -207,7 +267,14 @@ function automatic longint send_frame(input frame_t frame);
   header_record.vlan = frame.vlan;
   header_record.fragment = frame.fragment;
   header_record.lookup = frame.lookup;
+  destination = frame.lookup ? destination_for(frame.key, frame.bucket_established) : '0;
+  bucket_listening = listening_bucket(frame.key);
+  hash = established_hash(frame.key, destination);
+  if (frame.lookup && hash[7:0] != frame.bucket_established) begin
+    fail("established bucket not reached");
+  end
   header_record.src_addr = frame.key.remote_addr;
+  header_record.dst_addr = destination;
   header_record.protocol = frame.key.protocol;
   header_record.src_port = frame.key.remote_port;
   header_record.dst_port = frame.key.local_port;
@@ -226,9 +293,7 @@ function automatic longint send_frame(input frame_t frame);
   request.frame_id = frame_id;
   request.lookup = frame.lookup;
   request.key = frame.key;
-  request.hash = frame.hash;
-  request.bucket_established = frame.bucket_established;
-  request.bucket_listening = frame.bucket_listening;
+  request.local_addr = destination;
   if (req_at.exists(header + 3)) begin
     fail("two requests in one cycle");
   end
@@ -257,9 +322,9 @@ function automatic longint send_frame(input frame_t frame);
   result.frame_id = frame_id;
   result.frag_disposition = frame.fragment ? frame.disposition : FRAG_NONE;
   if (frame.lookup) begin
-    model_lookup(frame.key, frame.bucket_established, frame.bucket_listening, result.hit,
+    model_lookup(frame.key, frame.bucket_established, bucket_listening, result.hit,
                  result.way, result.bucket);
-    result.hash = frame.hash;
+    result.hash = hash;
     result.flow_tag = model_tag(result.hit, result.way, result.bucket);
   end
   expected_result.push_back(result);
@@ -308,6 +373,16 @@ function automatic void send_datagram(input datagram_t datagram, input int delay
   bit [15:0] payload;
   bit tcp;
   bit [127:0] descriptor;
+  bit [127:0] destination;
+  bit [7:0] bucket_listening;
+  bit [31:0] hash;
+
+  destination = destination_for(datagram.key, datagram.bucket_established);
+  bucket_listening = listening_bucket(datagram.key);
+  hash = established_hash(datagram.key, destination);
+  if (hash[7:0] != datagram.bucket_established) begin
+    fail("established bucket not reached");
+  end
 
   info = '0;
   info.context_index = datagram.context_index;
@@ -325,9 +400,7 @@ function automatic void send_datagram(input datagram_t datagram, input int delay
   request.context_index = datagram.context_index;
   request.lookup = 1'b1;
   request.key = datagram.key;
-  request.hash = datagram.hash;
-  request.bucket_established = datagram.bucket_established;
-  request.bucket_listening = datagram.bucket_listening;
+  request.local_addr = destination;
   if (req_at.exists(cycle + 1 + longint'(delay))) begin
     fail("two requests in one cycle");
   end
@@ -336,9 +409,9 @@ function automatic void send_datagram(input datagram_t datagram, input int delay
   result = '0;
   result.datagram = 1'b1;
   result.context_index = datagram.context_index;
-  model_lookup(datagram.key, datagram.bucket_established, datagram.bucket_listening,
+  model_lookup(datagram.key, datagram.bucket_established, bucket_listening,
                result.hit, result.way, result.bucket);
-  result.hash = datagram.hash;
+  result.hash = hash;
   result.flow_tag = model_tag(result.hit, result.way, result.bucket);
   expected_result.push_back(result);
 
@@ -373,10 +446,16 @@ function automatic void send_datagram(input datagram_t datagram, input int delay
   expected_done.push_back(done);
 endfunction
 
-// output checks, in the middle of each cycle
+// output checks, in the middle of each cycle; registers start random, so
+// nothing is checked before the synchronized reset has been low once
+
+bit reset_applied = 1'b0;
 
 always @(negedge core_clk) begin
-  if (core_rst_n && res_valid) begin
+  if (!core_rst_n) begin
+    reset_applied = 1'b1;
+  end
+  if (reset_applied && core_rst_n && res_valid) begin
     results_seen++;
     if (last_result_cycle != 0) begin
       if (int'(cycle - last_result_cycle) > result_gap_max) begin
@@ -399,7 +478,7 @@ always @(negedge core_clk) begin
       end
     end
   end
-  if (core_rst_n && dsc_valid) begin
+  if (reset_applied && core_rst_n && dsc_valid) begin
     descriptors_seen++;
     if (exact) begin
       if (expected_descriptor.size() == 0) begin
@@ -419,7 +498,7 @@ always @(negedge core_clk) begin
       end
     end
   end
-  if (core_rst_n && dgram_done_valid) begin
+  if (reset_applied && core_rst_n && dgram_done_valid) begin
     dones_seen++;
     if (exact) begin
       if (expected_done.size() == 0) begin
@@ -448,16 +527,18 @@ function automatic flow_key_t make_key(input int flow, input bit [1:0] local_ind
   return key;
 endfunction
 
+// the listening bucket follows from the key, which the test has placed there
 function automatic frame_t tcp_frame(input flow_key_t key, input bit [7:0] bucket_established,
                                      input bit [7:0] bucket_listening, input bit [31:0] seq,
                                      input bit [15:0] payload);
   frame_t frame;
+  if (listening_bucket(key) != bucket_listening) begin
+    fail($sformatf("key in listening bucket %0d, not %0d", listening_bucket(key), bucket_listening));
+  end
   frame = '{default: 0};
   frame.lookup = 1'b1;
   frame.key = key;
   frame.bucket_established = bucket_established;
-  frame.bucket_listening = bucket_listening;
-  frame.hash = {bucket_listening, 16'hA5C3, bucket_established};
   frame.l3 = L3_IPV4;
   frame.l4 = (key.protocol == 8'd17) ? L4_UDP : L4_TCP;
   frame.seq = seq;
@@ -477,7 +558,6 @@ function automatic frame_t other_frame(input int length);
   frame.fend_delay = 3;
   frame.frag_delay = 1;
   frame.header_lead = (length - 1) / 32;
-  frame.hash = 32'hDEAD_BEEF;
   return frame;
 endfunction
 

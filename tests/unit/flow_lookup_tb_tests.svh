@@ -1,5 +1,10 @@
 // test sequences, chosen by +test=NAME
 
+// the RSS verification key; each key below is placed in its listening bucket
+// by its local port, and each request in its established bucket by its local address
+localparam bit [319:0] BENCH_HASH_KEY =
+  320'h6d5a56da255b0ec24167253d43a38fb0d0ca2bcbae7b30b477cb2da38030f20c6a42b73bbeac01fa;
+
 longint last_request = 0;
 longint last_beat = 0;
 longint stream_last = 0;
@@ -39,12 +44,13 @@ function automatic datagram_t make_datagram(input flow_key_t key, input bit [7:0
                                             input bit [7:0] bucket_listening, input bit [31:0] seq,
                                             input bit [15:0] payload, input bit [CONTEXT_INDEX_BITS-1:0] index);
   datagram_t datagram;
+  if (listening_bucket(key) != bucket_listening) begin
+    fail($sformatf("key in listening bucket %0d, not %0d", listening_bucket(key), bucket_listening));
+  end
   datagram = '{default: 0};
   datagram.context_index = index;
   datagram.key = key;
   datagram.bucket_established = bucket_established;
-  datagram.bucket_listening = bucket_listening;
-  datagram.hash = {8'h77, bucket_listening, 8'h11, bucket_established};
   datagram.l4 = (key.protocol == 8'd17) ? L4_UDP : L4_TCP;
   datagram.seq = seq;
   datagram.header_length = (key.protocol == 8'd17) ? 8'd8 : 8'd20;
@@ -70,30 +76,31 @@ task automatic test_lookup();
   bit [31:0] seq_udp;
 
   wait_ready();
+  set_hash_key(BENCH_HASH_KEY);
   set_config(1'b0, 8'h5A, 16'd0);
 
   // one established entry in every way of bucket 17, one listener in every way of bucket 33
   for (int w = 0; w < 4; w++) begin
-    established_key[w] = make_key(100 + w, 2'd1, 8'd6);
+    established_key[w] = in_listening_bucket(make_key(100 + w, 2'd1, 8'd6), 8'd99);
     install(8'd17, 2'(w), established_key[w], 1'b0, 20'h1000 + 20'(w),
             make_context(32'(1000 * w), 20'd5000, 8'(16 + w), 1'b0));
     next_seq[w] = 32'(1000 * w);
-    listening_key[w] = make_key(200 + w, 2'(w), (w % 2 == 0) ? 8'd6 : 8'd17);
+    listening_key[w] = in_listening_bucket(make_key(200 + w, 2'(w), (w % 2 == 0) ? 8'd6 : 8'd17), 8'd33);
     install(8'd33, 2'(w), listening_key[w], 1'b1, 20'h2000 + 20'(w),
             make_context(32'd0, 20'd0, 8'(40 + w), 1'b0));
   end
 
   // a flow that is both established and listening; a UDP flow; a flow without sequence check
-  both = make_key(300, 2'd3, 8'd6);
+  both = in_listening_bucket(make_key(300, 2'd3, 8'd6), 8'd60);
   install(8'd50, 2'd2, both, 1'b0, 20'h3000, make_context(32'h7000_0000, 20'd100, 8'd77, 1'b0));
   install(8'd60, 2'd1, both, 1'b1, 20'h3001, make_context(32'd0, 20'd0, 8'd78, 1'b0));
   seq_both = 32'h7000_0000;
-  udp = make_key(301, 2'd0, 8'd17);
+  udp = in_listening_bucket(make_key(301, 2'd0, 8'd17), 8'd99);
   install(8'd70, 2'd0, udp, 1'b0, 20'h3002, make_context(32'd5, 20'd3000, 8'd79, 1'b0));
   seq_udp = 32'd5;
-  loose = make_key(302, 2'd0, 8'd6);
+  loose = in_listening_bucket(make_key(302, 2'd0, 8'd6), 8'd99);
   install(8'd71, 2'd3, loose, 1'b0, 20'h3003, make_context(32'd9, 20'd900, 8'd80, 1'b1));
-  tight = make_key(303, 2'd1, 8'd6);
+  tight = in_listening_bucket(make_key(303, 2'd1, 8'd6), 8'd99);
   install(8'd72, 2'd1, tight, 1'b0, 20'h3004, make_context(32'd1, 20'd30, 8'd81, 1'b0));
   seq_tight = 32'd1;
 
@@ -121,7 +128,7 @@ task automatic test_lookup();
   seq_both += 10;
 
   // misses and frames without lookup
-  frame = tcp_frame(make_key(400, 2'd1, 8'd6), 8'd17, 8'd33, 32'd0, 16'd5);
+  frame = tcp_frame(in_listening_bucket(make_key(400, 2'd1, 8'd6), 8'd33), 8'd17, 8'd33, 32'd0, 16'd5);
   offer_frame(frame);
   frame = other_frame(60);
   offer_frame(frame);
@@ -195,7 +202,8 @@ task automatic test_lookup();
   frame = tcp_frame(established_key[0], 8'd17, 8'd99, next_seq[0], 16'd10);
   offer_frame(frame);
   next_seq[0] += 10;
-  offer_datagram(make_datagram(make_key(500, 2'd2, 8'd17), 8'd6, 8'd7, 32'd0, 16'd300, 3'd4));
+  offer_datagram(make_datagram(in_listening_bucket(make_key(500, 2'd2, 8'd17), 8'd7), 8'd6, 8'd7, 32'd0,
+                               16'd300, 3'd4));
   begin
     datagram_t datagram;
     datagram = make_datagram(udp, 8'd70, 8'd99, 32'd0, 16'd64, 3'd5);
@@ -235,8 +243,10 @@ task automatic test_lookup();
         offer_frame(frame);
       end
       5: begin
-        frame = tcp_frame(make_key($urandom_range(600, 900), 2'(way), 8'd6), 8'($urandom),
-                          8'($urandom), $urandom, 16'($urandom_range(0, 100)));
+        bit [7:0] listening;
+        listening = 8'($urandom);
+        frame = tcp_frame(in_listening_bucket(make_key($urandom_range(600, 900), 2'(way), 8'd6), listening),
+                          8'($urandom), listening, $urandom, 16'($urandom_range(0, 100)));
         offer_frame(frame);
       end
       6: begin
@@ -278,7 +288,7 @@ task automatic test_lookup();
     datagram.l4_csum_error = 1'b1;
     offer_datagram(datagram);
     wait_cycles(2 + offset);
-    frame = tcp_frame(make_key(800, 2'd1, 8'd6), 8'd210, 8'd211, 32'd0, 16'd10);
+    frame = tcp_frame(in_listening_bucket(make_key(800, 2'd1, 8'd6), 8'd211), 8'd210, 8'd211, 32'd0, 16'd10);
     frame.error = 5'b00001;
     offer_frame(frame);
     drain();
@@ -295,7 +305,8 @@ task automatic test_lookup();
         key.remote_port = 16'($urandom);
         frame = tcp_frame(key, 8'd200, 8'd33, 32'd0, 16'd0);
       end
-      1: frame = tcp_frame(make_key(700 + i, 2'd1, 8'd6), 8'd201, 8'd202, 32'd0, 16'd10);
+      1: frame = tcp_frame(in_listening_bucket(make_key(700 + i, 2'd1, 8'd6), 8'd202), 8'd201, 8'd202, 32'd0,
+                           16'd10);
       default: begin
         frame = tcp_frame(established_key[way], 8'd17, 8'd99, next_seq[way], 16'd10);
         next_seq[way] += 10;
@@ -336,7 +347,8 @@ task automatic test_commands();
   int count [EVENTS];
 
   wait_ready();
-  key = make_key(1, 2'd2, 8'd6);
+  set_hash_key(BENCH_HASH_KEY);
+  key = in_listening_bucket(make_key(1, 2'd2, 8'd6), 8'd6);
   other = make_key(2, 2'd2, 8'd6);
   install(8'd5, 2'd1, key, 1'b0, 20'h11, make_context(32'd100, 20'd1000, 8'd3, 1'b0));
 
@@ -439,7 +451,8 @@ task automatic test_credit();
   bit done_stream;
 
   wait_ready();
-  key = make_key(7, 2'd0, 8'd6);
+  set_hash_key(BENCH_HASH_KEY);
+  key = in_listening_bucket(make_key(7, 2'd0, 8'd6), 8'd8);
   install(8'd9, 2'd2, key, 1'b0, 20'h77, make_context(32'd0, 20'd200000, 8'd1, 1'b0));
   seq = 0;
   done_stream = 1'b0;
@@ -506,7 +519,8 @@ task automatic test_override();
   bit [63:0] entry_context;
 
   wait_ready();
-  key = make_key(8, 2'd1, 8'd6);
+  set_hash_key(BENCH_HASH_KEY);
+  key = in_listening_bucket(make_key(8, 2'd1, 8'd6), 8'd45);
   install(8'd44, 2'd3, key, 1'b0, 20'h88, make_context(32'd0, 20'd200000, 8'd2, 1'b0));
   exact = 1'b0;
   seq = 0;
@@ -759,7 +773,8 @@ task automatic test_resets();
   longint released;
 
   wait_ready();
-  key = make_key(9, 2'd0, 8'd6);
+  set_hash_key(BENCH_HASH_KEY);
+  key = in_listening_bucket(make_key(9, 2'd0, 8'd6), 8'd1);
   install(8'd12, 2'd0, key, 1'b0, 20'h99, make_context(32'd0, 20'd5000, 8'd4, 1'b0));
   write_register(REG_DATA + 12'd36, 32'h5555_AAAA);
 
@@ -822,6 +837,7 @@ task automatic test_resets();
   join
   exact = 1'b1;
   wait_ready();
+  set_hash_key(BENCH_HASH_KEY);
   install(8'd12, 2'd0, key, 1'b0, 20'h99, make_context(32'd0, 20'd5000, 8'd4, 1'b0));
 
   // cfg reset while a remove waits: no answer, the taken command still runs

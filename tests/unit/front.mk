@@ -1,4 +1,4 @@
-# unit tests of the front end: ingress, fcs, header extractor, checksums and hash
+# unit tests of the front end: ingress, fcs, header extractor, checksums and request former
 
 FRONT_BUILD := $(BUILD)/rtl_front
 FRONT_THREADS ?= 4
@@ -7,8 +7,8 @@ FRONT_SIM_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(FRONT_
 FRONT_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv
 
 FRONT_RTL := rtl/palmas_pkg.sv rtl/palmas_clock_gate.sv rtl/rx_ingress.sv rtl/rx_fcs.sv rtl/hdr_extract.sv \
-  rtl/csum_unit_compress.sv rtl/csum_unit.sv rtl/flow_hash.sv
-FRONT_TOPS := rx_ingress rx_fcs hdr_extract csum_unit flow_hash
+  rtl/csum_unit_compress.sv rtl/csum_unit.sv rtl/flow_request.sv
+FRONT_TOPS := rx_ingress rx_fcs hdr_extract csum_unit flow_request
 
 .PHONY: unit-front unit-front-lint
 
@@ -21,11 +21,8 @@ $(FRONT_BUILD)/%_tb/bench: $(FRONT_RTL) $(FRONT_MODELS) tests/unit/%_tb.sv
 $(FRONT_BUILD)/frames.%/count.txt: tests/unit/hdr_extract_frames.py
 	python3 tests/unit/hdr_extract_frames.py $(@D) $* > /dev/null
 
-$(FRONT_BUILD)/hash.%/hash.txt: tests/unit/flow_hash_vectors.py
-	python3 tests/unit/flow_hash_vectors.py $(@D) $* > /dev/null
-
 FRONT_BENCHES := $(foreach top,$(FRONT_TOPS),$(FRONT_BUILD)/$(top)_tb/bench)
-FRONT_VECTORS := $(foreach seed,$(FRONT_SEEDS),$(FRONT_BUILD)/frames.$(seed)/count.txt $(FRONT_BUILD)/hash.$(seed)/hash.txt)
+FRONT_VECTORS := $(foreach seed,$(FRONT_SEEDS),$(FRONT_BUILD)/frames.$(seed)/count.txt)
 
 # every run must end on its PASS line: back to back and with gaps, for each seed of vectors
 unit-front: $(FRONT_BENCHES) $(FRONT_VECTORS)
@@ -36,7 +33,7 @@ unit-front: $(FRONT_BENCHES) $(FRONT_VECTORS)
 	             "hdr_extract +vectors=$(FRONT_BUILD)/frames.$$seed +gap=30" \
 	             "csum_unit +vectors=$(FRONT_BUILD)/frames.$$seed +gap=0" \
 	             "csum_unit +vectors=$(FRONT_BUILD)/frames.$$seed +gap=30" \
-	             "flow_hash +vectors=$(FRONT_BUILD)/hash.$$seed"; do \
+	             "flow_request +seed=$$seed"; do \
 	    set -- $$run; top=$$1; shift; \
 	    log=$(FRONT_BUILD)/$$top.$$seed.$$(echo "$$@" | tr -c 'a-z0-9\n' '_').log; \
 	    timeout 120 $(FRONT_BUILD)/$${top}_tb/bench +verilator+seed+$$seed "$$@" > $$log 2>&1; \
@@ -57,8 +54,8 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/rx_fcs.sv" -match "*'beat'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/hdr_extract.sv" -match "*'beat'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/hdr_extract.sv" -match "*'settings'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/csum_unit.sv" -match "*'hdr'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/flow_hash.sv" -match "*'hdr'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/flow_hash.sv" -match "*'settings'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/flow_request.sv" -match "*'hdr'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/flow_request.sv" -match "*'settings'*"
 endef
 export FRONT_WAIVERS
 

@@ -7,10 +7,10 @@ LOOKUP_RUNS := lookup commands credit override clear axi resets
 
 LOOKUP_RTL := rtl/palmas_pkg.sv rtl/palmas_clock_gate.sv rtl/palmas_reset_sync.sv \
   rtl/palmas_sram_256x64.sv rtl/palmas_sram_256x128.sv rtl/ctx_engine_fifo.sv rtl/ctx_engine.sv \
-  rtl/flow_lookup.sv rtl/flow_cmd.sv rtl/cfg_regs.sv
+  rtl/flow_hash.sv rtl/flow_lookup.sv rtl/flow_cmd.sv rtl/cfg_regs.sv
 LOOKUP_TB := tests/unit/flow_lookup_cells.sv tests/unit/flow_lookup_tb.sv
 LOOKUP_INCLUDES := tests/unit/flow_lookup_tb_model.svh tests/unit/flow_lookup_tb_bus.svh \
-  tests/unit/flow_lookup_tb_tests.svh
+  tests/unit/flow_lookup_tb_tests.svh tests/unit/flow_hash_ref.svh
 LOOKUP_SIM_FLAGS := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(LOOKUP_THREADS) \
   --x-assign unique --x-initial unique
 
