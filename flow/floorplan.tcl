@@ -14,12 +14,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# outline fixed at RTL freeze: 50% of the freeze candidate's area, die 1.2 wide to 1 high
+# outline fixed at RTL freeze: 50% of the freeze's area, die 1.2 wide to 1 high (scripts/outline.py)
 set margin 2.16
 set row_height 0.27
 set site_width 0.054
-set sites 4993
-set rows 830
+set sites 4912
+set rows 816
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]

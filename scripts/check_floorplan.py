@@ -17,7 +17,7 @@ LEFS = ["lef/asap7sc7p5t_28_L_1x_220121a.lef", "lef/asap7sc7p5t_28_R_1x_220121a.
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 CORE_CHAINS = 14
 # outline fixed at RTL freeze (specification, Floorplan), and the starting utilization
-DIE_UM = (273.942, 228.420)
+DIE_UM = (269.568, 224.640)
 ASPECT = 1.2
 START_UTILIZATION = 0.5
 
