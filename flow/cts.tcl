@@ -118,29 +118,87 @@ proc arrival {pin clock scene} {
   expr {($early + $late) / 2.0}
 }
 
+# register clock pins of a clock by instance name, without SRAMs and clock gates
+proc tree_registers {clock} {
+  set registers {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {![get_property $cell is_macro] && [get_pins -quiet [get_full_name $cell]/GCLK] eq ""} {
+      dict set registers [get_full_name $cell] $pin
+    }
+  }
+  return $registers
+}
+
+# crossing registers: captures in the fanout of the other clock's registers, and their launchers
+set_propagated_clock [all_clocks]
+set registers [dict create cfg_clk [tree_registers cfg_clk] core_clk [tree_registers core_clk]]
+set crossing [dict create cfg_clk {} core_clk {}]
+foreach {from to} {cfg_clk core_clk core_clk cfg_clk} {
+  set captures {}
+  foreach pin [get_fanout -from [all_registers -clock [get_clocks $from] -output_pins] -endpoints_only] {
+    set name [get_full_name [$pin instance]]
+    if {[dict exists $registers $to $name]} {
+      lappend captures $pin
+      dict set crossing $to $name [dict get $registers $to $name]
+    }
+  }
+  foreach pin [get_fanin -to $captures -startpoints_only] {
+    set name [get_full_name [$pin instance]]
+    if {[dict exists $registers $from $name]} {
+      dict set crossing $from $name [dict get $registers $from $name]
+    }
+  }
+}
+foreach clock {cfg_clk core_clk} {
+  if {![dict size [dict get $crossing $clock]]} {
+    error "cts: no $clock register on a path between cfg_clk and core_clk"
+  }
+}
+
+proc crossing_arrival {clock scene} {
+  set pins [dict values [dict get $::crossing $clock]]
+  expr {[tcl::mathop::+ {*}[lmap pin $pins {arrival $pin $clock $scene}]] / [llength $pins]}
+}
+
+# the balance is judged on the later stages' estimate, because the M5 clock wires that the tree was built on put
+# the crossing core_clk registers about 5 ps early at FF
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+estimate_parasitics -placement
+
 # cfg_clk registers exchange single-cycle paths with core_clk ones, so delay cells at the cfg_clk root bring
-# its mean arrival up to core_clk's. The smaller cfg_clk tree is early by more at FF than at SS, and hold is
-# met at FF, so the balance is made there
+# the mean arrival of its crossing registers up to that of the core_clk registers at the other end, which sit
+# later than core_clk's average register. The smaller cfg_clk tree is early by more at FF than at SS, and hold
+# is met at FF, so the balance is made there
 set step 0
-while {[set gap [expr {[mean_clock_arrival core_clk FF] - [mean_clock_arrival cfg_clk FF]}]] > 4.0} {
+while {[set gap [expr {[crossing_arrival core_clk FF] - [crossing_arrival cfg_clk FF]}]] > 4.0} {
   set root [get_nets -of_objects [get_ports cfg_clk]]
   insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $root -buffer_name cfg_clk_delay_$step -net_name cfg_clk_delay_$step
   estimate_parasitics -placement
   incr step
 }
-puts "cts: $step delay cells at the cfg_clk root, [format %.1f $gap] ps left at FF,\
-  [format %.1f [expr {[mean_clock_arrival core_clk SS] - [mean_clock_arrival cfg_clk SS]}]] ps at SS"
+puts "cts: $step delay cells at the cfg_clk root, [format %.1f $gap] ps left at FF between the crossing registers,\
+  [format %.1f [expr {[crossing_arrival core_clk SS] - [crossing_arrival cfg_clk SS]}]] ps at SS"
 
 set report [open $build_dir/reports/cts_arrivals.txt w]
 foreach scene {SS FF} {
   set mean [mean_clock_arrival core_clk $scene]
   puts $report "$scene mean register arrival: core_clk [format %.1f $mean] ps, cfg_clk [format %.1f [mean_clock_arrival cfg_clk $scene]] ps"
+  puts $report "$scene mean crossing register arrival: core_clk [format %.1f [crossing_arrival core_clk $scene]] ps\
+    ([dict size [dict get $crossing core_clk]]), cfg_clk [format %.1f [crossing_arrival cfg_clk $scene]] ps\
+    ([dict size [dict get $crossing cfg_clk]])"
   foreach macro_pin $macro_pins {
     set pin [get_pins [[$macro_pin getInst] getName]/clk]
     puts $report "$scene [format %+6.1f [expr {[arrival $pin core_clk $scene] - $mean}]] ps [get_full_name $pin]"
   }
 }
 close $report
+
+# the tree's own estimate for the rest of the stage
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 
 source $flow_dir/scan_restitch.tcl
 
