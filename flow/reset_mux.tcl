@@ -28,8 +28,20 @@ foreach name {core_rst_sync_n cfg_rst_sync_n fab_rst_sync_n} {
   if {$driver ne "" && [string match AO22x* [[$driver getMaster] getName]]} {
     continue
   }
+
+  # (s | t) & ~(r & t) takes the raw reset only through a NAND with test_mode, which test_mode at 0 holds at 1,
+  # so it keeps no arc in functional mode either
+  if {$driver ne "" && [string match OA21x* [[$driver getMaster] getName]]} {
+    set gate [net_driver [[$driver findITerm B] getNet]]
+    set test [[$driver findITerm A2] getNet]
+    if {$gate eq "" || ![string match NAND2x* [[$gate getMaster] getName]] || [$test getName] ne "test_mode"
+        || ([[$gate findITerm A] getNet] ne $test && [[$gate findITerm B] getNet] ne $test)} {
+      error "reset mux: [$driver getName] on $name is not the bypass mux"
+    }
+    continue
+  }
   if {$driver eq "" || ![string match OA222x* [[$driver getMaster] getName]]} {
-    error "reset mux: the bypass of $name is neither AO22 nor OA222"
+    error "reset mux: the bypass of $name is neither AO22, OA21 with a NAND2 nor OA222"
   }
 
   set pins {}
