@@ -10,11 +10,11 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair on the routes' parasitics, and route what the repair changed; hold goes first, so that setup repair
-# sees the hold buffers, and a second round follows the rerouted nets. Hold aims 5 ps past met, because
-# sign-off's extraction gave up to 4.7 ps less hold slack than the flow's at endpoints near a miss
+# sees the hold buffers, and a second round follows the rerouted nets. Hold aims 8 ps past met, because
+# sign-off's extraction gave up to 7.5 ps less hold slack than the flow's at endpoints near a miss
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 5 {*}$hold_repair_options
+repair_timing -hold -hold_margin 8 {*}$hold_repair_options
 repair_timing -setup -setup_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/global_route_congestion_repair.rpt
@@ -24,7 +24,7 @@ report_worst_slack -min
 
 global_route -start_incremental
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5 {*}$hold_repair_options
+repair_timing -hold -hold_margin 8 {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

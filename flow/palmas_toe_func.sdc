@@ -90,4 +90,7 @@ if {![info exists ::test_ports_free] || !$::test_ports_free} {
   set_max_delay 4000 -from [get_ports {scan_en test_mode core_rst_n cfg_rst_n fab_rst_n}]
   # a hold bound too, which the layout repairs like any other
   set_min_delay 0 -from [get_ports {scan_en test_mode core_rst_n cfg_rst_n fab_rst_n}]
+  # shift mode times cfg_rst_n against core_clk too, because there it reaches core registers, and cfg_clk's
+  # registers come later than core_clk's mean, so the layout repairs its hold against both
+  set_input_delay {*}$core_outside 0 -add_delay [get_ports cfg_rst_n]
 }
