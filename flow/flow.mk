@@ -207,7 +207,7 @@ image-routed: $(call STAGE_DB,final)
 .PHONY: image-units
 image-units: $(call STAGE_DB,final)
 	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py $(FLOW_BUILD)/final/palmas_toe.def \
-	  $(FLOW_BUILD)/final/palmas_toe_units.png --lef $(CELL_LEFS)
+	  $(FLOW_BUILD)/final/palmas_toe_units.png --part u_flow_lookup.u_hash --lef $(CELL_LEFS)
 
 # CI: the flow through global placement and scan, held to its checks
 ci-flow: export CHECK_STAGE := scan

@@ -138,7 +138,14 @@ def read_def(path):
     return design
 
 
-def classify(design, classes, outputs):
+def unit_of(name, parts):
+    for part in parts:
+        if name.startswith(part + "."):
+            return part
+    return name.split(".", 1)[0]
+
+
+def classify(design, classes, outputs, parts=()):
     masters = {name: master for name, master, x, y, orient in design["components"]}
     clock_cells = set()
     drivers = collections.defaultdict(set)
@@ -160,12 +167,12 @@ def classify(design, classes, outputs):
         cell_class = classes.get(master, "CORE")
         if cell_class.startswith("BLOCK"):
             kind[name] = "macro"
-            unit[name] = name.split(".", 1)[0]
+            unit[name] = unit_of(name, parts)
         elif cell_class != "CORE" or re.match(r"(TAPCELL|FILLER|DECAP)", master):
             kind[name] = "physical"
         elif "." in name:
             kind[name] = "unit"
-            unit[name] = name.split(".", 1)[0]
+            unit[name] = unit_of(name, parts)
         elif name in clock_cells:
             kind[name] = "clock"
         elif re.match(r"hold\d+", name):
@@ -261,6 +268,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("png")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--part", action="append", default=[], metavar="INSTANCE",
+                        help="shade the cells of this instance of a unit apart from the rest of the unit")
     parser.add_argument("--changed", metavar="BASE_DEF",
                         help="mark the instances added, resized or moved since this DEF of the same design")
     args = parser.parse_args()
@@ -268,7 +277,7 @@ def main():
     sizes, classes, outputs = read_lef(args.lef)
     design = read_def(args.def_file)
     scale = 1.0 / design["dbu"]
-    kind, unit = classify(design, classes, outputs)
+    kind, unit = classify(design, classes, outputs, args.part)
 
     # cell area by unit, smaller units grouped
     area = collections.Counter()
