@@ -1,20 +1,20 @@
 name,figure,value
-palmas_toe,bench_cycles,3532
+palmas_toe,bench_cycles,3534
 palmas_toe,bench_cycles_per_packet,4
 palmas_toe,bench_descriptor_latency,10
-palmas_toe,cell_area_um2,16351.9
-palmas_toe,core_area_um2,60422.3
-palmas_toe,die_area_um2,62573.8
+palmas_toe,cell_area_um2,15168.1
+palmas_toe,core_area_um2,58439.4
+palmas_toe,die_area_um2,60555.8
 palmas_toe,excepted_endpoints,12
 palmas_toe,exceptions,6
-palmas_toe,hold_slack_ns,0.003177
+palmas_toe,hold_slack_ns,0.004986
 palmas_toe,max_delays_ns,0.8
 palmas_toe,period_ns,0.8695
-palmas_toe,power_mw,158.756
-palmas_toe,setup_slack_ns,0.029225
-palmas_toe,synth_cells,89189
-palmas_toe,timed_endpoints,87217
-palmas_toe,wire_length_um,1.1618e+06
+palmas_toe,power_mw,158.189
+palmas_toe,setup_slack_ns,0.024223
+palmas_toe,synth_cells,79665
+palmas_toe,timed_endpoints,89067
+palmas_toe,wire_length_um,1.12495e+06
 palmas_toe_eco,bench_cycles,3532
 palmas_toe_eco,bench_cycles_per_packet,4
 palmas_toe_eco,bench_descriptor_latency,10
