@@ -28,6 +28,12 @@ SRAMs' typical-only Liberty are estimates.
    r21   9dd3208 routed            +20.3     0          +5.1    0        0     104,302  16,352
    r22   9dd3208 routed, sign-off  +29.2     0          +3.2    0        0     104,302  16,352
    r23   9dd3208 ECO, sign-off     +20.7     0          +3.1    0        0     104,302  16,352
+   r24   9dd3208 release, sign-off +29.2     0          +3.2    0        0     104,302  16,352
+   r26   6dc9cb2 routed            -20.1     -88.8      +5.1    \-       \-    \-       \-
+   r27   trial   global route      -16.6     -87.6      +5.0    \-       \-    \-       \-
+   r28   0c16dd1 routed, slack     +16.8     0          -7.8    0        0     94,400   \-
+   r29   0c16dd1 routed, sign-off  +24.2     0          +5.0    0        0     93,835   15,168
+   r30   0c16dd1 ECO, 0.840 ns     +17.0     0          +5.0    0        \-    93,835   \-
    ===== ======= ================= ========= ========== ======= ======== ===== ======== ==========
 
 From r05 on, WNS, TNS and hold are the flow's own figures on its last
@@ -75,5 +81,24 @@ The records:
   twenty worst paths before (``eco_base_paths.txt``), its round and its
   sign-off, with ``r23_signoff.txt``
 
+- ``r24_release.rst``: release 1.0, both revisions rebuilt in a fresh clone
+  of 0cc7b6b and signed off at the release bars, with ``r24_release.txt``
+  and the ECO revision's picture ``layout_eco_r24.png``
+- ``r25_area_1_0.rst``: release 1.0 by unit: cells, area, leakage and the
+  sustained run's power, and the logic beyond function
+- ``r26_hash_trials.rst``: two trial layouts of the reworked hash (r26 and
+  r27) and the two RTL changes they led to
+- ``r28_freeze_1_1.rst``: RTL freeze 1.1, its synthesis by unit and by
+  ``REASM_CONTEXTS``, its outline, and its first layout with sign-off's slack
+  and electrical checks
+- ``r29_signoff_1_1.rst``: the base of 1.1 to GDS and its whole sign-off,
+  with ``r29_signoff.txt`` and the picture by unit ``layout_r29.png``
+- ``r30_eco_1_1.rst``: the ECO rounds to 0.840 ns on the base of r29
+
 r11, r14, r16, r18 and r20 are sign-off runs on the databases of r09, r13,
-r15, r17 and r19, and make no database of their own.
+r15, r17 and r19, and make no database of their own. r24 rebuilt the
+databases of r22 and r23, r25 is a report on them, and r26 and r27 were
+layouts of RTL before the freeze (r27's RTL was never committed, and r26's is
+6dc9cb2). r28's slack and hold are sign-off's, from its slack check alone, r29's are
+its whole sign-off's, and r30's are the ECO round's timing on sign-off's
+extraction at 0.840 ns.
