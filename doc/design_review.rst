@@ -9,7 +9,9 @@ top-level testbench. DR-12 to DR-17 came from a second reading of the plan
 against the requirements, after the first full pass. DR-18 to DR-20 came from
 a review of the clock plan's change in r21 (SRAMs clocked ahead of their
 registers, cfg_clk balanced at FF, hold repaired on routes only), worked
-through on the sign-off reports of r22 and the ECO's round 1.
+through on the sign-off reports of r22 and the ECO's round 1. DR-21 to DR-24
+came from a reading of the plan for area recovery in the flow hash after
+release 1.0, against the requirements and the project's manuals.
 
 .. table:: Findings
 
@@ -97,11 +99,11 @@ through on the sign-off reports of r22 and the ECO's round 1.
          the chain's exit undecided, or lock              stages and the first reaches the join     second beat, then a frame after
          the chain.                                       with its plan. Once the last beat is in,  100 idle cycles
                                                           the chain moves without input.
-   DR-18 cfg_clk is balanced at the two clocks'  medium   None in the frozen base, which meets      run r22: hold at FF of every
-         mean register arrivals, not at the               hold in sign-off. The ECO's routed hold   cfg_clk to core_clk end; the ECO's
-         registers that cross. At FF the                  repair reads sign-off's own parasitics.   rounds on sign-off's extraction
-         cfg_clk to core_clk captures come 6.6            A later layout balances cfg_clk at the
-         ps after their launches on average and           crossing registers.
+   DR-18 cfg_clk is balanced at the two clocks'  medium   None in release 1.0, which meets hold in  run r22: hold at FF of every
+         mean register arrivals, not at the               sign-off. From 1.1 the clock tree         cfg_clk to core_clk end; run r29
+         registers that cross. At FF the                  balances cfg_clk at the registers that    for 1.1, and the same change on
+         cfg_clk to core_clk captures come 6.6            cross, at FF, on the estimate that the    1.0's placed database
+         ps after their launches on average and           later stages use.
          up to 18.9 ps. The worst (into
          ``u_flow_cmd.command_data[42]``) has
          +5.3 ps, where sign-off's extraction
@@ -117,6 +119,29 @@ through on the sign-off reports of r22 and the ECO's round 1.
          register tree "so that they are not              specification's clock tree section
          clocked early", and r21 clocks them two          states the lead and its reason.
          stages early, with no review row.
+   DR-21 A hash that works on a request for      high     The request former still takes            unit test ``flow_hash_tb`` run
+         four cycles drops or delays requests:            ``hdr_t`` in any cycle and a rejoin in    ``gaps``: gaps of 1 to 4 cycles with
+         ``hdr_t`` can come two or three cycles           any other. The hash works in the lookup   rejoins in the free cycles; bench
+         apart (three after a 96-byte IPv6                slot, behind the request queue, on the    runs ``mixed`` and ``fragments``
+         frame, two after a four-beat IPv4                slot's own four cycles.
+         frame with options), with rejoins
+         between, and the header extractor
+         cannot stall.
+   DR-22 Splitting the 288 bits over four        high     Both buckets are formed whole from the    bench run ``sustained``:
+         cycles completes the bucket bits at              next request in the slot's start cycle,   descriptor latency over frames
+         L+6, where the slot registers them into          and bits 31:8 over the start and phases   starting in every phase modulo 4
+         the key macro address at L+3, so                 0 to 2, ready when the result is
+         ``dsc_tvalid`` moves from L+10 to L+13.          registered.
+   DR-23 Every case writes the hash key before   medium   SET_KEY copies its data when it starts    unit test ``flow_hash_tb`` run
+         traffic, so a hash that mixes two keys           and writes the key in a cycle between two ``key``: SET_KEY at every cycle
+         in one request passes every run; and a           slots' hashes, at most four cycles        offset under back-to-back requests,
+         key write held until the hash is idle            later, so that every request is hashed    with its answer time measured
+         never ends under back-to-back frames.            with one key.
+   DR-24 The recovered design's outline would    medium   The job stops at the RTL freeze 1.1 and   the project's configuration holds
+         sit only in the project's own                    its first full pass; the locked limits    1.1's die area as a goal (r29); the
+         configuration, while the requirements            take the new outline as the die-area      lock check of 1.1's release run,
+         put the outline in the locked limits at          goal before the release runs.             not yet run
+         RTL freeze.
    ===== ======================================= ======== ========================================= ===================================
 
 Results
@@ -170,12 +195,28 @@ Results
          correct, and the frame after 100 idle cycles leaves
    DR-18 run r22: hold at FF +5.3 ps on the worst cfg_clk to core_clk
          end, +3.2 ps on the block; the ECO's round 1 leaves those ends
-         as they are, and r23 is the ECO's sign-off
+         as they are, and r23 is the ECO's sign-off. Run r29 (1.1,
+         balanced at the crossing registers): +7.1 ps on that end and
+         +16.7 ps core_clk to cfg_clk at FF, +5.0 ps on the block, sign-off
+         passes; on 1.0's placed database the same change alone gave
+         +10.8 ps
    DR-19 run r22: +3.2 ps at FF into ``u_reasm.g_bank[1].g_word[3]``'s
          ``wd_in[1]``, the block's worst hold; into SRAMs at SS +63.9 ps
    DR-20 runs r21 and r22: setup into the SRAMs +218.3 ps and from their
          read data +81.1 ps at SS in r22; +188.8 ps and +51.5 ps at
          0.840 ns in the ECO's round 1
+   DR-21 ``flow_hash_tb`` run ``gaps`` passes with two seeds, at least 50
+         ``hdr_t`` at each gap of 1 to 4 cycles; every request's buckets
+         and hash equal the one-cycle function. ``mixed`` and
+         ``fragments`` pass on RTL 1.1 (r28)
+   DR-22 ``sustained`` passes on RTL 1.1 with a descriptor latency of 10
+         and 4.00 cycles a packet, as in 1.0 (r28)
+   DR-23 ``flow_hash_tb`` run ``key`` passes with two seeds; every SET_KEY
+         is answered within 3 cfg_clk cycles under back-to-back requests,
+         and a copy that writes the key without waiting fails it
+   DR-24 open: the locked limits still hold 1.0's die area (62,574 um2);
+         the project's configuration holds 1.1's (60,556 um2), which r29
+         meets
    ===== ==================================================================
 
 The bench results are from the RTL and cases at the commit that the README

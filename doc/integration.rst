@@ -29,7 +29,16 @@ bytes and more, and the ECO revision for 64-byte frames.
 Both revisions are release 1.0, commit 0cc7b6b: one ``make signoff
 RELEASE=1`` of a fresh clone rebuilt both and passed each one's whole
 sign-off at the release bars (run r24), and ``make views`` in that clone
-wrote the views below.
+wrote the views below. These notes describe release 1.0.
+
+Revision 1.1 is in progress and is not released. Its RTL (freeze 1.1) hashes
+each packet in its lookup slot instead of in the cycle of its header, which
+takes about 9,500 cells out of the block, and its outline is 269.568 x 224.640
+um instead of 273.942 x 228.420 um, with the same pins in the same order on the
+same edges. At the ports it differs from 1.0 in one respect: SET_KEY's write
+response can come up to four core_clk cycles later (interface manual,
+Commands), still within the 32 cfg_clk cycles that settings commands are
+allowed. Its views are not written yet.
 
 Views
 -----

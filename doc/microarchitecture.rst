@@ -320,8 +320,8 @@ Flow hash
 ``flow_hash`` sits in ``flow_lookup`` and hashes the request of each slot. The
 two buckets must reach the key macro address in the slot's start cycle, so
 both are formed whole from the next request in that cycle: the established
-bucket as eight outputs of the AND-XOR array over the 288-bit string, and the
-listening bucket over the 26 bits that can be set. Bits 31:8 of the
+bucket as eight outputs of the product of the 288-bit string with the key, and
+the listening bucket from the 26 bits that can be set. Bits 31:8 of the
 established hash go only into the result, which is registered at the end of
 phase 2, so they are formed over four cycles from a quarter of the string
 each, and summed.
@@ -334,19 +334,32 @@ each, and summed.
    start     128 to 199                     next request, local address 127:56
    phase 0   200 to 271                     queue head, local address 55:0
                                             and remote port
-   phase 1   0 to 71                        compare key, remote address
+   phase 1   0 to 71                        held copy, remote address
                                             127:56
-   phase 2   72 to 127 and 272 to 287       compare key, remote address 55:0
+   phase 2   72 to 127 and 272 to 287       held copy, remote address 55:0
                                             and local port
    ========= ============================== =================================
 
-The request is read where it already sits in each cycle, so the hash keeps no
-copy of it. The request stays at the queue head through phase 0, and the
-compare key is loaded from it at the end of phase 0 and can be replaced by a
-command read only at the end of phase 2. Each step multiplies 72 string bits by
-a 95-bit window of the key chosen by the step, into a 24-bit sum register that
-is clock gated outside the slot. A slot without lookup is hashed too, and its
-result carries a zero hash.
+The request stays at the queue head through phase 0, so the hash reads it
+there, and keeps the remote address and local port for phases 1 and 2 in a
+144-bit register of its own. The compare key holds the same fields, but it is
+placed beside the key macros' read ports, too far from the arrays (run r26).
+The step rests at the start between slots, where a slot can begin, so the
+selects of the chunk and of the windows are registers and never wait for the
+slot's late start signal (run r27).
+Each step multiplies 72 string bits by a 95-bit window of the key chosen by the
+step, into a 24-bit sum register that is clock gated outside the slot. A slot
+without lookup is hashed too, and its result carries a zero hash.
+
+The product of a string with the key is a Hankel matrix product: hash bit
+``31 - m`` takes string bit ``p`` with key bit ``p + m``. Both arrays are cut
+into 8x8 blocks (36 for the buckets, 27 for a step of bits 31:8), and each
+block is formed from its two halves with three 4x4 products instead of four:
+the middle key block on the sum of the two string halves, and the sums of
+neighbouring key blocks on each half. The blocks' products are summed first
+and the halves joined at the end, so the joining costs eight gates. This takes
+a quarter of the AND gates and about a tenth of the cells out of the arrays,
+for one more XOR level on each side of them.
 
 A request must be hashed with one key whole, from its buckets to bit 31.
 SET_KEY therefore copies its ten data words when it starts and writes the key
@@ -357,10 +370,11 @@ Requests taken before the write and hashed after it use the new key, which the
 interface manual allows for frames already inside the block.
 
 The one-cycle hash of release 1.0 formed all 32 bits in the cycle of
-``hdr_t``, about 19,400 cells in a count with the units kept apart. This one
-uses about 8,600, and the request queue grows by the 128-bit local address of
-each entry (about 700 cells), because the string must wait in the queue for
-its slot.
+``hdr_t``: 19,426 cells in a count with the units kept apart, request register
+included. This one takes 7,799 cells and the request former 1,229. The request
+queue, which now carries the 128-bit local address of every entry, and the
+key's command copy in ``flow_cmd`` add about 1,270 cells to their units (run
+r28).
 
 Lookup core
 -----------

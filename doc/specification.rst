@@ -61,12 +61,17 @@ stage of r21; the SRAM of the block's worst hold path is only about 2 ps ahead
 of the register that drives it, DR-19). Its inputs need 50 ps of hold
 and have over 200 ps of setup slack at SS in r21, and its read data starts the key
 compare, so the early clock takes hold buffers off the inputs and gives time
-to the compare. The cfg_clk tree is balanced to core_clk's mean register
-arrival at FF, where hold binds. Hold is repaired on global routes and after
-routing only, to 5 ps past met, which is the most that sign-off's extraction
-read below the flow's at endpoints near a hold miss in r19 (4.7 ps). In r21 it
-read up to 7.5 ps below at 32 endpoints, all of which meet in sign-off
-(DR-18).
+to the compare. The cfg_clk tree is balanced at FF, where hold binds, so that
+the mean arrival of the cfg_clk registers that exchange paths with core_clk
+matches that of the core_clk registers at the other end (DR-18). Those core_clk
+registers sit later in the tree than its average register, so release 1.0,
+which balanced the two clocks' mean arrivals, left the cfg_clk to core_clk
+hold paths +5.3 ps at FF. Hold is repaired on global routes and after routing
+only, to 8 ps past met, which is the most that sign-off's extraction read
+below the flow's at endpoints near a hold miss (7.5 ps in r21 and in r28). In
+the layout, cfg_rst_n is timed against core_clk as well as cfg_clk, as shift
+mode times it, so that its synchronizer's first flop gets the hold repair that
+shift mode needs.
 
 Each domain has its own active-low reset, sampled by a two-flop synchronizer
 (``palmas_reset_sync``) clocked by its domain. Its assertion and its release
@@ -149,20 +154,35 @@ floorplan script holds it fixed, and its log gives the utilization that a
 netlist reaches in it. The CI floorplan check fails on any other die.
 
 The review cases DR-12 to DR-17 changed the reset synchronizer and two rules
-of the reassembly unit. The RTL is frozen at commit 9dd3208. Its synthesis
-gives 89,209 cells, and the floorplan counts 30,181 um2, 50.0% of the same
-core. A later change to the RTL needs a reason from a report, a review finding
-or a failing test, named in its commit message and its run record. The limits
-hold the outline's die area as a goal (at most 62,574 um2).
+of the reassembly unit. Release 1.0 froze the RTL at commit 9dd3208, whose
+synthesis gives 89,209 cells and whose floorplan counts 30,181 um2, 50.0% of
+the outline of the first candidate.
+
+RTL freeze 1.1 reworks the flow hash (microarchitecture manual, Flow hash). Its
+synthesis gives 80,024 cells, and the floorplan counts 29,168 um2, macros
+included. At 50% utilization and a die 1.2 wide to 1 high, with whole sites and
+an even number of rows, ``scripts/outline.py`` gives the 1.1 outline below, 3.2%
+smaller than 1.0's. The floorplan script holds it fixed, its log gives the
+utilization that a netlist reaches in it, and the CI floorplan check fails on
+any other die. The locked limits still hold 1.0's die area as their goal (at
+most 62,574 um2), and the project's sign-off configuration holds 1.1's (at
+most 60,556 um2) until the limits take it. A later change to the RTL needs a
+reason from a report, a review finding or a failing test, named in its commit
+message and its run record.
 
 .. table:: Outline at RTL freeze
 
-   ====== ===================== ==========
-   Box    Size (um)             Area (um2)
-   ====== ===================== ==========
-   core   269.622 x 224.100     60,422
-   die    273.942 x 228.420     62,574
-   ====== ===================== ==========
+   ======= ====== ===================== ==========
+   Freeze  Box    Size (um)             Area (um2)
+   ======= ====== ===================== ==========
+   1.0     core   269.622 x 224.100     60,422
+   1.0     die    273.942 x 228.420     62,574
+   1.1     core   265.248 x 220.320     58,439
+   1.1     die    269.568 x 224.640     60,556
+   ======= ====== ===================== ==========
+
+The macro columns hang 168 um down from the north core edge in both, so the
+south band is 52 um tall in the 1.1 outline against 56 um in 1.0's.
 
 The plan's 8,500 um2 of logic grew to about 13,300 um2 at synthesis and
 16,800 um2 as placed, so the core is 19% larger than the first estimate.
@@ -247,21 +267,48 @@ Sizing
 ``REASM_CONTEXTS`` (planned 8, accepted 4 to 10) moves the size most. The
 first synthesis of the full RTL gave 97,768 cells at 8 contexts, and a count
 by unit gave 92,065, 94,930, 97,462 and 100,362 cells at 4, 6, 8 and 10
-contexts, about 1,350 cells a context. This revision has 4, the least of the
+contexts, about 1,350 cells a context. Release 1.0 has 4, the least of the
 accepted range.
 
 The first estimate of about 50,000 cells as placed was made before any
-synthesis. The planned size is corrected to the measured one: 92,065 cells at
+synthesis. The planned size was corrected to the measured one: 92,065 cells at
 the first synthesis with four contexts, and about 109,000 cells as placed in
-the routed base (108,950 in run r19, 16,691 um2 of cells). Placement, the
-clock tree, scan and hold repair add about 18%. The size check of sign-off
-holds the synthesized netlist to 1.5 times the limits' 100,000 cells. Most of
-the logic is in three units: the hash builds both Toeplitz hashes of a
-288-bit string in one cycle (about 20,000 cells), the egress holds the
-decision chain of 256-bit beats (about 20,000), and the reassembly unit keeps
-its buffer logic whatever the number of contexts (about 13,500). The hash is
-the first candidate for area recovery in a later revision. Nothing was added
-or removed for size.
+the routed base of release 1.0 (108,950 in run r19, 104,302 in its release run
+r24). Placement, the clock tree, scan and hold repair add about 17%. The size
+check of sign-off holds the synthesized netlist to 1.5 times the limits'
+100,000 cells.
+
+Release 1.0 had most of its logic in three units: the hash built both Toeplitz
+hashes of a 288-bit string in one cycle (19,426 cells in a count with the units
+kept apart), the egress holds the decision chain of 256-bit beats (about
+20,000), and the reassembly unit keeps its buffer logic whatever the number of
+contexts (about 13,500). RTL freeze 1.1 hashes each request in its lookup slot
+(microarchitecture manual, Flow hash): the hash takes 7,799 cells, the request
+former 1,229, and the request queue and command path grow by about 1,270. With
+a descriptor register shared and 27 constant event registers removed, the
+synthesis of 1.1 gives 79,685 cells against 89,209 for 1.0 (run r28), and the
+block places 93,835 cells in run r29 against 104,302 in r24.
+
+.. table:: Synthesis of RTL 1.1 by REASM_CONTEXTS (run r28)
+
+   ======== ======== ===========
+   Contexts Cells    Area (um2)
+   ======== ======== ===========
+   4        79,685   28,816
+   6        82,480   29,200
+   8        85,201   29,589
+   10       87,144   29,904
+   ======== ======== ===========
+
+The areas include the 16,854 um2 of the macros. At about 17% more as placed,
+4 contexts give about 93,000 cells and 8 contexts about 99,700, so 8, the
+planned count, now comes nearer the limits' 100,000 and 10 nearer the
+corrected 109,000. RTL 1.1 keeps 4 all the same. The testbench and its case
+files are locked for this revision, and the case files are generated for the
+package's count: the runs that fill every context (reasm_limits) and read
+PARAMS (commands) fail with 8 contexts, and so do backpressure and random
+(run r28). A change of the count waits for a revision that may regenerate the
+cases. Nothing was added or removed for size.
 
 ECO revision
 ------------

@@ -459,6 +459,16 @@ reads 27 or 28 of 30 with the same RTL and bench.
 A mutant run needs every run to pass without a mutant, and every run passes on
 the RTL. Coverage is measured on the same runs.
 
+RTL freeze 1.1 keeps the same four survivors (runs r28 and r29). Its draw put two
+mutants in the reworked hash, a product of the established bucket in
+``flow_hash`` and ``rejoin_ready`` in ``flow_request``, and both were caught.
+The wait of SET_KEY for a cycle between two slots' hashes (``hash_key_free``
+in ``flow_lookup``, the ``HOST_HASH_KEY`` state of ``flow_cmd``) is never taken
+by the twelve runs, which write the key before traffic, and the coverage
+report lists that branch as not reached. A mutant there would survive the
+runs and would count as a survivor; the unit test run ``key`` catches it (the
+fault ``key_write_unwaited`` below).
+
 .. table:: Survivors
 
    ================================ ==================================================
@@ -494,6 +504,69 @@ the RTL. Coverage is measured on the same runs.
                                     interface leaves its order against the READ free,
                                     and either word is a correct result.
    ================================ ==================================================
+
+Unit tests of the flow hash
+---------------------------
+
+``make unit-hash`` runs ``tests/unit/flow_hash_tb.sv`` on ``flow_request``,
+``flow_lookup`` and ``flow_cmd`` together, with the macro and clock gate
+models, cfg_clk at half core_clk with rising edges aligned, and the cfg side of
+the command handshake driven by the bench. Its reference is the one-cycle
+function of release 1.0, a Toeplitz function of the string and the key, first
+checked against 604 vectors of the reference model, the published RSS suite
+among them. For every request the bench takes both buckets at the key macro
+address in the two probe cycles and the hash from the result, and all three
+must come from one key that was in use between the request's ``hdr_t`` and its
+result. A request taken after a SET_KEY's answer must use the new key, and the
+hash is zero when ``lookup`` is clear. New headers stop the cycle after
+``queue_almost_full``, as at the ingress, and the queue never overflows.
+
+.. table:: Runs of the flow hash unit test (two seeds each)
+
+   ====== ===========================================================================
+   Run    What it does
+   ====== ===========================================================================
+   gaps   ``hdr_t`` with gaps of 1, 2, 3 and 4 cycles, at least 50 of each, rejoins
+          in the free cycles, random strings and keys, ``lookup`` set and clear
+   key    requests back to back and at line rate with SET_KEY at every cycle offset
+          against them; every answer within 32 cfg_clk cycles (3 at most seen)
+   resets core resets at a slot's start and in each of its phases with two or more
+          requests queued, requests after the table clear, and SET_LOCAL between a
+          request and its slot, which must not change that request's hash
+   ====== ===========================================================================
+
+``make unit-hash-faults`` copies the RTL, applies each patch of
+``tests/unit/faults`` and passes only when the run that targets it fails with
+an error line; a crash or a time-out does not count.
+
+.. table:: Faults of the flow hash unit test
+
+   ===================== ====================================================== ======
+   Fault                 Change                                                 Run
+   ===================== ====================================================== ======
+   key_write_unwaited    SET_KEY writes the key without waiting for             key
+                         ``hash_key_free``
+   sum_not_cleared       the sum of bits 31:8 is not cleared at a slot's start  gaps
+   chunks_swapped        two steps read each other's string bits and windows    gaps
+   local_address_late    the local address is read from the settings at the     resets
+                         slot instead of from the request
+   ===================== ====================================================== ======
+
+Every write of the key under traffic fell in phase 2 of a slot, so the write
+in phase 3 or between slots is not exercised under traffic. Neither is a cfg
+reset or a core reset while SET_KEY waits, nor a SET_KEY during the 32-slot
+override, and the answer time is measured on the core side, not from the AXI4
+write to ``axil_bvalid``.
+
+The other unit tests (``make unit-front``, ``unit-lookup``, ``unit-egress``,
+``unit-top``, ``unit-reasm``) run each unit with its own bench. The lookup
+bench now writes the key before each test and picks local addresses and ports
+that put every request in the bucket that its test names. Its two
+``fbus_stage`` runs fail, as they did at release 1.0: the bench expects
+``fbus_out`` to be zero in the cycle that reset is asserted and checks before
+any reset, while the stage clears at the first edge in reset, as the interface
+manual specifies. The top-level runs ``reset_fab`` check that behaviour and
+pass. The failure is listed, and the bench is not changed in this revision.
 
 Own sign-off scripts
 --------------------
