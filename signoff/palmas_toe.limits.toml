@@ -2,7 +2,7 @@ kind = "block"
 kit = "asap7"
 
 # first estimated at about 50,000 cells as placed; the first synthesis counted 92,065 with four
-# reassembly contexts, and the size check holds synthesis to 1.5 times this
+# reassembly contexts and RTL freeze 1.1 counts 79,685, and the size check holds synthesis to 1.5 times this
 cells = 100000
 
 [timing]
@@ -108,7 +108,8 @@ max = 4.0
 figure = "bench_descriptor_latency"
 max = 12
 
-# outline fixed at RTL freeze: 50% starting utilization, 1.2 wide to 1 high (die 273.942 x 228.420 um)
+# outline fixed at RTL freeze 1.1: 50% starting utilization, 1.2 wide to 1 high (die 269.568 x 224.640 um);
+# release 1.0's outline was 273.942 x 228.420 um
 [[goal]]
 figure = "die_area_um2"
-max = 62574
+max = 60556

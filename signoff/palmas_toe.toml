@@ -4,11 +4,6 @@ design = "design.json"
 # cfg_clk is core_clk divided by two from the same PLL, rising edges aligned
 related_clocks = [["core_clk", "cfg_clk"]]
 
-# outline of the RTL freeze 1.1 (die 269.568 x 224.640 um), held here until the locked limits take it
-[[goal]]
-figure = "die_area_um2"
-max = 60556
-
 [files]
 synth = "build/flow/synth/palmas_toe.v"
 def = "build/flow/final/palmas_toe.def"
