@@ -97,7 +97,27 @@ command data registers and ignored elsewhere, where a write takes all four bytes
    ============== ===== ===== =========================================================
 
 ``fbus_out`` is ``fbus_in`` delayed by exactly one rising edge of ``fab_clk``.
-While the fab reset is asserted (synchronized), ``fbus_out`` is zero.
+A fab reset clears the stage like the rest of the domain (see Resets), counted
+in rising edges of ``fab_clk`` at which ``fab_rst_n`` is sampled:
+
+.. table:: Pass-through across a fab reset
+
+   =========================================== ==================================
+   Rising edge of ``fab_clk``                  ``fbus_out`` after it
+   =========================================== ==================================
+   first and second with ``fab_rst_n`` low     ``fbus_in`` at that edge
+   third and later with ``fab_rst_n`` low      zero
+   first and second with ``fab_rst_n`` high    zero
+   third and later with ``fab_rst_n`` high     ``fbus_in`` at that edge
+   =========================================== ==================================
+
+The first word after a reset is therefore the one on ``fbus_in`` at the third
+rising edge with ``fab_rst_n`` high, and no word from before the reset
+follows it. The transmit slice is expected to be reset from the same fab
+reset through a two-flop synchronizer of its own, so ``fbus_out`` is zero in
+every cycle in which that slice is in reset, and the first edge at which it
+runs again takes this first word. A run of one or two edges, low or high, may
+be missed, and ``fbus_out`` may then carry either zero or the word.
 
 Frames in
 ---------
@@ -578,7 +598,8 @@ the logic behind it is in reset.
            the core is dropped, and the response of one already taken is dropped,
            so it writes neither CMD_RESULT nor RESULT.
            The packet path is not affected.
-   fab     ``fbus_out`` is zero. Nothing else is affected.
+   fab     ``fbus_out`` is zero, from and to the edges that the pass-through
+           table gives. Nothing else is affected.
    ======= =======================================================================
 
 The host side of the payload and descriptor streams is expected to be reset

@@ -551,8 +551,10 @@ answer SLVERR if ``core_ready`` falls first. Other addresses from 0x100 up are
 answered by the slave, but also wait for ``core_ready``. CMD_RESULT is cleared
 when CMD is written. STATUS bit 1 is high while a request or its acknowledge is.
 
-``fbus_stage`` is a 288-bit register on fab_clk, cleared while the fab reset is
-asserted.
+``fbus_stage`` is a 288-bit register on fab_clk with a synchronous clear from
+the synchronized fab reset, so it clears one edge after that reset asserts and
+takes ``fbus_in`` again one edge after it is released. The interface manual
+gives the edges against the reset port.
 
 Reassembly
 ----------

@@ -57,3 +57,32 @@ unit-lookup-lint:
 	  verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-SYMRSVDWORD -Wno-DECLFILENAME --top-module $$top \
 	    $(LOOKUP_RTL) rtl/fbus_stage.sv tests/unit/flow_lookup_cells.sv || exit 1; \
 	done
+
+# each patch breaks a copy of the pass-through stage; its bench must fail on every one
+FBUS_FAULTS := fbus_zero_early fbus_no_reset fbus_word_late
+
+.PHONY: unit-fbus-faults
+unit-fbus-faults:
+	@caught=0; missed=0; \
+	for fault in $(FBUS_FAULTS); do \
+	  patch=tests/unit/faults/$$fault.patch; folder=$(LOOKUP_BUILD)/fault_$$fault; \
+	  rm -rf $$folder; mkdir -p $$folder/rtl; cp rtl/fbus_stage.sv rtl/palmas_reset_sync.sv $$folder/rtl/; \
+	  if ! head -n 1 $$patch | grep -qx "deliberate test bug" \
+	     || ! patch -s -p1 -d $$folder < $$patch > $$folder/patch.log 2>&1; then \
+	    missed=$$((missed+1)); echo "$$fault: patch does not apply"; continue; \
+	  fi; \
+	  if ! verilator $(LOOKUP_SIM_FLAGS) --top-module fbus_stage_tb -Mdir $$folder/bench -o fbus_stage_tb \
+	       $$folder/rtl/fbus_stage.sv $$folder/rtl/palmas_reset_sync.sv tests/unit/fbus_stage_tb.sv \
+	       > $$folder/build.log 2>&1; then \
+	    missed=$$((missed+1)); echo "$$fault: bench does not build, $$folder/build.log"; continue; \
+	  fi; \
+	  timeout 60 $$folder/bench/fbus_stage_tb +verilator+seed+1 +verilator+rand+reset+2 > $$folder/run.log 2>&1; \
+	  message=$$(grep -m 1 "^BENCH FAIL" $$folder/run.log | cut -c 1-120); \
+	  if [ -n "$$message" ] && ! grep -q "^BENCH PASS" $$folder/run.log; then \
+	    caught=$$((caught+1)); echo "$$fault: $$message"; \
+	  else \
+	    missed=$$((missed+1)); echo "$$fault: not caught"; \
+	  fi; \
+	done; \
+	echo "unit-fbus-faults: $$caught caught, $$missed missed"; \
+	test $$missed -eq 0
