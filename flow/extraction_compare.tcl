@@ -19,11 +19,32 @@ foreach corner $flow_corners {
 }
 set flow_hold [endpoint_slacks min FF 2000]
 set flow_setup [endpoint_slacks max SS 2000]
+
+# hold at FF of every SRAM input but the clock, on the flow's extraction and again on sign-off's
+set sram_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "direction == input"]
+set sram_inputs [lmap pin $sram_inputs { expr {[string match */clk [get_full_name $pin]] ? [continue] : $pin} }]
+proc sram_hold {pins} {
+  set slacks {}
+  foreach end [find_timing_paths -path_delay min -corner FF -to $pins -group_path_count [llength $pins] -endpoint_path_count 1] {
+    dict set slacks [get_full_name [$end pin]] [expr {[$end slack] * 1e12}]
+  }
+  return $slacks
+}
+set flow_sram [sram_hold $sram_inputs]
+
 foreach corner $flow_corners {
   read_spef -corner $corner $signoff_spef/$corner.spef
 }
 set signoff_hold [endpoint_slacks min FF 2000]
 set signoff_setup [endpoint_slacks max SS 2000]
+set signoff_sram [sram_hold $sram_inputs]
+
+set table [open $build_dir/reports/sram_hold.tsv w]
+puts $table "pin\tflow_ps\tsignoff_spef_ps"
+dict for {pin slack} $flow_sram {
+  puts $table [format "%s\t%.2f\t%s" $pin $slack [expr {[dict exists $signoff_sram $pin] ? [format %.2f [dict get $signoff_sram $pin]] : "none"}]]
+}
+close $table
 
 set report [open $build_dir/reports/extraction_compare.txt w]
 # only endpoints within reach of a margin count: hold within 30 ps of met, setup within 60 ps

@@ -27,7 +27,7 @@ endef
 
 .PHONY: synth floorplan pdn place-global scan place cts global-route detail-route eco gds signoff flow-check \
         port-registers ci-flow ci-equivalence ci-early ci-floorplan ir image image-routed \
-        hold-classes scan-ends extraction-compare port-registers-fault
+        hold-classes hold-ports scan-ends extraction-compare sram-hold port-registers-fault
 
 synth: $(FLOW_BUILD)/synth/palmas_toe.v
 $(FLOW_BUILD)/synth/palmas_toe.v: $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT)
@@ -129,7 +129,8 @@ SIGNOFF_RUN := $(if $(RELEASE),release,full)
 SIGNOFF_REVISIONS ?= signoff-base signoff-eco
 
 # The ECO revision's layout needs only the base's routed database, and its extractions are partial sign-off
-# runs, so it is built beside the base's whole sign-off; the two whole runs still go one after the other.
+# runs, so it is built beside the base's whole sign-off; the two whole runs still go one after the other, and
+# the hand-off views of both revisions follow them.
 signoff:
 	@$(MAKE) --no-print-directory gds
 	@status=0; eco=; \
@@ -144,6 +145,7 @@ signoff:
 	  fi; \
 	  $(MAKE) --no-print-directory $$revision || status=1; \
 	done; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 .PHONY: signoff-base
@@ -177,15 +179,25 @@ hold-classes: $(call STAGE_DB,final)
 	$(call run_stage,hold_classes)
 	@cat $(FLOW_BUILD)/reports/hold_classes.txt
 
+# hold buffers behind each interface's inputs, and the hold requirement that a minimum input delay would meet
+hold-ports: $(call STAGE_DB,final)
+	$(call run_stage,hold_ports)
+	@cat $(FLOW_BUILD)/reports/hold_ports.txt
+
 # distance from each scan pin to the flop at that end of its chain
 scan-ends: $(call STAGE_DB,final)
 	$(call run_stage,scan_ends)
 
 # the flow's extraction against the sign-off's, endpoint by endpoint, from a sign-off run's parasitics
-SIGNOFF_PARASITICS ?= $(BUILD)/signoff/full/parasitics
+SIGNOFF_OUT ?= $(BUILD)/signoff/full
+SIGNOFF_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 extraction-compare: export SIGNOFF_PARASITICS := $(abspath $(SIGNOFF_PARASITICS))
 extraction-compare: $(call STAGE_DB,final)
 	$(call run_stage,extraction_compare)
+
+# hold into the SRAM inputs at FF: the flow's figure beside the same run's sign-off timing tables
+sram-hold: extraction-compare
+	python3 scripts/sram_hold.py $(FLOW_BUILD)/reports/sram_hold.tsv $(SIGNOFF_OUT)/timing
 
 # the same check on a copy with a late port register in each clock, which it must fail
 port-registers-fault: $(call STAGE_DB,final)
