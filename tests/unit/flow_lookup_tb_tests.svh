@@ -8,6 +8,7 @@ localparam bit [319:0] BENCH_HASH_KEY =
 longint last_request = 0;
 longint last_beat = 0;
 longint stream_last = 0;
+int datagrams_offered = 0;
 
 // sends a frame when ingress would take it: frame starts four cycles apart,
 // requests in order, nothing while the lookup queue is almost full
@@ -26,9 +27,14 @@ task automatic offer_frame(input frame_t frame, input int gap = 4);
   last_request = header + 3;
 endtask
 
+// a datagram waits for the done record of the one before, as reassembly holds
+// only one between rejoin and done
 task automatic offer_datagram(input datagram_t datagram);
   int delay;
   @(negedge core_clk);
+  while (dones_seen < datagrams_offered) begin
+    @(negedge core_clk);
+  end
   delay = int'(last_request - cycle);
   if (delay < 1) begin
     delay = 1;
@@ -37,6 +43,7 @@ task automatic offer_datagram(input datagram_t datagram);
     delay++;
   end
   send_datagram(datagram, delay);
+  datagrams_offered++;
   last_request = cycle + 1 + longint'(delay);
 endtask
 
