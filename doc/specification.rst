@@ -164,9 +164,9 @@ included. At 50% utilization and a die 1.2 wide to 1 high, with whole sites and
 an even number of rows, ``scripts/outline.py`` gives the 1.1 outline below, 3.2%
 smaller than 1.0's. The floorplan script holds it fixed, its log gives the
 utilization that a netlist reaches in it, and the CI floorplan check fails on
-any other die. The locked limits still hold 1.0's die area as their goal (at
-most 62,574 um2), and the project's sign-off configuration holds 1.1's (at
-most 60,556 um2) until the limits take it. A later change to the RTL needs a
+any other die. The limits hold 1.1's die area as their goal (at most 60,556
+um2), so release 1.0's outline no longer meets them, and release 1.0 is signed
+off against the limits of its own commit (at most 62,574 um2). A later change to the RTL needs a
 reason from a report, a review finding or a failing test, named in its commit
 message and its run record.
 
@@ -264,19 +264,18 @@ cells in both revisions) and RVT where slack allows.
 Sizing
 ------
 
-``REASM_CONTEXTS`` (planned 8, accepted 4 to 10) moves the size most. The
-first synthesis of the full RTL gave 97,768 cells at 8 contexts, and a count
-by unit gave 92,065, 94,930, 97,462 and 100,362 cells at 4, 6, 8 and 10
-contexts, about 1,350 cells a context. Release 1.0 has 4, the least of the
-accepted range.
+``REASM_CONTEXTS`` (planned 8, accepted 4 to 10) moves the size most, and it
+is set within that range to come nearest the first estimate of about 50,000
+cells as placed. Every count measured lies above that estimate, and more
+contexts only add cells, so the count is 4, the least of the accepted range, in
+release 1.0 and in RTL 1.1.
 
-The first estimate of about 50,000 cells as placed was made before any
-synthesis. The planned size was corrected to the measured one: 92,065 cells at
-the first synthesis with four contexts, and about 109,000 cells as placed in
-the routed base of release 1.0 (108,950 in run r19, 104,302 in its release run
-r24). Placement, the clock tree, scan and hold repair add about 17%. The size
-check of sign-off holds the synthesized netlist to 1.5 times the limits'
-100,000 cells.
+The first estimate was made before any synthesis. The planned size is the
+measured one: about 94,000 cells as placed in revision 1.1 (93,835 in run r29),
+against about 104,000 in release 1.0 (104,302 in its release run r24).
+Placement, the clock tree, scan and hold repair add about 17% to the
+synthesized count. The limits' 100,000 cells is a ceiling, not a target: the
+size check of sign-off holds the synthesized netlist to 1.5 times it.
 
 Release 1.0 had most of its logic in three units: the hash built both Toeplitz
 hashes of a 288-bit string in one cycle (19,426 cells in a count with the units
@@ -286,8 +285,7 @@ contexts (about 13,500). RTL freeze 1.1 hashes each request in its lookup slot
 (microarchitecture manual, Flow hash): the hash takes 7,799 cells, the request
 former 1,229, and the request queue and command path grow by about 1,270. With
 a descriptor register shared and 27 constant event registers removed, the
-synthesis of 1.1 gives 79,685 cells against 89,209 for 1.0 (run r28), and the
-block places 93,835 cells in run r29 against 104,302 in r24.
+synthesis of 1.1 gives 79,685 cells against 89,209 for 1.0 (run r28).
 
 .. table:: Synthesis of RTL 1.1 by REASM_CONTEXTS (run r28)
 
@@ -300,15 +298,13 @@ block places 93,835 cells in run r29 against 104,302 in r24.
    10       87,144   29,904
    ======== ======== ===========
 
-The areas include the 16,854 um2 of the macros. At about 17% more as placed,
-4 contexts give about 93,000 cells and 8 contexts about 99,700, so 8, the
-planned count, now comes nearer the limits' 100,000 and 10 nearer the
-corrected 109,000. RTL 1.1 keeps 4 all the same. The testbench and its case
-files are locked for this revision, and the case files are generated for the
-package's count: the runs that fill every context (reasm_limits) and read
-PARAMS (commands) fail with 8 contexts, and so do backpressure and random
-(run r28). A change of the count waits for a revision that may regenerate the
-cases. Nothing was added or removed for size.
+The areas include the 16,854 um2 of the macros. Each context adds about 1,400
+cells, and at about 17% more as placed 4 contexts give about 93,000 cells and
+8 about 99,700. The case files of the testbench are generated for the
+package's count, so only 4 contexts are verified: with 8, the runs
+``reasm_limits``, ``commands``, ``backpressure`` and ``random`` fail (run r28),
+which the verification manual lists as a weakness of the bench. Nothing was
+added or removed for size.
 
 ECO revision
 ------------

@@ -395,8 +395,9 @@ installs its flows.
    reset_cfg     cfg reset in mid-command, 0 to 22 cycles into a READ or a SET_LOCAL  DR-6
                  in the core, and in mid-read, with frames passing, and accesses in
                  its first cycle, also after a reset of 3 cycles, the shortest
-   reset_fab     fab resets with the pass-through bus running and packet traffic
-                 going on
+   reset_fab     fab resets with the pass-through bus running and packet traffic      DR-25
+                 going on; ``fbus_out`` after every edge of ``fab_clk`` against the
+                 interface manual's pass-through table
    random        a seeded mix of all of the above except resets, with random
                  backpressure, installs, removes, credits and reads
    ============= ==================================================================== ========
@@ -405,6 +406,12 @@ The model's own tests also check that a 32 KB datagram in any of twenty random
 orders reaches the host byte for byte once across reassembled, read-out and
 whole deliveries (DR-8), and that the check fails when a byte is lost or
 doubled.
+
+The case files are generated for the package's ``REASM_CONTEXTS``, which is 4.
+With 8 contexts the runs ``reasm_limits``, ``commands``, ``backpressure`` and
+``random`` fail (run r28), since their expected deliveries and PARAMS reads
+assume four contexts. Only the count of 4 is verified, and the rest of the
+accepted range of 4 to 10 is not (DR-27).
 
 Coverage
 --------
@@ -509,31 +516,104 @@ Unit tests of the flow hash
 ---------------------------
 
 ``make unit-hash`` runs ``tests/unit/flow_hash_tb.sv`` on ``flow_request``,
-``flow_lookup`` and ``flow_cmd`` together, with the macro and clock gate
-models, cfg_clk at half core_clk with rising edges aligned, and the cfg side of
-the command handshake driven by the bench. Its reference is the one-cycle
-function of release 1.0, a Toeplitz function of the string and the key, first
-checked against 604 vectors of the reference model, the published RSS suite
-among them. For every request the bench takes both buckets at the key macro
-address in the two probe cycles and the hash from the result, and all three
-must come from one key that was in use between the request's ``hdr_t`` and its
-result. A request taken after a SET_KEY's answer must use the new key, and the
-hash is zero when ``lookup`` is clear. New headers stop the cycle after
+``flow_lookup``, ``flow_cmd`` and ``cfg_regs`` together, with the macro and
+clock gate models, cfg_clk at half core_clk with rising edges aligned, and a
+synchronizer on each reset as at the top level. Every command is written
+through the AXI4-Lite slave as the interface manual describes it, the data
+registers first and then CMD. The reference is the one-cycle function of
+release 1.0, a Toeplitz function of the string and the key, first checked
+against 604 vectors of the reference model, the published RSS suite among
+them. For every request the bench takes both buckets at the key macro address
+in the two probe cycles and the hash from the result, and all three must come
+from one key that was in use between the request's ``hdr_t`` and its result.
+A key counts as in use from the cycle its SET_KEY reaches the core (``start``
+in ``flow_cmd``) until four cycles after the next SET_KEY reaches it, and the
+new key must be written within those four cycles. A request taken after a
+SET_KEY's answer must therefore use the new key, and the hash is zero when
+``lookup`` is clear. New headers stop the cycle after
 ``queue_almost_full``, as at the ingress, and the queue never overflows.
+
+The answer of a SET_KEY is counted in cfg_clk cycles from the rising edge at
+which the slave takes the write to CMD (address and data both taken) to the
+first rising edge that samples ``axil_bvalid`` high. A run fails when an
+answer exceeds 32, and it prints the largest as ``FIGURE
+set_key_answer_cfg_cycles``.
 
 .. table:: Runs of the flow hash unit test (two seeds each)
 
-   ====== ===========================================================================
-   Run    What it does
-   ====== ===========================================================================
-   gaps   ``hdr_t`` with gaps of 1, 2, 3 and 4 cycles, at least 50 of each, rejoins
-          in the free cycles, random strings and keys, ``lookup`` set and clear
-   key    requests back to back and at line rate with SET_KEY at every cycle offset
-          against them; every answer within 32 cfg_clk cycles (3 at most seen)
-   resets core resets at a slot's start and in each of its phases with two or more
-          requests queued, requests after the table clear, and SET_LOCAL between a
-          request and its slot, which must not change that request's hash
-   ====== ===========================================================================
+   ============== ================================================================
+   Run            What it does
+   ============== ================================================================
+   gaps           ``hdr_t`` with gaps of 1, 2, 3 and 4 cycles, at least 50 of each,
+                  rejoins in the free cycles, random strings and keys, ``lookup``
+                  set and clear
+   key            40 rounds in which the write to CMD is offered at a fixed cfg
+                  edge and the traffic starts 0 to 7 core cycles later, at gaps of
+                  1, 2, 4, 6 and 7 cycles, then key writes back to back under
+                  every gap
+   resets         core resets at a slot's start and in each of its phases with two
+                  or more requests queued, requests after the table clear, and
+                  SET_LOCAL between a request and its slot, which must not change
+                  that request's hash
+   key_core_reset 64 core resets asserted 2 to 9 cycles after the slave takes a
+                  SET_KEY, under back-to-back requests that start 0 to 7 cycles
+                  apart from it
+   key_cfg_reset  48 cfg resets asserted 0 to 5 cfg cycles after the slave takes a
+                  SET_KEY, under the same traffic
+   key_override   16 REMOVE commands of a bucket that every request looks up, back
+                  to back, so that each waits 32 slots and takes the next one,
+                  with a SET_KEY offered while it waits
+   ============== ================================================================
+
+The phase of a SET_KEY is read from ``slot_active``, ``slot_phase`` and
+``slot_start`` of ``flow_lookup`` in the cycle that ``start`` of ``flow_cmd``
+takes it. Every run prints the counts on one line, and ``key`` fails when
+phase 0, 1, 2 or 3, the cycles between slots or a slot start from rest has
+none. The check was seen to fail on a copy of the bench with back-to-back
+requests only, traffic shifted by even cycles and no key writes back to back
+(``no SET_KEY reached the core in phase 1``).
+
+The expected outcome of each reset comes from the interface manual's Resets
+section and the rules of the write response. A core reset that reaches the core
+before the core has answered the SET_KEY makes the slave answer SLVERR, and
+CMD_RESULT then reads 0. One that comes after the answer leaves OKAY and
+CMD_RESULT reads 1. Either way the key is zero after the clear, the requests of
+the first cycle after it are hashed with that key, and a SET_KEY offered during
+the clear is taken once the core is ready (at most 4 core cycles after
+``core_ready`` rises) and answered OKAY. A cfg reset ends the write without a
+response and clears DATA and CMD_RESULT. A SET_KEY that the core had taken still
+writes its key, whole and within four cycles, and one not yet taken is dropped
+and leaves the key as it was. A write offered in the first cfg cycle after the
+reset is taken at the next edge, and the next SET_KEY must work. The command
+path takes one transfer at a time, so the SET_KEY of ``key_override`` is taken
+only after the REMOVE's answer. It reaches the core as the slots restart from a
+full queue, and it must be taken at the cfg edge after the one that takes the
+REMOVE's response.
+
+.. table:: SET_KEY in the runs of seed 1
+
+   ============== ======================== =========================================
+   Run            Reached the core in      Other results
+                  phases 0 to 3, between
+                  slots, start from rest
+   ============== ======================== =========================================
+   key            27 17 50 44, 16, 7       key written in phase 2 145 times, in
+                                           phase 3 twice and between slots 14 times
+   key_core_reset 42 10 10 42, 64, 0       resets met 24 SET_KEY not yet taken by
+                                           the core, 20 waiting, 4 written and not
+                                           answered, 16 answered; 16 OKAY, 48 SLVERR
+   key_cfg_reset  8 8 8 8, 49, 0           resets met 16 not yet taken, 8 waiting,
+                                           4 written, 8 answered; 32 keys written,
+                                           16 dropped
+   key_override   4 4 4 4, 1, 0            up to 35 slots passed a REMOVE, every
+                                           SET_KEY arrived with requests queued
+   ============== ======================== =========================================
+
+Seed 2 gives the same counts except in ``key`` (22 22 40 54, 16, 7). Every
+SET_KEY of both seeds was answered within 7 cfg_clk cycles. The reset runs fail
+when fewer than four resets meet a waiting SET_KEY or none meets one not yet
+taken by the core, and ``key_override`` fails when no REMOVE reaches the
+override or no SET_KEY arrives with requests queued.
 
 ``make unit-hash-faults`` copies the RTL, applies each patch of
 ``tests/unit/faults`` and passes only when the run that targets it fails with
@@ -541,32 +621,71 @@ an error line; a crash or a time-out does not count.
 
 .. table:: Faults of the flow hash unit test
 
-   ===================== ====================================================== ======
-   Fault                 Change                                                 Run
-   ===================== ====================================================== ======
-   key_write_unwaited    SET_KEY writes the key without waiting for             key
-                         ``hash_key_free``
-   sum_not_cleared       the sum of bits 31:8 is not cleared at a slot's start  gaps
-   chunks_swapped        two steps read each other's string bits and windows    gaps
-   local_address_late    the local address is read from the settings at the     resets
-                         slot instead of from the request
-   ===================== ====================================================== ======
+   ======================== ================================================== ==============
+   Fault                    Change                                             Run
+   ======================== ================================================== ==============
+   key_write_unwaited       SET_KEY writes the key without waiting for         key
+                            ``hash_key_free``
+   key_waits_for_idle       SET_KEY waits until no slot runs and the queue is  key
+                            empty, so the key is written late
+   sum_not_cleared          the sum of bits 31:8 is not cleared at a slot's    gaps
+                            start
+   chunks_swapped           two steps read each other's string bits and        gaps
+                            windows
+   local_address_late       the local address is read from the settings at     resets
+                            the slot instead of from the request
+   key_wait_survives_reset  a core reset leaves ``flow_cmd`` waiting, and the  key_core_reset
+                            key is written after the clear
+   key_write_on_drop        a cfg reset ends the wait and the key is written   key_cfg_reset
+                            at once
+   key_dropped_by_cfg_reset a cfg reset ends the wait without writing the key  key_cfg_reset
+   key_free_misses_queue    ``hash_key_free`` sees a slot start only when a    key_override
+                            request arrives in that cycle, not one from the
+                            queue
+   ======================== ================================================== ==============
 
-Every write of the key under traffic fell in phase 2 of a slot, so the write
-in phase 3 or between slots is not exercised under traffic. Neither is a cfg
-reset or a core reset while SET_KEY waits, nor a SET_KEY during the 32-slot
-override, and the answer time is measured on the core side, not from the AXI4
-write to ``axil_bvalid``.
+The check of the answer time is not the first to catch ``key_waits_for_idle``.
+With the four-cycle check of the key write relaxed in a copy of the bench, the
+same fault gives ``command 6 answered after 78 cfg cycles`` in ``key``.
+
+Some weaknesses remain. ``ctx_engine`` is not in the bench, so ``cmd_hold`` is
+tied low and INSTALL, which needs its context write, is not run. A REMOVE waits
+only on the bucket of a slot of its own. Because the command path takes one
+transfer at a time, no SET_KEY can be in the core while a REMOVE waits or the
+override holds the slots, and ``key_override`` covers only the SET_KEY that
+follows. The key run reaches a slot start from rest 7 times and writes the key
+in phase 3 only twice, from the fixed alignment of its rounds. The reset pulses
+last four cycles, and no AXI4-Lite read of the core is made under a reset.
 
 The other unit tests (``make unit-front``, ``unit-lookup``, ``unit-egress``,
 ``unit-top``, ``unit-reasm``) run each unit with its own bench. The lookup
 bench now writes the key before each test and picks local addresses and ports
-that put every request in the bucket that its test names. Its two
-``fbus_stage`` runs fail, as they did at release 1.0: the bench expects
-``fbus_out`` to be zero in the cycle that reset is asserted and checks before
-any reset, while the stage clears at the first edge in reset, as the interface
-manual specifies. The top-level runs ``reset_fab`` check that behaviour and
-pass. The failure is listed, and the bench is not changed in this revision.
+that put every request in the bucket that its test names. It offers a
+reassembled datagram only after the done record of the one before, because
+reassembly holds one datagram between rejoin and done. Before this change
+rejoins could come one cycle apart, and the request queue overflowed at seeds
+4, 14 and 44 (and 25 on release 1.0's bench), which the full design cannot do.
+With it, seeds 1 to 8 pass every run. Over seeds 1 to 60 the ``lookup`` run
+still fails at 16 seeds for two reasons of the bench, both listed and not yet
+mended: two fragment frames can get their reassembly result in the same cycle,
+and the second overwrites the first (seeds 9, 12 and 58), and at 14 seeds the
+context engine's assertions fire in the first cycles, because the reset
+synchronizer starts random and its guard can be open before the reset arrives.
+
+The pass-through bench drives ``fab_rst_n`` through the reset synchronizer
+into ``fbus_stage`` and judges ``fbus_out`` after every rising edge by the
+edges counted on the port, as the interface manual's pass-through table gives
+them: resets of 3 to 8 edges with the bus running, pulses of one and two
+edges, a reset right after a short pulse and a reset that starts again before
+the first word. It checks the first word after each reset exactly and fails
+unless it has seen eight of them. ``make unit-fbus-faults`` plants three
+broken stages (cleared by the synchronized reset without waiting for an edge,
+never cleared, and taking the first word one edge late), and the bench fails
+each. Until RTL 1.1 the bench expected zero from the edge at which the
+synchronized reset asserts, one edge before the stage clears, and its two runs
+failed; the manual's sentence was corrected to what the transmit slice needs,
+and the bench with it (review table, DR-25). The top-level run ``reset_fab``
+checks the same edges.
 
 Own sign-off scripts
 --------------------

@@ -3,10 +3,10 @@
 HASH_BUILD := $(BUILD)/rtl_hash
 HASH_THREADS ?= 4
 HASH_SEEDS ?= 1 2
-HASH_RUNS := gaps key resets
+HASH_RUNS := gaps key resets key_core_reset key_cfg_reset key_override
 
 HASH_RTL_FILES := palmas_pkg.sv palmas_clock_gate.sv palmas_reset_sync.sv palmas_sram_256x64.sv \
-  palmas_sram_256x128.sv flow_request.sv flow_hash.sv flow_lookup.sv flow_cmd.sv
+  palmas_sram_256x128.sv flow_request.sv flow_hash.sv flow_lookup.sv flow_cmd.sv cfg_regs.sv
 HASH_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv
 HASH_TB := tests/unit/flow_hash_tb.sv
 HASH_INCLUDES := tests/unit/flow_hash_ref.svh
@@ -15,7 +15,9 @@ HASH_SIM_FLAGS := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 
 HASH_PLUSARGS := +vectors=$(HASH_BUILD)/vectors +verilator+rand+reset+2
 
 # each fault and the run that targets it
-HASH_FAULTS := key_write_unwaited:key sum_not_cleared:gaps chunks_swapped:gaps local_address_late:resets
+HASH_FAULTS := key_write_unwaited:key sum_not_cleared:gaps chunks_swapped:gaps local_address_late:resets \
+  key_wait_survives_reset:key_core_reset key_write_on_drop:key_cfg_reset key_dropped_by_cfg_reset:key_cfg_reset \
+  key_free_misses_queue:key_override key_waits_for_idle:key
 
 .PHONY: unit-hash unit-hash-faults
 
@@ -42,7 +44,8 @@ unit-hash: $(HASH_BUILD)/bench/flow_hash_tb $(HASH_BUILD)/vectors/vectors.txt
 	    fi; \
 	  done; \
 	done; \
-	answer=$$(cat $(HASH_BUILD)/hash_key.*.log | sed -n 's/^FIGURE set_key_answer_cfg_cycles //p' | sort -n | tail -n 1); \
+	answer=$$(for seed in $(HASH_SEEDS); do for run in $(HASH_RUNS); do cat $(HASH_BUILD)/hash_$$run.$$seed.log; done; done \
+	  | sed -n 's/^FIGURE set_key_answer_cfg_cycles //p' | sort -n | tail -n 1); \
 	echo "unit-hash: $$passed passed, $$failed failed, SET_KEY answered within $${answer:-no} cfg cycles"; \
 	test $$failed -eq 0 && test -n "$$answer"
 
