@@ -15,20 +15,20 @@ palmas_toe,setup_slack_ns,0.024223
 palmas_toe,synth_cells,79665
 palmas_toe,timed_endpoints,89067
 palmas_toe,wire_length_um,1.12495e+06
-palmas_toe_eco,bench_cycles,3532
+palmas_toe_eco,bench_cycles,3534
 palmas_toe_eco,bench_cycles_per_packet,4
 palmas_toe_eco,bench_descriptor_latency,10
-palmas_toe_eco,cell_area_um2,16353.2
-palmas_toe_eco,core_area_um2,60422.3
-palmas_toe_eco,die_area_um2,62573.8
-palmas_toe_eco,eco_changed_pct,0.216637
+palmas_toe_eco,cell_area_um2,15169.4
+palmas_toe_eco,core_area_um2,58439.4
+palmas_toe_eco,die_area_um2,60555.8
+palmas_toe_eco,eco_changed_pct,0.20244
 palmas_toe_eco,excepted_endpoints,12
 palmas_toe_eco,exceptions,6
-palmas_toe_eco,hold_slack_ns,0.003137
+palmas_toe_eco,hold_slack_ns,0.004986
 palmas_toe_eco,max_delays_ns,0.8
 palmas_toe_eco,period_ns,0.84
-palmas_toe_eco,power_mw,161.877
-palmas_toe_eco,setup_slack_ns,0.020702
-palmas_toe_eco,synth_cells,89189
-palmas_toe_eco,timed_endpoints,87217
-palmas_toe_eco,wire_length_um,1.16176e+06
+palmas_toe_eco,power_mw,161.289
+palmas_toe_eco,setup_slack_ns,0.017292
+palmas_toe_eco,synth_cells,79665
+palmas_toe_eco,timed_endpoints,89067
+palmas_toe_eco,wire_length_um,1.12521e+06
