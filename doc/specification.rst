@@ -313,8 +313,9 @@ The ECO revision runs core_clk at 0.840 ns (cfg_clk 1.680 ns, fab_clk
 unchanged) on the routed base, which is frozen: its RTL, flow scripts and
 constraints stay, so that ``make`` rebuilds it exactly, and the ECO is the
 scripts in ``eco/`` that ``make eco-gds`` runs on its database. The frozen
-base is the database of run r22, built in a fresh clone from commit 2648b62
-(RTL 9dd3208), whose whole sign-off passed. The functional
+base of revision 1.1 is the routed base of RTL freeze 1.1 (run r29), and that
+of release 1.0 was the database of run r22 (RTL 9dd3208); the whole sign-off of
+each passed. The functional
 constraints take the period from the variable ``core_period``, so the port
 budgets (35% of the period on the MAC stream, 50% on the host side, 45% of
 cfg_clk on AXI4-Lite) follow it, and fbus stays at 500 ps. Shift mode stays at
@@ -333,31 +334,33 @@ routed DEF.
 The changed instances are counted over all rounds against the base: an
 instance added, resized or moved. The count covers standard cells and the 20
 macros, and leaves out fill, tap and end cells. It must stay within 3% of the
-base's 104,322 such instances, 3,129.
+base's 93,855 such instances in 1.1, 2,815 (104,322 and 3,129 in release 1.0).
 
 .. table:: ECO rounds on the frozen base (flow timing on sign-off's extraction)
 
-   ===== ========= ========= ======== ========= ======= =========================
-   Round Setup SS  TNS SS    Hold FF  Changed   SLVT    Equivalence
-   ===== ========= ========= ======== ========= ======= =========================
-   0     -5.9 ps   -19.6 ps  +3.4 ps  0         18.32%  base
-   1     +18.7 ps  0         +3.4 ps  215       18.46%  RTL and base netlist:
-                                      (0.21%)           proved
-   ===== ========= ========= ======== ========= ======= =========================
+   ======= ===== ========= ========= ======== ========= ======= =====================
+   Base    Round Setup SS  TNS SS    Hold FF  Changed   SLVT    Equivalence
+   ======= ===== ========= ========= ======== ========= ======= =====================
+   1.1     0     -7.2 ps   -31.5 ps  +5.0 ps  0         10.09%  base
+   1.1     1     +17.0 ps  0         +5.0 ps  176       10.17%  RTL and base netlist:
+                                              (0.19%)           proved
+   1.0     0     -5.9 ps   -19.6 ps  +3.4 ps  0         18.32%  base
+   1.0     1     +18.7 ps  0         +3.4 ps  215       18.46%  RTL and base netlist:
+                                              (0.21%)           proved
+   ======= ===== ========= ========= ======== ========= ======= =====================
 
-Round 1 made 217 resizing moves, 174 of them Vt swaps, which leave 215 cells
-of another size or Vt than in the base. The legalizer moved 11 of them, and
-the round added no cell.
+In 1.1, round 1 resized 175 cells, 123 of them Vt swaps in place, moved 15, 14
+of which it also resized, and added none (r30). In release 1.0 it left 215
+cells of another size or Vt than in the base, moved 11 of them and also added
+none.
 
-The ECO revision's whole sign-off (run r23) passed every check but power,
-whose workload ran at the base's period because the configuration did not yet
-pass the bench the ECO's, and the drop check, which needs the power figure; with that corrected, power (161.9 mW) and drop
-(1.03%) pass on the same layout. Setup is +20.7 ps at SS and hold +3.1 ps at
-FF in both modes, and the gate-level sustained run gives 4.00 cycles a
-packet. The first whole run of the corrected configuration is the release
-run r24: SIGNOFF PASS with 30 checks, the figures as r23's, power 161.9 mW and
-drop 1.03%. A whole ``--record`` run on the same layout after it also ended
-SIGNOFF PASS (29 checks, the record written) and recorded the same figures.
+The whole sign-off of 1.1's ECO revision with ``--record`` (run r31) ended
+SIGNOFF PASS with 29 checks: setup +17.3 ps at SS and hold +5.0 ps at FF in
+both modes, power 161.3 mW on the sustained run at 0.840 ns, drop 1.23% on
+VDD and 1.08% on VSS, 0.202% changed in the configuration's count, and no
+change of logic, pins, outline or grid against the base. Release 1.0's ECO
+revision signed off in r23 and in its release run r24 (+20.7 ps, +3.1 ps,
+161.9 mW, 1.03%).
 
 Release 1.0
 -----------
