@@ -11,7 +11,9 @@ a review of the clock plan's change in r21 (SRAMs clocked ahead of their
 registers, cfg_clk balanced at FF, hold repaired on routes only), worked
 through on the sign-off reports of r22 and the ECO's round 1. DR-21 to DR-24
 came from a reading of the plan for area recovery in the flow hash after
-release 1.0, against the requirements and the project's manuals.
+release 1.0, against the requirements and the project's manuals. DR-25 to
+DR-29 came from a review of revision 1.1 before its release, against the
+requirements and the project's manuals.
 
 .. table:: Findings
 
@@ -137,11 +139,46 @@ release 1.0, against the requirements and the project's manuals.
          in one request passes every run; and a           slots' hashes, at most four cycles        offset under back-to-back requests,
          key write held until the hash is idle            later, so that every request is hashed    with its answer time measured
          never ends under back-to-back frames.            with one key.
-   DR-24 The recovered design's outline would    medium   The job stops at the RTL freeze 1.1 and   the project's configuration holds
-         sit only in the project's own                    its first full pass; the locked limits    1.1's die area as a goal (r29); the
-         configuration, while the requirements            take the new outline as the die-area      lock check of 1.1's release run,
-         put the outline in the locked limits at          goal before the release runs.             not yet run
+   DR-24 The recovered design's outline would    medium   The job stops at the RTL freeze 1.1 and   the lock check of 1.1's ECO
+         sit only in the project's own                    its first full pass; the locked limits    sign-off (r31) and release run,
+         configuration, while the requirements            take the new outline as the die-area      with the limits' die-area goal
+         put the outline in the locked limits at          goal before the release runs.
          RTL freeze.
+   DR-25 The interface manual said that fbus_out low      The manual gives the pass-through edge by unit test fbus_stage_tb (make
+         is zero while the synchronized fab               edge against fab_rst_n: zero from the     unit-lookup) and make
+         reset is asserted. The stage clears at           third edge with it low to the second with unit-fbus-faults; bench run
+         the first edge in that reset, one edge           it high, and the third edge with it high  reset_fab
+         later, and the unit bench that checked           takes the first word. That is what the
+         the sentence failed its two runs from            stage does and what a transmit slice
+         release 1.0 on.                                  reset through its own synchronizer needs,
+                                                          so the bench's check was corrected and
+                                                          the RTL kept.
+   DR-26 Every SET_KEY that the key unit test    medium   The unit test moves the traffic against   unit test flow_hash_tb, make
+         made under traffic fell in phase 2 of a          cfg_clk until writes land in each phase   unit-hash and make unit-hash-faults
+         slot, its answer was timed on the core           and between slots, counts them and fails
+         side, and no case reset a domain or ran          on a missing one, times the answer from
+         the 32-slot override while a SET_KEY             the AXI4-Lite write to axil_bvalid, and
+         waited.                                          adds a core reset, a cfg reset and the
+                                                          override while SET_KEY waits.
+   DR-27 The Sizing section read the limits'     low      The Sizing section sets 4 for that reason run r28 (synthesis at 4 to 10
+         100,000 cells and the corrected 109,000          and states the planned size as measured   contexts) and the release run's
+         as targets and said that 8 or 10                 (about 94,000 cells as placed). The       cells as placed
+         contexts now come nearer them.                   verification manual lists the case files,
+         REASM_CONTEXTS is set to come nearest            generated for four contexts, as a
+         the first estimate of about 50,000               weakness of the bench.
+         cells, which is 4 at every count
+         measured.
+   DR-28 Sign-off reads +5.0 ps at FF into a key medium   make sram-hold sets the flow's hold at    the release run's SRAM input table
+         macro's write data, against a gap of up          every SRAM input beside sign-off's tables
+         to 7.5 ps between the flow's and                 of the same run, and the release record
+         sign-off's extraction seen in r28, and           gives the twenty worst. The flow changes
+         the flow's 8 ps hold margin was never            only where sign-off misses.
+         measured at the SRAM inputs.
+   DR-29 The integration notes quoted release    low      The integration notes give 1.1's hold     make hold-classes and make
+         1.0's 768 input-port hold buffers for            buffers by cause and, for each interface, hold-ports on the release run's
+         1.1 and did not say what minimum input           the minimum input delay closed against    base
+         delay the block was closed against.              (0) and the one that would remove its
+                                                          hold buffers.
    ===== ======================================= ======== ========================================= ===================================
 
 Results
@@ -214,9 +251,30 @@ Results
    DR-23 ``flow_hash_tb`` run ``key`` passes with two seeds; every SET_KEY
          is answered within 3 cfg_clk cycles under back-to-back requests,
          and a copy that writes the key without waiting fails it
-   DR-24 open: the locked limits still hold 1.0's die area (62,574 um2);
-         the project's configuration holds 1.1's (60,556 um2), which r29
-         meets
+   DR-24 the limits hold 1.1's die area as their goal (at most 60,556
+         um2), and the project's configuration no longer repeats it; the
+         lock check passes in r31, whose die is 60,556 um2
+   DR-25 fbus_stage_tb passes with seeds 1 and 2, 8 first words after
+         resets checked exactly, and fails on each of the three broken
+         stages of make unit-fbus-faults; reset_fab passes on RTL 1.1 (r29,
+         r31)
+   DR-26 flow_hash_tb runs key, key_core_reset, key_cfg_reset and
+         key_override pass with seeds 1 and 2: SET_KEY reached the core in
+         phases 0 to 3 27, 17, 50 and 44 times, 16 times between slots and
+         7 times at a start from rest (key, seed 1), every answer within 7
+         cfg_clk cycles of the AXI4-Lite write, and each of the five new
+         faults fails its run
+   DR-27 run r28: 79,685 to 87,144 synthesized cells at 4 to 10 contexts;
+         r29 places 93,835 cells at 4
+   DR-28 run r29: sign-off's worst SRAM input reads +5.0 ps at FF where
+         the flow reads +9.8 ps; within 30 ps of met the flow reads at most
+         6.0 ps (median 3.5 ps) more than sign-off, under its 8 ps margin,
+         and up to 9.5 ps more on ends with more slack. Sign-off misses
+         nowhere, so the flow is unchanged
+   DR-29 run r29: of 886 hold buffers of the base, 720 delay paths
+         from input ports, 2 SRAM inputs and 164 other ends; a minimum
+         input delay of 20 ps on the MAC stream would leave its 291 inputs
+         met without their 677 buffers
    ===== ==================================================================
 
 The bench results are from the RTL and cases at the commit that the README
