@@ -665,12 +665,22 @@ reassembled datagram only after the done record of the one before, because
 reassembly holds one datagram between rejoin and done. Before this change
 rejoins could come one cycle apart, and the request queue overflowed at seeds
 4, 14 and 44 (and 25 on release 1.0's bench), which the full design cannot do.
-With it, seeds 1 to 8 pass every run. Over seeds 1 to 60 the ``lookup`` run
-still fails at 16 seeds for two reasons of the bench, both listed and not yet
-mended: two fragment frames can get their reassembly result in the same cycle,
-and the second overwrites the first (seeds 9, 12 and 58), and at 14 seeds the
-context engine's assertions fire in the first cycles, because the reset
-synchronizer starts random and its guard can be open before the reset arrives.
+With it, seeds 1 to 8 pass every run.
+
+Two later faults of the lookup bench failed 100 of the 420 lookup bench runs
+of seeds 1 to 60. The bench gave a fragment's disposition one to three cycles
+after its header record, so two fragments could get theirs in one cycle and
+the second overwrote the first (``lookup`` at seeds 12 and 58). It now gives
+it exactly three cycles after the header record, as the microarchitecture
+manual states in the section Header-time check, and a second disposition for
+the same cycle fails the run. The reset synchronizers' flops start random, so
+``rst_n`` could read high before the port's low value had passed them, and the
+context engine's assertions fired at the first or second edge (every run of
+14 seeds). The bench now forces both flops of each synchronizer low until its
+port has been sampled low at two edges. ``make unit-lookup`` over seeds 1 to
+60 now passes all 480 runs, the pass-through bench included. Without the force
+the same 14 seeds fail as before, and a copy that gives dispositions one to
+three cycles late fails at seed 40 with ``two dispositions in one cycle``.
 
 The pass-through bench drives ``fab_rst_n`` through the reset synchronizer
 into ``fbus_stage`` and judges ``fbus_out`` after every rising edge by the

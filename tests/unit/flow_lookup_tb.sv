@@ -61,6 +61,39 @@ module flow_lookup_tb;
     .rst_out_n (cfg_rst_n)
   );
 
+  // hold each synchronizer's flops low until its port has been sampled low at
+  // two edges, because they start random and rst_n could otherwise read high
+  // before the port's low value has passed them, so that the core's assertions
+  // would judge random state
+  initial begin
+    force u_core_sync.stage1_n = 1'b0;
+    force u_core_sync.stage2_n = 1'b0;
+    force u_cfg_sync.stage1_n = 1'b0;
+    force u_cfg_sync.stage2_n = 1'b0;
+    fork
+      begin
+        int low_edges = 0;
+        while (low_edges < 2) begin
+          @(posedge core_clk);
+          low_edges = core_rst_in_n ? 0 : low_edges + 1;
+        end
+        #1;
+        release u_core_sync.stage1_n;
+        release u_core_sync.stage2_n;
+      end
+      begin
+        int low_edges = 0;
+        while (low_edges < 2) begin
+          @(posedge cfg_clk);
+          low_edges = cfg_rst_in_n ? 0 : low_edges + 1;
+        end
+        #1;
+        release u_cfg_sync.stage1_n;
+        release u_cfg_sync.stage2_n;
+      end
+    join
+  end
+
   // design under test
 
   logic [11:0] axil_awaddr = '0;

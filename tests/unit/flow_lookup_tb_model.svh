@@ -18,7 +18,6 @@ typedef struct {
   bit [4:0] error;
   int header_lead;
   int fend_delay;
-  int frag_delay;
 } frame_t;
 
 typedef struct {
@@ -45,6 +44,10 @@ bit [127:0] table_address [256][4];
 bit [63:0] table_key [256][4];
 bit [63:0] table_context [256][4];
 bit [7:0] miss_queue_model = '0;
+
+// reasm gives a fragment's disposition exactly three cycles after its header
+// record, so dispositions come at most one per cycle and in frame order
+localparam longint DISPOSITION_DELAY = 3;
 
 // records due in a later cycle
 hdr_t hdr_at [longint];
@@ -300,7 +303,11 @@ function automatic longint send_frame(input frame_t frame);
   req_at[header + 3] = request;
 
   if (frame.fragment) begin
-    frag_at[header + 2 + longint'(frame.frag_delay)] = {frame_id, frame.disposition};
+    if (frag_at.exists(header + 2 + DISPOSITION_DELAY)) begin
+      fail("two dispositions in one cycle");
+    end else begin
+      frag_at[header + 2 + DISPOSITION_DELAY] = {frame_id, frame.disposition};
+    end
   end
 
   end_record = '0;
@@ -546,7 +553,6 @@ function automatic frame_t tcp_frame(input flow_key_t key, input bit [7:0] bucke
   frame.ip_end = 16'(frame.payload_offset) + payload;
   frame.frame_length = (frame.ip_end + 16'd4 < 16'd64) ? 16'd64 : frame.ip_end + 16'd4;
   frame.fend_delay = 4;
-  frame.frag_delay = 3;
   frame.header_lead = int'((frame.frame_length - 1) / 32) - int'((frame.payload_offset - 1) / 32);
   return frame;
 endfunction
@@ -556,7 +562,6 @@ function automatic frame_t other_frame(input int length);
   frame = '{default: 0};
   frame.frame_length = 16'(length);
   frame.fend_delay = 3;
-  frame.frag_delay = 1;
   frame.header_lead = (length - 1) / 32;
   return frame;
 endfunction

@@ -196,7 +196,6 @@ task automatic test_lookup();
     frame.l4 = L4_UDP;
     frame.fragment = 1'b1;
     frame.disposition = 2'(d);
-    frame.frag_delay = d;
     offer_frame(frame);
   end
 
@@ -266,7 +265,6 @@ task automatic test_lookup();
         frame.l3 = L3_IPV4;
         frame.fragment = 1'b1;
         frame.disposition = 2'($urandom_range(1, 3));
-        frame.frag_delay = $urandom_range(1, 3);
         offer_frame(frame);
       end
       8: begin
