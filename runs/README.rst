@@ -35,6 +35,7 @@ SRAMs' typical-only Liberty are estimates.
    r29   0c16dd1 routed, sign-off  +24.2     0          +5.0    0        0     93,835   15,168
    r30   0c16dd1 ECO, 0.840 ns     +17.0     0          +5.0    0        \-    93,835   \-
    r31   0c16dd1 ECO, sign-off     +17.3     0          +5.0    0        0     93,835   15,169
+   r32   0c16dd1 release, sign-off +24.2     0          +5.0    0        0     93,835   15,168
    ===== ======= ================= ========= ========== ======= ======== ===== ======== ==========
 
 From r05 on, WNS, TNS and hold are the flow's own figures on its last
@@ -97,6 +98,9 @@ The records:
 - ``r30_eco_1_1.rst``: the ECO rounds to 0.840 ns on the base of r29
 - ``r31_eco_signoff_1_1.rst``: the ECO revision of 1.1 and its whole
   sign-off with ``--record``, with ``r31_signoff.txt``
+- ``r32_release_1_1.rst``: release 1.1, both revisions rebuilt in a fresh
+  clone of 61ceeaf and signed off at the release bars, with the SRAM input
+  hold and the hold buffers by cause, and ``r32_release.txt``
 
 r11, r14, r16, r18 and r20 are sign-off runs on the databases of r09, r13,
 r15, r17 and r19, and make no database of their own. r24 rebuilt the
@@ -104,4 +108,6 @@ databases of r22 and r23, r25 is a report on them, and r26 and r27 were
 layouts of RTL before the freeze (r27's RTL was never committed, and r26's is
 6dc9cb2). r28's slack and hold are sign-off's, from its slack check alone, r29's are
 its whole sign-off's, r30's are the ECO round's timing on sign-off's
-extraction at 0.840 ns, and r31 is the whole sign-off of r30's round 1.
+extraction at 0.840 ns, and r31 is the whole sign-off of r30's round 1. r32
+rebuilt the databases of r29 and r30 (the same DEFs), and its row gives the
+base; its ECO revision's figures equal r31's.
