@@ -253,7 +253,8 @@ Results
          and a copy that writes the key without waiting fails it
    DR-24 the limits hold 1.1's die area as their goal (at most 60,556
          um2), and the project's configuration no longer repeats it; the
-         lock check passes in r31, whose die is 60,556 um2
+         lock check passes in r31, in the ECO revision's release run of
+         r32 and alone on r32's clone for the base; the die is 60,556 um2
    DR-25 fbus_stage_tb passes with seeds 1 and 2, 8 first words after
          resets checked exactly, and fails on each of the three broken
          stages of make unit-fbus-faults; reset_fab passes on RTL 1.1 (r29,
@@ -270,8 +271,9 @@ Results
          the flow reads +9.8 ps; within 30 ps of met the flow reads at most
          6.0 ps (median 3.5 ps) more than sign-off, under its 8 ps margin,
          and up to 9.5 ps more on ends with more slack. Sign-off misses
-         nowhere, so the flow is unchanged
-   DR-29 run r29: of 886 hold buffers of the base, 720 delay paths
+         nowhere, so the flow is unchanged. The release run r32 gives the
+         same figures on both revisions
+   DR-29 runs r29 and r32: of 886 hold buffers of the base, 720 delay paths
          from input ports, 2 SRAM inputs and 164 other ends; a minimum
          input delay of 20 ps on the MAC stream would leave its 291 inputs
          met without their 677 buffers
