@@ -26,19 +26,39 @@ patterns and one interface serve both.
 fab_clk is 1.000 ns in both. The base carries line rate for frames of 67
 bytes and more, and the ECO revision for 64-byte frames.
 
-Both revisions are release 1.0, commit 0cc7b6b: one ``make signoff
-RELEASE=1`` of a fresh clone rebuilt both and passed each one's whole
-sign-off at the release bars (run r24), and ``make views`` in that clone
-wrote the views below. These notes describe release 1.0.
+Both revisions are release 1.1, commit 61ceeaf: one ``make signoff
+RELEASE=1`` of a fresh clone rebuilt both, passed each one's whole sign-off at
+the release bars and wrote the views below (run r32). These notes
+describe release 1.1. Release 1.0 (commit 0cc7b6b, run r24) stays buildable
+from its own commit, and its notes are in that commit.
 
-Revision 1.1 is in progress and is not released. Its RTL (freeze 1.1) hashes
-each packet in its lookup slot instead of in the cycle of its header, which
-takes about 9,500 cells out of the block, and its outline is 269.568 x 224.640
-um instead of 273.942 x 228.420 um, with the same pins in the same order on the
-same edges. At the ports it differs from 1.0 in one respect: SET_KEY's write
-response can come up to four core_clk cycles later (interface manual,
-Commands), still within the 32 cfg_clk cycles that settings commands are
-allowed. Its views are not written yet.
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 has the same ports, registers, clocks, modes, budgets, pins on the
+same edges in the same order, macros and grid layers as release 1.0. For the
+chip these differ:
+
+.. table:: Release 1.1 against release 1.0
+
+   ============================ ======================== ========================
+   Item                         Release 1.0              Release 1.1
+   ============================ ======================== ========================
+   die (um)                     273.942 x 228.420        269.568 x 224.640
+   pin positions                along 1.0's edges        along 1.1's shorter
+                                                         edges, same order
+   bump grid                    50 um from the lower     the same grid, from the
+                                left corner              lower left corner
+   SET_KEY write response       at once                  up to four core_clk
+                                                         cycles later
+   scan flops, longest chain    20,510, 1,408            20,958, 1,442
+   hold buffers                 1,394                    886
+   ============================ ======================== ========================
+
+SET_KEY now waits for a cycle between two slots' hashes (interface manual,
+Commands), still well within the 32 cfg_clk cycles that settings commands are
+allowed. The pass-through's behaviour in a fab reset is unchanged, and the
+interface manual now gives it edge by edge.
 
 Views
 -----
@@ -69,9 +89,9 @@ final routed database.
 The ASAP7 kit has one set of extraction rules, so one extraction serves every
 corner. Each timing view is written in a layout session of its own, with only
 that corner's libraries loaded, so that no other corner's delays reach it. The
-clock-to-output of ``dsc_tvalid`` at its smallest load reads 505 ps in the SS
-view and 292 ps in the FF view of both revisions, so the fast view carries
-the fast delays. The views are of the functional mode, with ``scan_en`` and ``test_mode`` held at
+clock-to-output of ``dsc_tvalid`` at its smallest load reads 479 ps in the SS
+view and 273 ps in the FF view of the base (r32), so the fast view
+carries the fast delays. The views are of the functional mode, with ``scan_en`` and ``test_mode`` held at
 0. Their constraints are the functional mode's at the revision's period,
 without ``set_driving_cell``, because the chip times the drivers of the
 block's inputs, clocks included, in its own netlist. The setup and hold checks
@@ -111,9 +131,51 @@ Each reset port reaches only its synchronizer, within 800 ps in the
 functional mode, and has no hold relation to any clock. In scan shift every
 input and output has 1.0 ns outside the block at 5.0 ns.
 
-The block meets these budgets within its own sign-off slack: setup +29.2 ps at
-SS in the base (r22, r24) and +20.7 ps in the ECO revision (r23, r24), hold
-+3.2 ps and +3.1 ps at FF, every port path included.
+The block meets these budgets within its own sign-off slack: setup +24.2 ps at
+SS in the base and +17.3 ps in the ECO revision, hold +5.0 ps and
++5.0 ps at FF, every port path included (r32).
+
+Every input is closed against a minimum input delay of 0 at the clock's mean
+arrival, on every interface. The hold buffers of release 1.1 by what they
+delay are below (``make hold-classes`` on the base of r32), and
+``make hold-ports`` gives, for each interface, the guaranteed minimum input
+delay that would leave the worst hold path of every input met without its
+hold buffers. That figure is an estimate on the base's own extraction: a
+neighbour that guarantees it lets a later layout drop those buffers, and the
+flow would find the rest.
+
+.. table:: Hold buffers of the base by cause, at FF
+
+   ========================== ======= ==========================================
+   Cause                      Buffers Pins delayed
+   ========================== ======= ==========================================
+   paths from input ports     720     328 register inputs behind the ports
+   SRAM inputs                2       2
+   scan inputs                123     115 flop scan inputs
+   cfg_clk to core_clk        31      31
+   inside core_clk            10      7
+   ========================== ======= ==========================================
+
+.. table:: Inputs by interface: minimum input delay closed against, and what a guaranteed minimum would remove
+
+   ================ ====== ============ ============= ===================== ===================
+   Interface        Inputs Minimum (ps) Hold slack    Hold buffers on the   Minimum that needs
+                           closed       at FF (ps)    worst path of each    none (ps)
+   ================ ====== ============ ============= ===================== ===================
+   ``mac_*``        291    0            +16.5         677                   20.0
+   ``pay_tready``,  2      0            +23.5         0                     0
+   ``dsc_tready``
+   ``axil_*``       65     0            +12.2         10                    0
+   ``fbus_in``      288    0            +9.6          24                    0
+   scan and test    18     0            +28.9         13                    28.2
+   ================ ====== ============ ============= ===================== ===================
+
+The MAC stream carries nearly all of them, because its 291 inputs go straight
+into the ingress beat register while the port budget counts from the clock's
+mean arrival. A MAC that guarantees 20 ps of minimum delay at the block's pins
+would remove them. The AXI4-Lite and ``fbus_in`` buffers serve paths other
+than each input's worst one, and four AXI4-Lite address bits (``axil_awaddr``
+and ``axil_araddr`` bits 1:0) reach no register.
 
 Clocks and resets
 -----------------
@@ -126,18 +188,19 @@ cross between them, at FF. fab_clk is independent.
 The chip balances its clock tree to the block's insertion delay, the mean
 clock arrival at the block's registers, which the port budgets count from.
 
-.. table:: Mean clock arrival at the registers (r22, base)
+.. table:: Mean clock arrival at the port registers (r32, base)
 
-   ========= ========= ========= =========
-   Clock     SS        TT        FF
-   ========= ========= ========= =========
-   core_clk  342 ps    256 ps    208 ps
-   cfg_clk   356 ps    261 ps    206 ps
-   fab_clk   192 ps    147 ps    121 ps
-   ========= ========= ========= =========
+   ========= ========= =========
+   Clock     SS        FF
+   ========= ========= =========
+   core_clk  298.9 ps  182.8 ps
+   cfg_clk   321.3 ps  190.6 ps
+   fab_clk   209.3 ps  123.7 ps
+   ========= ========= =========
 
-The ECO revision changes no cell of the clock trees and resizes 17 registers,
-so its arrivals stay within a few ps of these.
+The port register check reads these at SS and FF only; the TT view gives the
+arrival at TT through its clock arcs. The ECO revision changes no cell of the
+clock trees, so its arrivals stay within a few ps of these.
 
 The three resets may be asserted in any order and at any time. Two flops of
 each domain's clock sample its reset, so the clock must run while the reset is
@@ -150,37 +213,39 @@ in progress. The AXI4-Lite master is expected to be reset with ``cfg_rst_n``.
 Power and drop
 --------------
 
-The sustained workload of back-to-back 64-byte frames draws 158.8 mW at TT in
-the base (r22), 132.6 mW of it the 20 macros at the power the specification
-counts for them, and 161.9 mW in the ECO revision (r24). The static drop at
-that power is 0.99% of VDD in the base and 1.03% in the ECO revision, fed
-from the bump pads on M9, against 3% a rail for the block alone. The chip's
+The sustained workload of back-to-back 64-byte frames draws 158.2 mW at TT in
+the base, 132.6 mW of it the 20 macros at the power the specification counts
+for them, and 161.3 mW in the ECO revision (r32). The static drop
+at that power is 1.19% of VDD and 1.04% of VSS in the base, and 1.23% and
+1.08% in the ECO revision, fed from the bump pads on M9, against 3% a rail
+for the block alone. The chip's
 own drop to the bumps comes on top. Both figures are estimates, since they
 rest on the macros' assigned power and typical-only view.
 
 Placement
 ---------
 
-The outline is a rectangle 1.2 wide to 1 high, a die of 273.942 x 228.420 um.
+The outline is a rectangle 1.2 wide to 1 high, a die of 269.568 x 224.640 um.
 The MAC stream is on the west edge, the host streams on the east edge,
 AXI4-Lite, clocks, resets and test pins on the north edge, ``fbus_in`` on the
 north edge and ``fbus_out`` on the south edge. Each ``fbus_out[i]`` sits at
 the same x as ``fbus_in[i]``, so the transmit slice's read-data bus can run
 straight through the block. Signals use M1 to M7. The block's grid is on M8
-and M9, and the chip's bumps feed it from a 50 um grid (VDD and VSS 25 um
-apart).
+and M9, and the chip's bumps feed it from a 50 um grid counted from the die's
+lower left corner, VDD pads centred at (25 + 50i, 25 + 50j) um and VSS pads at
+(50 + 50i, 50 + 50j) um, each 16 um square.
 
 Test
 ----
 
-Scan has 16 chains of 20,510 flops, all full scan with ASAP7's SDFH flop.
+Scan has 16 chains of 20,958 flops, all full scan with ASAP7's SDFH flop.
 
 .. table:: Scan chains
 
    ========== =============== =========== ===========================
    Chains     Clock           Flops each  Pins
    ========== =============== =========== ===========================
-   0 to 13    core_clk        1,375-1,408 ``scan_in[0..13]``,
+   0 to 13    core_clk        1,413-1,442 ``scan_in[0..13]``,
                                           ``scan_out[0..13]``
    14         cfg_clk         717         ``scan_in[14]``, ``scan_out[14]``
    15         fab_clk         288         ``scan_in[15]``, ``scan_out[15]``
@@ -191,9 +256,9 @@ the reset synchronizers so that the resets are controlled from the pins, and
 opens every clock gate. The scan flop has only an inverted output, so data
 inverts at every flop of a chain, and a chain's length gives its polarity. The
 reset synchronizers' six flops are the only registers outside the chains. The
-scan pins lie together on the north edge, and some chains end up to 340 um
-from them. Shift mode still has over 3.6 ns of setup slack at SS and over
-60 ps of hold at FF on those paths.
+scan pins lie together on the north edge, and some chains end up to 365 um
+from them (``make scan-ends`` on the base of r32). Shift mode still has over 3.6 ns of setup slack at SS and over
+55 ps of hold at FF on those paths.
 
 Known weaknesses
 ----------------
@@ -201,10 +266,14 @@ Known weaknesses
 - A carry chain of about 30 gates in the header extractor limits both
   revisions' setup. It closes in timing, with little to spare, and it is the
   first path to watch if the block is placed again.
-- Ports carry most of the remaining hold buffers (768 on 294 input pins),
-  because inputs may change at the clock's mean arrival while the port
-  registers are clocked up to 30 ps after it.
+- The MAC stream's inputs carry most of the hold buffers (677 on the worst
+  paths of its 291 inputs), because they may change at the clock's mean
+  arrival (Boundary timing).
+- Hold into the SRAM inputs is the block's thinnest: +5.0 ps at FF into a
+  key macro's write data. The flow's extraction reads up to 6 ps more slack
+  than sign-off's on SRAM inputs within 30 ps of met, under its 8 ps hold
+  margin (r32, ``make sram-hold``).
 - Timing through the SRAMs, power and drop rest on the SRAMs' typical-only
   view.
-- The size is about twice the first estimate: about 104,000 cells as placed
+- The size is nearly twice the first estimate: about 94,000 cells as placed
   with four reassembly contexts (the specification's Sizing section).

@@ -371,3 +371,16 @@ it with an empty build folder rebuilt both revisions to GDS (the same DEFs as
 r22 and r23) and passed the whole sign-off of each at the release bars
 (r24): the base with 29 checks, the ECO revision with 30, and the own scripts
 and the port register check on each.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 61ceeaf: RTL freeze 1.1 (0c16dd1), the base's flow of
+r29, the ECO's scripts and configuration, and the locked limits with 1.1's
+outline. One ``make signoff RELEASE=1`` in a fresh clone of it with an empty
+build folder rebuilt both revisions to GDS (the same DEFs as r29 and r30),
+passed the whole sign-off of each at the release bars (r32): the base with 28
+checks, the ECO revision with 30, and the own scripts and the port register
+check on each, and wrote both revisions' hand-off views. Release 1.0's outline
+does not meet 1.1's die-area goal, so release 1.0 is signed off only against
+the limits of its own commit.
