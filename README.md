@@ -10,73 +10,66 @@ revisions with the same RTL, macros, pins and grid: the base at 1.15 GHz
 (0.8695 ns), and an ECO revision at 1.19 GHz (0.840 ns), reached by timing ECO
 rounds on the routed base, which carries line rate at 64-byte frames.
 
-![release 1.0's routed base by unit, macros labelled](runs/layout_r21.png)
+![release 1.1's routed base by unit, the flow hash shaded apart from the rest of flow_lookup](runs/layout_r29.png)
 
-**Status.** The released design is release 1.0, commit 0cc7b6b (RTL
-9dd3208). One `make signoff RELEASE=1` in a fresh clone of that commit, with
-an empty build folder, rebuilt the base and the ECO revision to GDS and ran the
-whole sign-off of each with the release bars: both ended SIGNOFF PASS (run
-r24), and the own scripts and the port register check passed on each. A clone
-of 0cc7b6b rebuilds and signs off release 1.0 as before; the later commits do
-not change it.
+**Status.** The released design is release 1.1, commit 61ceeaf (RTL
+0c16dd1, RTL freeze 1.1). One `make signoff RELEASE=1` in a fresh clone of
+that commit, with an empty build folder, rebuilt the base and the ECO revision
+to GDS, ran the whole sign-off of each with the release bars, the own scripts
+and the port register check, and wrote both revisions' hand-off views: both
+ended SIGNOFF PASS and every script passed (run r32,
+`runs/r32_release_1_1.rst`). The figures below come from that run.
 
-Revision 1.1 is work in progress and is not released. Its RTL, frozen at
-0c16dd1 (RTL freeze 1.1), hashes each packet in its lookup slot instead of in
-the cycle of its header, which takes the flow hash from 19,426 to 7,799 cells
-and the whole synthesis from 89,209 to 79,685. Its outline is 3.2% smaller. The
-base of 1.1 was routed to GDS and its whole sign-off with `--record` ended
-SIGNOFF PASS (run r29, RTL 0c16dd1 with the flow at e007a1a), and the ECO
-rounds reached 0.840 ns on it in one round (run r30). The figures of 1.1 below
-come from those two runs.
-
-![revision 1.1's routed base by unit, the flow hash shaded apart from the rest of flow_lookup](runs/layout_r29.png)
+Release 1.0, commit 0cc7b6b (RTL 9dd3208), stays buildable from its commit,
+and its release record is run r24. It is signed off against the limits of its
+own commit, whose die-area goal is at most 62,574 um2. Its outline
+(62,574 um2) does not meet the die-area goal locked for 1.1 (at most
+60,556 um2), so its lock check fails against the current locked limits: a
+clone of 0cc7b6b checked against them fails `lock` on its limits file.
 
 ## Targets and results
 
-| Target | Limit | 1.0 base, 0.8695 ns | 1.0 ECO, 0.840 ns | 1.1 base, 0.8695 ns | 1.1 ECO, 0.840 ns |
-|---|---|---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | PASS at release, 29 checks (r24) | PASS at release, 30 checks (r24) | SIGNOFF PASS with `--record`, 28 checks (r29) | not run |
-| Setup at SS | 0 | +29.2 ps (r24) | +20.7 ps (r24) | +24.2 ps (r29) | +17.0 ps, round 1 (r30) |
-| Hold at FF, both modes | 0 | +3.2 ps (r24) | +3.1 ps (r24) | +5.0 ps (r29) | +5.0 ps, func (r30) |
-| Sustained throughput, 64-byte frames | 4 cycles a packet | 4.00 (r24) | 4.00, gate-level (r24) | 4.00 (r29) | not run |
-| Descriptor latency from last beat | at most 12 cycles | 10 (r24) | 10, gate-level (r24) | 10 (r29) | not run |
-| Line rate at 64-byte frames | 297.6 Mpps | line rate from 67 bytes | 297.6 Mpps | line rate from 67 bytes | 297.6 Mpps if signed off |
-| Changed instances against the base | at most 3% | \- | 215, 0.217% (r24) | \- | 176, 0.188% (r30) |
-| Equivalence with the base | proved each round | \- | proved (r24) | \- | proved, round 1 (r30) |
-| SLVT share of cells | at most 32% | 18.3% (r24) | 18.5% (r24) | 10.1% (r29) | 10.2% (r30) |
-| Registers on port paths from mean arrival | 5% of the period | 36.7 of 43.5 ps (r24) | 36.7 of 42.0 ps (r24) | 27.2 of 43.5 ps (r29) | not run |
-| Power of the sustained run (estimate) | none | 158.8 mW (r24) | 161.9 mW (r24) | 158.2 mW, 132.6 of it macros (r29) | not run |
-| Static IR drop (estimate) | at most 3% a rail | 0.99% (r24) | 1.03% (r24) | 1.19% (r29) | not run |
-| Die area | at most 62,574 um2 (limits); 60,556 um2 (1.1 goal) | 62,574 um2 | 62,574 um2 | 60,556 um2 (r29) | 60,556 um2, frozen |
-| Cells as placed | about 109,000 (corrected plan) | 104,302 (r24) | 104,302 (r24) | 93,835 (r29) | 93,835, none added (r30) |
-| Hold buffers | none | 1,394 (r21) | 1,394 (r23) | 886 (r29) | none added (r30) |
-| Line and branch coverage | at least 90% | 99.7%, 99.3% (r24) | 99.7%, 99.3% (r24) | 99.7%, 99.2% (r29) | same RTL |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 (r24) | 28 of 30, 19 of 20 (r24) | 27 of 30, 19 of 20 (r29) | same RTL |
-| DRC, router violations | 0 | 0, 0 (r24) | 0, 0 (r24) | 0, 0 (r29) | 0 router (r30) |
+| Target | Limit | Base, 0.8695 ns | ECO revision, 0.840 ns |
+|---|---|---|---|
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks |
+| Setup at SS | 0 | +24.2 ps | +17.3 ps |
+| Hold at FF, both modes | 0 | +5.0 ps | +5.0 ps |
+| Sustained throughput, 64-byte frames | 4 cycles a packet | 4.00 | 4.00 |
+| Descriptor latency from last beat | at most 12 cycles | 10 | 10 |
+| Line rate at 64-byte frames | 297.6 Mpps | line rate from 67 bytes | 297.6 Mpps |
+| Changed instances against the base | at most 3% | \- | 176 instances, 0.188% (0.202% counting a resized and moved cell twice) |
+| Equivalence with the base | proved each round | \- | proved, round 1 |
+| SLVT share of cells | at most 32% | 10.09% | 10.17% |
+| Registers on port paths from mean arrival | 5% of the period | 27.2 of 43.5 ps | 27.2 of 42.0 ps |
+| Power of the sustained run (estimate) | none | 158.2 mW, 132.6 of it macros | 161.3 mW |
+| Static IR drop (estimate) | at most 3% a rail | 1.19% VDD, 1.04% VSS | 1.23% VDD, 1.08% VSS |
+| Die area | at most 60,556 um2 | 60,556 um2 | 60,556 um2 |
+| Cells as placed | about 94,000 (plan as measured) | 93,835 | 93,835, none added |
+| Line and branch coverage | at least 90% | 99.7%, 99.2% | 99.7%, 99.2% |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
+| DRC, router violations | 0 | 0, 0 | 0, 0 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written | written |
 
-Release 1.0's figures come from r24, the release run of both revisions from
-one fresh clone of 0cc7b6b (`runs/r24_release.rst`), with the layouts of r21
-to r23. Revision 1.1's come from r29, the base's whole sign-off with `--record`
-(`runs/r29_signoff_1_1.rst`), and r30, its ECO rounds on sign-off's own
-extraction, of which no whole sign-off has run (`runs/r30_eco_1_1.rst`).
-`runs/signoff.csv` now holds r29's figures for the base and still holds r24's
-for the ECO revision. Power, drop and the paths through the SRAMs rest on the
-SRAMs' typical-only Liberty, so they are estimates.
+Power, drop and the paths through the SRAMs rest on the SRAMs' typical-only
+Liberty, so they are estimates. `runs/signoff.csv` holds the figures of the
+base's r29 and the ECO revision's r31, both `--record` runs, and the release
+run matched every one of them within the record check's 2%.
 
-Release 1.0 against 1.1, by unit and in total (runs r25 and r29):
+Release 1.0 against 1.1, by unit and in total (runs r24, r25 and r32):
 
 | Figure | 1.0 base | 1.0 ECO | 1.1 base | 1.1 ECO |
 |---|---|---|---|---|
 | Synthesized cells | 89,209 | 89,209 | 79,685 | 79,685 |
 | Cells as placed | 104,302 | 104,302 | 93,835 | 93,835 |
 | Flow hash, lookup and request former, as placed | 27,473 | 27,473 | 17,279 | 17,279 |
-| Standard-cell area | 16,352 um2 | 16,353 um2 | 15,168 um2 | not measured |
+| Standard-cell area | 16,352 um2 | 16,353 um2 | 15,168 um2 | 15,169 um2 |
 | Die area | 62,574 um2 | 62,574 um2 | 60,556 um2 | 60,556 um2 |
 | Hold buffers | 1,394 | 1,394 | 886 | 886 |
 | Leakage of the cells at SS, no activity | 1.63 mW | \- | 0.92 mW | \- |
-| Sustained-run power | 158.8 mW | 161.9 mW | 158.2 mW | not run |
-| Setup at SS | +29.2 ps | +20.7 ps | +24.2 ps | +17.0 ps |
+| Sustained-run power | 158.8 mW | 161.9 mW | 158.2 mW | 161.3 mW |
+| Setup at SS | +29.2 ps | +20.7 ps | +24.2 ps | +17.3 ps |
 | Hold at FF | +3.2 ps | +3.1 ps | +5.0 ps | +5.0 ps |
+| Static drop | 0.99% | 1.03% | 1.19% | 1.23% |
 
 ## What is closed and what is open
 
@@ -87,63 +80,60 @@ constraints by mode, the flow from synthesis to GDS, the ECO revision at
 0.840 ns, both revisions' whole sign-off at the release bars, and their
 hand-off views.
 
-Closed for revision 1.1:
+Closed in release 1.1 (r32):
 
-- The report of release 1.0 by unit (r25, `make area-report`): cells, area,
-  leakage at SS and TT and the sustained run's power of every unit, and the
-  logic beyond function found in the flow hash, the context engine and the
-  event registers.
-- The flow hash reworked (microarchitecture manual, Flow hash) with its unit
-  tests (`make unit-hash`, `make unit-hash-faults`) and the review cases
-  DR-21 to DR-23 in the review table; the duplicate descriptor register and
-  27 constant event registers removed.
-- RTL freeze 1.1 at 0c16dd1, with every locked bench run passing, coverage
-  and mutants over their bars and the same four survivors as 1.0 (r28).
-- The outline derived from the freeze's synthesis (`scripts/outline.py`, the
-  specification's Floorplan section), held by the CI floorplan check and by
-  the project's sign-off configuration as a die-area goal.
-- DR-18: cfg_clk balanced to core_clk at the registers that cross; the
-  worst cfg_clk to core_clk hold at FF goes from +5.3 ps in 1.0 to
-  +7.1 ps in r29, with core_clk to cfg_clk at +16.7 ps in r29.
-- The base of 1.1 routed to GDS with its whole sign-off recorded (r29), and
-  the ECO rounds to 0.840 ns on it (r30: one round, 176 changed instances,
-  proved equal to the RTL and to the base).
+- The flow hash reworked to hash each request in its lookup slot, with its
+  unit tests and the review cases DR-21 to DR-23; the flow hash from 19,426
+  to 7,799 cells, the whole synthesis from 89,209 to 79,685 (r25, r28).
+- RTL freeze 1.1 at 0c16dd1, its outline (3.2% smaller) in the locked limits
+  as the die-area goal (DR-24), and cfg_clk balanced at the crossing
+  registers (DR-18).
+- Both revisions signed off with `--record` (r29, r31) and then together at
+  the release bars from one fresh clone, with the own scripts, the port
+  register check and the hand-off views (r32).
+- The findings of the review of 1.1 (DR-25 to DR-29): the pass-through's
+  reset written edge by edge and its unit bench passing (`make unit-lookup`,
+  `make unit-fbus-faults`); SET_KEY tested in every phase of a slot, between
+  slots, under core and cfg resets and the 32-slot override, with its answer
+  timed from the AXI4-Lite write (`make unit-hash`, `make unit-hash-faults`);
+  the Sizing section corrected; hold at the SRAM inputs measured in the flow
+  and in sign-off (`make sram-hold`); the hold buffers by cause and the
+  minimum input delay of each interface in the integration notes (`make
+  hold-classes`, `make hold-ports`).
 
 Open:
 
-- Release of 1.1: the locked limits still hold release 1.0's die area as their
-  goal (62,574 um2), and DR-24 asks that they take 1.1's outline before the
-  release runs. Until then the project's configuration holds it (60,556 um2,
-  met in r29), and no release run of 1.1 has been made.
-- The ECO revision of 1.1 has its round, proofs and timing on sign-off's
-  extraction (r30), but no whole sign-off, and 1.1's hand-off views are not
-  written. No fresh clone has run `make signoff` for 1.1.
-- `REASM_CONTEXTS` stays 4. With the smaller hash, 8 contexts (the planned
-  count) would come nearer the planned size, but the locked case files are
-  generated for four contexts, and four runs of the locked bench fail with 8
-  (r28). It waits for a revision that may regenerate the cases.
-- The hash's aim of half its cells: the unit takes 7,799 cells against
-  19,426 (40%), but with the request former and the wider request queue and
-  command copy that carry the string and the key to the slot, the function
-  takes 10,297, 53% (r28).
+- The hash's aim of half its cells: the unit takes 7,799 cells against 19,426
+  (40%), but with the request former and the wider request queue and command
+  copy the function takes 10,297, 53% (r28).
 
 Weaknesses:
 
-- The wait of SET_KEY for a cycle between two slots' hashes is never taken
-  by the locked bench, which writes the key before traffic; only the unit
-  test run `key` covers it, and under traffic every write it saw fell in
-  phase 2.
-- The unit test `unit-lookup` fails its two `fbus_stage` runs, as it did at
-  release 1.0, because that bench expects the pass-through to clear in the
-  cycle of reset (verification manual, Unit tests of the flow hash).
-- Hold at FF is +5.0 ps into an SRAM input with a 50 ps hold time, and the
-  flow's 8 ps hold margin is the largest gap between its extraction and
-  sign-off's seen so far (7.5 ps).
+- The base's release run did not judge the lock: the clone had no lock folder
+  beside it when the call started, so that check reported nothing to compare.
+  The folder was put beside the clone before the ECO revision's run, which
+  judged the lock and passed, and the base configuration's lock check, run
+  alone on the same clone, passed (r32).
+
+- `REASM_CONTEXTS` is 4, the least of the accepted range, because every count
+  lies above the first estimate of about 50,000 cells. The case files are
+  generated for four contexts, so counts 6 to 10 are not verified (four runs
+  fail at 8, r28).
+
+- Hold at FF is +5.0 ps into a key macro's write data in both revisions.
+  The flow reads at most 6 ps more than sign-off at SRAM inputs within 30 ps
+  of met (r32), under its 8 ps margin, and up to 9.5 ps more on ends
+  with more slack.
 - The rtl check rests on 20,000 random cycles for 65 of 65,409 compare
   points in the egress's entry registers.
 - The mutant figure can read 27 or 28 of 30 on the same RTL and bench, by
   whether the sign-off command's proof that the ctx_engine_fifo survivor
   changes no output ends within its time limit; both meet the bar of 26.
+- The SET_KEY wait is never taken by the locked bench, which writes the key
+  before traffic; the unit test covers it, and reaches a key write in phase
+  3 only twice and a slot start from rest 7 times a seed.
+- The MAC stream's inputs carry 677 hold buffers, because every input is
+  closed against a minimum input delay of 0 (integration notes).
 
 ## Using it
 
@@ -156,16 +146,16 @@ machine, and Verilator, OpenROAD, KLayout, Yosys and Python 3.
 |---|---|
 | `make ci` | the CI test: sign-off's lock, design, bench, mutant and coverage checks, the flow through global placement and scan, equivalence, the early sign-off run and the floorplan check |
 | `make bench` | the testbench runs in Verilator |
-| `make unit-hash`, `make unit-hash-faults` | the flow hash's unit tests, and the broken hashes that they must catch; `unit-front`, `unit-lookup`, `unit-egress`, `unit-top` and `unit-reasm` test the other units |
+| `make unit-hash`, `make unit-hash-faults` | the flow hash's unit tests, and the broken hashes that they must catch; `unit-front`, `unit-lookup`, `unit-egress`, `unit-top` and `unit-reasm` test the other units, and `unit-fbus-faults` the pass-through bench on broken stages |
 | `make cases` | regenerates the test cases from the reference model |
 | `make model` | the Murphi models (needs the `rumur` package) |
 | `make place`, `make gds` | the base's flow to placement, or to GDS |
 | `make eco-gds` | the ECO revision: rounds on the routed base, each proved equivalent, to GDS |
 | `make checks` | the project's own sign-off scripts on the base |
-| `make signoff` | both revisions to GDS (the ECO revision's layout built beside the base's sign-off), each one's whole sign-off with `--record` in turn, the own scripts and the port register check on each; `RELEASE=1` runs the release bars instead |
+| `make signoff` | both revisions to GDS (the ECO revision's layout built beside the base's sign-off), each one's whole sign-off with `--record` in turn, the own scripts and the port register check on each, then both revisions' hand-off views; `RELEASE=1` runs the release bars instead |
 | `make views` | the hand-off views of both revisions in `build/views/base` and `build/views/eco` |
 | `make area-report` | cells, area, leakage and power by unit of a finished layout against its sign-off run |
-| `make hold-classes`, `make scan-ends`, `make image-units`, `make image-eco` | layout reports: hold buffers by class, scan chain ends, the picture by unit, and the ECO revision's with its changed instances marked |
+| `make hold-classes`, `make hold-ports`, `make sram-hold`, `make scan-ends`, `make image-units`, `make image-eco` | layout reports: hold buffers by class, each interface's input hold buffers and the minimum input delay that would remove them, the flow's and sign-off's hold at every SRAM input, scan chain ends, the picture by unit, and the ECO revision's with its changed instances marked |
 
 The test command is `make ci`.
 
