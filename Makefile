@@ -19,6 +19,7 @@ include $(wildcard tests/unit/*.mk)
 -include scripts/checks.mk
 include scripts/area.mk
 include eco/eco.mk
+include eco/metal_source.mk
 
 # ci: every step runs, and the summary line counts them
 CI_STEPS ?= ci-function ci-flow ci-equivalence ci-early ci-floorplan

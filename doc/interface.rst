@@ -233,7 +233,7 @@ It is ignored for listening entries.
    31:12   credit       buffer credit in bytes
    11:4    queue        host queue, returned in every descriptor of the entry
    3       reserved     kept as written
-   2       reserved     kept as written
+   2       no_credit    metal revision 1.2 only, see Credit bypass
    1       no_seq       1 skips the TCP sequence check
    0       fin_seen     set when a FIN is accepted
    ======= ============ ======================================================
@@ -295,6 +295,19 @@ the IP header. ``S`` and ``F`` are the SYN and FIN flags (0 for UDP).
 
 The next packet of the same entry sees the written context. Listening hits,
 misses and every other frame leave the table as it is.
+
+Credit bypass
+~~~~~~~~~~~~~
+
+In the metal revision 1.2, bit 2 of the context word is ``no_credit``. An update
+of an entry with ``no_credit`` set is accepted when the frame or reassembled
+datagram is good and its sequence is right, whatever its ``L``, and leaves
+credit as it is. The credit status (3) is never given for it. rcv_next and
+fin_seen change as for any accepted update, a CREDIT command still adds with
+saturation, and a credit return that meets a packet's update of the entry is
+added once. An entry with the bit clear is updated by the table above. The
+base and ECO revisions keep bit 2 as a reserved bit, which is written and read
+back as written and changes no update.
 
 Deliveries
 ----------

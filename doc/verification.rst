@@ -413,6 +413,122 @@ With 8 contexts the runs ``reasm_limits``, ``commands``, ``backpressure`` and
 assume four contexts. Only the count of 4 is verified, and the rest of the
 accepted range of 4 to 10 is not (DR-27).
 
+Runs of the metal revision
+--------------------------
+
+The metal revision 1.2 adds the credit bypass of the interface manual's
+section Credit bypass. Its RTL, model and generator are the committed ones with
+the patches of ``eco/metal`` applied to copies, which ``make metal-source``
+writes to ``build/metal/source`` (``rtl/`` and ``model/`` side by side, since
+the model reads the package for its sizing). Its design file
+``designs/palmas_toe_metal.json`` names that copy of the RTL and model and the
+runs below in place of the runs that they extend. The base and ECO revisions
+keep ``design.json`` and the twelve folders of release 1.1.
+
+.. table:: No_credit runs of the metal design file
+
+   =================== ========= ==============================================================
+   Folder              Replaces  Added after the whole run of release 1.1
+   =================== ========= ==============================================================
+   mixed_no_credit     mixed     no_credit flows (TCP, TCP with no_seq, UDP, IPv6) given payloads
+                                 of 0 to 1,460 bytes against credits of 0 to 100, a flow with the
+                                 bit clear and credit 100 among them that still gets the credit
+                                 status, the sequence and error outcomes and FIN of a no_credit
+                                 flow, CREDIT adding and saturating at 0xFFFFF, and a READ of
+                                 every entry showing its credit unchanged
+   fragments_no_credit fragments reassembled TCP and UDP datagrams of no_credit flows over their
+                                 credit (4,000 bytes against 50, 2,500 against 0), the next
+                                 frame of the TCP flow, a datagram over credit of a flow with the
+                                 bit clear (credit status), a no_credit datagram out of sequence,
+                                 one with a bad checksum and one with FIN
+   commands_no_credit  commands  an INSTALL with the bit set and credit 0 and its first packet
+                                 at the end of the INSTALL's barrier, the same way installed
+                                 with the bit clear and then set again, a CREDIT reaching the
+                                 core in every cycle around an update of a no_credit entry (the
+                                 112 steps of the 1.1 case, with returns of 1 byte after the
+                                 6-byte frames and of 10 after the 1,460-byte ones, which are
+                                 all over their credit), and 256 back-to-back
+                                 64-byte frames of a no_credit flow with credit 0, with a READ
+                                 of its credit (zero) after about 50 frames and four CREDIT
+                                 returns of 32 from about frame 120
+   =================== ========= ==============================================================
+
+Each folder holds its run of release 1.1 whole, so no part of it is left out,
+and the three runs stay within the bench's limits (883 frame deliveries and
+about 11,000 events in the largest). The sustained run is kept as it is,
+because the bench takes its figures and sign-off its power workload only from
+the run named ``sustained``.
+
+.. table:: Make targets of the metal revision
+
+   ===================== ==========================================================================
+   Target                What it does
+   ===================== ==========================================================================
+   metal-source          copies ``rtl/`` and ``model/`` and applies the three patches, again only
+                         when the content of a source or patch changes
+   metal-cases           writes the no_credit folders with the patched generator, then writes
+                         the twelve runs of release 1.1 with both generators into the build
+                         folder and fails if either differs from its committed folder
+   metal-bench           builds the bench on the patched RTL and runs every run of the metal
+                         design file
+   metal-bench-unpatched runs the no_credit folders on ``rtl/``, and each no_credit case alone
+                         (after the setup, from the build folder) on both RTLs; it passes only
+                         when every one fails on ``rtl/`` with a ``BENCH FAIL`` and every case
+                         alone passes on the patched RTL
+   metal-line-rate       the line rate of the no_credit flow from a trace (below)
+   metal-model-test      the model's own tests on the patched copy, the no_credit folders
+                         among the committed ones that they compare
+   ===================== ==========================================================================
+
+On ``rtl/`` every run fails at the first update of a no_credit entry over its
+credit, which is given the credit status instead of accepted. The first
+``BENCH FAIL`` line of each reads ``descriptor N received matches neither
+queue`` with the numbers below.
+
+.. table:: First failure on the design without the bit
+
+   ======================= ============ ======================================================
+   Run                     Descriptor   Delivery and difference
+   ======================= ============ ======================================================
+   mixed_no_credit         196          frame delivery 196, status expected 1 received 3
+                                        (160 bytes against credit 100)
+   fragments_no_credit     183          reassembly delivery 126, status expected 1 received 3
+                                        (the 4,000-byte TCP datagram)
+   commands_no_credit      440          frame delivery 510, status expected 1 received 3 (the
+                                        first packet after the INSTALL)
+   no_credit_over_credit   2            frame delivery 2, status expected 1 received 3
+   no_credit_install       0            frame delivery 0, status expected 1 received 3
+   no_credit_credit_return 0            frame delivery 0, status expected 1 received 3
+   no_credit_line_rate     0            frame delivery 0, status expected 1 received 3
+   no_credit_datagram      0            reassembly delivery 0, status expected 1 received 3
+   ======================= ============ ======================================================
+
+The bench prints ``FIGURE cycles_per_packet`` only in the sustained run, so
+``make metal-line-rate`` runs ``commands_no_credit`` with ``+trace`` and
+``eco/metal/line_rate.py`` takes the cycles of the last beats of the 256
+frames noted ``no_credit line rate`` in ``events.hex``. It prints ``FIGURE
+no_credit_cycles_per_packet`` (last beat of the last frame less that of the
+first, over the frames less one) and ``FIGURE no_credit_largest_gap``, and
+fails above 4 cycles for either, when the run did not pass, or when a frame of
+the section is missing from the trace. The patched RTL gives 4.00 and 4 (last
+beats from cycle 41,568 to 42,588). The target also passes only when the check
+fails on two bad traces: the same trace with every last beat from the 101st
+frame of the section on moved 4 cycles later (``frame 658 ended 8 cycles after
+the one before``), and the trace of ``rtl/`` (``the run did not pass``).
+
+The four CREDIT returns of the line-rate case reach the pending write of their
+entry, the path that adds a return to an update (a copy of ``ctx_engine`` with
+a print on ``command_merge`` counted all four), while the 112 returns of the
+case around one update take the command path, as the 1.1 case does for its
+entry with the bit clear.
+
+On the metal configuration the sign-off command's design, bench, coverage and
+mutant checks pass with these runs: 12 of 12 runs, 99.7% of the lines and
+99.2% of the branches (the points of release 1.1 left unreached, the new
+select reached both ways), and 27 of 30 and 19 of 20 mutants caught. The four
+survivors are those of the Survivors table below, the reload of the command's
+context word standing at line 680 of the patched ``ctx_engine``.
+
 Coverage
 --------
 
