@@ -221,6 +221,121 @@ each bit crosses the macro field on one straight track (M5 and M7).
 
 Signals use M1 to M7. M8 and M9 carry the global grid.
 
+Spare cells
+-----------
+
+From release 1.2 the base layers carry spare cells, so that a change found
+after the masks are made can be made in metal alone. They are placed after the
+first global placement and before the scan stitch, on row sites found by
+query, and are all LVT. There are two kinds: a grid of groups of one fixed mix
+over the standard-cell area, for changes not yet known, and one cluster beside
+the context engine's update stage, for the credit bypass of metal 1.2.
+
+.. table:: Spare cells (masters with the suffix ``_ASAP7_75t_L``)
+
+   ========== ======== =============== =======
+   Cell       Master   Each grid group Cluster
+   ========== ======== =============== =======
+   NAND2      NAND2x1  2               2
+   NOR2       NOR2x1   2               2
+   inverter   INVx1    2               4
+   buffer     BUFx4    1               4
+   AND2       AND2x2   1               20
+   OR2        OR2x2    1               2
+   AOI22      AOI22x1  1               \-
+   OAI22      OAI22x1  1               \-
+   XOR2       XOR2x1   1               \-
+   scan flop  SDFHx1   1               \-
+   tie-high   TIEHIx1  1               1
+   tie-low    TIELOx1  1               1
+   total               15              36
+   ========== ======== =============== =======
+
+A grid group's cells are named ``spare_gNNN_KIND_K`` (NNN the group's index,
+KIND the lower-case name of the table, K from 0), its flop
+``spare_flop_gNNN`` and its ties ``spare_gNNN_tiehi`` and
+``spare_gNNN_tielo``. The cluster's cells are named ``spare_c_KIND_K``,
+``spare_c_tiehi`` and ``spare_c_tielo``. Every input of a spare cell, the
+flop's included, is on its group's tie-low net (``spare_gNNN_lo``,
+``spare_c_lo``), and every output is open. The tie-high cell drives
+``spare_gNNN_hi``, which a change reads where a gate needs a high level, such
+as the unused pair of an AOI22 (DR-32). Spare gates and ties are dont_touch,
+and the metal change clears it on exactly the spares that it uses (DR-34).
+Spare flops are not dont_touch, because the clock tree builder stops on one.
+
+Grid
+~~~~
+
+The grid is sized for a change of up to 30 gates in any unit with no spare
+wire over 25 um, at 0.840 ns. Two spare gates and 25 um of wire add about 45 to
+55 ps at SS on the path that they join, and a metal-only change can resize or
+move no cell to win that back, so every spare that a change uses must lie
+within 25 um of the logic that it joins. Three groups hold 36 gates: six each
+of NAND2, NOR2 and inverters, and three of each other kind. A change of 30
+gates drawn from them leaves six for a mix that does not match the change.
+NAND2, NOR2 and inverters come twice because any function can be built from
+them, and an AOI22 or OAI22 replaces three two-input gates. The rule that the
+floorplan check holds is therefore that every functional cell has at least
+three grid groups within 25 um, measured Manhattan from the centre of the cell
+to the centre of the group.
+
+On a square grid of pitch p, the point farthest from its third-nearest grid
+point is the middle of a grid edge, at 1.5 p. Three groups within 25 um
+everywhere need p of at most 16.7 um. The grid takes 60 rows (16.2 um), which
+puts the third group at 24.3 um and leaves 0.7 um for the offset of a group
+from its grid point. A cell at the edge of the core sees only the groups on
+its inner side, so the grid has lines on all four core edges. A grid point
+inside a macro or its halo moves to the nearest row site outside within half a
+pitch, or is dropped. A further group is placed at the centre of each grid
+square whose placed-cell utilization after global placement is a quarter above
+the standard-cell area's mean, which adds groups where the logic is densest
+(the decision chain band, the lookup channels, the header extractor and the
+egress).
+
+The macros leave 41,585 um2 of the 58,439 um2 core. At 262 um2 a grid point,
+the grid alone gives about 158 groups over that area. The floorplan check
+requires at least 100 grid groups, but the spacing rule binds first: 100
+groups over the same area would need a pitch of 20.4 um and put the third
+group 30.6 um away.
+
+Cluster
+~~~~~~~
+
+The credit bypass of metal 1.2 forces the credit check true and the subtracted
+length to zero for an entry with ``no_credit`` set. Both follow from gating the
+16 bits of the payload length at their loads in the update stage's compare and
+subtract with the complement of bit 2 of the context word, which the QN output
+of that bit's register gives: 16 AND2 gates and one BUFx4 for the select. Where
+the routed netlist reads a bit through an inverter that also feeds the
+descriptor's length, the inverted loads take a NAND2 of the same inputs
+instead. The cluster holds 20 AND2, four BUFx4, four inverters and two each of
+OR2, NAND2 and NOR2, which leaves margin for the form that the routed netlist
+gives those loads, and a tie pair. It has no flop. It is placed at the centre
+of the update stage's registers that hold the old and the new credit. Synthesis
+keeps ``u_ctx_engine.payload_length`` as sixteen nets of their own, and the
+global placement marks their drivers dont_touch, so that no repair rebuilds
+them and the change finds the operand by name.
+
+Spare cells as placed
+~~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Spare cells in base 1.2 against release 1.1 (r29)
+
+   ================================ ======================= =======================
+   Figure                           Release 1.1             Base 1.2
+   ================================ ======================= =======================
+   grid groups                      none                    (from the base 1.2 run)
+   spare cells                      none                    (from the base 1.2 run)
+   spare cell area (um2)            none                    (from the base 1.2 run)
+   cells as placed, with spares     93,835                  (from the base 1.2 run)
+   cells as placed, without spares  93,835                  (from the base 1.2 run)
+   standard-cell area (um2)         15,168                  (from the base 1.2 run)
+   utilization                      (from the base 1.2 run) (from the base 1.2 run)
+   leakage at SS, no activity       0.92 mW                 (from the base 1.2 run)
+   of it spare cells                none                    (from the base 1.2 run)
+   groups within 25 um, worst, mean none                    (from the base 1.2 run)
+   ================================ ======================= =======================
+
 Power
 -----
 
@@ -246,8 +361,16 @@ the first global placement into 16 chains: 14 on core_clk, one on cfg_clk and
 one on fab_clk. Once the clock tree is built, the chains are stitched again by
 clock leaf: each chain takes whole leaves, and the flops of one leaf follow
 each other, so that most shift paths see no skew and need no hold buffer.
-No chain mixes clocks, and no chain ends on a synchronizer's first stage. The reset synchronizers' flops are the only registers outside
-the chains. scan_en has its own buffer tree.
+No chain mixes clocks, and no chain ends on a synchronizer's first stage. Every
+flop but the reset synchronizers' is a scan flop, and every scan flop but the
+spare flops stands in exactly one chain. scan_en has its own buffer tree.
+
+The spare flops (section Spare cells) are named ``spare_flop_gNNN``, one in
+each grid group. Their clock, data, scan input and scan enable are on their
+group's tie-low net, so they take no clock tree load and never shift. The scan
+stitch and restitch skip the prefix ``spare_flop_``, and the scan check and the
+floorplan check count these flops apart: one a grid group, clock on a tie cell,
+in no chain.
 
 Clock gates (``palmas_clock_gate``, an integrated clock gate whose test enable
 is scan_en or test_mode) stop the decision chain, the reassembly contexts, the

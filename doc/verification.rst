@@ -829,9 +829,12 @@ cannot read, a simulation that does not finish).
    ==================== ============ =========================================== ===============================
    check_scan.py        check-scan   chains traced from ``scan_in`` to           16 chains, 14 on core_clk, one
                                      ``scan_out`` through buffers and            on cfg_clk, one on fab_clk,
-                                     inverters, then a random pattern shifted    none mixing clocks, every scan
-                                     through all of them in shift mode at        flop in a chain, no wrong bit
-                                     5.0 ns
+                                     inverters, the spare flops counted apart,   none mixing clocks, every scan
+                                     then a random pattern shifted through all   flop but the spare flops in a
+                                     of them in shift mode at 5.0 ns             chain, one spare flop a grid
+                                                                                 group, each with its clock on a
+                                                                                 tie cell and in no chain, no
+                                                                                 wrong bit
    check_xprop.py       check-xprop  four-state run from X: the handshake        no X or Z
                                      outputs after reset, idle and with one
                                      frame, and ``scan_out`` after a shift
@@ -886,7 +889,9 @@ switches to shift mode and toggles ``scan_in`` for 2,048 cycles, after which
 fail this part.
 
 ``make checks-faults`` shows each check failing on an input made bad on
-purpose, and fails itself if any check passes there.
+purpose, and fails itself if any check passes there, fails without the
+message that its fault should give, or finds nothing to change in the good
+input (a netlist without spare flops, say).
 
 .. table:: Bad inputs of the own scripts
 
@@ -895,8 +900,50 @@ purpose, and fails itself if any check passes there.
    ============ ===================================================== ==========================================
    check-scan   the first scan flop in the netlist file with its      chain 14: 947 of 947 bits wrong
                 scan enable on ``mac_tvalid``, which is 0 in shift
+                (spare flops skipped)
+   check-scan   the first spare flop in the netlist file with its     ``has its clock on core_clk``
+                clock on ``core_clk``
+   check-scan   the first flop with a flop directly before and after  ``1 scan flops are in no chain``
+                it in a chain taken out: its scan input tied low, and
+                the next flop's scan input joined to the flop before
    check-xprop  the synthesized netlist with the cfg reset            ``axil_wready``, ``axil_bvalid`` and
                 synchronizer's first flop fed from a constant 1       ``axil_rvalid`` unknown from the release
    check-vt     the final DEF with every LVT and RVT cell made SLVT   100% SLVT
    check-placed the final DEF cut after 2 MB                          no COMPONENTS section
    ============ ===================================================== ==========================================
+
+The CI floorplan check (``scripts/check_floorplan.py``, ``make
+ci-floorplan``) holds the DEF of the scan stage to the floorplan and scan
+targets of the specification: outline and utilization, macro columns,
+keep-outs, pin sides, routing layers, the chains and the spare cells. For the
+spares it requires at least 100 grid groups and one cluster, each with exactly
+its cells and masters, all LVT, every input of a spare on its group's tie-low
+net and every output open, no spare in a macro's keep-out or outside the core,
+and at least three grid groups within 25 um of every functional cell. It
+prints the worst cell's count and the mean. A cell that global placement left
+over a macro is left out of the spacing rule, because legalization moves it to
+a row outside. With ``--metal``, which only the metal revision's run gives, a
+spare gate may have its pins on the logic's nets and is counted as used; an
+input on no net is still a fault.
+
+``tests/floorplan_faults.py`` plants each fault below in the good DEF, one at
+a time, and passes only when the check fails with the fault's message. A fault
+that finds nothing to change (a DEF without spares, say) fails it too.
+
+.. table:: Bad inputs of the floorplan check
+
+   ================================== ================================================ ============================================
+   Fault                              Change to the good DEF                           Message
+   ================================== ================================================ ============================================
+   flipped macro                      the first macro of reassembly bank A in N        ``faces the channel``
+   MAC pin on the east edge           ``mac_tvalid`` moved to the east edge            ``mac_tvalid is on the east edge``
+   fbus_out off its column            ``fbus_out[7]`` moved 0.48 um along the edge     ``fbus_out[7] is not at the x``
+   broken scan chain                  the first scan input taken off its net           ``in no chain``
+   spare group missing a cell         ``spare_g000_xor2_0`` removed                    ``lacks spare_g000_xor2_0``
+   spare input off its tie            input A of ``spare_g000_nand2_0`` taken off      ``input A is on no net``
+                                      ``spare_g000_lo``
+   spare group inside a macro         the 15 cells of ``spare_g000`` moved 2 um into   ``lie in the keep-out of macro``
+                                      the first macro
+   spares cleared from the south-west every grid group within 40 um of the             ``cells have fewer than 3 spare groups``
+                                      south-west one removed
+   ================================== ================================================ ============================================

@@ -25,7 +25,7 @@ define run_stage
 	@if grep -E '$(LAYOUT_UNMATCHED)' $(FLOW_BUILD)/logs/$(1).log; then echo "$(1): a constraint matches nothing"; exit 1; fi
 endef
 
-.PHONY: synth floorplan pdn place-global scan place cts global-route detail-route eco gds signoff flow-check \
+.PHONY: synth floorplan pdn place-global spares scan place cts global-route detail-route eco gds signoff flow-check \
         port-registers ci-flow ci-equivalence ci-early ci-floorplan ir image image-routed \
         hold-classes hold-ports scan-ends extraction-compare sram-hold port-registers-fault
 
@@ -49,8 +49,13 @@ place-global: $(call STAGE_DB,place_global)
 $(call STAGE_DB,place_global): $(call STAGE_DB,pdn) flow/place_global.tcl
 	$(call run_stage,place_global)
 
+# spare cells for later metal-only changes, placed among the logic before the scan stitch
+spares: $(call STAGE_DB,spares)
+$(call STAGE_DB,spares): $(call STAGE_DB,place_global) flow/spares.tcl
+	$(call run_stage,spares)
+
 scan: $(call STAGE_DB,scan)
-$(call STAGE_DB,scan): $(call STAGE_DB,place_global) flow/scan_stitch.tcl
+$(call STAGE_DB,scan): $(call STAGE_DB,spares) flow/scan_stitch.tcl
 	$(call run_stage,scan_stitch)
 
 place: $(call STAGE_DB,place)

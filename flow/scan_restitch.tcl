@@ -95,6 +95,9 @@ foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
+  if {[string match spare_flop_* [$inst getName]]} {
+    continue
+  }
   set clock_pin [$inst findITerm CLK]
   set root [clock_root $clock_pin]
   if {![info exists domain_leaves($root)]} {

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
-read_stage place_global
+read_stage spares
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -45,6 +45,11 @@ proc center {inst} {
 array set domain_flops {core_clk {} cfg_clk {} fab_clk {}}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+
+  # spare flops have their clock tied and stay out of the chains
+  if {[string match spare_flop_* [$inst getName]]} {
     continue
   }
   set root [clock_root [$inst findITerm CLK]]

@@ -2,8 +2,9 @@
 """Hold a placed DEF and the flow's settings to the floorplan and scan targets.
 
 Checks utilization and outline, the keep-outs round the macros, the macro
-columns and their orientation, the pin sides, the scan chains and the routing
-layers. Prints one line for each fault and exits 1 if there is any.
+columns and their orientation, the pin sides, the spare cells, the scan chains
+and the routing layers. Prints one line for each fault and exits 1 if there is
+any.
 """
 import argparse
 import os
@@ -20,6 +21,20 @@ CORE_CHAINS = 14
 DIE_UM = (269.568, 224.640)
 ASPECT = 1.2
 START_UTILIZATION = 0.5
+
+# spare cells: the mix of a grid group and of the cluster, and the spacing that the grid is sized for
+SPARE_GROUP_CELLS = {"nand2": ("NAND2x1", 2), "nor2": ("NOR2x1", 2), "inv": ("INVx1", 2), "buf": ("BUFx4", 1),
+                     "and2": ("AND2x2", 1), "or2": ("OR2x2", 1), "aoi22": ("AOI22x1", 1), "oai22": ("OAI22x1", 1),
+                     "xor2": ("XOR2x1", 1)}
+SPARE_CLUSTER_CELLS = {"and2": ("AND2x2", 20), "buf": ("BUFx4", 4), "inv": ("INVx1", 4), "or2": ("OR2x2", 2),
+                       "nand2": ("NAND2x1", 2), "nor2": ("NOR2x1", 2)}
+SPARE_TIES = {"tiehi": "TIEHIx1", "tielo": "TIELOx1"}
+SPARE_FLOP = "SDFHx1"
+SPARE_VT = "L"
+SPARE_GROUPS_AT_LEAST = 100
+SPARE_REACH_UM = 25.0
+SPARE_GROUPS_IN_REACH = 3
+PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
 
 
 class Design:
@@ -70,6 +85,15 @@ def read_sizes(platform):
     return sizes
 
 
+def read_pins(platform):
+    pins = {}
+    for lef in LEFS:
+        text = open(os.path.join(platform, lef)).read()
+        for name, body in re.findall(r"^MACRO (\S+)\s(.*?)^END \1\b", text, re.M | re.S):
+            pins[name] = dict(re.findall(r"^\s*PIN (\S+)\s+DIRECTION (INPUT|OUTPUT)\b", body, re.M))
+    return pins
+
+
 def setting(path, name):
     found = re.search(rf"^\s*set {name} (\S+)", open(os.path.join(ROOT, path)).read(), re.M)
     if not found:
@@ -77,7 +101,7 @@ def setting(path, name):
     return float(found.group(1))
 
 
-def check(design, sizes, faults, legal):
+def check(design, sizes, pins, faults, legal, metal):
     left, bottom, right, top = design.die
     width, height = right - left, top - bottom
     if design.rows:
@@ -157,6 +181,8 @@ def check(design, sizes, faults, legal):
             if any(overlap(box, zone) for zone in zones):
                 faults.append(f"cell {name} lies in a macro's keep-out")
 
+    check_spares(design, sizes, pins, core, macros, (halo_x, halo_y), faults, metal)
+
     # pin sides
     sides = {}
     for name, (layer, x, y) in design.pins.items():
@@ -185,6 +211,146 @@ def check(design, sizes, faults, legal):
         faults.append(f"signal wires on {', '.join(above)}")
 
     check_chains(design, faults)
+
+
+def spare_member(name):
+    """The group (gNNN or c) and the member of a spare cell's name, or None for any other cell."""
+    found = re.match(r"spare_flop_(g\d{3})$", name)
+    if found:
+        return found.group(1), "flop"
+    found = re.match(r"spare_(g\d{3}|c)_(\w+)$", name)
+    if found:
+        return found.groups()
+    return ("", "") if name.startswith("spare_") else None
+
+
+def spare_mix(cells, flop):
+    mix = {f"{kind}_{index}": master for kind, (master, count) in cells.items() for index in range(count)}
+    mix.update(SPARE_TIES)
+    if flop:
+        mix["flop"] = SPARE_FLOP
+    return mix
+
+
+def center(design, sizes, name):
+    master, x, y, orient = design.components[name]
+    width, height = sizes.get(master, (0.0, 0.0))
+    return x + width / 2, y + height / 2
+
+
+def check_spares(design, sizes, pins, core, macros, halo, faults, metal):
+    groups = defaultdict(dict)
+    for name in design.components:
+        member = spare_member(name)
+        if member == ("", ""):
+            faults.append(f"spare {name} belongs to no group")
+        elif member:
+            groups[member[0]][member[1]] = name
+    grid = sorted(group for group in groups if group != "c")
+    print(f"check_floorplan: spares in {len(grid)} grid groups and {'one' if 'c' in groups else 'no'} cluster, "
+          f"{sum(map(len, groups.values()))} cells")
+    if len(grid) < SPARE_GROUPS_AT_LEAST:
+        faults.append(f"{len(grid)} spare groups, at least {SPARE_GROUPS_AT_LEAST} expected")
+    if "c" not in groups:
+        faults.append("no spare cluster")
+
+    # mix, masters and place
+    zones = [(name, (x - halo[0] + 0.001, y - halo[1] + 0.001,
+                     x + sizes[master][0] + halo[0] - 0.001, y + sizes[master][1] + halo[1] - 0.001))
+             for name, (master, x, y, orient) in macros.items()]
+    used = set()
+    for group, members in sorted(groups.items()):
+        mix = spare_mix(SPARE_CLUSTER_CELLS, False) if group == "c" else spare_mix(SPARE_GROUP_CELLS, True)
+        missing = sorted(set(mix) - set(members))
+        if missing:
+            names = [f"spare_flop_{group}" if member == "flop" else f"spare_{group}_{member}" for member in missing]
+            faults.append(f"spare group {group} lacks {', '.join(names[:3])}{' and more' if len(names) > 3 else ''}")
+        for member in sorted(set(members) - set(mix)):
+            faults.append(f"spare {members[member]} is not in the mix of its group")
+        low, high = f"spare_{group}_lo", f"spare_{group}_hi"
+        misplaced = defaultdict(list)
+        for member, name in sorted(members.items()):
+            master, x, y, orient = design.components[name]
+            base, _, vt = master.partition("_ASAP7_75t_")
+            if member in mix and base != mix[member]:
+                faults.append(f"spare {name} is {master}, not {mix[member]}")
+            if vt != SPARE_VT:
+                faults.append(f"spare {name} is {master}, not LVT")
+            if master not in sizes:
+                continue
+            box = (x, y, x + sizes[master][0], y + sizes[master][1])
+            for macro, zone in zones:
+                if overlap(box, zone):
+                    misplaced[f"in the keep-out of macro {macro}"].append(name)
+            if box[0] < core[0] - 0.001 or box[1] < core[1] - 0.001 or box[2] > core[2] + 0.001 or box[3] > core[3] + 0.001:
+                misplaced["outside the core"].append(name)
+
+            # ties: every input on the group's tie-low net, every output open
+            for pin, direction in sorted(pins.get(master, {}).items()):
+                net = design.pin_net.get((name, pin))
+                if member == "tielo":
+                    if net != low:
+                        faults.append(f"spare {name} output {pin} is on {net or 'no net'}, not {low}")
+                elif member == "tiehi":
+                    if net not in (None, high):
+                        faults.append(f"spare {name} output {pin} is on {net}, not {high}")
+                elif direction == "INPUT" and net != low:
+                    if metal and net is not None:
+                        used.add(name)
+                    else:
+                        faults.append(f"spare {name} input {pin} is on {net or 'no net'}, not {low}")
+                elif direction == "OUTPUT" and net is not None:
+                    if metal:
+                        used.add(name)
+                    else:
+                        faults.append(f"spare {name} output {pin} drives {net}")
+        for where, names in sorted(misplaced.items()):
+            faults.append(f"{len(names)} cells of spare group {group} lie {where}, such as {names[0]}")
+        if not metal:
+            strangers = sorted({inst for net in (low, high) for inst, pin in design.nets.get(net, [])
+                                if inst not in members.values()})
+            if strangers:
+                faults.append(f"the tie nets of spare group {group} reach {', '.join(strangers[:3])}")
+    if metal:
+        print(f"check_floorplan: {len(used)} spares wired into the logic{': ' if used else ''}"
+              f"{', '.join(sorted(used)[:8])}{' and more' if len(used) > 8 else ''}")
+
+    # spacing: grid groups within reach of every functional cell, centre to centre; a cell that global placement
+    # left over a macro is left out, since legalization moves it to a row outside
+    reach = SPARE_REACH_UM
+    bins = defaultdict(list)
+    for group in grid:
+        centers = [center(design, sizes, name) for name in groups[group].values()]
+        x = sum(point[0] for point in centers) / len(centers)
+        y = sum(point[1] for point in centers) / len(centers)
+        bins[(int(x // reach), int(y // reach))].append((x, y))
+    spares = {name for members in groups.values() for name in members.values()}
+    counts = []
+    worst = None
+    over_macros = 0
+    for name, (master, x, y, orient) in design.components.items():
+        if master not in sizes or master.startswith("fakeram") or PHYSICAL.match(master) or name in spares:
+            continue
+        x, y = center(design, sizes, name)
+        if any(zone[0] < x < zone[2] and zone[1] < y < zone[3] for macro, zone in zones):
+            over_macros += 1
+            continue
+        column, line = int(x // reach), int(y // reach)
+        count = sum(1 for step_x in (-1, 0, 1) for step_y in (-1, 0, 1) for other_x, other_y in bins[(column + step_x, line + step_y)]
+                    if abs(other_x - x) + abs(other_y - y) <= reach)
+        counts.append(count)
+        if worst is None or count < worst[0]:
+            worst = (count, name, x, y)
+    if not counts:
+        faults.append("no functional cells to hold to the spare spacing")
+        return
+    short = sum(1 for count in counts if count < SPARE_GROUPS_IN_REACH)
+    print(f"check_floorplan: spare groups within {reach:g} um of a cell: worst {worst[0]} ({worst[1]} at "
+          f"{worst[2]:.1f}, {worst[3]:.1f}), mean {sum(counts) / len(counts):.1f} over {len(counts)} cells"
+          f"{f', {over_macros} cells over macros left out' if over_macros else ''}")
+    if short:
+        faults.append(f"{short} cells have fewer than {SPARE_GROUPS_IN_REACH} spare groups within {reach:g} um, "
+                      f"such as {worst[1]} with {worst[0]}")
 
 
 def overlap(a, b):
@@ -228,7 +394,8 @@ def reached(design, net):
 
 
 def check_chains(design, faults):
-    scan_flops = {name for name, value in design.components.items() if value[0].startswith("SDF")}
+    scan_flops = {name for name, value in design.components.items()
+                  if value[0].startswith("SDF") and not name.startswith("spare_flop_")}
     seen = set()
     lengths = []
     for index in range(16):
@@ -266,10 +433,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
     parser.add_argument("--legal", action="store_true", help="the cells are legalized, so they are held to the keep-outs too")
+    parser.add_argument("--metal", action="store_true",
+                        help="a revision changed in metal alone, whose spare cells may be wired into the logic")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     args = parser.parse_args()
     faults = []
-    check(Design(args.def_file), read_sizes(args.platform), faults, args.legal)
+    check(Design(args.def_file), read_sizes(args.platform), read_pins(args.platform), faults, args.legal, args.metal)
     for fault in faults[:20]:
         print(f"check_floorplan: {fault}")
     if len(faults) > 20:

@@ -17,6 +17,9 @@ BUFFER = re.compile(r"(BUF|HB\d)")
 INVERTER = re.compile(r"(INV|CKINV)")
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(R|L|SL)$")
 FLAVOURS = ("L", "SL")
+SPARE_FLOP_PREFIX = "spare_flop_"
+SPARE_FLOP = re.compile(r"spare_flop_g(\d{3})$")
+SPARE_GROUP = re.compile(r"spare_g(\d{3})_")
 
 
 class Netlist:
@@ -174,6 +177,38 @@ def trace_chains(netlist, directions, faults):
     return chains
 
 
+def check_spare_flops(netlist, directions, chained, faults):
+    """Spare flops apart from the chains: one a grid group, clock on a tie cell, in no chain."""
+    groups = {match.group(1) for match in map(SPARE_GROUP.match, netlist.instances) if match}
+    flops = sorted(name for name in netlist.instances if name.startswith(SPARE_FLOP_PREFIX))
+    clock_cache = {}
+    flop_groups = set()
+    for name in flops:
+        cell, connections = netlist.instances[name]
+        match = SPARE_FLOP.match(name)
+        if not match or match.group(1) not in groups:
+            faults.append(f"spare flop {name} belongs to no grid group")
+        else:
+            flop_groups.add(match.group(1))
+        if not cell.startswith("SDF"):
+            faults.append(f"spare flop {name} is a {cell}, not a scan flop")
+        clock = connections.get("CLK")
+        tied = clock and any(netlist.instances[owner][0].startswith("TIE")
+                             and directions.get((netlist.instances[owner][0], pin)) == "output"
+                             for owner, pin in netlist.pins_of_net[clock])
+        if not tied:
+            root = clock_root(netlist, directions, clock, clock_cache) if clock else None
+            faults.append(f"spare flop {name} has its clock on {clock or 'no net'}"
+                          f"{f' ({root})' if root and root != clock else ''}, not on a tie cell")
+        if name in chained:
+            faults.append(f"spare flop {name} stands in a chain")
+    if not groups:
+        faults.append("no spare groups in the netlist")
+    if groups - flop_groups:
+        faults.append(f"{len(groups - flop_groups)} spare groups have no spare flop, such as g{min(groups - flop_groups)}")
+    return len(flops)
+
+
 def shift(args, chains, faults):
     started = time.time()
     run = subprocess.run(args.simulate, shell=True, capture_output=True, text=True)
@@ -224,13 +259,17 @@ def main():
     chains = trace_chains(netlist, directions, faults)
     traced = [chain for chain in chains if chain]
     per_clock = Counter(chain["clock"] for chain in traced)
-    scan_flops = {name for name, (cell, _) in netlist.instances.items() if cell.startswith("SDF")}
     chained = {flop for chain in traced for flop in chain["flops"]}
+    scan_flops = {name for name, (cell, _) in netlist.instances.items()
+                  if cell.startswith("SDF") and not name.startswith(SPARE_FLOP_PREFIX)}
+    spare_faults = []
+    spare_flops = check_spare_flops(netlist, directions, chained, spare_faults)
     print(f"FIGURE scan_chains {len(traced)}")
     for clock in WANTED_CLOCKS:
         print(f"FIGURE scan_chains_{clock} {per_clock.get(clock, 0)}")
     print(f"FIGURE scan_flops {len(scan_flops)}")
     print(f"FIGURE scan_flops_outside_chains {len(scan_flops - chained)}")
+    print(f"FIGURE scan_spare_flops {spare_flops}")
     if traced:
         print(f"FIGURE scan_chain_longest {max(len(chain['flops']) for chain in traced)}")
         print(f"FIGURE scan_chain_shortest {min(len(chain['flops']) for chain in traced)}")
@@ -243,6 +282,10 @@ def main():
                       + ", not core_clk 14, cfg_clk 1 and fab_clk 1")
     if scan_flops - chained:
         faults.append(f"{len(scan_flops - chained)} scan flops are in no chain, such as {sorted(scan_flops - chained)[0]}")
+    if spare_faults:
+        faults.extend(spare_faults)
+    else:
+        print(f"check_scan: spare flops {spare_flops}, clock tied, in no chain")
 
     if not faults:
         with open(os.path.join(args.out, "chains.hex"), "w") as table:

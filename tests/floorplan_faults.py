@@ -28,11 +28,65 @@ def break_chain(text):
     return text[:section.start()] + body + text[section.end():]
 
 
+def spare_groups(text):
+    """Grid groups of spare cells, each with its cells' component lines and lower left corners."""
+    groups = {}
+    for line, name, x, y in re.findall(r"^( *- (spare_(?:flop_)?g\d{3}\w*) \S+ .*?\( (-?\d+) (-?\d+) \).*\n)", text, re.M):
+        group = re.match(r"spare_(?:flop_)?(g\d{3})", name).group(1)
+        groups.setdefault(group, []).append((line, name, int(x), int(y)))
+    return groups
+
+
+def drop_spare_cell(text):
+    groups = spare_groups(text)
+    if not groups:
+        return text
+    line, name = next((line, name) for line, name, x, y in groups[min(groups)] if name.endswith("_xor2_0"))
+    text = text.replace(line, "", 1)
+    return re.sub(rf" \( {name} \w+ \)", "", text)
+
+
+def untie_spare(text):
+    groups = spare_groups(text)
+    if not groups:
+        return text
+    return re.sub(rf" \( spare_{min(groups)}_nand2_0 A \)", "", text, count=1)
+
+
+def spare_group_into_macro(text):
+    groups = spare_groups(text)
+    macro = re.search(r"^ *- \S+ fakeram_\w+ .*?\( (-?\d+) (-?\d+) \)", text, re.M)
+    if not groups or not macro:
+        return text
+    x, y = int(macro.group(1)) + 2000, int(macro.group(2)) + 2000
+    for line, name, *_ in groups[min(groups)]:
+        text = text.replace(line, re.sub(r"\( -?\d+ -?\d+ \)", f"( {x} {y} )", line, count=1), 1)
+    return text
+
+
+def clear_spares(text):
+    """Every grid group within 60 um of the south-west group taken out, so that the logic there has none near."""
+    groups = spare_groups(text)
+    if not groups:
+        return text
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    corner = min(groups.values(), key=lambda cells: cells[0][2] + cells[0][3])[0]
+    for cells in groups.values():
+        if abs(cells[0][2] - corner[2]) + abs(cells[0][3] - corner[3]) <= 60 * units:
+            for line, *_ in cells:
+                text = text.replace(line, "", 1)
+    return text
+
+
 FAULTS = [
     ("flipped macro", flip_macro, "faces the channel"),
     ("MAC pin on the east edge", pin_to_east, "mac_tvalid is on the east edge"),
     ("fbus_out off its column", split_fbus, "fbus_out[7] is not at the x"),
     ("broken scan chain", break_chain, "in no chain"),
+    ("spare group missing a cell", drop_spare_cell, "lacks spare_g"),
+    ("spare input off its tie", untie_spare, "input A is on no net"),
+    ("spare group inside a macro", spare_group_into_macro, "lie in the keep-out of macro"),
+    ("spares cleared from the south-west", clear_spares, "cells have fewer than"),
 ]
 
 
