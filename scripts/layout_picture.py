@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import fnmatch
+import math
 import re
 import sys
 
@@ -13,12 +15,17 @@ SMALL_TEXT_UM = 3.4
 BIN_UM = 2.0
 SMALL_UNIT_SHARE = 0.01
 MARK_UM = 1.2
+LINE_PX = 3
 # fill, tap and decap cells are not instances of the design, and are left out of the changes
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
 UNIT_COLORS = [0x4e79a7, 0xf28e2b, 0x59a14f, 0xe15759, 0x76b7b2, 0xedc948, 0xb07aa1, 0xff9da7, 0x9c755f,
                0x8cd17d, 0x6b3fa0]
 OTHER_COLOR = 0xbab0ac
+SPARE_GROUP_COLOR = 0x000000
+SPARE_CLUSTER_COLOR = 0x00d8ff
+SPARE_USED_COLOR = 0xff00ff
+NET_COLOR = 0xffe000
 
 MACRO_KINDS = [
     ("key address", r"u_flow_lookup\W+g_way\D*(\d+)\D.*u_key_addr", "fakeram_256x128", "way", 0xc6dbef),
@@ -73,12 +80,13 @@ def unescape(name):
     return name.replace("\\", "")
 
 
-def read_def(path):
-    design = {"components": [], "pins": [], "nets": [], "rows": []}
+def read_def(path, routed=None):
+    design = {"components": [], "pins": [], "nets": [], "rows": [], "wires": {}}
     section = None
     pending = ""
     net_pins = None
     net_open = False
+    route_text = None
     with open(path) as def_file:
         for line in def_file:
             words = line.split()
@@ -123,19 +131,53 @@ def read_def(path):
                     net_pins = []
                     net_open = True
                     design["nets"].append((words[1], net_pins, []))
+                    route_text = None
+                    if routed is not None and routed(unescape(words[1])):
+                        route_text = design["wires"][unescape(words[1])] = []
                     line = line.split(None, 2)[2] if len(words) > 2 else ""
                 if net_open:
                     cut = line.find("+")
                     if cut >= 0:
                         net_open = False
                         design["nets"][-1][2].append(line[cut:])
+                        if route_text is not None:
+                            route_text.append(line[cut:])
                         line = line[:cut]
                     for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", line):
                         if instance != "PIN":
                             net_pins.append((unescape(instance), pin))
-                elif len(design["nets"][-1][2]) < 2:
-                    design["nets"][-1][2].append(line)
+                else:
+                    if len(design["nets"][-1][2]) < 2:
+                        design["nets"][-1][2].append(line)
+                    if route_text is not None:
+                        route_text.append(line)
+    for name, lines in design["wires"].items():
+        design["wires"][name] = wire_segments(" ".join(lines))
     return design
+
+
+def wire_segments(text):
+    segments = []
+    points = []
+    routing = False
+    last = (0.0, 0.0)
+    for token in re.findall(r"\+\s*\w+|RECT\s*\([^)]*\)|\([^)]*\)|[^\s()]+", text):
+        if token == "NEW":
+            points = []
+        elif token.startswith("+"):
+            points = []
+            routing = token[1:].strip() in ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+        elif token == "VIRTUAL":
+            points = []
+        elif routing and token.startswith("("):
+            values = token.strip("() ").split()
+            point = (last[0] if values[0] == "*" else float(values[0]),
+                     last[1] if values[1] == "*" else float(values[1]))
+            if points:
+                segments.append((points[-1], point))
+            points.append(point)
+            last = point
+    return segments
 
 
 def unit_of(name, parts):
@@ -272,10 +314,20 @@ def main():
                         help="shade the cells of this instance of a unit apart from the rest of the unit")
     parser.add_argument("--changed", metavar="BASE_DEF",
                         help="mark the instances added, resized or moved since this DEF of the same design")
+    parser.add_argument("--spares", action="store_true",
+                        help="mark the spare cells (names starting spare_): one mark a grid group, the cluster cell "
+                             "by cell, and the spares whose output is on a net as used")
+    parser.add_argument("--nets", nargs="+", default=[], metavar="PATTERN",
+                        help="draw the routed wires of the nets that match one of these shell patterns (fnmatch, "
+                             "case-sensitive) on the name without the DEF's backslashes; [ opens a character set, "
+                             "so a bus bit is written as in u_ctx_engine.credit_length[[]3]")
     args = parser.parse_args()
 
     sizes, classes, outputs = read_lef(args.lef)
-    design = read_def(args.def_file)
+    routed = None
+    if args.nets:
+        routed = lambda name: any(fnmatch.fnmatchcase(name, pattern) for pattern in args.nets)
+    design = read_def(args.def_file, routed)
     scale = 1.0 / design["dbu"]
     kind, unit = classify(design, classes, outputs, args.part)
 
@@ -374,6 +426,90 @@ def main():
         changes["removed"] = len(set(base) - present)
         print("changed since %s: %s" % (args.changed, ", ".join("%s %d" % item for item in sorted(changes.items()))))
 
+    # spares, one mark a grid group and the cluster cell by cell
+    marks_legend = []
+    if args.spares:
+        spare_groups = collections.defaultdict(list)
+        spare_masters = {}
+        for name, master, x, y, orient in design["components"]:
+            if not name.startswith("spare_"):
+                continue
+            width, height = sizes[master]
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            match = re.match(r"spare_(?:flop_)?(g\d+)(_|$)", name)
+            spare_groups[match.group(1) if match else "cluster"].append(
+                (name, db.DBox(x * scale, y * scale, x * scale + width, y * scale + height)))
+            spare_masters[name] = master
+        if not spare_masters:
+            sys.exit("layout_picture: %s has no spare cells" % args.def_file)
+        cluster = spare_groups.pop("cluster", [])
+
+        # a tie's output is on a net from the start, so a tie counts as used only where it reaches a cell that is
+        # not a spare
+        used = set()
+        for net_name, pins, attributes in design["nets"]:
+            for instance, pin in pins:
+                master = spare_masters.get(instance)
+                if master is None or pin not in outputs.get(master, ()):
+                    continue
+                if not master.startswith("TIE") or any(other not in spare_masters for other, other_pin in pins):
+                    used.add(instance)
+
+        group_marks = picture.layer(SPARE_GROUP_COLOR, frame=0xffffff, width=1)
+        for cells in spare_groups.values():
+            bounds = db.DBox()
+            for name, box in cells:
+                bounds += box
+            center = bounds.center()
+            group_marks.insert(db.DBox(center.x - MARK_UM, center.y - MARK_UM, center.x + MARK_UM, center.y + MARK_UM))
+        cluster_marks = picture.layer(SPARE_CLUSTER_COLOR, frame=0x000000, width=1)
+        cluster_region = db.Region()
+        for name, box in cluster:
+            center = box.center()
+            cluster_region.insert(db.DBox(center.x - MARK_UM, center.y - MARK_UM,
+                                          center.x + MARK_UM, center.y + MARK_UM).to_itype(dbu))
+        cluster_marks.insert(cluster_region.merged())
+        group_cells = sum(len(cells) for cells in spare_groups.values())
+        marks_legend.append(("spare grid: %d groups, %d cells" % (len(spare_groups), group_cells), [group_marks],
+                             False))
+        marks_legend.append(("spare cluster: %d cells" % len(cluster), [cluster_marks], False))
+        print("spares: %d groups of %d cells, %d cells in the cluster, %d used" % (
+            len(spare_groups), group_cells, len(cluster), len(used)))
+
+    # routed wires of the chosen nets
+    if args.nets:
+        for pattern in args.nets:
+            if not any(fnmatch.fnmatchcase(name, pattern) for name in design["wires"]):
+                sys.exit("layout_picture: no net of %s matches %s" % (args.def_file, pattern))
+        # a light line on a dark one stands out on every unit's shade and on the white
+        wire_edges = db.Edges()
+        wire_length = 0.0
+        for name, segments in sorted(design["wires"].items()):
+            for start, end in segments:
+                wire_length += math.hypot(end[0] - start[0], end[1] - start[1]) * scale
+                edge = db.DEdge(start[0] * scale, start[1] * scale, end[0] * scale, end[1] * scale)
+                wire_edges.insert(edge.to_itype(dbu))
+        wire_lines = [picture.layer(0x000000, width=LINE_PX + 2), picture.layer(NET_COLOR, width=LINE_PX)]
+        for shapes in wire_lines:
+            shapes.insert(wire_edges)
+        bare = sorted(name for name, segments in design["wires"].items() if not segments)
+        marks_legend.append(("wires of %d nets %s: %.0f um" % (len(design["wires"]), " ".join(args.nets), wire_length),
+                             wire_lines, True))
+        print("nets: %d match, %.1f um of wire%s" % (len(design["wires"]), wire_length,
+                                                    ", unrouted: " + " ".join(bare) if bare else ""))
+
+    # used spares over their wires
+    if args.spares:
+        used_marks = picture.layer(SPARE_USED_COLOR, frame=0x000000, width=1)
+        for name, box in [cell for cells in spare_groups.values() for cell in cells] + cluster:
+            if name in used:
+                center = box.center()
+                used_marks.insert(db.DBox(center.x - 1.4 * MARK_UM, center.y - 1.4 * MARK_UM,
+                                          center.x + 1.4 * MARK_UM, center.y + 1.4 * MARK_UM))
+        in_cluster = sum(1 for name, box in cluster if name in used)
+        marks_legend.insert(2, ("used spares: %d (%d in the cluster)" % (len(used), in_cluster), [used_marks], False))
+
     pin_shapes = {}
     text_shapes = picture.layer(0x000000)
     for function, place, box in macro_names:
@@ -442,6 +578,28 @@ def main():
         picture.text(text_shapes, name + share, x + 2.2 * TEXT_UM, y, SMALL_TEXT_UM, anchor="left")
 
     note_y = top - (len(legend) + 3) // 4 * 1.6 * TEXT_UM
+
+    # spares and wires, two to a row, a wire entry on a row of its own
+    column = 0
+    for name, layers, wide in marks_legend:
+        if wide and column:
+            column = 0
+            note_y -= 1.6 * TEXT_UM
+        x = die.left + column * die.width() / 2.0
+        for shapes in layers:
+            if wide:
+                shapes.insert(db.DEdge(x, note_y, x + 1.6 * TEXT_UM, note_y))
+            else:
+                shapes.insert(db.DBox(x + 0.8 * TEXT_UM - MARK_UM, note_y - MARK_UM, x + 0.8 * TEXT_UM + MARK_UM,
+                                      note_y + MARK_UM))
+        room = (die.width() if wide else die.width() / 2.0) - 2.6 * TEXT_UM
+        picture.text(text_shapes, name, x + 2.2 * TEXT_UM, note_y, SMALL_TEXT_UM, anchor="left", room=room)
+        column = 0 if wide else (column + 1) % 2
+        if column == 0:
+            note_y -= 1.6 * TEXT_UM
+    if column:
+        note_y -= 1.6 * TEXT_UM
+
     clock_count = sum(1 for value in kind.values() if value == "clock")
     hold_count = sum(1 for value in kind.values() if value == "hold")
     notes = ["shares of cell area. logic without a unit in its name counts with the unit that it feeds.",
