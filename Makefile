@@ -20,6 +20,7 @@ include $(wildcard tests/unit/*.mk)
 include scripts/area.mk
 include eco/eco.mk
 include eco/metal_source.mk
+include eco/metal.mk
 
 # ci: every step runs, and the summary line counts them
 CI_STEPS ?= ci-function ci-flow ci-equivalence ci-early ci-floorplan

@@ -9,6 +9,9 @@ ECO_ROUNDS := 1 2 3
 ECO_FINAL := $(ECO_BUILD)/final
 ECO_SCRIPTS := eco/timing.tcl $(FLOW_SCRIPTS)
 
+# ends that the metal revision's credit bypass will slow, with the delays that its trial measured (credit-trial)
+ECO_KNOWN_CHANGE := $(wildcard eco/credit_bypass_ends.txt)
+
 # sign-off's own extraction of a round's DEF, one SPEF a corner
 eco_spef = $(BUILD)/signoff/eco_$(1)/parasitics/$(2).spef
 
@@ -41,9 +44,10 @@ $(ECO_BUILD)/round%/timing.txt: $(ECO_BUILD)/round%/palmas_toe.odb $(call eco_sp
 # a round repairs the failing ends of the round before it, timed on that round's extraction
 define eco_round
 $(ECO_BUILD)/round$(1)/palmas_toe.odb: $(ECO_BUILD)/round$(2)/palmas_toe.odb $(call eco_spef,round$(2),SS) \
-                                       eco/round.tcl $(ECO_SCRIPTS)
+                                       eco/round.tcl $(ECO_SCRIPTS) $(ECO_KNOWN_CHANGE)
 	start=$$$$(date +%s); \
-	$(call eco_session,round,round$(1),round$(2),ECO_FROM=round$(2) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)) && \
+	$(call eco_session,round,round$(1),round$(2),ECO_FROM=round$(2) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_KNOWN_CHANGE=$(ECO_KNOWN_CHANGE)) && \
 	echo "round_seconds $$$$(( $$$$(date +%s) - start ))" > $(ECO_BUILD)/round$(1)/seconds.txt
 $(ECO_BUILD)/round$(1)/report.txt: $(ECO_BUILD)/round$(1)/equivalence.txt
 endef
@@ -116,3 +120,25 @@ signoff-eco: eco-gds
 views: views-eco
 views-eco: $(ECO_FINAL)/palmas_toe.gds
 	$(call write_views,$(ECO_BUILD),$(VIEWS_BUILD)/eco,$(ECO_PERIOD))
+
+# The credit bypass tried on the ECO revision before it becomes the metal revision's start: made in metal on a copy,
+# timed on sign-off's extraction, and set against the ECO revision's own slack at the same ends. Its list of the ends
+# that it slows, committed as eco/credit_bypass_ends.txt, holds those ends to the delay in the ECO rounds.
+CREDIT_TRIAL := $(BUILD)/credit_trial
+CREDIT_RUN ?= an unnamed run
+
+.PHONY: credit-trial
+credit-trial: $(ECO_FINAL)/palmas_toe.odb eco/credit_ends.tcl eco/credit_ends.py
+	rm -rf $(CREDIT_TRIAL)
+	$(MAKE) --no-print-directory metal-layout metal-timing METAL_BUILD=$(CREDIT_TRIAL) METAL_FROM=$(ECO_FINAL)
+	set -o pipefail; FLOW_BUILD=$(CURDIR)/$(CREDIT_TRIAL) CORE_PERIOD=$(ECO_PERIOD) ECO_ROUND=final \
+	  ECO_SPEF_SS=$(BUILD)/signoff/credit_trial_parasitics/parasitics/SS.spef \
+	  ECO_SPEF_FF=$(BUILD)/signoff/credit_trial_parasitics/parasitics/FF.spef CREDIT_OUT=$(CREDIT_TRIAL)/ends_trial.txt \
+	  $(call layout,eco/credit_ends.tcl) 2>&1 | tee $(CREDIT_TRIAL)/ends_trial.log > /dev/null
+	set -o pipefail; round=$$(cat $(ECO_FINAL)/round.txt); FLOW_BUILD=$(CURDIR)/$(ECO_BUILD) CORE_PERIOD=$(ECO_PERIOD) \
+	  ECO_ROUND=final ECO_SPEF_SS=$(BUILD)/signoff/eco_$$round/parasitics/SS.spef \
+	  ECO_SPEF_FF=$(BUILD)/signoff/eco_$$round/parasitics/FF.spef CREDIT_ENDS=$(CREDIT_TRIAL)/ends_trial.txt \
+	  CREDIT_OUT=$(CREDIT_TRIAL)/ends_eco.txt $(call layout,eco/credit_ends.tcl) 2>&1 | tee $(CREDIT_TRIAL)/ends_eco.log > /dev/null
+	python3 eco/credit_ends.py $(CREDIT_TRIAL)/ends_eco.txt $(CREDIT_TRIAL)/ends_trial.txt --run "$(CREDIT_RUN)" \
+	  -o $(CREDIT_TRIAL)/credit_bypass_ends.txt
+	cat $(CREDIT_TRIAL)/credit_bypass_ends.txt

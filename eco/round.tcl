@@ -14,6 +14,25 @@ read_spef -corner SS $::env(ECO_SPEF_SS)
 read_spef -corner FF $::env(ECO_SPEF_FF)
 report_round_timing $reports/start.txt
 
+# ends that the credit bypass of the metal revision will slow, by the delay that its trial measured: their capture
+# clock pins take that delay on top of the constraints' 25 ps of setup uncertainty, so that the repair leaves the
+# bypass room to be made in metal
+if {[info exists ::env(ECO_KNOWN_CHANGE)] && $::env(ECO_KNOWN_CHANGE) ne ""} {
+  set setup_uncertainty 25
+  set file [open $::env(ECO_KNOWN_CHANGE)]
+  set known 0
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^([^#\s]\S*)\s+(\S+)} $line -> pin delay]} {
+      regsub {/[^/]+$} $pin /CLK clock_pin
+      set_clock_uncertainty -setup [expr {$setup_uncertainty + $delay}] [get_pins $clock_pin]
+      incr known
+    }
+  }
+  close $file
+  puts "eco: $known ends held to the delay of the known change"
+  report_round_timing $reports/start_known.txt
+}
+
 # every instance before the repair
 proc instance_state {inst} {
   set nets {}

@@ -131,25 +131,24 @@ views-base: $(FLOW_BUILD)/final/palmas_toe.gds
 # own checks on it; RELEASE=1 makes it the release run instead, which compares the figures with the record
 SIGNOFF_FLAGS := $(if $(RELEASE),--release,--record)
 SIGNOFF_RUN := $(if $(RELEASE),release,full)
-SIGNOFF_REVISIONS ?= signoff-base signoff-eco
 
-# The ECO revision's layout needs only the base's routed database, and its extractions are partial sign-off
-# runs, so it is built beside the base's whole sign-off; the two whole runs still go one after the other, and
-# the hand-off views of both revisions follow them.
+# The ECO and metal revisions' layouts need only the base's routed database, and the ECO rounds' extractions are
+# partial sign-off runs, so both layouts are built beside the base's whole sign-off. The ECO and metal revisions'
+# whole sign-offs then run side by side, and the hand-off views of all three follow them.
 signoff:
 	@$(MAKE) --no-print-directory gds
-	@status=0; eco=; \
-	if [ -n "$(filter signoff-eco,$(SIGNOFF_REVISIONS))" ]; then \
-	  mkdir -p $(BUILD)/logs; echo "signoff: the ECO revision's layout is built beside, log $(BUILD)/logs/eco_gds.log"; \
-	  $(MAKE) --no-print-directory eco-gds > $(BUILD)/logs/eco_gds.log 2>&1 & eco=$$!; \
-	fi; \
-	for revision in $(SIGNOFF_REVISIONS); do \
-	  if [ $$revision = signoff-eco ] && [ -n "$$eco" ]; then \
-	    if wait $$eco; then cat $(BUILD)/logs/eco_gds.log; \
-	    else tail -20 $(BUILD)/logs/eco_gds.log; echo "signoff: the ECO revision's layout failed"; status=1; continue; fi; \
-	  fi; \
-	  $(MAKE) --no-print-directory $$revision || status=1; \
-	done; \
+	@mkdir -p $(BUILD)/logs
+	@status=0; \
+	echo "signoff: the ECO and metal layouts are built beside, log $(BUILD)/logs/eco_metal_gds.log"; \
+	{ $(MAKE) --no-print-directory eco-gds && $(MAKE) --no-print-directory metal-gds metal-synth; } \
+	  > $(BUILD)/logs/eco_metal_gds.log 2>&1 & layouts=$$!; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	if wait $$layouts; then tail -n 20 $(BUILD)/logs/eco_metal_gds.log; \
+	else tail -n 20 $(BUILD)/logs/eco_metal_gds.log; echo "signoff: the ECO or metal layout failed"; exit 1; fi; \
+	$(MAKE) --no-print-directory signoff-eco > $(BUILD)/logs/signoff_eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory signoff-metal > $(BUILD)/logs/signoff_metal.log 2>&1 || status=1; \
+	wait $$eco || status=1; \
+	cat $(BUILD)/logs/signoff_eco.log $(BUILD)/logs/signoff_metal.log; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
@@ -225,6 +224,12 @@ image-routed: $(call STAGE_DB,final)
 image-units: $(call STAGE_DB,final)
 	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py $(FLOW_BUILD)/final/palmas_toe.def \
 	  $(FLOW_BUILD)/final/palmas_toe_units.png --part u_flow_lookup.u_hash --lef $(CELL_LEFS)
+
+# the same picture with the spare grid and cluster marked
+.PHONY: image-spares
+image-spares: $(call STAGE_DB,final)
+	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py $(FLOW_BUILD)/final/palmas_toe.def \
+	  $(FLOW_BUILD)/final/palmas_toe_spares.png --part u_flow_lookup.u_hash --spares --lef $(CELL_LEFS)
 
 # CI: the flow through global placement and scan, held to its checks
 ci-flow: export CHECK_STAGE := scan

@@ -1,0 +1,92 @@
+include = ["signoff/palmas_toe.limits.toml", "signoff/palmas_toe.bumps.toml"]
+name = "palmas_toe_metal"
+design = "designs/palmas_toe_metal.json"
+
+# cfg_clk is core_clk divided by two from the same PLL, rising edges aligned
+related_clocks = [["core_clk", "cfg_clk"]]
+
+# the credit bypass changes logic, so the reference netlist is the synthesis of the patched RTL
+[files]
+synth = "build/metal/synth/palmas_toe.v"
+def = "build/metal/final/palmas_toe.def"
+gds = "build/metal/final/palmas_toe.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/palmas_toe_func.sdc"]
+vars = { core_period = "840" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/palmas_toe_shift.sdc"]
+
+# the sustained workload at the ECO's period, which the bench takes as a plusarg
+[power]
+workload = "test=sustained +period_ns=0.840"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "each reset port is sampled by the two-flop reset synchronizer of its domain, which gives its assertion and its release"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n", "fab_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives each reset as a synchronous input"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "registers are whole 32-bit words, so the byte offset of an AXI4-Lite address is ignored, as the interface manual's port table says"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after synthesis; the RTL leaves scan_in unread and ties scan_out low"
+
+# ports that the specification's budgets leave out in functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*_clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*_rst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# the routed ECO revision: a metal-only change keeps every cell in its place, fill and taps too, the pins, the
+# outline and the grid on M8 and M9
+[frozen]
+start = "build/eco/final/palmas_toe.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["M8", "M9"]
+
+# the ECO revision's clock
+[[goal]]
+figure = "period_ns"
+max = 0.840
