@@ -264,6 +264,18 @@ foreach inst $used {
   dict set touched ${group}_lo 1
 }
 
+# dont_touch stays on every spare gate but those used
+set cleared 0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(c|g\d+)_} [$inst getName]] && ![$inst isDoNotTouch]} {
+    incr cleared
+  }
+}
+if {$cleared != [llength $used]} {
+  error "metal: $cleared spare gates lack dont_touch, [llength $used] used"
+}
+puts $report "spares without dont_touch: $cleared, all of them used"
+
 # the report: each spare used, its place and its distances, centre to centre
 foreach inst $used {
   set pins {}
