@@ -13,7 +13,7 @@ from layout_picture import PHYSICAL, classify, read_def, read_lef
 TOLERANCE = 0.005
 BROKEN_DOWN = ("u_flow_lookup", "u_reasm", "u_egress")
 VT = re.compile(r"_ASAP7_75t_(SL|L|R)$")
-ROW_NAMES = {"clock": "clock tree", "hold": "hold buffers", "tie": "tie cells", "top": "no unit"}
+ROW_NAMES = {"clock": "clock tree", "hold": "hold buffers", "tie": "tie cells", "spare": "spare cells", "top": "no unit"}
 
 
 class Failure(Exception):
@@ -185,6 +185,11 @@ def main():
         if kind[name] == "physical" and not PHYSICAL.match(master):
             kind[name] = "tie"
 
+    # spare cells, their ties and flops included, count as a row of their own, used or not
+    for name, master in listed:
+        if name.startswith("spare_"):
+            kind[name] = "spare"
+
     # every instance in every table, with the same cell
     masters = {name: master for name, master in listed}
     logic = [name for name, master in listed if not PHYSICAL.match(master)]
@@ -216,7 +221,7 @@ def main():
         if kind[name] == "physical":
             physical_power += total_mw
             continue
-        if kind[name] in ("clock", "hold", "tie"):
+        if kind[name] in ("clock", "hold", "tie", "spare"):
             label = ROW_NAMES[kind[name]]
         else:
             label = ROW_NAMES.get(unit[name], unit[name])
