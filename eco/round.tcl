@@ -48,6 +48,9 @@ foreach inst [$block getInsts] {
 }
 
 # sizing and threshold swaps first, buffers only where those leave a miss
+if {[info exists ::eco_repair_config]} {
+  set_opt_config {*}$::eco_repair_config
+}
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -sequence {vt_swap size} -setup_margin $::env(ECO_SETUP_MARGIN)
