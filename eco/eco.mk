@@ -83,7 +83,15 @@ $(ECO_FINAL)/palmas_toe.odb: $(ECO_BUILD)/round$(firstword $(ECO_ROUNDS))/report
 	    exit 0; \
 	  fi; \
 	done; \
-	echo "eco: no round of $(ECO_ROUNDS) meets"; exit 1
+	echo "eco: no round of $(ECO_ROUNDS) meets"; \
+	if [ -n "$(ECO_ACCEPT_MISS)" ]; then \
+	  best=$$(for round in $(ECO_ROUNDS); do \
+	    echo "$$(awk '/^setup_wns_SS/ { print $$2 }' $(ECO_BUILD)/round$$round/timing.txt) $$round"; done | sort -g | tail -1 | cut -d' ' -f2); \
+	  echo "eco: round $$best, the best, is taken as the ECO revision, which misses (ECO_ACCEPT_MISS)"; \
+	  mkdir -p $(@D); cp $(foreach type,odb def v spef,$(ECO_BUILD)/round$$best/palmas_toe.$(type)) $(@D)/; \
+	  echo "round$$best" > $(@D)/round.txt; echo "setup missed" > $(@D)/missed.txt; exit 0; \
+	fi; \
+	exit 1
 
 # the twenty worst setup paths of the base at the ECO's period, with their slack in the ECO revision
 eco-paths: $(ECO_FINAL)/palmas_toe.odb eco/worst_paths.py
