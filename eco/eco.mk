@@ -108,6 +108,7 @@ image-eco: $(ECO_FINAL)/palmas_toe.odb
 eco-gds: $(ECO_FINAL)/palmas_toe.gds
 $(ECO_FINAL)/palmas_toe.gds: $(ECO_FINAL)/palmas_toe.odb
 	rm -f $@
+	@mkdir -p $(ECO_BUILD)/logs
 	$(MAKE) --no-print-directory -f flow/flow.mk -o $< FLOW_BUILD=$(ECO_BUILD) $@
 
 # the whole sign-off of the ECO revision with its figures recorded (RELEASE=1: the release run), then the project's

@@ -31,6 +31,7 @@ $(METAL_FINAL)/palmas_toe.odb: $(METAL_BUILD)/start/palmas_toe.odb eco/metal.tcl
 metal-gds: $(METAL_FINAL)/palmas_toe.gds
 $(METAL_FINAL)/palmas_toe.gds: $(METAL_FINAL)/palmas_toe.odb
 	rm -f $@
+	@mkdir -p $(METAL_BUILD)/logs
 	$(MAKE) --no-print-directory -f flow/flow.mk -o $< FLOW_BUILD=$(METAL_BUILD) $@
 
 # timing on sign-off's own extraction of the metal layout, with the worst paths of each corner
