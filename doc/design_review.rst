@@ -13,7 +13,10 @@ through on the sign-off reports of r22 and the ECO's round 1. DR-21 to DR-24
 came from a reading of the plan for area recovery in the flow hash after
 release 1.0, against the requirements and the project's manuals. DR-25 to
 DR-29 came from a review of revision 1.1 before its release, against the
-requirements and the project's manuals.
+requirements and the project's manuals. DR-30 to DR-34 came from a reading of
+the plan for release 1.2 (spare cells in the base layers, and the credit
+bypass made in metal alone on the routed ECO revision) against the
+requirements, the project's manuals and the scripts of release 1.1.
 
 .. table:: Findings
 
@@ -179,6 +182,50 @@ requirements and the project's manuals.
          1.1 and did not say what minimum input           the minimum input delay closed against    base
          delay the block was closed against.              (0) and the one that would remove its
                                                           hold buffers.
+   DR-30 A spare scan flop with its clock tied   high     Spare flops are named                     run r33: base 1.2 through the flow
+         stops the scan restitch, which traces            ``spare_flop_gNNN``, and the scan stitch  to GDS; make checks (check-scan,
+         every scan flop's clock to a port and            and restitch skip that prefix. The scan   the scan shift run through every
+         finds a tie cell. Past it, the scan and          and floorplan checks count those flops    chain); make checks-faults: a spare
+         floorplan checks fail on every spare             apart: one a grid group, clock on a tie   flop with a free clock, a
+         flop as a flop in no chain, so base 1.2          cell, in no chain. The specification's    functional flop out of its chain;
+         never reaches routing.                           Test section states the exception.        tests/floorplan_faults.py: a group
+                                                                                                    missing a cell, an input off its
+                                                                                                    tie, a group in a macro, spares
+                                                                                                    cleared from a corner
+   DR-31 The bypass lands on the update stage's  high     The change is tried before ECO 1.2 is     run r33: the trial on base 1.2 and
+         credit compare and subtract. Two spare           taken as the metal start, made in metal   its list of ends; run r34: the ECO
+         gates and 25 um of wire add about 45 to          on a copy and timed on sign-off's         rounds with the list; run r35:
+         55 ps at SS, the ECO rounds stop near a          extraction, and the ends that it slows    metal 1.2 on ECO 1.2, its credit
+         20 ps margin, and metal alone can                are written with their delays to          ends on sign-off's extraction and
+         resize or move no cell, so an end at             eco/credit_bypass_ends.txt (make          its whole sign-off at 0.840 ns
+         +25 ps in ECO 1.2 ends near -25 ps in            credit-trial). The ECO rounds add each
+         metal 1.2.                                       delay to the setup uncertainty at its
+                                                          end's clock pin, so that the repair
+                                                          leaves room for the change. The records
+                                                          say that ECO 1.2 was repaired with the
+                                                          change known.
+   DR-32 80 groups put about two within 25 um of medium   A cluster of 36 cells beside the update   the CI floorplan check: count, mix,
+         the credit adder, two to five usable             stage's credit registers for the known    ties and spacing (worst cell 3
+         gates each, against the 16 gates of the          change. A grid on a 16.2 um pitch, with   groups within 25 um, mean 7.9); the
+         change, which would then reach four to           lines on the core's edges and a further   metal stage's spare report, with
+         eight groups 32 to 46 um away. One tie           group where the logic is a quarter denser each spare's distance to its loads,
+         cell a group leaves AOI22 and OAI22              than the mean, gives every functional     in metal 1.2's record (r35)
+         useless when the other level is needed.          cell three groups within 25 um
+                                                          (specification, Spare cells). Every group
+                                                          has a tie-high and a tie-low cell.
+   DR-33 The locked bench reads                  medium   The no_credit cases stand in folders of   make metal-bench: every run of
+         tests/cases/NAME/ for each run, and              their own (mixed_no_credit,               designs/palmas_toe_metal.json on
+         design.json already lists the most runs          fragments_no_credit, commands_no_credit). the patched RTL; make
+         (12). A metal configuration on                   designs/palmas_toe_metal.json names the   metal-bench-unpatched: each
+         design.json would pass without one               patched RTL and those folders in place of no_credit run and case fails on the
+         no_credit case, and cases added to the           the runs that they extend. Base and ECO   unpatched RTL; metal 1.2's bench
+         existing folders would fail base and             1.2 keep design.json.                     check (r35)
+         ECO 1.2.
+   DR-34 The layout database refuses every       low      The metal stage clears dont_touch on      the metal stage's log (dont_touch
+         connection change on a dont_touch                exactly the spares that it takes, before  cleared on the used spares only);
+         instance, so a script that rewires a             it rewires them. The metal                metal 1.2's frozen check (r35)
+         dont_touch spare stops at its first              configuration's frozen check still holds
+         connect.                                         every base-layer cell in its place.
    ===== ======================================= ======== ========================================= ===================================
 
 Results
@@ -277,6 +324,36 @@ Results
          from input ports, 2 SRAM inputs and 164 other ends; a minimum
          input delay of 20 ps on the MAC stream would leave its 291 inputs
          met without their 677 buffers
+   DR-30 run r33: base 1.2 reaches GDS, and its whole sign-off passes
+         every check but clocks (port registers, an open item of its own).
+         check-scan shifts through all 16 chains with the 335 spare flops
+         counted apart, clock tied and in no chain. make checks-faults fails
+         the spare flop with a free clock (``has its clock on core_clk``)
+         and the flop out of its chain (``1 scan flops are in no chain``),
+         and tests/floorplan_faults.py fails each of its four spare faults
+         with its own message
+   DR-31 run r33: the trial on base 1.2 slowed twelve update-stage ends,
+         write_valid most (29.2 ps at SS, +38.0 to +8.8 ps at 0.840 ns).
+         Run r34: the ECO rounds took that list but stopped 27.5 ps short
+         of 0.840 ns on lookup paths, so ECO 1.2 is open and left the
+         credit ends as they were. Run r35: metal 1.2 on ECO 1.2 gives the
+         same twelve ends the same slack on sign-off's extraction, worst
+         +8.8 ps at write_valid, so the bypass meets where it lands; the
+         review's 45 to 55 ps was 29 ps here
+   DR-32 the CI floorplan check on base 1.2: every functional cell has at
+         least 3 grid groups within 25 um, 7.9 on average. Run r35: the
+         metal stage used 17 spares (13 AND2 and a BUFx4 of the cluster, and
+         an AND2 and two NAND2 of group 078 beside it), each 4 to 9 um from
+         the credit loads it drives
+   DR-33 make metal-bench passes every run of the metal design file on the
+         patched RTL. make metal-bench-unpatched: the three no_credit runs
+         and the five no_credit cases each fail on the unpatched RTL with
+         ``status expected 0x1 received 0x3``. Run r35: metal 1.2's bench
+         check passes all 12 runs (17 of 17 items)
+   DR-34 run r35: the metal stage clears dont_touch on the 17 spares it
+         takes and fails unless they are the only spare gates without it.
+         Metal 1.2's frozen check passes against ECO 1.2's final DEF (base
+         layers, pins, pin order, outline, M8 and M9)
    ===== ==================================================================
 
 The bench results are from the RTL and cases at the commit that the README

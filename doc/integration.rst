@@ -9,31 +9,75 @@ in the Palmas-TOE specification.
 Revisions
 ---------
 
-The block is delivered in two revisions with the same RTL, macros, pins,
-outline and grid. Their netlists are proved equivalent, so one set of test
-patterns and one interface serve both.
+Release 1.2 delivers the block in three revisions. All three are built from
+RTL freeze 1.1 and have the same macros, pins in the same order, outline and
+grid, and all three carry the base revision's spare cells in their base
+layers. Only the metal revision has the credit bypass, which makes bit 2 of
+the context word ``no_credit`` (interface manual, Credit bypass).
 
 .. table:: Revisions
 
-   ======== ========== ========== ====================================================
-   Revision core_clk   cfg_clk    Layout
-   ======== ========== ========== ====================================================
-   base     0.8695 ns  1.739 ns   the routed base, as the flow builds it
-   eco      0.840 ns   1.680 ns   the base after timing ECO rounds of Vt swaps and
+   ======== ========== ========== ==================================================== =============
+   Revision core_clk   cfg_clk    Layout                                               Context bit 2
+   ======== ========== ========== ==================================================== =============
+   base     0.8695 ns  1.739 ns   the routed base with its spare cells, as the flow    reserved
+                                  builds it
+   eco      0.840 ns   1.680 ns   the base after timing ECO rounds of Vt swaps and     reserved
                                   sizing (``eco/``)
-   ======== ========== ========== ====================================================
+   metal    0.840 ns   1.680 ns   the ECO revision's base layers, with spare cells     ``no_credit``
+                                  wired into the credit check on M1 to M7
+                                  (``eco/metal.tcl``)
+   ======== ========== ========== ==================================================== =============
 
-fab_clk is 1.000 ns in both. The base carries line rate for frames of 67
-bytes and more, and the ECO revision for 64-byte frames.
+fab_clk is 1.000 ns in all three. The base carries line rate for frames of 67
+bytes and more, and the ECO and metal revisions for 64-byte frames. The chip
+team receives the hand-off views of each revision (section Views). The base
+and ECO netlists are proved equivalent, so one set of test patterns and one
+interface serve both. The metal revision's netlist is proved equal to RTL
+freeze 1.1 with the credit bypass patch of ``eco/metal``, and its scan chains
+are those of the other two, because the change adds no flop.
 
-Both revisions are release 1.1, commit 61ceeaf: one ``make signoff
-RELEASE=1`` of a fresh clone rebuilt both, passed each one's whole sign-off at
-the release bars and wrote the views below (run r32). These notes
-describe release 1.1. Release 1.0 (commit 0cc7b6b, run r24) stays buildable
-from its own commit, and its notes are in that commit.
+Release 1.2 is not signed off. The base revision's whole sign-off (run r33)
+fails only on the registers of port paths (the descriptor port's output
+register is 48 ps late on its clock branch at SS). The ECO revision misses
+0.840 ns by 27.5 ps after its rounds (r34), and the metal revision, made on the
+best of them, misses by the same paths (r35). The figures in the sections
+below are those of release 1.1 (r32) wherever no run of 1.2 is named.
 
-Changes from release 1.0
+Release 1.1 is commit 61ceeaf. Its base and ECO revision had no spare cells,
+and one ``make signoff RELEASE=1`` of a fresh clone rebuilt both, passed each
+one's whole sign-off at the release bars and wrote their views (run r32).
+Release 1.0 (commit 0cc7b6b, run r24) stays buildable from its own commit.
+The notes of each release are in its commit.
+
+Changes from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 has the same ports, registers, clocks, modes, budgets, die, pins
+and bump grid as release 1.1. For the chip these differ:
+
+.. table:: Release 1.2 against release 1.1
+
+   ============================ ======================== ==========================
+   Item                         Release 1.1              Release 1.2
+   ============================ ======================== ==========================
+   revisions                    base, ECO                base, ECO, metal
+   spare cells                  none                     335 grid groups of 15
+                                                         cells and a cluster of 36,
+                                                         in every revision
+   synthesized cells            79,685                   79,332
+   cells as placed, base        93,835                   99,535, 94,474 without
+                                                         spares
+   context word bit 2           reserved                 reserved in base and ECO,
+                                                         ``no_credit`` in metal
+   ============================ ======================== ==========================
+
+Synthesis keeps the credit check's length operand as sixteen nets of their
+own, so that the metal revision can gate their loads, and that accounts for
+the change in the synthesized count.
+
+Changes in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 has the same ports, registers, clocks, modes, budgets, pins on the
 same edges in the same order, macros and grid layers as release 1.0. For the
@@ -60,13 +104,40 @@ Commands), still well within the 32 cfg_clk cycles that settings commands are
 allowed. The pass-through's behaviour in a fab reset is unchanged, and the
 interface manual now gives it edge by edge.
 
+Metal revision
+--------------
+
+The metal revision is the ECO revision with the credit bypass made in metal
+alone. Its base layers are those of ECO 1.2, so every cell keeps its place and
+master, spare cells, fill and taps included. The M8 and M9 grid, the pins and
+the outline stay as well. Only signal wires on M1 to M7 and the vias between them
+change, so a chip whose base-layer masks are those of ECO 1.2 takes the metal
+revision on new masks of those layers alone.
+
+The change gates the payload length at the update stage's credit compare and
+subtract with the complement of context bit 2, through spare AND2 gates (a
+NAND2 where an inverter feeds both the credit check and the descriptor's
+length) and a spare buffer for the select. The descriptor's length field is
+unchanged. The metal revision uses 17 spares and routes 38 nets again (run
+r35). At 0.840 ns the credit check's ends keep +8.8 ps or more at SS, and the
+revision's worst setup slack is that of the ECO revision it starts from.
+
+For the host stack, bit 2 of the context word means ``no_credit`` in the metal
+revision only (interface manual, Credit bypass). A stack that posts its own
+receive buffers sets it in the context word that INSTALL writes, and needs no
+CREDIT returns for those flows. The base and ECO revisions keep the bit as
+written with no effect on the update, so there such a flow gets the credit
+status once a payload exceeds its credit. The ID and PARAMS registers read the
+same in all three revisions, so the driver must be told which revision it runs
+on.
+
 Views
 -----
 
 ``make views`` writes the hand-off views of each revision to its own folder,
-``build/views/base`` and ``build/views/eco`` (``VIEWS_BUILD`` names another
-parent folder). Each folder holds the files below, all from that revision's
-final routed database.
+``build/views/base``, ``build/views/eco`` and ``build/views/metal``
+(``VIEWS_BUILD`` names another parent folder). Each folder holds the files
+below, all from that revision's final routed database.
 
 .. table:: Hand-off views
 
@@ -127,9 +198,10 @@ arrival at the block's registers. Every input may change at that arrival
    ``scan_in``, ``scan_out``      own      200 ps           200 ps           10 fF, BUFx4
    ============================== ======== ================ ================ ==============
 
-Each reset port reaches only its synchronizer, within 800 ps in the
-functional mode, and has no hold relation to any clock. In scan shift every
-input and output has 1.0 ns outside the block at 5.0 ns.
+The metal revision has the ECO revision's budgets. Each reset port reaches
+only its synchronizer, within 800 ps in the functional mode, and has no hold
+relation to any clock. In scan shift every input and output has 1.0 ns outside
+the block at 5.0 ns.
 
 The block meets these budgets within its own sign-off slack: setup +24.2 ps at
 SS in the base and +17.3 ps in the ECO revision, hold +5.0 ps and
@@ -199,8 +271,8 @@ clock arrival at the block's registers, which the port budgets count from.
    ========= ========= =========
 
 The port register check reads these at SS and FF only; the TT view gives the
-arrival at TT through its clock arcs. The ECO revision changes no cell of the
-clock trees, so its arrivals stay within a few ps of these.
+arrival at TT through its clock arcs. The ECO and metal revisions change no
+cell of the clock trees, so their arrivals stay within a few ps of these.
 
 The three resets may be asserted in any order and at any time. Two flops of
 each domain's clock sample its reset, so the clock must run while the reset is
@@ -225,12 +297,12 @@ rest on the macros' assigned power and typical-only view.
 Placement
 ---------
 
-The outline is a rectangle 1.2 wide to 1 high, a die of 269.568 x 224.640 um.
-The MAC stream is on the west edge, the host streams on the east edge,
-AXI4-Lite, clocks, resets and test pins on the north edge, ``fbus_in`` on the
-north edge and ``fbus_out`` on the south edge. Each ``fbus_out[i]`` sits at
-the same x as ``fbus_in[i]``, so the transmit slice's read-data bus can run
-straight through the block. Signals use M1 to M7. The block's grid is on M8
+The outline is a rectangle 1.2 wide to 1 high, a die of 269.568 x 224.640 um
+in every revision. The MAC stream is on the west edge, the host streams on
+the east edge, AXI4-Lite, clocks, resets and test pins on the north edge,
+``fbus_in`` on the north edge and ``fbus_out`` on the south edge. Each
+``fbus_out[i]`` sits at the same x as ``fbus_in[i]``, so the transmit slice's
+read-data bus can run straight through the block. Signals use M1 to M7. The block's grid is on M8
 and M9, and the chip's bumps feed it from a 50 um grid counted from the die's
 lower left corner, VDD pads centred at (25 + 50i, 25 + 50j) um and VSS pads at
 (50 + 50i, 50 + 50j) um, each 16 um square.
@@ -255,10 +327,12 @@ Shift runs at 200 MHz with scan_en and test_mode at 1. test_mode also bypasses
 the reset synchronizers so that the resets are controlled from the pins, and
 opens every clock gate. The scan flop has only an inverted output, so data
 inverts at every flop of a chain, and a chain's length gives its polarity. The
-reset synchronizers' six flops are the only registers outside the chains. The
-scan pins lie together on the north edge, and some chains end up to 365 um
-from them (``make scan-ends`` on the base of r32). Shift mode still has over 3.6 ns of setup slack at SS and over
-55 ps of hold at FF on those paths.
+reset synchronizers' six flops are the only functional registers outside the
+chains. From release 1.2 each grid group of spare cells also holds a scan flop
+(``spare_flop_gNNN``) in no chain, with its clock and every input on a tie
+cell. The scan pins lie together on the north edge, and some chains end up to
+365 um from them (``make scan-ends`` on the base of r32). Shift mode still has
+over 3.6 ns of setup slack at SS and over 55 ps of hold at FF on those paths.
 
 Known weaknesses
 ----------------

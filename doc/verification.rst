@@ -487,21 +487,21 @@ queue`` with the numbers below.
 
 .. table:: First failure on the design without the bit
 
-   ======================= ============ ======================================================
+   ======================= ============ ============================================================
    Run                     Descriptor   Delivery and difference
-   ======================= ============ ======================================================
-   mixed_no_credit         196          frame delivery 196, status expected 1 received 3
+   ======================= ============ ============================================================
+   mixed_no_credit         196          frame delivery 196, status expected 0x1 received 0x3
                                         (160 bytes against credit 100)
-   fragments_no_credit     183          reassembly delivery 126, status expected 1 received 3
+   fragments_no_credit     183          reassembly delivery 126, status expected 0x1 received 0x3
                                         (the 4,000-byte TCP datagram)
-   commands_no_credit      440          frame delivery 510, status expected 1 received 3 (the
+   commands_no_credit      440          frame delivery 510, status expected 0x1 received 0x3 (the
                                         first packet after the INSTALL)
-   no_credit_over_credit   2            frame delivery 2, status expected 1 received 3
-   no_credit_install       0            frame delivery 0, status expected 1 received 3
-   no_credit_credit_return 0            frame delivery 0, status expected 1 received 3
-   no_credit_line_rate     0            frame delivery 0, status expected 1 received 3
-   no_credit_datagram      0            reassembly delivery 0, status expected 1 received 3
-   ======================= ============ ======================================================
+   no_credit_over_credit   2            frame delivery 2, status expected 0x1 received 0x3
+   no_credit_install       0            frame delivery 0, status expected 0x1 received 0x3
+   no_credit_credit_return 0            frame delivery 0, status expected 0x1 received 0x3
+   no_credit_line_rate     0            frame delivery 0, status expected 0x1 received 0x3
+   no_credit_datagram      0            reassembly delivery 0, status expected 0x1 received 0x3
+   ======================= ============ ============================================================
 
 The bench prints ``FIGURE cycles_per_packet`` only in the sustained run, so
 ``make metal-line-rate`` runs ``commands_no_credit`` with ``+trace`` and
