@@ -36,6 +36,9 @@ SRAMs' typical-only Liberty are estimates.
    r30   0c16dd1 ECO, 0.840 ns     +17.0     0          +5.0    0        \-    93,835   \-
    r31   0c16dd1 ECO, sign-off     +17.3     0          +5.0    0        0     93,835   15,169
    r32   0c16dd1 release, sign-off +24.2     0          +5.0    0        0     93,835   15,168
+   r33   0c16dd1 routed, sign-off  +1.6      0          +2.3    0        0     99,535   15,722
+   r34   0c16dd1 ECO, 0.840 ns     -27.5     -763.0     +3.9    0        \-    99,535   \-
+   r35   0c16dd1 metal, sign-off   -21.8     -578.5     +2.5    0        0     99,535   15,722
    ===== ======= ================= ========= ========== ======= ======== ===== ======== ==========
 
 From r05 on, WNS, TNS and hold are the flow's own figures on its last
@@ -101,6 +104,14 @@ The records:
 - ``r32_release_1_1.rst``: release 1.1, both revisions rebuilt in a fresh
   clone of 61ceeaf and signed off at the release bars, with the SRAM input
   hold and the hold buffers by cause, and ``r32_release.txt``
+- ``r33_base_1_2.rst``: base 1.2, RTL freeze 1.1 with spare cells, its whole
+  sign-off, the spare cells against 1.1, and the credit bypass tried on it,
+  with the picture ``layout_spares_r33.png``
+- ``r34_eco_1_2.rst``: the ECO rounds of 1.2, which miss 0.840 ns, the three
+  repairs tried, the cause in the routes over the macro field, and the base
+  flow's variants
+- ``r35_metal_1_2.rst``: metal 1.2 made on ECO 1.2's round 1, and the whole
+  sign-offs of ECO 1.2 and metal 1.2, with the picture ``layout_metal_r35.png``
 
 r11, r14, r16, r18 and r20 are sign-off runs on the databases of r09, r13,
 r15, r17 and r19, and make no database of their own. r24 rebuilt the
@@ -110,4 +121,8 @@ layouts of RTL before the freeze (r27's RTL was never committed, and r26's is
 its whole sign-off's, r30's are the ECO round's timing on sign-off's
 extraction at 0.840 ns, and r31 is the whole sign-off of r30's round 1. r32
 rebuilt the databases of r29 and r30 (the same DEFs), and its row gives the
-base; its ECO revision's figures equal r31's.
+base; its ECO revision's figures equal r31's. r33 to r35 come from the working folder at
+commits 4ff4735 to a2ef550: r33's cells include the 5,061 spare cells, r34's
+figures are its round 1 on sign-off's extraction, and r35's are the metal
+revision's whole sign-off (the row's cells and area count the same cells as
+r33's, rewired).

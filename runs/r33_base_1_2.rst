@@ -49,7 +49,7 @@ registers. ``runs/layout_spares_r33.png`` (``make image-spares``) shows them.
    hold buffers                       886          1,437
    setup at SS                        +24.2 ps     +1.6 ps
    hold at FF, both modes             +5.0 ps      +2.3 ps
-   port registers from mean, SS       27.2 ps      64.1 ps (limit 43.5)
+   port registers from mean, SS       27.2 ps      55.4 ps (limit 43.5)
    power of the sustained run         158.2 mW     157.8 mW
    static drop, VDD                   1.19%        1.12%
    coverage, lines and branches       99.7%, 99.2% 99.7%, 99.2%
@@ -85,6 +85,21 @@ port register check reads +58.6 ps at SS (allowance 43.5 ps) and fails too.
 Without spares, or without the operand's dont_touch, the same flow at six and
 four threads gave +34.0 and +37.8 ps (r34), so the branch follows where the
 tree builder happens to cluster the east edge, not the spares.
+
+A first repair was tried in a scratch copy of the flow, not landed: after the
+tree, each port register beyond 80% of its allowance at SS had the slowest
+buffer on its clock path upsized to BUFx16f (six buffers). The descriptor
+port's registers came back within the allowance, but after routing the flow's
+check put ``u_flow_lookup.compare_key[152]`` 51.7 ps late at SS and 45.8 ps at
+FF, five registers beyond. Its branch runs through two buffers of fanout one
+(``clkbuf_4_17_0_core_clk`` and ``clkbuf_6_29_0_core_clk``, 36.6 and 31.2 ps)
+that the tree builder added to balance it, which no upsizing removes. Setup
+came out at +1.8 ps in the flow. A second try also took out such a buffer of
+fanout one where a late port register's path had one (two taken out, one
+upsized): the routed layout then put the descriptor port's registers 57.7 ps
+late at SS again, eight beyond. A tree whose late branches are found only after
+routing needs its port registers balanced on the routed clock nets, which is
+left for the next layout.
 
 Setup at SS is +1.6 ps, against +24.2 ps in r29. The worst path runs from the
 request queue into the hash's sum register, with one step of 118.6 ps behind a
