@@ -17,20 +17,34 @@ power and test plan, and derives the main sizes and margins.
 Revisions
 ---------
 
+Release 1.2 has three revisions, each with a sign-off configuration of its own
+that includes the locked limits.
+
 .. table:: Revisions
 
-   ======== =========== =========== ==============================================
-   Revision core_clk    Frame rate  Reached by
-   ======== =========== =========== ==============================================
-   base     0.8695 ns   287.5 Mpps  implementation, signed off at 1.15 GHz
-   eco      0.840 ns    297.6 Mpps  timing ECO rounds on the routed base
-   ======== =========== =========== ==============================================
+   ======== =========== =========== ================ ==============================================
+   Revision core_clk    Frame rate  Configuration    Reached by
+   ======== =========== =========== ================ ==============================================
+   base     0.8695 ns   287.5 Mpps  palmas_toe       implementation of RTL freeze 1.1 with spare
+                                                     cells, signed off at 1.15 GHz
+   eco      0.840 ns    297.6 Mpps  palmas_toe_eco   timing ECO rounds on the routed base
+   metal    0.840 ns    297.6 Mpps  palmas_toe_metal the credit bypass in metal on the routed ECO
+                                                     revision
+   ======== =========== =========== ================ ==============================================
+
+The base and ECO revisions are judged on the RTL and cases that
+``design.json`` names. The metal revision's design file,
+``designs/palmas_toe_metal.json``, names RTL freeze 1.1 with the credit bypass
+patch of ``eco/metal`` applied to a copy in the build folder, and the
+no_credit case folders in place of the runs that they extend (verification
+manual, Runs of the metal revision). Releases 1.0 and 1.1 had the base and ECO
+revisions alone, without spare cells.
 
 The block takes one frame every four cycles. A minimum frame of 64 bytes
 occupies 84 bytes on the wire (preamble and inter-frame gap included), so
 200 Gb/s carries 297.62 Mpps and needs 1.1905 GHz, hence the ECO period of
-0.840 ns. At 1.15 GHz the base revision carries 287.5 Mpps, which is line rate
-for frames of 67 bytes and more.
+0.840 ns, which the metal revision keeps. At 1.15 GHz the base revision
+carries 287.5 Mpps, which is line rate for frames of 67 bytes and more.
 
 Clocks and modes
 ----------------
@@ -319,22 +333,32 @@ them and the change finds the operand by name.
 Spare cells as placed
 ~~~~~~~~~~~~~~~~~~~~~
 
-.. table:: Spare cells in base 1.2 against release 1.1 (r29)
+.. table:: Spare cells in base 1.2 (r33) against release 1.1 (r29)
 
-   ================================ ======================= =======================
-   Figure                           Release 1.1             Base 1.2
-   ================================ ======================= =======================
-   grid groups                      none                    (from the base 1.2 run)
-   spare cells                      none                    (from the base 1.2 run)
-   spare cell area (um2)            none                    (from the base 1.2 run)
-   cells as placed, with spares     93,835                  (from the base 1.2 run)
-   cells as placed, without spares  93,835                  (from the base 1.2 run)
-   standard-cell area (um2)         15,168                  (from the base 1.2 run)
-   utilization                      (from the base 1.2 run) (from the base 1.2 run)
-   leakage at SS, no activity       0.92 mW                 (from the base 1.2 run)
-   of it spare cells                none                    (from the base 1.2 run)
-   groups within 25 um, worst, mean none                    (from the base 1.2 run)
-   ================================ ======================= =======================
+   ================================== =========== ===========
+   Figure                             Release 1.1 Base 1.2
+   ================================== =========== ===========
+   grid groups                        none        335
+   spare cells                        none        5,061
+   spare cell area                    none        550.0 um2
+   cells as placed, with spares       93,835      99,535
+   cells as placed, without spares    93,835      94,474
+   standard-cell area                 15,168 um2  15,722 um2
+   utilization (cells, taps, macros)  \-          56.2%
+   SLVT share of cells                10.09%      12.72%
+   leakage of the cells at SS         0.92 mW     1.13 mW
+   of it spare cells                  none        0.040 mW
+   groups within 25 um of a cell      none        3 worst, 7.9 mean
+   ================================== =========== ===========
+
+The grid gives 248 groups: its points on rows, with lines on all four core
+edges and in the channels, less those that found no room within 8.1 um. The
+squares a quarter denser than the mean add 87. That is more than the roughly
+158 that the standard-cell area needs on average, because the grid's edge lines
+and the channels between the macro columns each need their own groups. Leakage
+is that of the cells without activity (``make area-report``). The spare flops
+left the flow as RVT: they are not dont_touch, and the placement's repair
+swapped their threshold, which changes neither their use nor the check.
 
 Power
 -----
@@ -436,9 +460,10 @@ The ECO revision runs core_clk at 0.840 ns (cfg_clk 1.680 ns, fab_clk
 unchanged) on the routed base, which is frozen: its RTL, flow scripts and
 constraints stay, so that ``make`` rebuilds it exactly, and the ECO is the
 scripts in ``eco/`` that ``make eco-gds`` runs on its database. The frozen
-base of revision 1.1 is the routed base of RTL freeze 1.1 (run r29), and that
-of release 1.0 was the database of run r22 (RTL 9dd3208); the whole sign-off of
-each passed. The functional
+base of 1.2 is base 1.2, the routed base of RTL freeze 1.1 with its spare cells
+(run r33). That of revision 1.1 was the routed base of RTL freeze 1.1 without
+spares (run r29), and that of release 1.0 the database of run r22 (RTL
+9dd3208). The functional
 constraints take the period from the variable ``core_period``, so the port
 budgets (35% of the period on the MAC stream, 50% on the host side, 45% of
 cfg_clk on AXI4-Lite) follow it, and fbus stays at 500 ps. Shift mode stays at
@@ -454,16 +479,43 @@ ECO revision. No RTL, macro, pin or grid layer changes, and the ECO's
 sign-off configuration holds this in its [frozen] table against the base's
 routed DEF.
 
+In 1.2 the rounds also leave room for the metal revision's credit bypass,
+because a metal-only change cannot repair the ends that it slows (DR-31).
+``make credit-trial`` makes the bypass of section Metal revision on a copy of
+the routed ECO revision, times it on sign-off's extraction of that copy, and
+sets each end's setup slack at SS against its slack in the ECO revision. The
+ends that it slows by 1 ps or more are written with their delays to
+``eco/credit_bypass_ends.txt``, which is committed with its generator. When
+that file is present, each round adds an end's delay to the 25 ps of setup
+uncertainty at the clock pin of the end's register, so that the repair leaves
+the bypass its room. In 1.2 the list came from a trial on base 1.2, timed at
+0.840 ns on sign-off's extraction of the base and of its copy with the bypass
+(run r33): twelve ends of the update stage, write_valid slowed most, by
+29.2 ps. The stop rule above times a round without those delays, and the
+metal revision's own timing shows whether the room was enough.
+
+The rounds of 1.2 (run r34) do not reach 0.840 ns. Round 1 stops 27.5 ps short
+on lookup paths whose nets cross the key macro columns between the two lookup
+channels and detour around the crowded M6 there, which no sizing, threshold
+swap, buffer or cell move of the repair speeds. Three kinds of repair gave the
+same figure, so ECO 1.2 stays open with it, and the metal revision is made on
+round 1, the best. The credit ends kept the slack they had, since the repair
+stopped before it reached them.
+
 The changed instances are counted over all rounds against the base: an
 instance added, resized or moved. The count covers standard cells and the 20
 macros, and leaves out fill, tap and end cells. It must stay within 3% of the
-base's 93,855 such instances in 1.1, 2,815 (104,322 and 3,129 in release 1.0).
+base's such instances: 2,815 of 93,855 in 1.1, 2,986 of 99,555 in 1.2, and
+3,129 of 104,322 in release 1.0.
 
 .. table:: ECO rounds on the frozen base (flow timing on sign-off's extraction)
 
    ======= ===== ========= ========= ======== ========= ======= =====================
    Base    Round Setup SS  TNS SS    Hold FF  Changed   SLVT    Equivalence
    ======= ===== ========= ========= ======== ========= ======= =====================
+   1.2     0     -28.0 ps  -900.6 ps +3.5 ps  0         12.72%  base
+   1.2     1     -27.5 ps  -763.0 ps +3.9 ps  12        12.72%  RTL and base netlist:
+                                              (0.012%)          proved
    1.1     0     -7.2 ps   -31.5 ps  +5.0 ps  0         10.09%  base
    1.1     1     +17.0 ps  0         +5.0 ps  176       10.17%  RTL and base netlist:
                                               (0.19%)           proved
@@ -484,6 +536,76 @@ VDD and 1.08% on VSS, 0.202% changed in the configuration's count, and no
 change of logic, pins, outline or grid against the base. Release 1.0's ECO
 revision signed off in r23 and in its release run r24 (+20.7 ps, +3.1 ps,
 161.9 mW, 1.03%).
+
+The whole sign-off of ECO 1.2, round 1 (run r35), ended ``SIGNOFF FAIL`` with
+27 checks passed: setup -21.8 ps at SS on the lookup paths above, hold +3.0 ps
+at FF in both modes, 0.016% changed in the configuration's count, and the
+frozen check passing against base 1.2 (logic, pins, pin order, outline, M8 and
+M9). The clocks check fails on base 1.2's port registers (r33).
+
+Metal revision
+--------------
+
+The metal revision adds the credit bypass (interface manual, Credit bypass)
+to the ECO revision with metal alone, so that it can be made on the base-layer
+masks of ECO 1.2. Its start is the routed ECO revision as it stands, and
+core_clk runs at 0.840 ns. ``make metal-gds`` builds it, and its sign-off
+configuration is ``palmas_toe_metal``.
+
+Only the signal wires on M1 to M7 and the vias between them may change. Every
+base-layer cell stays in its place with its master and orientation, spare
+cells, fill, taps and end cells included, so no cell is added, moved, resized
+or removed. The M8 and M9 grid, the pins, their order and the outline stay as
+well. The configuration's [frozen] table holds base layers, pins, pin order
+and outline against the final DEF of ECO 1.2, and the wires, vias and fill on
+M8 and M9.
+
+The bypass forces to zero the length that the update stage's credit check
+compares and subtracts, for an entry with ``no_credit`` set. The metal stage
+(``eco/metal.tcl``) finds the sixteen nets ``u_ctx_engine.payload_length[*]``
+by name (section Cluster), follows each bit's loads through repair buffers,
+and sorts them by the registers that they reach. Loads of the descriptor's
+length (``u_ctx_engine.dsc[15:0]`` and ``u_ctx_engine.done_length``) stay on
+the net. Loads of the credit check move to the nearest free AND2 spare, whose
+other input is the QN of ``u_ctx_engine.entry[0][2]``, bit 2 of the old
+context word, through a spare BUFx4 (net ``u_ctx_engine.no_credit_n``). Where
+an inverter feeds both the descriptor's length and the credit check, its
+credit loads take a NAND2 of the same inputs instead. The gated nets are
+``u_ctx_engine.credit_length[N]`` and ``u_ctx_engine.credit_length_n[N]``. The
+stage clears dont_touch on exactly the spares that it takes (DR-34), removes
+the wires of every net whose pins changed, and routes those nets again. Its
+report gives each spare used with its place and its distance to the pins that
+it joins.
+
+The metal netlist is proved equal to the patched RTL by the equivalence
+checker (``make metal-equivalence``). In sign-off, the rtl check compares it
+with the patched RTL of the metal design file, and the equiv check with the
+patched RTL's synthesis (``make metal-synth``), which is the configuration's
+reference netlist. Timing at 0.840 ns must be met at SS and FF in both modes
+with the spares and the rerouting alone.
+
+.. table:: The metal stage on base 1.2 and on ECO 1.2
+
+   ===================================== =============== ===============
+   Figure                                Trial on base   Metal 1.2, r35
+   ===================================== =============== ===============
+   spares used                           17              17
+   nets routed again                     38              38
+   cells added, removed, resized, moved  none            none
+   router violations                     0               0
+   largest delay at a credit end, SS     29.2 ps         29.2 ps
+   worst credit end at 0.840 ns, SS      +8.8 ps         +8.8 ps
+   setup at SS, both modes               \-              -21.8 ps
+   hold at FF, both modes                \-              +2.5 ps
+   equivalence with the patched RTL      proved          proved
+   ===================================== =============== ===============
+
+The worst credit ends are ``write_valid`` and ``write_word[22..31]`` of the
+update stage. The whole sign-off of metal 1.2 (run r35) passes the frozen
+check, both equivalence checks, the bench with the no_credit runs, coverage,
+mutants, gate simulation, DRC and LVS, and fails setup at SS on the ECO
+revision's lookup paths and the port register check that base 1.2 fails
+(``SIGNOFF FAIL``, 27 passed).
 
 Release 1.0
 -----------
