@@ -5,12 +5,15 @@ port: one flat ASAP7 block, `palmas_toe`, with 20 SRAM macros. It takes the
 MAC's frames on a 256-bit AXI4-Stream, checks the FCS and the IP and TCP/UDP
 checksums, finds each packet's flow in a 256-bucket, four-way flow table,
 checks and rewrites the flow's receive state, reassembles IPv4 fragments, and
-hands payload and a 128-bit completion descriptor to host DMA. It ships in two
+hands payload and a 128-bit completion descriptor to host DMA. It ships in
 revisions with the same RTL, macros, pins and grid: the base at 1.15 GHz
 (0.8695 ns), and an ECO revision at 1.19 GHz (0.840 ns), reached by timing ECO
-rounds on the routed base, which carries line rate at 64-byte frames.
+rounds on the routed base, which carries line rate at 64-byte frames. Release
+1.2 adds spare cells to the base layers and a third revision, metal 1.2, which
+makes a credit bypass for one customer's host stack in metal alone on the
+routed ECO revision.
 
-![release 1.1's routed base by unit, the flow hash shaded apart from the rest of flow_lookup](runs/layout_r29.png)
+![base 1.2 by unit, with its spare cell groups and the credit bypass's cluster marked](runs/layout_spares_r33.png)
 
 **Status.** The released design is release 1.1, commit 61ceeaf (RTL
 0c16dd1, RTL freeze 1.1). One `make signoff RELEASE=1` in a fresh clone of
@@ -70,6 +73,76 @@ Release 1.0 against 1.1, by unit and in total (runs r24, r25 and r32):
 | Setup at SS | +29.2 ps | +20.7 ps | +24.2 ps | +17.3 ps |
 | Hold at FF | +3.2 ps | +3.1 ps | +5.0 ps | +5.0 ps |
 | Static drop | 0.99% | 1.03% | 1.19% | 1.23% |
+
+## Release 1.2, in progress
+
+Release 1.2 prepares the base layers for changes in metal alone and makes the
+first such change. Spare cells (335 groups of fifteen and a cluster of 36
+beside the context engine's update stage) sit in the base layers of every
+revision, and a third revision, metal 1.2, makes a credit bypass (context bit
+2 becomes `no_credit`, interface manual, Credit bypass) on the routed ECO
+revision with spare cells and new wires only. RTL freeze 1.1 stays the RTL of
+all three, and the bypass is a patch in `eco/metal` that make applies to a
+copy. Release 1.2 is not signed off: the figures below come from runs r33 to
+r35, made in the working folder from commits 4ff4735 to a2ef550, not from a
+release run.
+
+| Target | Limit | Base 1.2 (r33) | ECO 1.2 (r34, r35) | Metal 1.2 (r35) |
+|---|---|---|---|---|
+| Whole sign-off | SIGNOFF PASS | FAIL: clocks | FAIL: slack, clocks | FAIL: slack, clocks |
+| Setup at SS | 0 | +1.6 ps | -21.8 ps | -21.8 ps |
+| Hold at FF, both modes | 0 | +2.3 ps | +3.0 ps | +2.5 ps |
+| Port registers from mean arrival, SS | 5% of the period | 55.4 of 43.5 ps | 55.4 of 42.0 ps | 55.4 of 42.0 ps |
+| Sustained throughput, 64-byte frames | 4 cycles a packet | 4.00 | 4.00 | 4.00 |
+| Descriptor latency from last beat | at most 12 cycles | 10 | 10 | 10 |
+| Changed instances against the start | at most 3% (ECO) | \- | 12, 0.012% (0.016% in the configuration's count) | none: 17 spares rewired, 38 nets rerouted |
+| Frozen against the start | as configured | \- | pass (logic, pins, pin order, outline, M8 and M9) | pass (base layers, pins, pin order, outline, M8 and M9) |
+| Equivalence | proved | \- | RTL and base, proved | patched RTL, proved |
+| no_credit runs on the locked bench | pass, fail unpatched | \- | \- | 12 of 12 pass; each new run fails unpatched |
+| SLVT share of cells | at most 32% | 12.72% | 12.72% | 12.72% |
+| Static IR drop (estimate) | at most 3% a rail | 1.12% VDD | 1.16% VDD | 1.16% VDD |
+| Spare cells | a 30-gate fix within 25 um | 5,061 cells, 550 um2, 3 groups within 25 um of every cell | same | 17 used |
+| Cells as placed | about 94,000 (plan as measured) | 99,535 (94,474 without spares) | 99,535 | 99,535 |
+| Line and branch coverage | at least 90% | 99.7%, 99.2% | 99.7%, 99.2% | 99.7%, 99.2% |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
+| DRC, router violations | 0 | 0, 0 | 0, 0 | 0, 0 |
+
+Closed in release 1.2:
+
+- Spare cells placed after global placement by `flow/spares.tcl`, found by
+  query, inputs tied, outputs open, gates dont_touch, flops free with their
+  clock tied and outside the chains; the scan and floorplan checks count them
+  apart and each new check fails on its bad inputs (DR-30, DR-32).
+- The credit bypass as patches to the RTL, the reference model and the case
+  generator, with three no_credit case folders that the metal design file
+  names in place of the runs they extend; every no_credit run and case fails
+  on the unpatched RTL (DR-33).
+- The metal stage (`eco/metal.tcl`): 17 spares rewired and 38 nets rerouted
+  on ECO 1.2 with no router violation, dont_touch cleared on exactly the
+  spares used (DR-34), the netlist proved equal to the patched RTL, and
+  sign-off's frozen check passing against ECO 1.2 (base layers, pins, pin
+  order, outline, M8 and M9).
+- The bypass tried before ECO 1.2 is taken (DR-31): it slows twelve
+  update-stage ends by up to 29.2 ps, and on ECO 1.2 they keep +8.8 ps at
+  SS, so the bypass itself meets 0.840 ns.
+
+Open in release 1.2:
+
+- Base 1.2 fails sign-off's clocks check: the descriptor port's output
+  register (52 port registers) arrives 48 to 58 ps after the mean at SS,
+  against 43.5 ps, because its clock branch came out late on the routed
+  wires (r33).
+- ECO 1.2 misses 0.840 ns: by 21.8 ps in its whole sign-off, 27.5 ps in the
+  rounds' own timing on sign-off's extraction, after three kinds of repair
+  that each gained nothing: lookup paths cross
+  the key macro columns between the two lookup channels and detour around a
+  crowded M6, where no sizing helps (r34). Metal 1.2, made on that round,
+  misses by the same paths.
+- No release run: release 1.2's one fresh-clone `make signoff RELEASE=1`
+  with its views has not been made, and `runs/signoff.csv` still holds
+  release 1.1's figures.
+- The spare flops come out of placement as RVT, since they are not
+  dont_touch.
 
 ## What is closed and what is open
 
@@ -151,21 +224,23 @@ machine, and Verilator, OpenROAD, KLayout, Yosys and Python 3.
 | `make model` | the Murphi models (needs the `rumur` package) |
 | `make place`, `make gds` | the base's flow to placement, or to GDS |
 | `make eco-gds` | the ECO revision: rounds on the routed base, each proved equivalent, to GDS |
+| `make metal-source`, `make metal-bench`, `make metal-bench-unpatched`, `make metal-line-rate` | the credit bypass patched into copies of the RTL and model, the locked bench on the patched RTL with the metal design file's runs, the no_credit runs on the unpatched RTL (each must fail), and the line rate of the no_credit case |
+| `make metal-gds`, `make metal-equivalence`, `make credit-trial` | the metal revision: spares rewired on the routed ECO revision, to GDS; its netlist proved equal to the patched RTL; the bypass tried on a copy of the ECO revision, with the ends it slows |
 | `make checks` | the project's own sign-off scripts on the base |
-| `make signoff` | both revisions to GDS (the ECO revision's layout built beside the base's sign-off), each one's whole sign-off with `--record` in turn, the own scripts and the port register check on each, then both revisions' hand-off views; `RELEASE=1` runs the release bars instead |
-| `make views` | the hand-off views of both revisions in `build/views/base` and `build/views/eco` |
+| `make signoff` | the three revisions to GDS (the ECO and metal layouts built beside the base's sign-off), each one's whole sign-off with `--record` (the ECO and metal ones side by side), the own scripts and the port register check on each, then the hand-off views; `RELEASE=1` runs the release bars instead |
+| `make views` | the hand-off views of each revision in `build/views/base`, `build/views/eco` and `build/views/metal` |
 | `make area-report` | cells, area, leakage and power by unit of a finished layout against its sign-off run |
-| `make hold-classes`, `make hold-ports`, `make sram-hold`, `make scan-ends`, `make image-units`, `make image-eco` | layout reports: hold buffers by class, each interface's input hold buffers and the minimum input delay that would remove them, the flow's and sign-off's hold at every SRAM input, scan chain ends, the picture by unit, and the ECO revision's with its changed instances marked |
+| `make hold-classes`, `make hold-ports`, `make sram-hold`, `make scan-ends`, `make image-units`, `make image-eco`, `make image-spares`, `make image-metal` | layout reports: hold buffers by class, each interface's input hold buffers and the minimum input delay that would remove them, the flow's and sign-off's hold at every SRAM input, scan chain ends, the picture by unit, the ECO revision's with its changed instances marked, the base with its spare cells, and the metal revision with its changed nets |
 
 The test command is `make ci`.
 
 ## Documents
 
-- `doc/specification.rst`: clocks, budgets, floorplan, power and test plan, sizing, and the ECO revision
+- `doc/specification.rst`: clocks, budgets, floorplan, spare cells, power and test plan, sizing, and the ECO and metal revisions
 - `doc/interface.rst`: everything seen at the ports and registers
 - `doc/microarchitecture.rst`: units, records and timing inside
 - `doc/verification.rst`: testbench, case files, runs, unit tests and own scripts
 - `doc/models.rst`: the Murphi models
 - `doc/design_review.rst`: the review findings and what covers them
-- `doc/integration.rst`: notes for the chip team, both revisions' views
+- `doc/integration.rst`: notes for the chip team, each revision's views
 - `runs/`: the layout runs and their records
