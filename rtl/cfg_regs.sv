@@ -4,6 +4,7 @@ module cfg_regs
   input  logic           cfg_clk,
   input  logic           cfg_rst_n,
   input  logic           core_ready,
+  input  logic           core_busy,
 
   // AXI4-Lite slave
   input  logic [11:0]    axil_awaddr,
@@ -208,7 +209,7 @@ module cfg_regs
       case (address)
         10'h00: read_value = ID_VALUE;
         10'h01: read_value = PARAMS_VALUE;
-        10'h02: read_value = {30'd0, core_req_valid || core_ack, core_ready};
+        10'h02: read_value = {30'd0, core_req_valid || core_ack || core_busy, core_ready};
         10'h04: read_value = command;
         10'h05: read_value = {28'd0, command_result};
         default: read_mapped = 1'b0;

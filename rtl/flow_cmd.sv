@@ -12,6 +12,7 @@ module flow_cmd
   output logic                core_ack,
   output core_response_t      core_rsp,
   output logic                core_ready,
+  output logic                command_busy,
 
   // counter events of every unit
   input  logic [EVENTS-1:0]   events,
@@ -94,6 +95,9 @@ module flow_cmd
   logic [1:0] context_op;
 
   assign start = host_state == HOST_IDLE && core_req_valid && core_ready && cfg_rst_n;
+
+  // also high for a command whose response a cfg reset dropped, until it ends
+  assign command_busy = host_state != HOST_IDLE;
   assign set_local = start && core_req.command && core_req.opcode == CMD_SET_LOCAL;
   assign set_config = start && core_req.command && core_req.opcode == CMD_SET_CONFIG;
 

@@ -162,6 +162,7 @@ module palmas_toe (
   logic                     core_ack;
   core_response_t           core_rsp;
   logic                     core_ready;
+  logic                     command_busy;
 
   // counter events
 
@@ -320,6 +321,7 @@ module palmas_toe (
     .core_ack         (core_ack),
     .core_rsp         (core_rsp),
     .core_ready       (core_ready),
+    .command_busy     (command_busy),
     .events           (events),
     .settings         (settings),
     .hash_key_free    (hash_key_free),
@@ -343,6 +345,7 @@ module palmas_toe (
     .cfg_clk        (cfg_clk),
     .cfg_rst_n      (cfg_rst_sync_n),
     .core_ready     (core_ready),
+    .core_busy      (command_busy),
     .axil_awaddr    (axil_awaddr),
     .axil_awvalid   (axil_awvalid),
     .axil_awready   (axil_awready),

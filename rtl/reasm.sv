@@ -240,10 +240,11 @@ module reasm
     .request_target (timeout_candidate)
   );
 
-  // A context opened by a fragment whose verdict is still out waits, because a bad verdict frees
-  // it as if never opened. A fragment in stage a that matched the context sees it abort through the mask.
+  // A context waits while a fragment that it absorbed is between its check and its commit: a bad
+  // verdict frees a context that the fragment opened, and a good one may complete it. A fragment in
+  // stage a that matched the context sees it abort through the mask.
   assign timeout_launch = timeout_request && !busy_b && !busy_c && !commit_busy && !hold_release
-                          && (timeout_candidate & opening) == '0;
+                          && (timeout_candidate & (opening | pending)) == '0;
   assign timeout_target = timeout_launch ? timeout_candidate : '0;
 
   always_comb begin
