@@ -71,24 +71,10 @@ foreach inst [$block getInsts] {
     lappend leaves [list $inst {*}[center [$inst getBBox]]]
   }
 }
-set index 0
-foreach pin $macro_pins {
-  set inst [$pin getInst]
-  lassign [center [$pin getBBox]] pin_x pin_y
-  set best ""
-  set best_distance 1e12
-  foreach leaf $leaves {
-    lassign $leaf leaf_inst x y
-    if {[ungated_root [[$leaf_inst findITerm A] getNet]] ne "core_clk"} {
-      continue
-    }
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $leaf_inst
-      set best_distance $distance
-    }
-  }
-  set feed [[$best findITerm A] getNet]
+# A feed net takes at most two SRAM buffers: nine on one net once loaded it with 80 fF and slowed every register
+# below it by about 30 ps at SS, the descriptor port's output registers among them
+proc feed_net {leaf_inst} {
+  set feed [[$leaf_inst findITerm A] getNet]
   for {set level 0} {$level < 2} {incr level} {
     foreach iterm [$feed getITerms] {
       if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
@@ -96,6 +82,34 @@ foreach pin $macro_pins {
         break
       }
     }
+  }
+  return $feed
+}
+set feed_macros [dict create]
+set index 0
+foreach pin $macro_pins {
+  set inst [$pin getInst]
+  lassign [center [$pin getBBox]] pin_x pin_y
+  set candidates {}
+  foreach leaf $leaves {
+    lassign $leaf leaf_inst x y
+    if {[ungated_root [[$leaf_inst findITerm A] getNet]] ne "core_clk"} {
+      continue
+    }
+    lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $leaf_inst]
+  }
+  set feed ""
+  foreach candidate [lsort -real -index 0 $candidates] {
+    set net [feed_net [lindex $candidate 1]]
+    set name [$net getName]
+    if {![dict exists $feed_macros $name] || [dict get $feed_macros $name] < 2} {
+      set feed $net
+      dict incr feed_macros $name
+      break
+    }
+  }
+  if {$feed eq ""} {
+    error "cts: no feed net left for [$inst getName]"
   }
   $pin connect $feed
   set side [expr {[$inst getOrient] eq "MY" ? 1.0 : -1.0}]
