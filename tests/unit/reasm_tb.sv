@@ -345,6 +345,7 @@ module reasm_tb;
       delivery e;
       int offset;
       int length;
+      bit last;
       low = 0;
       for (int r = 1; r < m_count[c]; r++) begin
         if (m_first[c][r] < m_first[c][low]) begin
@@ -352,7 +353,8 @@ module reasm_tb;
         end
       end
       offset = m_first[c][low] * 8;
-      if (m_last_seen[c] && m_last[c][low] == (m_total[c] - 1) / 8) begin
+      last = m_last_seen[c] && m_last[c][low] == (m_total[c] - 1) / 8;
+      if (last) begin
         length = m_total[c] - offset;
       end else begin
         length = (m_last[c][low] - m_first[c][low] + 1) * 8;
@@ -363,7 +365,7 @@ module reasm_tb;
       e.start = offset;
       e.length = length;
       e.descriptor = {KIND_RANGE, 3'(reason), d.udp ? 8'd17 : 8'd6, d.local_index, d.ident, d.source,
-                      16'(offset), 31'd0, 16'(length)};
+                      16'(offset), last, 30'd0, 16'(length)};
       expected.push_back(e);
       m_first[c][low] = m_first[c][m_count[c] - 1];
       m_last[c][low] = m_last[c][m_count[c] - 1];
