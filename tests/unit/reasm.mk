@@ -3,8 +3,8 @@
 REASM_BUILD := $(BUILD)/rtl_reasm
 REASM_THREADS ?= 4
 REASM_SEEDS ?= 1 2 3
-REASM_RUNS := in_order out_of_order duplicates overlap same_ident contexts_busy no_page timeout bypass \
-  large full_buffer buffer_range reset bad bad_pages close random
+REASM_RUNS := in_order out_of_order duplicates overlap same_ident contexts_busy no_page timeout verdict_timeout \
+  bypass large full_buffer buffer_range reset bad bad_pages close random
 # the sizing knob's ends, built from a copy of the package
 REASM_SIZES := 4 10
 

@@ -209,6 +209,8 @@ module reasm_tb;
     int fend_time;
     int absorb_time;
     int disposition;
+    // outcome taken from the reference at the disposition, after any timeout seen by then
+    bit deferred;
     hdr_t h;
     fend_t f;
     byte unsigned bytes[];
@@ -527,7 +529,9 @@ module reasm_tb;
     g.fend_time = mac_time + beats + 3;
     if (g.fend_time < g.hdr_time) g.fend_time = g.hdr_time;
     g.absorb_time = mac_time + 12 + $urandom_range(0, 3);
-    g.disposition = model_fragment(g);
+    if (!g.deferred) begin
+      g.disposition = model_fragment(g);
+    end
     batch.push_back(g);
     mac_time += (beats > gap) ? beats : gap;
   endtask
@@ -553,13 +557,31 @@ module reasm_tb;
   end
 
   // dispositions, exactly three cycles after the header record
+  bit follow_timeouts = 1'b0;
+
   always @(posedge clk) begin
+    // a timeout seen by now acted before the fragment's check, so the reference takes it first
+    if (rst_n && follow_timeouts && events[EVENT_CONTEXT_ABORTED]) begin
+      int open_context;
+      open_context = -1;
+      for (int c = 0; c < N; c++) begin
+        if (m_open[c]) open_context = c;
+      end
+      if (open_context < 0) begin
+        fail("timeout of a context that the reference has closed");
+      end else begin
+        model_abort(open_context, REASON_TIMEOUT);
+      end
+    end
     if (rst_n && frag_valid) begin
       if (pending_result.size() == 0) begin
         fail("disposition without a fragment");
       end else begin
         fragment g;
         g = pending_result.pop_front();
+        if (g.deferred) begin
+          g.disposition = model_fragment(g);
+        end
         if (frag_frame_id != 4'(g.frame_id) || frag_disposition != 2'(g.disposition)) begin
           fail($sformatf("fragment %0d of datagram %0d at %0d: disposition %0d frame %0d, expected %0d frame %0d",
                          g.offset, g.d.id, g.hdr_time, frag_disposition, frag_frame_id, g.disposition, g.frame_id));
@@ -786,6 +808,13 @@ module reasm_tb;
 
   // sequencing helpers
 
+  int tick_origin;
+
+  // the unit's 256-cycle tick, counted from the end of its reset
+  function automatic int next_tick(input int after);
+    return tick_origin + (after - tick_origin + 256) / 256 * 256;
+  endfunction
+
   task automatic start_test(input string name);
     test_name = name;
     rst_n = 1'b0;
@@ -803,6 +832,7 @@ module reasm_tb;
       seen_events[e] = 0;
     end
     rst_n = 1'b1;
+    tick_origin = cycle;
     mac_time = cycle + 2;
     repeat (2) @(negedge clk);
   endtask
@@ -975,6 +1005,44 @@ module reasm_tb;
     end
     queue_fragment(make_fragment(a, 400, 600, 1'b1));
     settings.reasm_timeout = 16'd0;
+    end_test();
+  endtask
+
+  task automatic test_verdict_timeout();
+    int phase;
+    int in_window;
+    start_test("verdict_timeout");
+    settings.reasm_timeout = 16'd1;
+    follow_timeouts = 1'b1;
+    phase = $urandom_range(0, 63);
+    in_window = 0;
+    for (int spacing = 0; spacing < 300; spacing++) begin
+      datagram a;
+      fragment first;
+      fragment last;
+      int expiry;
+      a = make_datagram(300 + 3 * spacing, 32'hc0a8_0f01, 2'd0, 16'h5200 + 16'(spacing), 1'b0, 1520);
+      first = make_fragment(a, 0, 800, 1'b1);
+      last = make_fragment(a, 800, 720, 1'b0);
+      last.deferred = 1'b1;
+
+      // the context opens just after a tick and ages out at the next one
+      mac_time = next_tick(cycle + 4) + phase;
+      expiry = next_tick(mac_time);
+      queue_fragment(first, (first.bytes.size() + 31) / 32 + spacing);
+      queue_fragment(last);
+      if (expiry >= last.hdr_time && expiry <= last.fend_time) begin
+        in_window++;
+      end
+      drain();
+    end
+    follow_timeouts = 1'b0;
+    settings.reasm_timeout = 16'd0;
+    $display("verdict_timeout: %0d of 300 spacings put the tick between the last fragment's check and verdict",
+             in_window);
+    if (in_window == 0) begin
+      fail("no spacing put the tick between the last fragment's check and verdict");
+    end
     end_test();
   endtask
 
@@ -1222,6 +1290,7 @@ module reasm_tb;
     if (which == "all" || which == "contexts_busy") test_contexts_busy();
     if (which == "all" || which == "no_page") test_no_page();
     if (which == "all" || which == "timeout") test_timeout();
+    if (which == "all" || which == "verdict_timeout") test_verdict_timeout();
     if (which == "all" || which == "bypass") test_bypass();
     if (which == "all" || which == "large") test_large();
     if (which == "all" || which == "full_buffer") test_full_buffer();
