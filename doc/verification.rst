@@ -394,7 +394,10 @@ installs its flows.
                  after a rising edge while a payload leaves
    reset_cfg     cfg reset in mid-command, 0 to 22 cycles into a READ or a SET_LOCAL  DR-6
                  in the core, and in mid-read, with frames passing, and accesses in
-                 its first cycle, also after a reset of 3 cycles, the shortest
+                 its first cycle, also after a reset of 3 cycles, the shortest, and
+                 cfg resets 4 to 40 cfg cycles after a REMOVE that waits for the
+                 context update of an 8,000-byte frame, with STATUS reading 0x3 while
+                 the frame arrives and 0x1 once the REMOVE has run
    reset_fab     fab resets with the pass-through bus running and packet traffic      DR-25
                  going on; ``fbus_out`` after every edge of ``fab_clk`` against the
                  interface manual's pass-through table
@@ -797,6 +800,14 @@ port has been sampled low at two edges. ``make unit-lookup`` over seeds 1 to
 60 now passes all 480 runs, the pass-through bench included. Without the force
 the same 14 seeds fail as before, and a copy that gives dispositions one to
 three cycles late fails at seed 40 with ``two dispositions in one cycle``.
+
+The reassembly bench's run ``verdict_timeout`` sets a timeout of one unit and
+sends 300 TCP/IPv4 datagrams of 1,520 bytes as two fragments (800 bytes, then
+the last 720) with 0 to 299 idle cycles between them, each opened less than
+64 cycles after a tick. Every datagram must complete and be delivered once, or time out before
+its last fragment's check with the range 0 to 800 read out and the last
+fragment delivered whole, and the run fails unless some spacings put the tick
+between the last fragment's check and its verdict (25 of the 300 do).
 
 The pass-through bench drives ``fab_rst_n`` through the reset synchronizer
 into ``fbus_stage`` and judges ``fbus_out`` after every rising edge by the

@@ -1865,6 +1865,37 @@ def run_reset_cfg():
     for flow in flows + [extra]:
         read_flow(case, flow)
     read_counters(case)
+
+    case.mark("cfg reset while a REMOVE waits for a frame's context update")
+    # The model takes the frame whole before the REMOVE, because the core looks it up at its
+    # headers and holds the REMOVE until its context update. The MAC offers the first 20
+    # beats and then waits at the reset, so the frame is still open when the reset comes.
+    entry = flows[0]
+    for delay in (4, 11, 19, 27, 34, 40):
+        frame = entry.segment_frame(model, fr.pattern(8000 - 58, delay))
+        assert len(frame) == 8000
+        case.send(frame, note="its context update holds the REMOVE")
+        beats = (len(frame) + 31) // 32
+        rest = case.lines[-(beats - 20):]
+        del case.lines[-(beats - 20):]
+
+        # the wait counts core cycles from the write's request, which the slave takes 3 cycles on
+        case.write(pm.REG_CMD, entry.bucket << 8 | entry.way << 4 | pm.OP_REMOVE,
+                   note="REMOVE of its way, cut %d cfg cycles after the write was taken" % delay)
+        case.wait(2 * delay + 3)
+        case.reset(DOMAIN_CFG, cycles=4)
+        case.lines += ["// rest of the frame"] + rest
+
+        # 4 cfg cycles after the cfg logic leaves reset, two edges after the port rises
+        case.wait(12)
+        case.read(pm.REG_STATUS, expect=(0x3, pm.OKAY),
+                  note="command busy: the REMOVE still waits in the core, the model ran it at once")
+
+        # the REMOVE has run
+        case.drain()
+        case.read(pm.REG_STATUS)
+        read_flow(case, entry)
+        install(case, entry)
     return case
 
 
