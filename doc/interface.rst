@@ -192,10 +192,11 @@ Frame errors
 
 A frame with none of these errors is good. The transport sum covers the
 pseudo-header and the bytes from the transport header to the IP payload end,
-never the padding. A UDP checksum field of zero over IPv4 means no checksum,
-and the sum is not checked. Over IPv6 it is an l4 checksum error. The l4
-checksum is not checked on fragments (the reassembled datagram is checked
-instead), on ``other`` frames, or when the length error is set.
+never the padding. The length in the pseudo-header is the IP payload length,
+and the UDP length field is not read. A UDP checksum field of zero over IPv4
+means no checksum, and the sum is not checked. Over IPv6 it is an l4 checksum
+error. The l4 checksum is not checked on fragments (the reassembled datagram is
+checked instead), on ``other`` frames, or when the length error is set.
 
 A length error is found at header time when the frame ends in the beat that
 holds the last byte of its headers, or in an earlier beat. Any other length
@@ -348,7 +349,8 @@ Descriptor
    122:121  hit           0 miss or not looked up, 1 established, 2 listening
    120:119  l3            0 other, 1 IPv4, 2 IPv6
    118:117  l4            0 other, 1 TCP, 2 UDP
-   116      vlan          a VLAN tag was present
+   116      vlan          type 0x8100 at offset 12 in a frame of at least 18 bytes,
+                          also when the FCS cuts the tag
    115      fcs_error
    114      mac_error
    113      length_error
@@ -398,16 +400,21 @@ Reassembly
 ----------
 
 IPv4 TCP or UDP fragments with a local index are reassembled when reassembly is
-enabled. A context is matched by source address, local index, identification
-and protocol. There are ``REASM_CONTEXTS`` contexts (4 in this revision) and a
-16 KB buffer in 1 KB pages. Offsets and lengths are in bytes of the IP payload.
+enabled. While it is disabled, every fragment is delivered whole and open
+contexts are left as they are: they keep ageing, and fragments match them again
+once reassembly is enabled. A context is matched by source address, local
+index, identification and protocol. There are ``REASM_CONTEXTS`` contexts (4 in
+this revision) and a 16 KB buffer in 1 KB pages. Offsets and lengths are in
+bytes of the IP payload.
 
 A fragment is checked at header time against its context, in this order:
 
 #. It matches the bypass list: delivered whole.
-#. It is malformed (a non-last fragment whose length is not a multiple of 8, a
-   first fragment that does not hold its whole transport header, an end past
-   65,535, a length error found at header time): delivered whole.
+#. It is malformed (a fragment without data, whose IP total length is not
+   above its header length, a non-last fragment whose length is not a multiple
+   of 8, a first fragment that does not hold its whole transport header, a
+   first TCP fragment with a data offset below 5, an end past 65,535, a length
+   error found at header time): delivered whole.
 #. It matches a context and lies wholly inside a held range: dropped as a
    duplicate.
 #. It matches a context and partially overlaps a held range, is a second last
@@ -419,6 +426,10 @@ A fragment is checked at header time against its context, in this order:
 #. Otherwise it is absorbed into its context (a new one is opened if none
    matches).
 
+A fragment needs one page for each 1 KB piece of the datagram's IP payload
+(offset divided by 1024) that its bytes touch and its context does not yet
+hold, and it finds no page when fewer pages than that are free.
+
 The abort reason is the first of these that applies: a partial overlap
 (reason 1); a second last fragment, an end past the known total length, or a
 last fragment that ends before a held byte (reason 2); a fifth range (reason
@@ -427,9 +438,8 @@ last fragment that ends before a held byte (reason 2); a fifth range (reason
 A fragment is good when it has no FCS error, no mac_tuser, no IP header
 checksum error and no length error. An absorbed fragment that turns out not to
 be good is dropped, and its context is left as before, so a context that it
-opened is freed again, and the context does not time out while it waits for
-that verdict. The context and pages that a bad fragment opened or took are
-free at the next fragment's check. A good one adds its new bytes to the
+opened is freed again. The context and pages that a bad fragment opened or took
+are free at the next fragment's check. A good one adds its new bytes to the
 received length, merges its range with adjacent ones, and adds its data's
 one's-complement sum to the context's partial sum.
 
@@ -452,17 +462,23 @@ frame does, with the datagram as the segment.
 An aborted context delivers each held range as a kind 2 delivery, in ascending
 offset, then frees its pages. Its datagram (source, local index,
 identification, protocol) enters the four-entry bypass list, replacing the
-oldest entry. A context whose age reaches the timeout setting (in units of 256
-cycles, 0 for never) aborts with reason timeout. The age is counted from the
-opening of the context on a free-running 256-cycle tick, so the abort comes
-between timeout minus one and timeout units after the first fragment. Only a
-context that is still open ages: a completed context never times out, however
-long its deliveries wait.
+oldest entry. A context whose age reaches the timeout setting ``T`` (in units
+of 256 cycles, 0 for never) aborts with reason timeout. The age is counted on a
+free-running 256-cycle tick from the header-time check of the fragment that
+opened the context (four cycles after the beat that completes its headers), so
+the abort comes between ``T-1`` and ``T`` units after that check, later by up
+to ``REASM_CONTEXTS`` cycles and the cycles in which other fragments are
+checked or committed. A context does not abort while a fragment that it
+absorbed is between its check and its commit (verdict in and data written).
+Once the last such fragment is committed, the context aborts if it is still
+open. A completed context never times out, however long its deliveries wait.
 
-A completed or aborted context matches no later fragment, so a fragment of
-the same datagram that follows the completing one opens a new context. Its context and
-pages are free again once its deliveries have left, so a fragment that arrives
-before then can still find them taken.
+A completed or aborted context matches no later fragment, so a fragment of the
+same datagram that follows the completing one opens a new context. Its context
+and pages are free again once its deliveries have been read out of the buffer,
+which can be well before the host takes them, and at the latest two cycles
+after the last payload beat of its last delivery is taken. A fragment that
+arrives before then can still find them taken.
 
 Order
 ~~~~~
@@ -490,7 +506,9 @@ core-bound.
    ======= ============= ====== =======================================================
    0x000   ID            RO     0x544F4531
    0x004   PARAMS        RO     7:0 REASM_CONTEXTS, 15:8 ways (4), 23:16 buckets - 1 (255)
-   0x008   STATUS        RO     0 core ready (out of reset, table clear done), 1 command busy
+   0x008   STATUS        RO     0 core ready (out of reset, table clear done), 1 command
+                                running in the core, also one whose response a cfg
+                                reset dropped
    0x010   CMD           RW     write starts a command: 3:0 opcode, 5:4 way or index,
                                 15:8 bucket. Reads the last value written.
    0x014   CMD_RESULT    RO     0 done, 1 rejected, 3:2 reason (1 way in use,
@@ -524,26 +542,34 @@ and returns OKAY.
 
 Any other opcode is rejected with reason 3. A write to CMD clears CMD_RESULT,
 and CMD_RESULT bit 0 is set when the command finishes, whether it was rejected
-or not. After a command caught by a core reset, CMD_RESULT reads 0. Values of more than one
-register are in ascending order of significance: DATA0, DATA4, DATA6, RESULT0,
-RESULT4 and RESULT6 hold bits 31:0 of the address, key word and context.
+or not. After a command caught by a core reset, CMD_RESULT reads 0. Values of
+more than one register are in ascending order of significance: DATA0, DATA4,
+DATA6, RESULT0, RESULT4 and RESULT6 hold bits 31:0 of the address, key word and
+context. Bit 127 of an address is its first byte, so DATA3 and RESULT3 hold its
+first four bytes.
 
 The write response of CMD comes once the command has taken effect: OKAY, or
-SLVERR when a core reset caught it. A core reset catches a command when it
-asserts after the slave has taken the write to CMD and before the write
-response has been given. A frame whose first beat is accepted after
-that response sees the command. For frames already inside the block the order
-is free. A credit return that meets a packet's update of the same entry is
-added to it, so credit is never lost. READ, CREDIT and the
-settings commands never wait for packets to finish. SET_KEY takes effect in a
-cycle between two packets' hashes, at most four core_clk cycles after it
-starts, so that each packet's buckets and hash come from one key. The write
-response of these commands comes at
-most 32 cfg_clk cycles after the slave has taken the write to CMD (counted from
-the rising edge at which the write is taken to the first rising edge at which
-``axil_bvalid`` is high). An INSTALL or REMOVE waits while a packet between its lookup and
-its context update holds the entry, for at most 32 slots, after which no frame
-is looked up until it has run.
+SLVERR when a core reset caught it. A core reset catches a command when the
+core enters reset (the third rising edge with ``core_rst_n`` low) after the
+write to CMD was taken and before the rising edge that sets ``axil_bvalid``. A
+response set at that edge or earlier is OKAY, and CMD_RESULT then holds the
+command's result. A frame whose first beat is accepted after that response sees
+the command. For frames already inside the block the order is free. A credit
+return that meets a packet's update of the same entry is added to it, so credit
+is never lost. READ, CREDIT and the settings commands never wait for packets to
+finish. SET_KEY takes effect in a cycle between two packets' hashes, at most
+four core_clk cycles after it starts, so that each packet's buckets and hash
+come from one key. The write response of these commands comes at most 32
+cfg_clk cycles after the slave has taken the write to CMD (counted from the
+rising edge at which the write is taken to the first rising edge at which
+``axil_bvalid`` is high).
+
+An INSTALL or REMOVE waits while a packet between its lookup and its context
+update holds the entry, and while the lookup of a packet whose established
+bucket is the entry's bucket is under way. Once 32 lookup slots (one for each
+frame or datagram) have started during the wait, no further slot starts until
+it has run. Its write response comes at most 32 cfg_clk cycles after the wait
+ends, or after the write to CMD was taken when it does not wait.
 
 After a core reset every setting holds zero: local addresses disabled, hash key
 zero, reassembly disabled, timeout 0, miss queue 0.
@@ -580,10 +606,12 @@ to be good.
 Transfers
 ~~~~~~~~~
 
-The slave handles one transfer at a time. A write needs both its address and
-its data. When a write and a read are both waiting, the write is taken first,
-so a read of the same address returns the new value. The response to a
-transfer is held until the master takes it.
+The slave carries out one transfer at a time. A write needs both its address
+and its data. The slave may accept a write's address and data and a read's
+address in the same cycle, and then carries out the write first, so a read of
+the same address returns the new value. A read whose address was taken before
+a write's data is carried out first. The response to a transfer is held until
+the master takes it.
 
 Resets
 ------
@@ -600,22 +628,30 @@ the logic behind it is in reset.
    ======= =======================================================================
    Reset   Effect
    ======= =======================================================================
-   core    Frames, deliveries, reassembly contexts, counters and settings are lost.
-           ``mac_tready``, ``pay_tvalid`` and ``dsc_tvalid`` are low. After the
-           reset the table is cleared for 256 cycles, with ``mac_tready`` low. While
-           the core is in reset or clearing, the slave accepts no core-bound
-           transfer (its ready stays low for it), and a command caught by the
-           reset is answered with SLVERR. Transfers to cfg registers go on.
+   core    Frames, deliveries, reassembly contexts and settings are lost, and the
+           counters read zero. ``mac_tready``, ``pay_tvalid`` and ``dsc_tvalid``
+           fall at the second rising edge with ``core_rst_n`` low, so no transfer
+           takes place at the third, at which the core enters reset. After the
+           reset the table is cleared: zero is written to every word of every way,
+           so a way never installed reads zero throughout. The first beat can be
+           taken at the 258th rising edge after the one at which the core leaves
+           reset, and STATUS bit 0 reads 1 from that edge on. Until then the slave
+           accepts no core-bound transfer (its ready stays low for it), and one
+           offered meanwhile is accepted two or three core_clk cycles after that
+           edge. A command caught by the reset is answered with SLVERR. Transfers
+           to cfg registers go on.
    cfg     The transfer in progress ends without a response, and the cfg registers
            (DATA, RESULT, CMD, CMD_RESULT) are cleared. A command not yet taken by
-           the core is dropped, and the response of one already taken is dropped,
-           so it writes neither CMD_RESULT nor RESULT.
-           The packet path is not affected.
+           the core is dropped. A command that the core has already taken still
+           runs, with STATUS bit 1 set until it ends, but its response is dropped,
+           so it writes neither CMD_RESULT nor RESULT. A command written before
+           then waits for it, and its response bound counts from that end. The
+           packet path is not affected.
    fab     ``fbus_out`` is zero, from and to the edges that the pass-through
            table gives. Nothing else is affected.
    ======= =======================================================================
 
 The host side of the payload and descriptor streams is expected to be reset
-with the core. The first cycle after a reset ends accepts a transfer on every
-port whose logic is ready: the AXI4-Lite slave for cfg registers in the first
-cfg cycle after cfg reset, and for core-bound transfers once STATUS bit 0 is set.
+with the core. After a cfg reset the AXI4-Lite slave accepts a transfer at the
+rising edge at which the cfg logic leaves reset when the core is ready, and a
+transfer to a cfg register one cfg_clk cycle later when it is not.

@@ -135,9 +135,9 @@ unknown data after a cycle without access.
 The key macros of a way are read together. A slot of four cycles gives a
 packet two reads (established and listening bucket), and leaves two cycles
 for commands. A context bank is read and written once for each update. Commands
-use the cycles that packets leave free. A command waits while a packet between
-its probe and its update holds the same bucket and way, and an install or
-remove that has waited 32 slots blocks new probes until it has run.
+use the cycles that packets leave free. An install or remove waits while a
+packet between its probe and its update holds the same bucket and way, and one
+that has waited 32 slots blocks new probes until it has run.
 
 Reassembly buffer
 ~~~~~~~~~~~~~~~~~
@@ -424,6 +424,8 @@ The descriptor reaches the egress one cycle ahead of the cycle budget, so
                                                       core_ack
    core_ack, core_rsp, core_ready         flow_cmd    answer, held until core_req_valid falls;
                                                       core out of reset and clear
+   command_busy                           flow_cmd    a command is under way, also one whose
+                                                      answer a cfg reset dropped
    ====================================== =========== ===============================================
 
 Request queue and slots
@@ -549,7 +551,9 @@ A write to CMD and a read from 0x100 to 0x13C raise the request once the
 previous acknowledge has fallen, and take the answer with the acknowledge, or
 answer SLVERR if ``core_ready`` falls first. Other addresses from 0x100 up are
 answered by the slave, but also wait for ``core_ready``. CMD_RESULT is cleared
-when CMD is written. STATUS bit 1 is high while a request or its acknowledge is.
+when CMD is written. STATUS bit 1 is high while a request or its acknowledge
+is, and while ``command_busy`` is, so it stays high after a cfg reset until a
+command that the core had taken has ended.
 
 ``fbus_stage`` is a 288-bit register on fab_clk with a synchronous clear from
 the synchronized fab reset, so it clears one edge after that reset asserts and
@@ -709,9 +713,10 @@ range takes its length from the total and sets ``last`` in its descriptor.
 
 A 256-cycle prescaler advances a 16-bit tick count, which a context stamps when
 it opens. One context is probed a cycle, and an expired one aborts in a cycle
-in which stages b and c are empty and no commit step runs. A context whose
-opening fragment still awaits its verdict does not abort, because a bad verdict
-must free it as if it had never opened. A fragment in stage a that matched an
+in which stages b and c are empty and no commit step runs. A context does
+not abort while a fragment that it absorbed is in the ring, from its check
+until it retires, because a bad verdict frees a context that the fragment
+opened and a good one may complete it. A fragment in stage a that matched an
 aborting context is treated as a bypass hit.
 
 Egress

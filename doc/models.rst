@@ -62,7 +62,9 @@ and at most two are between header check and verdict. The check, the claims
 of unsettled fragments, settle and retire, completion, rejoin and
 ``dgram_done``, abort and read-out, and the timeout follow the interface
 manual's Reassembly section and the microarchitecture manual's reassembly
-sections. The timeout may fire at any time while a context is open.
+sections. The timeout may fire at any time while a context is open, also
+while a fragment that it absorbed is unsettled, which the design never does,
+so the model covers more orders than the design has.
 
 With one range, a fragment that needs a second range aborts with the fifth
 range reason, and a bad fragment between two claims splits them into one range
@@ -152,8 +154,10 @@ the repository follow the manuals and find no error.
    ==== =============================================================== ===========================================
    M-1  A fragment is checked while an earlier fragment of its context  checks see the claims of unsettled
         awaits its verdict, so the check has no defined state.          fragments, and keep their outcome
-   M-2  A context times out while a fragment absorbed into it awaits    settle goes on in an aborted context, and
-        its verdict, and the verdict arrives for an aborting context.   read-out waits until all have settled
+   M-2  A context times out while a fragment absorbed into it awaits    a context with an unsettled fragment does
+        its verdict, and the verdict arrives for an aborting context.   not time out, and after an abort found at
+                                                                        header time read-out waits until all have
+                                                                        settled
    M-3  A fragment meets a context that reads out its ranges after an   the datagram enters the bypass list at the
         abort.                                                          abort, and an aborted context matches no
                                                                         fragment
@@ -213,8 +217,9 @@ The models had to fix some points that the manuals leave open:
   pending write on that bank. Probe reads and the pending write come first.
 * A command that has read its word is kept current by the forwarding until it
   writes, like a waiting word.
-* A timeout may abort a context that has unsettled fragments. Its read-out
-  waits until they have settled, and a bad one's bytes are not read out.
+* An abort found at header time may meet unsettled fragments of its context.
+  Its read-out waits until they have settled, and a bad one's bytes are not
+  read out.
 
 Checks seen to fail
 -------------------
@@ -278,10 +283,11 @@ M-2, timeout with a verdict outstanding
    Timeout 2, so the context of fragment A (offset 0, 512, MF set, good) times
    out 256 to 512 cycles after A. Fragment B (offset 512, 512, MF set) follows
    at once, and the MAC holds its third beat back for 700 cycles, so B's headers
-   are checked before the timeout and its last beat is taken after it. With B
-   bad, one kind 2 delivery of offset 0, 512 bytes, reason 5, appears. With B
-   good, one of offset 0, 1024 bytes. A copy of B sent afterwards is bypassed.
-   Run reasm_limits, section "a timeout while a fragment of the context is in its
+   are checked before the timeout falls due and its last beat is taken after
+   it. The context aborts once B has retired. With B bad, one kind 2
+   delivery of offset 0, 512 bytes, reason 5, appears. With B good, one of
+   offset 0, 1024 bytes. A copy of B sent afterwards is bypassed. Run
+   reasm_limits, section "a timeout while a fragment of the context is in its
    checks".
 
 M-3, fragment during read-out
