@@ -394,7 +394,9 @@ Latency and throughput
 The block takes one frame start every four cycles and 256 bits every cycle.
 Without backpressure and without pending reassembly deliveries, the
 descriptor of a frame is valid at most 12 cycles after the cycle in which its
-last beat was accepted.
+last beat was accepted, or four cycles after the previous descriptor, whichever
+is later. Only a frame of one beat that ends one to three cycles after the
+previous frame can take the second bound.
 
 Reassembly
 ----------

@@ -131,7 +131,10 @@ the same entry can fall in between. A pending context write is therefore
 forwarded to every later reader of its entry.
 
 The descriptor of a frame leaves at most 12 cycles after its last beat. The
-64-byte frame sets that limit because its headers end in its last beat. The
+64-byte frame sets that limit because its headers end in its last beat. A frame
+of one beat that ends one to three cycles after the previous frame waits for
+that frame's slot to end, so its descriptor leaves four cycles after the
+previous one, up to 13 cycles after its last beat. The
 microarchitecture manual gives the cycle budget, which reaches the port in 10
 cycles and leaves 2 for timing fixes.
 
