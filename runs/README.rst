@@ -39,6 +39,9 @@ SRAMs' typical-only Liberty are estimates.
    r33   0c16dd1 routed, sign-off  +1.6      0          +2.3    0        0     99,535   15,722
    r34   0c16dd1 ECO, 0.840 ns     -27.5     -763.0     +3.9    0        \-    99,535   \-
    r35   0c16dd1 metal, sign-off   -21.8     -578.5     +2.5    0        0     99,535   15,722
+   r36   dd828ba routed, sign-off  +9.8      0          +3.4    0        0     99,791   15,828
+   r37   dd828ba ECO, sign-off     +3.5      0          +3.1    0        0     99,791   15,828
+   r38   dd828ba metal, sign-off   +3.7      0          +3.0    0        0     99,791   15,828
    ===== ======= ================= ========= ========== ======= ======== ===== ======== ==========
 
 From r05 on, WNS, TNS and hold are the flow's own figures on its last
@@ -112,6 +115,13 @@ The records:
   flow's variants
 - ``r35_metal_1_2.rst``: metal 1.2 made on ECO 1.2's round 1, and the whole
   sign-offs of ECO 1.2 and metal 1.2, with the picture ``layout_metal_r35.png``
+- ``r36_base_1_2_mends.rst``: base 1.2 with the two RTL mends and the SRAM
+  clock feeds spread, its whole sign-off, with ``r36_signoff.txt`` and the
+  picture ``layout_spares_r36.png``
+- ``r37_eco_1_2.rst``: the ECO rounds on the base of r36, the credit bypass
+  tried on round 1, and the ECO revision's whole sign-off
+- ``r38_metal_1_2.rst``: metal 1.2 on r37's round 1 and its whole sign-off,
+  with ``r37_r38_signoff.txt`` for both and the picture ``layout_metal_r38.png``
 
 r11, r14, r16, r18 and r20 are sign-off runs on the databases of r09, r13,
 r15, r17 and r19, and make no database of their own. r24 rebuilt the
@@ -125,4 +135,6 @@ base; its ECO revision's figures equal r31's. r33 to r35 come from the working f
 commits 4ff4735 to a2ef550: r33's cells include the 5,061 spare cells, r34's
 figures are its round 1 on sign-off's extraction, and r35's are the metal
 revision's whole sign-off (the row's cells and area count the same cells as
-r33's, rewired).
+r33's, rewired). r36 to r38 come from a separate checkout at b12dfba (the ECO and
+metal sign-offs at 80b57de, which changes only manuals), and their rows give
+each revision's whole sign-off.
