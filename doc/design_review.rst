@@ -331,7 +331,8 @@ Results
          the spare flop with a free clock (``has its clock on core_clk``)
          and the flop out of its chain (``1 scan flops are in no chain``),
          and tests/floorplan_faults.py fails each of its four spare faults
-         with its own message
+         with its own message. Run r36: base 1.2 with the RTL mends passes
+         its whole sign-off, with 339 spare flops counted apart
    DR-31 run r33: the trial on base 1.2 slowed twelve update-stage ends,
          write_valid most (29.2 ps at SS, +38.0 to +8.8 ps at 0.840 ns).
          Run r34: the ECO rounds took that list but stopped 27.5 ps short
@@ -339,21 +340,26 @@ Results
          credit ends as they were. Run r35: metal 1.2 on ECO 1.2 gives the
          same twelve ends the same slack on sign-off's extraction, worst
          +8.8 ps at write_valid, so the bypass meets where it lands; the
-         review's 45 to 55 ps was 29 ps here
+         review's 45 to 55 ps was 29 ps here. Run r37: on the ECO revision
+         of the base of r36 (round 1 met with r33's list held), the trial
+         slows two ends, write_word[27] most (21.1 ps, +25.3 ps left), and
+         the whole block keeps +2.5 ps at SS; run r38's sign-off passes
    DR-32 the CI floorplan check on base 1.2: every functional cell has at
          least 3 grid groups within 25 um, 7.9 on average. Run r35: the
          metal stage used 17 spares (13 AND2 and a BUFx4 of the cluster, and
          an AND2 and two NAND2 of group 078 beside it), each 4 to 9 um from
-         the credit loads it drives
+         the credit loads it drives. Run r38: 17 spares, 11 of them in the
+         cluster, inputs 1.6 to 42.3 um and gate outputs within 11.7 um of
+         their nets' nearest pins
    DR-33 make metal-bench passes every run of the metal design file on the
          patched RTL. make metal-bench-unpatched: the three no_credit runs
          and the five no_credit cases each fail on the unpatched RTL with
          ``status expected 0x1 received 0x3``. Run r35: metal 1.2's bench
-         check passes all 12 runs (17 of 17 items)
+         check passes all 12 runs (17 of 17 items), and so does r38's
    DR-34 run r35: the metal stage clears dont_touch on the 17 spares it
          takes and fails unless they are the only spare gates without it.
          Metal 1.2's frozen check passes against ECO 1.2's final DEF (base
-         layers, pins, pin order, outline, M8 and M9)
+         layers, pins, pin order, outline, M8 and M9), in r35 and in r38
    ===== ==================================================================
 
 The bench results are from the RTL and cases at the commit that the README

@@ -10,7 +10,7 @@ Revisions
 ---------
 
 Release 1.2 delivers the block in three revisions. All three are built from
-RTL freeze 1.1 and have the same macros, pins in the same order, outline and
+the release 1.2 RTL (dd828ba, RTL freeze 1.1 with two mends) and have the same macros, pins in the same order, outline and
 grid, and all three carry the base revision's spare cells in their base
 layers. Only the metal revision has the credit bypass, which makes bit 2 of
 the context word ``no_credit`` (interface manual, Credit bypass).
@@ -33,16 +33,15 @@ fab_clk is 1.000 ns in all three. The base carries line rate for frames of 67
 bytes and more, and the ECO and metal revisions for 64-byte frames. The chip
 team receives the hand-off views of each revision (section Views). The base
 and ECO netlists are proved equivalent, so one set of test patterns and one
-interface serve both. The metal revision's netlist is proved equal to RTL
-freeze 1.1 with the credit bypass patch of ``eco/metal``, and its scan chains
+interface serve both. The metal revision's netlist is proved equal to the
+release 1.2 RTL with the credit bypass patch of ``eco/metal``, and its scan chains
 are those of the other two, because the change adds no flop.
 
-Release 1.2 is not signed off. The base revision's whole sign-off (run r33)
-fails only on the registers of port paths (the descriptor port's output
-register is 48 ps late on its clock branch at SS). The ECO revision misses
-0.840 ns by 27.5 ps after its rounds (r34), and the metal revision, made on the
-best of them, misses by the same paths (r35). The figures in the sections
-below are those of release 1.1 (r32) wherever no run of 1.2 is named.
+Each revision of release 1.2 passed its whole sign-off with ``--record``
+(runs r36 to r38), but release 1.2 has no release run: no fresh clone has
+rebuilt the three and written their views at the release bars. The figures in
+the sections below are those of release 1.1 (r32) wherever no run of 1.2 is
+named.
 
 Release 1.1 is commit 61ceeaf. Its base and ECO revision had no spare cells,
 and one ``make signoff RELEASE=1`` of a fresh clone rebuilt both, passed each
@@ -62,19 +61,27 @@ and bump grid as release 1.1. For the chip these differ:
    Item                         Release 1.1              Release 1.2
    ============================ ======================== ==========================
    revisions                    base, ECO                base, ECO, metal
-   spare cells                  none                     335 grid groups of 15
+   spare cells                  none                     339 grid groups of 15
                                                          cells and a cluster of 36,
                                                          in every revision
-   synthesized cells            79,685                   79,332
-   cells as placed, base        93,835                   99,535, 94,474 without
+   synthesized cells            79,685                   79,638
+   cells as placed, base        93,835                   99,791, 94,670 without
                                                          spares
+   STATUS bit 1 after a cfg     clear while the core     set until the command
+   reset                        still runs the command   ends
+   reassembly timeout           could abort a context    waits for the verdict
+                                whose completing         and commit of every
+                                fragment awaited its     absorbed fragment
+                                verdict
    context word bit 2           reserved                 reserved in base and ECO,
                                                          ``no_credit`` in metal
    ============================ ======================== ==========================
 
 Synthesis keeps the credit check's length operand as sixteen nets of their
-own, so that the metal revision can gate their loads, and that accounts for
-the change in the synthesized count.
+own, so that the metal revision can gate their loads. STATUS bit 1 stays set
+while a command whose response a cfg reset dropped still runs, so a driver
+that waits for the bit to clear before its next command meets that command's
+response bound (interface manual, Resets).
 
 Changes in release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -118,9 +125,10 @@ The change gates the payload length at the update stage's credit compare and
 subtract with the complement of context bit 2, through spare AND2 gates (a
 NAND2 where an inverter feeds both the credit check and the descriptor's
 length) and a spare buffer for the select. The descriptor's length field is
-unchanged. The metal revision uses 17 spares and routes 38 nets again (run
-r35). At 0.840 ns the credit check's ends keep +8.8 ps or more at SS, and the
-revision's worst setup slack is that of the ECO revision it starts from.
+unchanged. The metal revision uses 17 spares and routes 41 nets again (run
+r38). At 0.840 ns the credit check's ends keep +25.3 ps or more at SS (the
+trial of r37), and the revision's worst setup slack, +3.7 ps at SS, is on the
+ECO revision's lookup paths.
 
 For the host stack, bit 2 of the context word means ``no_credit`` in the metal
 revision only (interface manual, Credit bypass). A stack that posts its own

@@ -25,16 +25,18 @@ that includes the locked limits.
    ======== =========== =========== ================ ==============================================
    Revision core_clk    Frame rate  Configuration    Reached by
    ======== =========== =========== ================ ==============================================
-   base     0.8695 ns   287.5 Mpps  palmas_toe       implementation of RTL freeze 1.1 with spare
-                                                     cells, signed off at 1.15 GHz
+   base     0.8695 ns   287.5 Mpps  palmas_toe       implementation of the release 1.2 RTL with
+                                                     spare cells, signed off at 1.15 GHz
    eco      0.840 ns    297.6 Mpps  palmas_toe_eco   timing ECO rounds on the routed base
    metal    0.840 ns    297.6 Mpps  palmas_toe_metal the credit bypass in metal on the routed ECO
                                                      revision
    ======== =========== =========== ================ ==============================================
 
-The base and ECO revisions are judged on the RTL and cases that
-``design.json`` names. The metal revision's design file,
-``designs/palmas_toe_metal.json``, names RTL freeze 1.1 with the credit bypass
+The release 1.2 RTL is commit dd828ba: RTL freeze 1.1 (0c16dd1) with two
+mends, to the reassembly timeout and to STATUS bit 1 (interface manual,
+Reassembly and Registers). The base and ECO revisions are judged on the RTL
+and cases that ``design.json`` names. The metal revision's design file,
+``designs/palmas_toe_metal.json``, names the release 1.2 RTL with the credit bypass
 patch of ``eco/metal`` applied to a copy in the build folder, and the
 no_credit case folders in place of the runs that they extend (verification
 manual, Runs of the metal revision). Releases 1.0 and 1.1 had the base and ECO
@@ -336,27 +338,27 @@ them and the change finds the operand by name.
 Spare cells as placed
 ~~~~~~~~~~~~~~~~~~~~~
 
-.. table:: Spare cells in base 1.2 (r33) against release 1.1 (r29)
+.. table:: Spare cells in base 1.2 (r36) against release 1.1 (r29)
 
    ================================== =========== ===========
    Figure                             Release 1.1 Base 1.2
    ================================== =========== ===========
-   grid groups                        none        335
-   spare cells                        none        5,061
-   spare cell area                    none        550.0 um2
-   cells as placed, with spares       93,835      99,535
-   cells as placed, without spares    93,835      94,474
-   standard-cell area                 15,168 um2  15,722 um2
-   utilization (cells, taps, macros)  \-          56.2%
-   SLVT share of cells                10.09%      12.72%
-   leakage of the cells at SS         0.92 mW     1.13 mW
-   of it spare cells                  none        0.040 mW
-   groups within 25 um of a cell      none        3 worst, 7.9 mean
+   grid groups                        none        339
+   spare cells                        none        5,121
+   spare cell area                    none        556.5 um2
+   cells as placed, with spares       93,835      99,791
+   cells as placed, without spares    93,835      94,670
+   standard-cell area                 15,168 um2  15,828 um2
+   utilization (cells, taps, macros)  \-          56.4%
+   SLVT share of cells                10.09%      11.96%
+   leakage of the cells at SS         0.92 mW     1.14 mW
+   of it spare cells                  none        0.041 mW
+   groups within 25 um of a cell      none        3 worst, 8.2 mean
    ================================== =========== ===========
 
 The grid gives 248 groups: its points on rows, with lines on all four core
 edges and in the channels, less those that found no room within 8.1 um. The
-squares a quarter denser than the mean add 87. That is more than the roughly
+squares a quarter denser than the mean add 91. That is more than the roughly
 158 that the standard-cell area needs on average, because the grid's edge lines
 and the channels between the macro columns each need their own groups. Leakage
 is that of the cells without activity (``make area-report``). The spare flops
@@ -463,8 +465,8 @@ The ECO revision runs core_clk at 0.840 ns (cfg_clk 1.680 ns, fab_clk
 unchanged) on the routed base, which is frozen: its RTL, flow scripts and
 constraints stay, so that ``make`` rebuilds it exactly, and the ECO is the
 scripts in ``eco/`` that ``make eco-gds`` runs on its database. The frozen
-base of 1.2 is base 1.2, the routed base of RTL freeze 1.1 with its spare cells
-(run r33). That of revision 1.1 was the routed base of RTL freeze 1.1 without
+base of 1.2 is base 1.2, the routed base of the release 1.2 RTL with its spare
+cells (run r36). That of revision 1.1 was the routed base of RTL freeze 1.1 without
 spares (run r29), and that of release 1.0 the database of run r22 (RTL
 9dd3208). The functional
 constraints take the period from the variable ``core_period``, so the port
@@ -495,20 +497,19 @@ the bypass its room. In 1.2 the list came from a trial on base 1.2, timed at
 0.840 ns on sign-off's extraction of the base and of its copy with the bypass
 (run r33): twelve ends of the update stage, write_valid slowed most, by
 29.2 ps. The stop rule above times a round without those delays, and the
-metal revision's own timing shows whether the room was enough.
+metal revision's own timing shows whether the room was enough. The trial made
+again on the ECO revision of r36 (run r37) slows two ends, ``write_word[27]``
+by 21.1 ps and ``write_word[19]`` by 15.8 ps, which keep +25.3 ps and
++52.1 ps, and the whole block keeps +2.5 ps at SS with the bypass.
 
-The rounds of 1.2 (run r34) do not reach 0.840 ns. Round 1 stops 27.5 ps short
-on lookup paths whose nets cross the key macro columns between the two lookup
-channels and detour around the crowded M6 there, which no sizing, threshold
-swap, buffer or cell move of the repair speeds. Three kinds of repair gave the
-same figure, so ECO 1.2 stays open with it, and the metal revision is made on
-round 1, the best. The credit ends kept the slack they had, since the repair
-stopped before it reached them.
+On base 1.2 of r36, round 1 meets 0.840 ns (run r37): +2.3 ps at SS on
+sign-off's extraction, from -22.2 ps on the base, with 101 cells resized, 9 of
+them also moved, and none added.
 
 The changed instances are counted over all rounds against the base: an
 instance added, resized or moved. The count covers standard cells and the 20
 macros, and leaves out fill, tap and end cells. It must stay within 3% of the
-base's such instances: 2,815 of 93,855 in 1.1, 2,986 of 99,555 in 1.2, and
+base's such instances: 2,815 of 93,855 in 1.1, 2,994 of 99,811 in 1.2, and
 3,129 of 104,322 in release 1.0.
 
 .. table:: ECO rounds on the frozen base (flow timing on sign-off's extraction)
@@ -516,9 +517,9 @@ base's such instances: 2,815 of 93,855 in 1.1, 2,986 of 99,555 in 1.2, and
    ======= ===== ========= ========= ======== ========= ======= =====================
    Base    Round Setup SS  TNS SS    Hold FF  Changed   SLVT    Equivalence
    ======= ===== ========= ========= ======== ========= ======= =====================
-   1.2     0     -28.0 ps  -900.6 ps +3.5 ps  0         12.72%  base
-   1.2     1     -27.5 ps  -763.0 ps +3.9 ps  12        12.72%  RTL and base netlist:
-                                              (0.012%)          proved
+   1.2     0     -22.2 ps  -243.3 ps +3.9 ps  0         11.96%  base
+   1.2     1     +2.3 ps   0         +3.7 ps  101       11.99%  RTL and base netlist:
+                                              (0.101%)          proved
    1.1     0     -7.2 ps   -31.5 ps  +5.0 ps  0         10.09%  base
    1.1     1     +17.0 ps  0         +5.0 ps  176       10.17%  RTL and base netlist:
                                               (0.19%)           proved
@@ -540,11 +541,11 @@ change of logic, pins, outline or grid against the base. Release 1.0's ECO
 revision signed off in r23 and in its release run r24 (+20.7 ps, +3.1 ps,
 161.9 mW, 1.03%).
 
-The whole sign-off of ECO 1.2, round 1 (run r35), ended ``SIGNOFF FAIL`` with
-27 checks passed: setup -21.8 ps at SS on the lookup paths above, hold +3.0 ps
-at FF in both modes, 0.016% changed in the configuration's count, and the
-frozen check passing against base 1.2 (logic, pins, pin order, outline, M8 and
-M9). The clocks check fails on base 1.2's port registers (r33).
+The whole sign-off of ECO 1.2, round 1 (run r37), ended SIGNOFF PASS with 29
+checks: setup +3.5 ps at SS, hold +3.1 ps at FF in both modes, power 161.9 mW
+on the sustained run at 0.840 ns, drop 1.38% on VDD and 0.90% on VSS, 0.110%
+changed in the configuration's count, and the frozen check passing against
+base 1.2 (logic, pins, pin order, outline, M8 and M9).
 
 Metal revision
 --------------
@@ -587,28 +588,27 @@ patched RTL's synthesis (``make metal-synth``), which is the configuration's
 reference netlist. Timing at 0.840 ns must be met at SS and FF in both modes
 with the spares and the rerouting alone.
 
-.. table:: The metal stage on base 1.2 and on ECO 1.2
+.. table:: Metal 1.2 on ECO 1.2 (runs r37 and r38)
 
-   ===================================== =============== ===============
-   Figure                                Trial on base   Metal 1.2, r35
-   ===================================== =============== ===============
-   spares used                           17              17
-   nets routed again                     38              38
-   cells added, removed, resized, moved  none            none
-   router violations                     0               0
-   largest delay at a credit end, SS     29.2 ps         29.2 ps
-   worst credit end at 0.840 ns, SS      +8.8 ps         +8.8 ps
-   setup at SS, both modes               \-              -21.8 ps
-   hold at FF, both modes                \-              +2.5 ps
-   equivalence with the patched RTL      proved          proved
-   ===================================== =============== ===============
+   ===================================== ===============
+   Figure                                Metal 1.2
+   ===================================== ===============
+   spares used                           17, 11 of them in the cluster
+   nets routed again                     41
+   cells added, removed, resized, moved  none
+   router violations                     0
+   largest delay at a credit end, SS     21.1 ps
+   worst credit end at 0.840 ns, SS      +25.3 ps
+   setup at SS, both modes               +3.7 ps
+   hold at FF, both modes                +3.0 ps
+   equivalence with the patched RTL      proved
+   ===================================== ===============
 
-The worst credit ends are ``write_valid`` and ``write_word[22..31]`` of the
-update stage. The whole sign-off of metal 1.2 (run r35) passes the frozen
-check, both equivalence checks, the bench with the no_credit runs, coverage,
-mutants, gate simulation, DRC and LVS, and fails setup at SS on the ECO
-revision's lookup paths and the port register check that base 1.2 fails
-(``SIGNOFF FAIL``, 27 passed).
+The credit ends' figures are the trial's on sign-off's extraction (r37), whose
+worst end is ``write_word[27]`` of the update stage. The whole sign-off of
+metal 1.2 (run r38) ended SIGNOFF PASS with 29 checks, the frozen check
+passing against ECO 1.2 (base layers, pins, pin order, outline, M8 and M9),
+both equivalence checks proved, and the bench passing with the no_credit runs.
 
 Release 1.0
 -----------
