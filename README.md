@@ -13,7 +13,7 @@ rounds on the routed base, which carries line rate at 64-byte frames. Release
 makes a credit bypass for one customer's host stack in metal alone on the
 routed ECO revision.
 
-![base 1.2 by unit, with its spare cell groups and the credit bypass's cluster marked](runs/layout_spares_r33.png)
+![base 1.2 by unit, with its spare cell groups and the credit bypass's cluster marked](runs/layout_spares_r36.png)
 
 **Status.** The released design is release 1.1, commit 61ceeaf (RTL
 0c16dd1, RTL freeze 1.1). One `make signoff RELEASE=1` in a fresh clone of
@@ -22,6 +22,9 @@ to GDS, ran the whole sign-off of each with the release bars, the own scripts
 and the port register check, and wrote both revisions' hand-off views: both
 ended SIGNOFF PASS and every script passed (run r32,
 `runs/r32_release_1_1.rst`). The figures below come from that run.
+Release 1.2 is in progress at this commit: each of its three revisions passed
+its whole sign-off with `--record` (section Release 1.2, in progress), and its
+release run has not been made.
 
 Release 1.0, commit 0cc7b6b (RTL 9dd3208), stays buildable from its commit,
 and its release record is run r24. It is signed off against the limits of its
@@ -54,9 +57,9 @@ clone of 0cc7b6b checked against them fails `lock` on its limits file.
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written | written |
 
 Power, drop and the paths through the SRAMs rest on the SRAMs' typical-only
-Liberty, so they are estimates. `runs/signoff.csv` holds the figures of the
-base's r29 and the ECO revision's r31, both `--record` runs, and the release
-run matched every one of them within the record check's 2%.
+Liberty, so they are estimates. The release run matched the figures of the
+base's r29 and the ECO revision's r31, both `--record` runs, within the record
+check's 2%. `runs/signoff.csv` holds release 1.2's figures (r36 to r38).
 
 Release 1.0 against 1.1, by unit and in total (runs r24, r25 and r32):
 
@@ -77,35 +80,43 @@ Release 1.0 against 1.1, by unit and in total (runs r24, r25 and r32):
 ## Release 1.2, in progress
 
 Release 1.2 prepares the base layers for changes in metal alone and makes the
-first such change. Spare cells (335 groups of fifteen and a cluster of 36
+first such change. Spare cells (339 groups of fifteen and a cluster of 36
 beside the context engine's update stage) sit in the base layers of every
 revision, and a third revision, metal 1.2, makes a credit bypass (context bit
 2 becomes `no_credit`, interface manual, Credit bypass) on the routed ECO
-revision with spare cells and new wires only. RTL freeze 1.1 stays the RTL of
-all three, and the bypass is a patch in `eco/metal` that make applies to a
-copy. Release 1.2 is not signed off: the figures below come from runs r33 to
-r35, made in the working folder from commits 4ff4735 to a2ef550, not from a
-release run.
+revision with spare cells and new wires only. The RTL of all three is
+dd828ba, RTL freeze 1.1 with two mends (a reassembly timeout that could beat
+its completing fragment, and STATUS bit 1 after a cfg reset), and the bypass
+is a patch in `eco/metal` that make applies to a copy.
 
-| Target | Limit | Base 1.2 (r33) | ECO 1.2 (r34, r35) | Metal 1.2 (r35) |
+Each revision passed its whole sign-off with `--record`, with the own scripts
+and the port register check (runs r36 to r38, made by `make signoff` in a
+separate checkout at b12dfba, the ECO and metal sign-offs at 80b57de, which
+changes only manuals). The figures below come from those runs, and
+`runs/signoff.csv` holds them. Release 1.2 is not released: its one
+fresh-clone `make signoff RELEASE=1` with the views has not been run.
+
+| Target | Limit | Base 1.2 (r36) | ECO 1.2 (r37) | Metal 1.2 (r38) |
 |---|---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | FAIL: clocks | FAIL: slack, clocks | FAIL: slack, clocks |
-| Setup at SS | 0 | +1.6 ps | -21.8 ps | -21.8 ps |
-| Hold at FF, both modes | 0 | +2.3 ps | +3.0 ps | +2.5 ps |
-| Port registers from mean arrival, SS | 5% of the period | 55.4 of 43.5 ps | 55.4 of 42.0 ps | 55.4 of 42.0 ps |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
+| Setup at SS | 0 | +9.8 ps | +3.5 ps | +3.7 ps |
+| Hold at FF, both modes | 0 | +3.4 ps | +3.1 ps | +3.0 ps |
+| Port registers from mean arrival, SS | 5% of the period | 26.7 of 43.5 ps | 26.8 of 42.0 ps | 27.0 of 42.0 ps |
 | Sustained throughput, 64-byte frames | 4 cycles a packet | 4.00 | 4.00 | 4.00 |
 | Descriptor latency from last beat | at most 12 cycles | 10 | 10 | 10 |
-| Changed instances against the start | at most 3% (ECO) | \- | 12, 0.012% (0.016% in the configuration's count) | none: 17 spares rewired, 38 nets rerouted |
+| Changed instances against the start | at most 3% (ECO) | \- | 101, 0.101% (0.110% in the configuration's count) | none: 17 spares rewired, 41 nets rerouted |
 | Frozen against the start | as configured | \- | pass (logic, pins, pin order, outline, M8 and M9) | pass (base layers, pins, pin order, outline, M8 and M9) |
 | Equivalence | proved | \- | RTL and base, proved | patched RTL, proved |
 | no_credit runs on the locked bench | pass, fail unpatched | \- | \- | 12 of 12 pass; each new run fails unpatched |
-| SLVT share of cells | at most 32% | 12.72% | 12.72% | 12.72% |
-| Static IR drop (estimate) | at most 3% a rail | 1.12% VDD | 1.16% VDD | 1.16% VDD |
-| Spare cells | a 30-gate fix within 25 um | 5,061 cells, 550 um2, 3 groups within 25 um of every cell | same | 17 used |
-| Cells as placed | about 94,000 (plan as measured) | 99,535 (94,474 without spares) | 99,535 | 99,535 |
+| SLVT share of cells | at most 32% | 11.96% | 11.99% | 11.99% |
+| Power of the sustained run (estimate) | none | 158.8 mW | 161.9 mW | 161.9 mW |
+| Static IR drop (estimate) | at most 3% a rail | 1.34% VDD, 0.89% VSS | 1.38% VDD, 0.90% VSS | 1.38% VDD, 0.90% VSS |
+| Spare cells | a 30-gate fix within 25 um | 5,121 cells, 557 um2, 3 groups within 25 um of every cell | same | 17 used |
+| Cells as placed | about 94,000 (plan as measured) | 99,791 (94,670 without spares) | 99,791 | 99,791 |
 | Line and branch coverage | at least 90% | 99.7%, 99.2% | 99.7%, 99.2% | 99.7%, 99.2% |
 | Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
 | DRC, router violations | 0 | 0, 0 | 0, 0 | 0, 0 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | not written | not written | not written |
 
 Closed in release 1.2:
 
@@ -117,33 +128,33 @@ Closed in release 1.2:
   generator, with three no_credit case folders that the metal design file
   names in place of the runs they extend; every no_credit run and case fails
   on the unpatched RTL (DR-33).
-- The metal stage (`eco/metal.tcl`): 17 spares rewired and 38 nets rerouted
+- The metal stage (`eco/metal.tcl`): 17 spares rewired and 41 nets rerouted
   on ECO 1.2 with no router violation, dont_touch cleared on exactly the
   spares used (DR-34), the netlist proved equal to the patched RTL, and
-  sign-off's frozen check passing against ECO 1.2 (base layers, pins, pin
-  order, outline, M8 and M9).
-- The bypass tried before ECO 1.2 is taken (DR-31): it slows twelve
-  update-stage ends by up to 29.2 ps, and on ECO 1.2 they keep +8.8 ps at
-  SS, so the bypass itself meets 0.840 ns.
+  sign-off's frozen check passing against ECO 1.2 (r38).
+- The bypass tried before ECO 1.2 is taken (DR-31): on the ECO revision of
+  r37 it slows two update-stage ends, by up to 21.1 ps, which keep +25.3 ps.
+- The base's port registers: the clock tree stage gives a feed net at most two
+  SRAM clock buffers, where nine on one net had made the descriptor port's
+  output registers 48 to 58 ps late at SS (r33); 26.7 ps in r36.
+- The two RTL faults: a reassembly context that timed out while its completing
+  fragment awaited its verdict aborted the whole datagram, and STATUS bit 1
+  read clear after a cfg reset while the core still ran a command. Each is
+  mended at its cause and has a test that fails on the RTL before the mend:
+  the reassembly unit bench's run `verdict_timeout` (`make unit-reasm`) and a
+  section of the case `reset_cfg` on the locked bench.
+- The interface manual's rules that were false or missing (INSTALL and REMOVE
+  waits, descriptor latency, resets, pages, the timeout window and more),
+  with the microarchitecture manual and the specification in line.
 
 Open in release 1.2:
 
-- Base 1.2 fails sign-off's clocks check: the descriptor port's output
-  register (52 port registers) arrives 48 to 58 ps after the mean at SS,
-  against 43.5 ps, because its clock branch came out late on the routed
-  wires (r33).
-- ECO 1.2 misses 0.840 ns: by 21.8 ps in its whole sign-off, 27.5 ps in the
-  rounds' own timing on sign-off's extraction, after three kinds of repair
-  that each gained nothing: lookup paths cross
-  the key macro columns between the two lookup channels and detour around a
-  crowded M6, where no sizing helps (r34). Metal 1.2, made on that round,
-  misses by the same paths.
-- No release run: release 1.2's one fresh-clone `make signoff RELEASE=1`
-  with its views has not been made, and `runs/signoff.csv` still holds
-  release 1.1's figures.
+- No release run: the fresh-clone `make signoff RELEASE=1` that rebuilds the
+  three revisions, signs them off at the release bars and writes their views.
 - The spare flops come out of placement as RVT, since they are not
   dont_touch.
-
+- `eco/credit_bypass_ends.txt` is the list of r33's trial, with which the ECO
+  revision of r37 was built; r37's own trial slows only two of its ends.
 ## What is closed and what is open
 
 Closed in release 1.0 (r24): the specification, interface, microarchitecture
@@ -197,8 +208,8 @@ Weaknesses:
   The flow reads at most 6 ps more than sign-off at SRAM inputs within 30 ps
   of met (r32), under its 8 ps margin, and up to 9.5 ps more on ends
   with more slack.
-- The rtl check rests on 20,000 random cycles for 65 of 65,409 compare
-  points in the egress's entry registers.
+- The rtl check rests on 20,000 random cycles for 67 of 65,409 compare
+  points in the egress's entry registers (r36; 65 in release 1.1).
 - The mutant figure can read 27 or 28 of 30 on the same RTL and bench, by
   whether the sign-off command's proof that the ctx_engine_fifo survivor
   changes no output ends within its time limit; both meet the bar of 26.
@@ -207,6 +218,15 @@ Weaknesses:
   3 only twice and a slot start from rest 7 times a seed.
 - The MAC stream's inputs carry 677 hold buffers, because every input is
   closed against a minimum input delay of 0 (integration notes).
+- The descriptor of a one-beat frame that ends one to three cycles after the
+  previous frame leaves 13 cycles after its last beat, four after the previous
+  descriptor, as the interface manual states; the requirement bounds the
+  latency only without contention. That frames of two beats or more never
+  exceed 12 rests on the slot timing and on simulation of 538,396 frames, not
+  on a proof.
+- The reassembly mend's test is a run of the unit bench, since the case
+  generator refuses fragments near a context's timeout; sign-off's bench check
+  does not run it.
 
 ## Using it
 
