@@ -21,6 +21,7 @@
     "rtl/flow_request.sv",
     "rtl/hdr_extract.sv",
     "rtl/palmas_clock_gate.sv",
+    "rtl/palmas_reset_port.sv",
     "rtl/palmas_reset_sync.sv",
     "rtl/palmas_sram_256x128.sv",
     "rtl/palmas_sram_256x64.sv",

@@ -21,6 +21,7 @@
     "build/metal/source/rtl/flow_request.sv",
     "build/metal/source/rtl/hdr_extract.sv",
     "build/metal/source/rtl/palmas_clock_gate.sv",
+    "build/metal/source/rtl/palmas_reset_port.sv",
     "build/metal/source/rtl/palmas_reset_sync.sv",
     "build/metal/source/rtl/palmas_sram_256x128.sv",
     "build/metal/source/rtl/palmas_sram_256x64.sv",

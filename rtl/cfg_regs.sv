@@ -4,6 +4,7 @@ module cfg_regs
   input  logic           cfg_clk,
   input  logic           cfg_rst_n,
   input  logic           core_ready,
+  input  logic           core_rst_n,
   input  logic           core_busy,
 
   // AXI4-Lite slave
@@ -63,6 +64,9 @@ module cfg_regs
   logic idle_next;
   logic aw_local;
   logic ar_local;
+  logic aw_local_seen;
+  logic w_local_seen;
+  logic ar_local_seen;
   logic [9:0] write_address;
   logic [9:0] read_address;
   logic [9:0] address;
@@ -78,11 +82,14 @@ module cfg_regs
   // transfer acceptance
   // ready is registered and high while the slave is free, so a transfer is
   // taken in the first cycle it is offered; while the core is not ready,
-  // ready rises only after an address of a cfg register has been seen
+  // ready rises only after an address of a cfg register has been seen.
+  // core_ready falls only as the core enters reset, too late for a ready
+  // registered before then, so the core reset as the slave samples it also
+  // holds ready low unless a cfg register's address was seen at the last edge
 
-  assign axil_awready = aw_ready && cfg_rst_n;
-  assign axil_wready = w_ready && cfg_rst_n;
-  assign axil_arready = ar_ready && cfg_rst_n;
+  assign axil_awready = aw_ready && cfg_rst_n && (core_rst_n || aw_local_seen);
+  assign axil_wready = w_ready && cfg_rst_n && (core_rst_n || w_local_seen);
+  assign axil_arready = ar_ready && cfg_rst_n && (core_rst_n || ar_local_seen);
   assign aw_take = axil_awvalid && axil_awready;
   assign w_take = axil_wvalid && axil_wready;
   assign ar_take = axil_arvalid && axil_arready;
@@ -163,6 +170,12 @@ module cfg_regs
         core_req_valid <= 1'b0;
       end
     end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    aw_local_seen <= aw_local;
+    w_local_seen <= aw_local || aw_pending_next;
+    ar_local_seen <= ar_local;
   end
 
   always_ff @(posedge cfg_clk) begin

@@ -62,6 +62,7 @@ module palmas_toe (
   // resets and test
 
   logic core_rst_sync_n;
+  logic core_rst_axil_n;
   logic cfg_rst_sync_n;
   logic fab_rst_sync_n;
   logic test_enable;
@@ -71,6 +72,13 @@ module palmas_toe (
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
     .rst_out_n (core_rst_sync_n)
+  );
+
+  palmas_reset_port u_core_axil_reset (
+    .clk        (cfg_clk),
+    .rst_in_n   (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_port_n (core_rst_axil_n)
   );
 
   palmas_reset_sync u_cfg_reset (
@@ -345,6 +353,7 @@ module palmas_toe (
     .cfg_clk        (cfg_clk),
     .cfg_rst_n      (cfg_rst_sync_n),
     .core_ready     (core_ready),
+    .core_rst_n     (core_rst_axil_n),
     .core_busy      (command_busy),
     .axil_awaddr    (axil_awaddr),
     .axil_awvalid   (axil_awvalid),

@@ -423,7 +423,7 @@ def check_chains(design, faults):
     if left_out:
         faults.append(f"{len(left_out)} scan flops are in no chain, such as {sorted(left_out)[0]}")
     others = [name for name, value in design.components.items() if re.match(r"(DFF|DHL|DLL)", value[0])
-              and not re.search(r"u_\w+_reset\W+stage[12]_n", name)]
+              and not re.search(r"u_\w+_reset\W+stage[12]_(rise_|fall_)?n", name)]
     if others:
         faults.append(f"{len(others)} flops outside the reset synchronizers have no scan, such as {others[0]}")
     print(f"check_floorplan: chains of {', '.join(map(str, lengths))} flops")

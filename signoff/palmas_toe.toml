@@ -25,11 +25,18 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# core-bound and cfg register transfers offered around the edge at which the core enters reset, with
+# both cfg_clk phases
+[[extra_bench]]
+top = "core_reset_tb"
+files = ["tb/models/ICGx1_ASAP7_75t_R.sv", "tests/unit/core_reset_tb.sv"]
+plusargs = ["+transfer=counter", "+transfer=read", "+transfer=install", "+transfer=data", "+transfer=id"]
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n", "fab_rst_n"]
 modes = ["func"]
-reason = "each reset port is sampled by the two-flop reset synchronizer of its domain, which gives its assertion and its release"
+reason = "each reset port is sampled by the two-flop reset synchronizer of its domain, which gives its assertion and its release, and core_rst_n also by the AXI4-Lite slave's two synchronizers on cfg_clk, one from each edge, which gate its readies for core-bound transfers"
 
 [[crossing]]
 scheme = "other"
@@ -71,3 +78,9 @@ driver = "BUFx4_ASAP7_75t_R"
 name = "test_mode"
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
+
+# the AXI4-Lite slave's falling-edge copy of the core reset gates the readies, which leave half a cfg_clk
+# cycle later, so it is clocked from the port ahead of the tree to meet the 45% output budget
+[[timing.offset]]
+name = ["u_core_axil_reset.stage2_fall_n"]
+reason = "launches at the falling edge of cfg_clk into axil_awready, axil_wready and axil_arready, whose budget leaves 62 ps after the half cycle, so it is clocked from the cfg_clk port ahead of the tree"
