@@ -16,6 +16,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# flops clocked from their clock's port, ahead of the tree, stay off it: the AXI4-Lite slave's falling-edge
+# copy of the core reset launches half a cfg_clk cycle before the readies that it gates are sampled, and the
+# core's first reset stage must sample the reset port before the slave's first stages do, so that the slave
+# never sees a core reset later than the core
+set port_clocked [dict create {u_core_axil_reset.stage2_fall_n*} cfg_clk {u_core_reset.stage1_n*} core_clk]
+set port_flops {}
+dict for {pattern clock} $port_clocked {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend port_flops [list $inst $clock]
+      [$inst findITerm CLK] disconnect
+      incr found
+    }
+  }
+  if {$found != 1} {
+    error "cts: $found flops match $pattern, expected one"
+  }
+}
+
 # the platform estimates clock wires at 51 ohm/um, M5 has 19
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
@@ -195,6 +215,20 @@ while {[set gap [expr {[crossing_arrival core_clk FF] - [crossing_arrival cfg_cl
 }
 puts "cts: $step delay cells at the cfg_clk root, [format %.1f $gap] ps left at FF between the crossing registers,\
   [format %.1f [expr {[crossing_arrival core_clk SS] - [crossing_arrival cfg_clk SS]}]] ps at SS"
+
+# each with a buffer of its own beside it
+set index 0
+foreach flop $port_flops {
+  lassign $flop inst clock
+  [$inst findITerm CLK] connect [[$block findBTerm $clock] getNet]
+  lassign [center [$inst getBBox]] flop_x flop_y
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins [$inst getName]/CLK] \
+    -location [list [expr {$flop_x / double($dbu)}] [expr {$flop_y / double($dbu) + 1.08}]] \
+    -buffer_name ${clock}_port_$index -net_name ${clock}_port_$index
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
 
 set report [open $build_dir/reports/cts_arrivals.txt w]
 foreach scene {SS FF} {

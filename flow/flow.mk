@@ -203,7 +203,7 @@ extraction-compare: $(call STAGE_DB,final)
 sram-hold: extraction-compare
 	python3 scripts/sram_hold.py $(FLOW_BUILD)/reports/sram_hold.tsv $(SIGNOFF_OUT)/timing
 
-# the same check on a copy with a late port register in each clock, which it must fail
+# the same check on a copy with a late port register in each clock and a late first core reset stage, which it must fail
 port-registers-fault: $(call STAGE_DB,final)
 	@mkdir -p $(FLOW_BUILD)/port_fault
 	set -o pipefail; FLOW_BUILD=$(CURDIR)/$(FLOW_BUILD) FAULT_BUILD=$(CURDIR)/$(FLOW_BUILD)/port_fault \
@@ -212,7 +212,7 @@ port-registers-fault: $(call STAGE_DB,final)
 	     > $(FLOW_BUILD)/logs/port_registers_on_fault.log 2>&1; then \
 	  echo "port-registers: passed its bad input"; exit 1; \
 	fi
-	@grep -h "beyond" $(FLOW_BUILD)/port_fault/reports/final_port_registers.txt
+	@grep -h "beyond\|too early" $(FLOW_BUILD)/port_fault/reports/final_port_registers.txt
 	@echo "port-registers: failed on its bad input, as it must"
 
 image-routed: $(call STAGE_DB,final)

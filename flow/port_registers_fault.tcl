@@ -19,6 +19,13 @@ foreach port {pay_tdata[0] axil_rdata[0] fbus_out[0]} {
   }
 }
 
+# and the core's first reset stage hangs sixteen below its buffer, so that it samples after the AXI4-Lite
+# slave's first stages
+for {set step 0} {$step < 16} {incr step} {
+  set name port_fault_core_reset_$step
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins u_core_reset.stage1_n*/CLK] -buffer_name $name -net_name $name
+}
+
 set fault_dir $::env(FAULT_BUILD)
 file mkdir $fault_dir/final
 write_db $fault_dir/final/palmas_toe.odb
