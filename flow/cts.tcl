@@ -139,6 +139,19 @@ foreach pin $macro_pins {
   incr index
 }
 
+# the tree builder sized each feed net's driver for the tree's own loads, and a BUFx4f that took two SRAM
+# buffers more drove 22 fF with 75 ps of slew, which made the descriptor port's registers below it 45 ps late
+# at SS, so a feed net with SRAM buffers gets a BUFx12f driver at least
+set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+foreach name [dict keys $feed_macros] {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [regexp {^BUFx(\d+)} [[$driver getMaster] getName] -> drive] && $drive < 12} {
+      $driver swapMaster $strong
+    }
+  }
+}
+
 detailed_placement
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -216,15 +229,20 @@ while {[set gap [expr {[crossing_arrival core_clk FF] - [crossing_arrival cfg_cl
 puts "cts: $step delay cells at the cfg_clk root, [format %.1f $gap] ps left at FF between the crossing registers,\
   [format %.1f [expr {[crossing_arrival core_clk SS] - [crossing_arrival cfg_clk SS]}]] ps at SS"
 
-# each with a buffer of its own beside it
+# each with a buffer of its own at the pin, so that the pin's net stays short; the core's first reset stage
+# moves beside it too, since only its hold to the second stage is timed
 set index 0
 foreach flop $port_flops {
   lassign $flop inst clock
+  lassign [center [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]] pin_x pin_y
+  set buffer_x [expr {$pin_x / double($dbu)}]
+  set buffer_y [expr {$pin_y / double($dbu) - 2.16}]
+  if {[string match {u_core_reset.*} [$inst getName]]} {
+    $inst setLocation $pin_x [expr {$pin_y - int(4.32 * $dbu)}]
+  }
   [$inst findITerm CLK] connect [[$block findBTerm $clock] getNet]
-  lassign [center [$inst getBBox]] flop_x flop_y
   insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins [$inst getName]/CLK] \
-    -location [list [expr {$flop_x / double($dbu)}] [expr {$flop_y / double($dbu) + 1.08}]] \
-    -buffer_name ${clock}_port_$index -net_name ${clock}_port_$index
+    -location [list $buffer_x $buffer_y] -buffer_name ${clock}_port_$index -net_name ${clock}_port_$index
   incr index
 }
 detailed_placement
