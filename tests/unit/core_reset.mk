@@ -1,7 +1,7 @@
 # top level: core-bound and cfg register transfers offered as a core reset begins
 
 CORE_RESET_BUILD := $(BUILD)/unit/core_reset
-CORE_RESET_RUNS := counter read install data id
+CORE_RESET_RUNS := counter read install data id split
 CORE_RESET_MODELS := $(wildcard tb/models/*.sv)
 
 .PHONY: unit-core-reset

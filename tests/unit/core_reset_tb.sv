@@ -14,6 +14,8 @@ module core_reset_tb;
   localparam int FIRST_OFFSET = -20;
   localparam int LAST_OFFSET = 11;
   localparam int RESPONSE_LIMIT = 400;
+  // cfg_clk cycles from a split write's address being taken to its data being offered
+  localparam int SPLIT_GAPS[3] = '{1, 3, 8};
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h008;
@@ -140,6 +142,8 @@ module core_reset_tb;
     logic [11:0] address;
     logic [31:0] data;
     int offer = -1;
+    int data_gap = 0;
+    int data_offer = -1;
     int address_edge = -1;
     int data_edge = -1;
     int taken = -1;
@@ -160,7 +164,8 @@ module core_reset_tb;
 
   // called at the drive point after a cfg edge, so the transfer is first seen at the next one. The
   // response valid is sampled before every core edge, and the edge that raised it is the one before the
-  // first sample that finds it high.
+  // first sample that finds it high. A write with a data gap offers its data that many cfg_clk cycles
+  // after its address is taken.
   task automatic run(transfer_c t, int last_edge);
     int high_edge = -1;
     bit address_now;
@@ -173,7 +178,10 @@ module core_reset_tb;
       axil_awvalid = 1'b1;
       axil_wdata = t.data;
       axil_wstrb = 4'hF;
-      axil_wvalid = 1'b1;
+      if (t.data_gap == 0) begin
+        axil_wvalid = 1'b1;
+        t.data_offer = t.offer;
+      end
     end else begin
       axil_araddr = t.address;
       axil_arvalid = 1'b1;
@@ -210,6 +218,11 @@ module core_reset_tb;
       if (data_now) begin
         t.data_edge = edge_number;
         axil_wvalid = 1'b0;
+      end
+      if (t.write && t.data_offer < 0 && t.address_edge >= 0
+          && core_edge == t.address_edge + 2 * (t.data_gap - 1)) begin
+        axil_wvalid = 1'b1;
+        t.data_offer = core_edge + 2;
       end
       if (t.taken < 0 && t.address_edge >= 0 && (!t.write || t.data_edge >= 0))
         t.taken = t.write && t.data_edge > t.address_edge ? t.data_edge : t.address_edge;
@@ -369,7 +382,7 @@ module core_reset_tb;
 
   // scenarios
 
-  task automatic scenario(string kind, int offset, bit enter_on_cfg_edge, int index);
+  task automatic scenario(string kind, int offset, bit enter_on_cfg_edge, int gap, int index);
     string problems = "";
     string what;
     string phase = enter_on_cfg_edge ? "on a cfg edge" : "between cfg edges";
@@ -409,6 +422,15 @@ module core_reset_tb;
         check_results(1'b1, "setup READ", problems);
         t = make_transfer(1'b1, ADDR_CMD, command(OP_READ, bucket, way));
         what = $sformatf("CMD READ bucket %0d way %0d", bucket, way);
+      end
+      "split": begin
+        write_entry_data(problems);
+        run_command(command(OP_INSTALL, bucket, way), "setup INSTALL", problems);
+        run_command(command(OP_READ, bucket, way), "setup READ", problems);
+        check_results(1'b1, "setup READ", problems);
+        t = make_transfer(1'b1, ADDR_CMD, command(OP_READ, bucket, way));
+        t.data_gap = gap;
+        what = $sformatf("CMD READ bucket %0d way %0d, data %0d cfg cycles after the address", bucket, way, gap);
       end
       "install": begin
         write_entry_data(problems);
@@ -474,8 +496,14 @@ module core_reset_tb;
     wait_ready(problems);
 
     before_enter = t.address_edge < enter && (!t.write || t.data_edge < enter);
-    late = (t.address_edge == first_beat + 2 || t.address_edge == first_beat + 3)
-           && (!t.write || t.data_edge == t.address_edge);
+    if (t.data_gap > 0) begin
+      late = t.data_edge >= first_beat + 2;
+      if (late && t.data_offer < first_beat + 2 && t.data_edge > first_beat + 3)
+        problems = {problems, "; data offered while the core was not ready but not taken at L+2 or L+3"};
+    end else begin
+      late = (t.address_edge == first_beat + 2 || t.address_edge == first_beat + 3)
+             && (!t.write || t.data_edge == t.address_edge);
+    end
     caught = before_enter && t.set > enter;
 
     // the manual gives the catch rule for commands only, so a caught counter read may end either way
@@ -505,7 +533,7 @@ module core_reset_tb;
             problems = {problems, $sformatf("; read 0x%08h, expected 0x%08h", t.read_data,
                                             late ? 32'd0 : before_reset)};
         end
-        "read": begin
+        "read", "split": begin
           if (t.response === OKAY) begin
             check_command_result(32'h1, "READ", problems);
             check_results(!late, "READ", problems);
@@ -532,9 +560,16 @@ module core_reset_tb;
       endcase
     end
 
-    line = $sformatf("d=%0d, E %s: %s offered at %s, taken at %s (%s), response %s set at %s", offset, phase,
-                     what, relative("E", t.offer, enter), relative("E", t.taken, enter),
-                     relative("L", t.taken, first_beat), response_name(t.response), relative("E", t.set, enter));
+    if (t.data_gap > 0)
+      line = {$sformatf("d=%0d, E %s: %s offered at %s, address taken at %s, data offered at %s, ", offset, phase,
+                        what, relative("E", t.offer, enter), relative("E", t.address_edge, enter),
+                        relative("E", t.data_offer, enter)),
+              $sformatf("taken at %s (%s), response %s set at %s", relative("E", t.taken, enter),
+                        relative("L", t.taken, first_beat), response_name(t.response), relative("E", t.set, enter))};
+    else
+      line = $sformatf("d=%0d, E %s: %s offered at %s, taken at %s (%s), response %s set at %s", offset, phase,
+                       what, relative("E", t.offer, enter), relative("E", t.taken, enter),
+                       relative("L", t.taken, first_beat), response_name(t.response), relative("E", t.set, enter));
     if (problems != "") begin
       errors++;
       $display("ERROR %s%s", line, problems);
@@ -544,6 +579,7 @@ module core_reset_tb;
   endtask
 
   string kinds[$];
+  int gaps[$];
   string selected;
   int index = 0;
 
@@ -552,7 +588,7 @@ module core_reset_tb;
       selected = "all";
     trace = $test$plusargs("trace");
     if (selected == "all")
-      kinds = '{"counter", "read", "install", "data", "id"};
+      kinds = '{"counter", "read", "install", "data", "id", "split"};
     else
       kinds.push_back(selected);
 
@@ -562,12 +598,20 @@ module core_reset_tb;
     cfg_rst_n = 1'b1;
     fab_rst_n = 1'b1;
 
-    foreach (kinds[k])
+    foreach (kinds[k]) begin
+      gaps.delete();
+      if (kinds[k] == "split")
+        foreach (SPLIT_GAPS[g])
+          gaps.push_back(SPLIT_GAPS[g]);
+      else
+        gaps.push_back(0);
       for (int phase = 1; phase >= 0; phase--)
-        for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
-          scenario(kinds[k], offset, phase[0], index);
-          index++;
-        end
+        foreach (gaps[g])
+          for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+            scenario(kinds[k], offset, phase[0], gaps[g], index);
+            index++;
+          end
+    end
 
     $display("core_reset %s: %0d scenarios, %0d core cycles", selected, scenarios, core_edge);
     if (errors == 0)
