@@ -67,6 +67,7 @@ module cfg_regs
   logic aw_local_seen;
   logic w_local_seen;
   logic ar_local_seen;
+  logic aw_pending_local;
   logic [9:0] write_address;
   logic [9:0] read_address;
   logic [9:0] address;
@@ -95,6 +96,10 @@ module cfg_regs
   assign ar_take = axil_arvalid && axil_arready;
   assign aw_local = axil_awvalid && axil_awaddr[11:8] == 4'd0 && axil_awaddr[7:2] != 6'h04;
   assign ar_local = axil_arvalid && axil_araddr[11:8] == 4'd0;
+
+  // an address taken ahead of its data, and a cfg register's
+  assign aw_pending_local = aw_pending_next && (aw_take ? aw_local
+                                                        : write_address[9:6] == 4'd0 && write_address[5:0] != 6'h04);
 
   always_comb begin
     state_next = state;
@@ -158,7 +163,7 @@ module cfg_regs
       w_pending <= w_pending_next;
       ar_pending <= ar_pending_next;
       aw_ready <= idle_next && !aw_pending_next && (core_ready || aw_local);
-      w_ready <= idle_next && !w_pending_next && (core_ready || aw_local || aw_pending_next);
+      w_ready <= idle_next && !w_pending_next && (core_ready || aw_local || aw_pending_local);
       ar_ready <= idle_next && (core_ready || ar_local);
       axil_bvalid <= state_next == BUS_WRITE_RESPONSE;
       axil_rvalid <= state_next == BUS_READ_RESPONSE;
@@ -174,7 +179,7 @@ module cfg_regs
 
   always_ff @(posedge cfg_clk) begin
     aw_local_seen <= aw_local;
-    w_local_seen <= aw_local || aw_pending_next;
+    w_local_seen <= aw_local || aw_pending_local;
     ar_local_seen <= ar_local;
   end
 

@@ -82,11 +82,11 @@ driver = "BUFx4_ASAP7_75t_R"
 # the AXI4-Lite slave's falling-edge copy of the core reset gates the readies, which leave half a cfg_clk
 # cycle later, so it is clocked from the port ahead of the tree to meet the 45% output budget
 [[timing.offset]]
-name = ["u_core_axil_reset.stage2_fall_n"]
+name = ["u_core_axil_reset.stage2_fall_n*"]
 reason = "launches at the falling edge of cfg_clk into axil_awready, axil_wready and axil_arready, whose budget leaves 62 ps after the half cycle, so it is clocked from the cfg_clk port ahead of the tree"
 
 # the core's first reset stage samples core_rst_n before the slave's first stages, so it is clocked from the
 # core_clk pin ahead of the tree; it is a port register in shift mode only, where the reset is a synchronous input
 [[timing.offset]]
-name = ["u_core_reset.stage1_n"]
+name = ["u_core_reset.stage1_n*"]
 reason = "clocked from the core_clk pin ahead of the tree so that it samples core_rst_n before the AXI4-Lite slave's first stages, and the slave never sees a core reset later than the core"
