@@ -41,7 +41,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[extra_bench]]
 top = "core_reset_tb"
 files = ["tb/models/ICGx1_ASAP7_75t_R.sv", "tests/unit/core_reset_tb.sv"]
-plusargs = ["+transfer=counter", "+transfer=read", "+transfer=install", "+transfer=data", "+transfer=id"]
+plusargs = ["+transfer=counter", "+transfer=read", "+transfer=install", "+transfer=data", "+transfer=id", "+transfer=split"]
 
 [[crossing]]
 scheme = "reset"
