@@ -1,6 +1,7 @@
 set flow_corners {SS FF}
 source [file join [file dirname [info script]] settings.tcl]
 read_stage detail_route
+sram_hold_allowance
 file mkdir $build_dir/reports $build_dir/eco
 
 # timing of the routed wires

@@ -1,6 +1,7 @@
 set flow_corners {SS FF}
 source [file join [file dirname [info script]] settings.tcl]
 read_stage cts
+sram_hold_allowance
 file mkdir $build_dir/reports
 
 # signals on M2 to M7, M1 only for pin access; M8 and M9 carry the grid

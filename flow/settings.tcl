@@ -63,6 +63,12 @@ proc read_stage {name} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 }
 
+# hold at the SRAM inputs is repaired 6 ps further past met than elsewhere: sign-off's extraction read up to
+# 9.8 ps less hold slack than the flow's there (r39), against the flow's margin of 8 ps
+proc sram_hold_allowance {} {
+  set_clock_uncertainty -hold 14 [get_pins *u_macro/clk]
+}
+
 proc write_stage {name} {
   global_connect
   file mkdir $::build_dir/$name
