@@ -262,6 +262,9 @@ Clocks and resets
 
 core_clk and cfg_clk must come from the same PLL with rising edges aligned at
 the block's pins, because paths between them are timed as synchronous. The
+falling edges of cfg_clk must fall with the core_clk rising edges between them
+(a duty cycle of 50%, as a divider by two gives), within 100 ps, because the
+AXI4-Lite slave samples ``core_rst_n`` on both edges of cfg_clk. The
 block balances its own insertion delays for both clocks at the registers that
 cross between them, at FF. fab_clk is independent.
 

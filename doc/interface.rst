@@ -632,16 +632,20 @@ the logic behind it is in reset.
    ======= =======================================================================
    core    Frames, deliveries, reassembly contexts and settings are lost, and the
            counters read zero. ``mac_tready``, ``pay_tvalid`` and ``dsc_tvalid``
-           fall at the second rising edge with ``core_rst_n`` low, so no transfer
-           takes place at the third, at which the core enters reset. After the
-           reset the table is cleared: zero is written to every word of every way,
-           so a way never installed reads zero throughout. The first beat can be
-           taken at the 258th rising edge after the one at which the core leaves
-           reset, and STATUS bit 0 reads 1 from that edge on. Until then the slave
-           accepts no core-bound transfer (its ready stays low for it), and one
-           offered meanwhile is accepted two or three core_clk cycles after that
-           edge. A command caught by the reset is answered with SLVERR. Transfers
-           to cfg registers go on.
+           fall at the second rising edge of core_clk with ``core_rst_n`` low, and
+           so do ``axil_awready``, ``axil_wready`` and ``axil_arready`` for a
+           core-bound transfer, so no transfer takes place at the third, at which
+           the core enters reset. After the reset the table is cleared: zero is
+           written to every word of every way, so a way never installed reads zero
+           throughout. The first beat can be taken at the 258th rising edge after
+           the one at which the core leaves reset, and STATUS bit 0 reads 1 from
+           that edge on. Until then the slave accepts no core-bound transfer (its
+           ready stays low for it), and one offered meanwhile is accepted two or
+           three core_clk cycles after that edge. A command caught by the reset is
+           answered with SLVERR. Transfers to cfg registers go on: after the
+           second edge and until then, a read or write address is taken a
+           cfg_clk cycle after it is first offered, and write data no earlier
+           than its address.
    cfg     The transfer in progress ends without a response, and the cfg registers
            (DATA, RESULT, CMD, CMD_RESULT) are cleared. A command not yet taken by
            the core is dropped. A command that the core has already taken still

@@ -547,6 +547,25 @@ channel's ready rises only after an address below 0x100 (not CMD for a write)
 has been seen on it. A write whose address and data are both in goes before a
 read; a read goes before a write whose data has not come.
 
+``core_ready`` falls only at the edge at which the core enters reset, too late
+for a ready registered at the cfg_clk edge before it. Each ready is therefore
+also gated by the core reset as the slave samples it (``core_rst_axil_n``),
+unless the channel's address seen at the last cfg_clk edge was a cfg
+register's, which for write data is also the address already taken. Data
+behind a CMD address taken before the reset therefore waits, like the
+address of a core-bound write, until the core is ready again.
+``palmas_reset_port`` samples ``core_rst_n`` with two synchronizers on cfg_clk,
+one from each edge, which between them sample the pin at every core_clk edge.
+Their AND falls after the second core_clk edge with the pin low, like the
+core's own synchronizer, whichever cfg_clk phase the reset comes in. The flop
+that ends on the falling edge launches half a cfg_clk cycle before the readies
+are sampled, and the 45% output budget leaves 62 ps after that half cycle, so
+the clock tree stage clocks it from the cfg_clk pin through a buffer of its
+own, about 280 ps ahead of the tree at SS. The core's first reset stage is clocked
+from the core_clk pin the same way, so that it samples the pin before the
+slave's first stages do and the slave never sees a core reset later than the
+core.
+
 A write to CMD and a read from 0x100 to 0x13C raise the request once the
 previous acknowledge has fallen, and take the answer with the acknowledge, or
 answer SLVERR if ``core_ready`` falls first. Other addresses from 0x100 up are

@@ -74,7 +74,9 @@ hangs, behind a buffer of its own, on the tree net three stages above the
 register leaf nearest its pins, so it is clocked about two buffer stages ahead
 of those registers (5 to 36 ps before the registers' mean at SS at the tree
 stage of r21; the SRAM of the block's worst hold path is only about 2 ps ahead
-of the register that drives it, DR-19). Its inputs need 50 ps of hold
+of the register that drives it, DR-19). A tree net takes at most two SRAM
+buffers and is driven by a BUFx12f or stronger, so that the registers below it
+stay within the port register allowance. Its inputs need 50 ps of hold
 and have over 200 ps of setup slack at SS in r21, and its read data starts the key
 compare, so the early clock takes hold buffers off the inputs and gives time
 to the compare. The cfg_clk tree is balanced at FF, where hold binds, so that
@@ -84,7 +86,11 @@ registers sit later in the tree than its average register, so release 1.0,
 which balanced the two clocks' mean arrivals, left the cfg_clk to core_clk
 hold paths +5.3 ps at FF. Hold is repaired on global routes and after routing
 only, to 8 ps past met, which is the most that sign-off's extraction read
-below the flow's at endpoints near a hold miss (7.5 ps in r21 and in r28). In
+below the flow's at endpoints near a hold miss (7.5 ps in r21 and in r28),
+and at the SRAM inputs to 14 ps past met, where it read up to 9.8 ps below
+(r39, before the change). Every input port, clocks aside, gets a buffer of the
+placement stage's own, and buffers left on input nets before it are removed
+first, so that the later repairs cannot take a port's only buffer away. In
 the layout, cfg_rst_n is timed against core_clk as well as cfg_clk, as shift
 mode times it, so that its synchronizer's first flop gets the hold repair that
 shift mode needs.
@@ -97,7 +103,13 @@ asynchronous assertion would reach thousands of synchronous reset inputs
 untimed, and registers could leave the reset's first edge in different states.
 ASAP7's scan flops have no asynchronous reset, and no register of the block
 uses one. In test_mode the synchronizer is bypassed, so that scan controls the
-reset.
+reset. The AXI4-Lite slave also samples ``core_rst_n``, with two synchronizers
+on cfg_clk, one from each edge (``palmas_reset_port``), and gates its readies
+for core-bound transfers with them, so that they fall after the same core_clk
+edge as ``mac_tready``. The one that ends on the falling edge is clocked from
+the cfg_clk pin ahead of the tree, because the readies leave half a cfg_clk
+cycle after it, and the core's first stage from the core_clk pin, so that the
+core never samples the reset later than the slave.
 
 Port budgets
 ~~~~~~~~~~~~

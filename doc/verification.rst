@@ -777,7 +777,8 @@ in phase 3 only twice, from the fixed alignment of its rounds. The reset pulses
 last four cycles, and no AXI4-Lite read of the core is made under a reset.
 
 The other unit tests (``make unit-front``, ``unit-lookup``, ``unit-egress``,
-``unit-top``, ``unit-reasm``) run each unit with its own bench. The lookup
+``unit-top``, ``unit-reasm``, ``unit-core-reset``) run each unit with its own
+bench. The lookup
 bench now writes the key before each test and picks local addresses and ports
 that put every request in the bucket that its test names. It offers a
 reassembled datagram only after the done record of the one before, because
@@ -808,6 +809,27 @@ the last 720) with 0 to 299 idle cycles between them, each opened less than
 its last fragment's check with the range 0 to 800 read out and the last
 fragment delivered whole, and the run fails unless some spacings put the tick
 between the last fragment's check and its verdict (25 of the 300 do).
+
+The core reset bench (``tests/unit/core_reset_tb.sv``, ``make unit-core-reset``)
+runs the whole block and offers one transfer around a core reset in each
+scenario: a counter read (0x100 to 0x13C in turn), a CMD write of READ or of
+INSTALL, a DATA0 write with its read-back, a read of ID, or a CMD write of
+READ whose data follows its address by 1, 3 or 8 cfg_clk cycles (run
+``split``). The reset falls
+between two core_clk edges with either cfg_clk phase, so that the edge at
+which the core enters reset (E) falls on a cfg_clk edge or between two, and
+lasts 16 core_clk cycles. The transfer is first offered at the first cfg_clk
+edge that is 20 core_clk cycles before the fall to 11 after it, and stays
+offered until taken, 512 scenarios in six runs. No core-bound transfer may be
+taken from E until two or three core_clk cycles after the edge at which the
+first beat can be taken again (a write is taken when its data is), and one taken then must be answered OKAY with
+zero counters, a READ's zero RESULT or the INSTALLed entry. One taken before E
+is judged by the catch rule of the interface manual's Registers section, and a
+cfg register transfer must be taken within a cfg_clk cycle of being offered,
+inside the reset where it is offered there, and be answered OKAY with the
+right data. The sign-off configurations name the bench under ``[[extra_bench]]``,
+so that its runs count for coverage and catch mutants, but the sign-off's bench
+check runs only the top-level bench.
 
 The pass-through bench drives ``fab_rst_n`` through the reset synchronizer
 into ``fbus_stage`` and judges ``fbus_out`` after every rising edge by the
