@@ -47,7 +47,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [instance_state $inst]
 }
 
-# sizing and threshold swaps first, buffers only where those leave a miss
+# sizing and threshold swaps first, buffers only where those leave a miss, and then aimed at met alone: aimed at
+# the margin, the buffer pass once took 3,299 buffers and 4,485 resized cells for an end that sizing had left at
+# -0.04 ps, 9% of the block against the ECO's 3%
 if {[info exists ::eco_repair_config]} {
   set_opt_config {*}$::eco_repair_config
 }
@@ -55,7 +57,7 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -sequence {vt_swap size} -setup_margin $::env(ECO_SETUP_MARGIN)
 if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -sequence {vt_swap size buffer} -setup_margin $::env(ECO_SETUP_MARGIN)
+  repair_timing -setup -sequence {vt_swap size buffer} -setup_margin 0
 }
 
 # hold repair only where an end misses, since the repair also pads ends that meet narrowly and each pad is one
