@@ -16,7 +16,11 @@ DR-29 came from a review of revision 1.1 before its release, against the
 requirements and the project's manuals. DR-30 to DR-34 came from a reading of
 the plan for release 1.2 (spare cells in the base layers, and the credit
 bypass made in metal alone on the routed ECO revision) against the
-requirements, the project's manuals and the scripts of release 1.1.
+requirements, the project's manuals and the scripts of release 1.1. DR-35 to
+DR-38 came from a review of the change that holds the AXI4-Lite readies low
+for core-bound transfers from the edge at which the core enters reset,
+worked through on its RTL in scratch benches and on its layout's timing,
+against the requirements and the project's manuals.
 
 .. table:: Findings
 
@@ -226,6 +230,28 @@ requirements, the project's manuals and the scripts of release 1.1.
          instance, so a script that rewires a             it rewires them. The metal                metal 1.2's frozen check (r35)
          dont_touch spare stops at its first              configuration's frozen check still holds
          connect.                                         every base-layer cell in its place.
+   DR-35 The write data ready counted any        high     The exception for an address already      core reset unit bench, run
+         address already taken as a cfg                   taken holds only for a cfg register's     ``split``: a CMD address taken
+         register's, so the data of a CMD write           address, so the data behind a CMD         alone and its data 1, 3 or 8
+         whose address was taken before the               address waits for the core like a         cfg_clk cycles later, around a
+         reset was taken at E+10 and answered             core-bound address.                       core reset in both cfg_clk phases
+         SLVERR, inside the core reset.
+   DR-36 The sign-off configurations named the   high     Both names end in a wildcard.             run r39: the clocks check
+         two pin-clocked flops without a
+         wildcard, which matched no register, so
+         the clocks check stopped with an error.
+   DR-37 The core_clk pin's net reached the      high     The pin-clocked flops' buffers sit at     run r39: the clocks check and the
+         buffer of the core's first reset stage           their pins and the core's first stage     port register check
+         130 um away, the descriptor port's               beside its pin; a tree net with SRAM
+         registers then came 45.2 ps after the            buffers gets a BUFx12f driver at least;
+         mean (15 over 43.5), and that stage is           the first stage is listed as clocked
+         a port register in shift mode, 264.6 ps          apart.
+         from the mean against 250.
+   DR-38 A core reset pulse of one or two edges  low      None: the interface manual requires a     none; the README lists it
+         can be seen at two edges by the core             pulse of three cycles, and shorter ones
+         and one by the slave, which samples              may be missed.
+         230 to 290 ps later, so a core-bound
+         transfer can be taken at E+2.
    ===== ======================================= ======== ========================================= ===================================
 
 Results
@@ -360,6 +386,17 @@ Results
          takes and fails unless they are the only spare gates without it.
          Metal 1.2's frozen check passes against ECO 1.2's final DEF (base
          layers, pins, pin order, outline, M8 and M9), in r35 and in r38
+   DR-35 the core reset unit bench's run ``split`` fails 48 of its 192
+         scenarios on the data ready of 0a27410 (the data taken from E to
+         E+15 and answered SLVERR) and passes all 192 after the fix; make
+         unit-core-reset passes its six runs
+   DR-36 run r40: the clocks check passes, with the falling-edge flop and
+         the core's first reset stage listed as clocked apart
+   DR-37 run r40: the core_clk port registers are within 20.3 ps of the
+         mean at SS (limit 43.5) and the core's first stage is listed; the
+         port register check passes, and its order check fails on its bad
+         input (the core's first stage 16 buffers late, 4 of 4 reads)
+   DR-38 not tested; the unit bench's resets last 16 core_clk cycles
    ===== ==================================================================
 
 The bench results are from the RTL and cases at the commit that the README

@@ -42,6 +42,10 @@ SRAMs' typical-only Liberty are estimates.
    r36   dd828ba routed, sign-off  +9.8      0          +3.4    0        0     99,791   15,828
    r37   dd828ba ECO, sign-off     +3.5      0          +3.1    0        0     99,791   15,828
    r38   dd828ba metal, sign-off   +3.7      0          +3.0    0        0     99,791   15,828
+   r39   1cf76b3 routed, sign-off  \-        \-         -1.7    0        0     \-       \-
+   r40   1cf76b3 routed, sign-off  +5.5      0          +1.9    0        0     99,522   15,747
+   r41   1cf76b3 ECO, sign-off     +13.7     0          +1.1    0        0     99,523   \-
+   r42   1cf76b3 metal, sign-off   -40.4     -233.7     +1.1    0        0     99,523   \-
    ===== ======= ================= ========= ========== ======= ======== ===== ======== ==========
 
 From r05 on, WNS, TNS and hold are the flow's own figures on its last
@@ -122,6 +126,13 @@ The records:
   tried on round 1, and the ECO revision's whole sign-off
 - ``r38_metal_1_2.rst``: metal 1.2 on r37's round 1 and its whole sign-off,
   with ``r37_r38_signoff.txt`` for both and the picture ``layout_metal_r38.png``
+- ``r39_base_1_2_axil_reset.rst``: the AXI4-Lite readies at a core reset,
+  why they need the slave's own synchronizers on both cfg_clk edges, and the
+  base's sign-off that failed on hold and port buffers
+- ``r40_base_1_2_axil_reset.rst``: base 1.2 with that mend, signed off, with
+  ``r40_signoff.txt`` and the picture ``layout_spares_r40.png``
+- ``r41_r42_eco_metal.rst``: the ECO rounds on r40 and the ECO revision's
+  sign-off, and metal 1.2 on it, which misses setup, with ``r41_r42_signoff.txt``
 
 r11, r14, r16, r18 and r20 are sign-off runs on the databases of r09, r13,
 r15, r17 and r19, and make no database of their own. r24 rebuilt the
@@ -138,3 +149,7 @@ revision's whole sign-off (the row's cells and area count the same cells as
 r33's, rewired). r36 to r38 come from a separate checkout at b12dfba (the ECO and
 metal sign-offs at 80b57de, which changes only manuals), and their rows give
 each revision's whole sign-off.
+r39 to r42 come from a separate checkout: r39 at 635a853, whose setup figure
+and cells were not kept (its hold is sign-off's), r40 at 96bd4a1, r41 and r42
+at b7741d3; their rows give each revision's whole sign-off, and r42's TNS is
+sign-off's sum over its 12 missing ends.

@@ -13,7 +13,7 @@ rounds on the routed base, which carries line rate at 64-byte frames. Release
 makes a credit bypass for one customer's host stack in metal alone on the
 routed ECO revision.
 
-![base 1.2 by unit, with its spare cell groups and the credit bypass's cluster marked](runs/layout_spares_r36.png)
+![base 1.2 by unit, with its spare cell groups, the credit bypass's cluster and the wires of the clock pins and AXI4-Lite readies marked](runs/layout_spares_r40.png)
 
 **Status.** The released design is release 1.1, commit 61ceeaf (RTL
 0c16dd1, RTL freeze 1.1). One `make signoff RELEASE=1` in a fresh clone of
@@ -22,9 +22,10 @@ to GDS, ran the whole sign-off of each with the release bars, the own scripts
 and the port register check, and wrote both revisions' hand-off views: both
 ended SIGNOFF PASS and every script passed (run r32,
 `runs/r32_release_1_1.rst`). The figures below come from that run.
-Release 1.2 is in progress at this commit: each of its three revisions passed
-its whole sign-off with `--record` (section Release 1.2, in progress), and its
-release run has not been made.
+Release 1.2 is in progress at this commit: its base and ECO revision passed
+their whole sign-offs with `--record` and its metal revision failed its own on
+setup (section Release 1.2, in progress), and its release run has not been
+made.
 
 Release 1.0, commit 0cc7b6b (RTL 9dd3208), stays buildable from its commit,
 and its release record is run r24. It is signed off against the limits of its
@@ -80,40 +81,45 @@ Release 1.0 against 1.1, by unit and in total (runs r24, r25 and r32):
 ## Release 1.2, in progress
 
 Release 1.2 prepares the base layers for changes in metal alone and makes the
-first such change. Spare cells (339 groups of fifteen and a cluster of 36
+first such change. Spare cells (337 groups of fifteen and a cluster of 36
 beside the context engine's update stage) sit in the base layers of every
 revision, and a third revision, metal 1.2, makes a credit bypass (context bit
 2 becomes `no_credit`, interface manual, Credit bypass) on the routed ECO
 revision with spare cells and new wires only. The RTL of all three is
-dd828ba, RTL freeze 1.1 with two mends (a reassembly timeout that could beat
-its completing fragment, and STATUS bit 1 after a cfg reset), and the bypass
-is a patch in `eco/metal` that make applies to a copy.
+1cf76b3: RTL freeze 1.1 with three mends (a reassembly timeout that could beat
+its completing fragment, STATUS bit 1 after a cfg reset, and the AXI4-Lite
+readies at a core reset), and the bypass is a patch in `eco/metal` that make
+applies to a copy.
 
-Each revision passed its whole sign-off with `--record`, with the own scripts
-and the port register check (runs r36 to r38, made by `make signoff` in a
-separate checkout at b12dfba, the ECO and metal sign-offs at 80b57de, which
-changes only manuals). The figures below come from those runs, and
-`runs/signoff.csv` holds them. Release 1.2 is not released: its one
-fresh-clone `make signoff RELEASE=1` with the views has not been run.
+Each revision was laid out again from that RTL and ran its whole sign-off
+with `--record`, with the own scripts and the port register check, by `make
+signoff` in a separate checkout: the base at 96bd4a1 (run r40), the ECO and
+metal revisions at b7741d3 (r41, r42), which changes only the ECO rounds and
+manuals. The figures below come from those runs, and `runs/signoff.csv` holds
+them. The base and the ECO revision are signed off; metal 1.2 is not (setup
+-40.4 ps at SS, see Open). Release 1.2 is not released: its one fresh-clone
+`make signoff RELEASE=1` with the views has not been run. The layouts of
+r36 to r38 (RTL dd828ba) are superseded; their scripts are the ones in the
+tree at 136c712.
 
-| Target | Limit | Base 1.2 (r36) | ECO 1.2 (r37) | Metal 1.2 (r38) |
+| Target | Limit | Base 1.2 (r40) | ECO 1.2 (r41) | Metal 1.2 (r42) |
 |---|---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
-| Setup at SS | 0 | +9.8 ps | +3.5 ps | +3.7 ps |
-| Hold at FF, both modes | 0 | +3.4 ps | +3.1 ps | +3.0 ps |
-| Port registers from mean arrival, SS | 5% of the period | 26.7 of 43.5 ps | 26.8 of 42.0 ps | 27.0 of 42.0 ps |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF FAIL: slack, electrical |
+| Setup at SS | 0 | +5.5 ps | +13.7 ps | -40.4 ps, 12 ends of the credit update |
+| Hold at FF, both modes | 0 | +1.9 ps | +1.1 ps | +1.1 ps |
+| Port registers from mean arrival, SS | 5% of the period | 20.3 of 43.5 ps | 19.0 of 42.0 ps | 19.9 of 42.0 ps |
+| AXI4-Lite readies from the reset's falling-edge flop, SS | 45% output budget | +165.9 ps (flow's extraction) | same cells | same cells |
 | Sustained throughput, 64-byte frames | 4 cycles a packet | 4.00 | 4.00 | 4.00 |
 | Descriptor latency from last beat | at most 12 cycles | 10 | 10 | 10 |
-| Changed instances against the start | at most 3% (ECO) | \- | 101, 0.101% (0.110% in the configuration's count) | none: 17 spares rewired, 41 nets rerouted |
+| Changed instances against the start | at most 3% (ECO) | \- | 334, 0.336% (round 2) | none: 17 spares rewired, 51 nets rerouted |
 | Frozen against the start | as configured | \- | pass (logic, pins, pin order, outline, M8 and M9) | pass (base layers, pins, pin order, outline, M8 and M9) |
 | Equivalence | proved | \- | RTL and base, proved | patched RTL, proved |
-| no_credit runs on the locked bench | pass, fail unpatched | \- | \- | 12 of 12 pass; each new run fails unpatched |
-| SLVT share of cells | at most 32% | 11.96% | 11.99% | 11.99% |
-| Power of the sustained run (estimate) | none | 158.8 mW | 161.9 mW | 161.9 mW |
-| Static IR drop (estimate) | at most 3% a rail | 1.34% VDD, 0.89% VSS | 1.38% VDD, 0.90% VSS | 1.38% VDD, 0.90% VSS |
-| Spare cells | a 30-gate fix within 25 um | 5,121 cells, 557 um2, 3 groups within 25 um of every cell | same | 17 used |
-| Cells as placed | about 94,000 (plan as measured) | 99,791 (94,670 without spares) | 99,791 | 99,791 |
-| Line and branch coverage | at least 90% | 99.7%, 99.2% | 99.7%, 99.2% | 99.7%, 99.2% |
+| SLVT share of cells | at most 32% | 12.17% | 12.22% | 12.22% |
+| Power of the sustained run (estimate) | none | 158.6 mW | 161.7 mW | 161.7 mW |
+| Static IR drop (estimate) | at most 3% a rail | 1.31% VDD, 0.91% VSS | 1.36% VDD, 0.94% VSS | 1.36% VDD, 0.94% VSS |
+| Spare cells | a 30-gate fix within 25 um | 5,055 cells in 337 groups and the cluster of 36 | same | 17 used |
+| Cells as placed | about 94,000 (plan as measured) | 99,522 | 99,523 | 99,523 |
+| Line and branch coverage | at least 90% | 99.7%, 99.1% | 99.7%, 99.1% | 99.7%, 99.1% |
 | Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
 | DRC, router violations | 0 | 0, 0 | 0, 0 | 0, 0 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | not written | not written | not written |
@@ -128,33 +134,51 @@ Closed in release 1.2:
   generator, with three no_credit case folders that the metal design file
   names in place of the runs they extend; every no_credit run and case fails
   on the unpatched RTL (DR-33).
-- The metal stage (`eco/metal.tcl`): 17 spares rewired and 41 nets rerouted
+- The metal stage (`eco/metal.tcl`): 17 spares rewired and 51 nets rerouted
   on ECO 1.2 with no router violation, dont_touch cleared on exactly the
   spares used (DR-34), the netlist proved equal to the patched RTL, and
-  sign-off's frozen check passing against ECO 1.2 (r38).
-- The bypass tried before ECO 1.2 is taken (DR-31): on the ECO revision of
-  r37 it slows two update-stage ends, by up to 21.1 ps, which keep +25.3 ps.
+  sign-off's frozen check passing against ECO 1.2 (r42).
 - The base's port registers: the clock tree stage gives a feed net at most two
-  SRAM clock buffers, where nine on one net had made the descriptor port's
-  output registers 48 to 58 ps late at SS (r33); 26.7 ps in r36.
-- The two RTL faults: a reassembly context that timed out while its completing
-  fragment awaited its verdict aborted the whole datagram, and STATUS bit 1
-  read clear after a cfg reset while the core still ran a command. Each is
-  mended at its cause and has a test that fails on the RTL before the mend:
-  the reassembly unit bench's run `verdict_timeout` (`make unit-reasm`) and a
-  section of the case `reset_cfg` on the locked bench.
+  SRAM clock buffers and a BUFx12f driver at least (r33, r39); 20.3 ps in r40.
+- The three RTL faults: a reassembly context that timed out while its
+  completing fragment awaited its verdict aborted the whole datagram, STATUS
+  bit 1 read clear after a cfg reset while the core still ran a command, and
+  the AXI4-Lite slave took a core-bound transfer at the edge at which the core
+  enters reset or up to two edges after it (and the data of a CMD write whose
+  address came before the reset anywhere in it). Each is mended at its cause
+  and has a test that fails on the RTL before the mend: the reassembly unit
+  bench's run `verdict_timeout` (`make unit-reasm`), a section of the case
+  `reset_cfg` on the locked bench, and the core reset unit bench (`make
+  unit-core-reset`, 512 scenarios in six runs, also an extra bench of the
+  sign-off configurations, so that coverage and mutants run it). The slave
+  samples the core reset itself on both cfg_clk edges (`palmas_reset_port`),
+  with one flop clocked from the cfg_clk pin to meet the 45% output budget
+  (r39, r40; DR-35 to DR-37).
+- The flow keeps a buffer at every input port and repairs hold at the SRAM
+  inputs 6 ps further past met, after r39 failed sign-off on both (26 ports
+  without a buffer, -1.7 ps of hold at a key macro's write data).
+- The ECO rounds' buffer pass aims at met, after it had changed 11% of the
+  block on r40 for one end left at -0.04 ps; round 2 then meets with 0.336%.
 - The interface manual's rules that were false or missing (INSTALL and REMOVE
-  waits, descriptor latency, resets, pages, the timeout window and more),
-  with the microarchitecture manual and the specification in line.
+  waits, descriptor latency, resets, pages, the timeout window, the readies at
+  a core reset and more), with the microarchitecture manual and the
+  specification in line.
 
 Open in release 1.2:
 
+- Metal 1.2 misses setup at 0.840 ns by 40.4 ps on 12 ends of the credit
+  update (`write_word`, `dsc`), and three spare inputs exceed the slew limit
+  (327.8 ps against 320) (r42). In base r40 the update stage's operands lie
+  30 to 120 um from the spares that the change can take, and `no_credit`
+  leaves a slow flop output through one spare buffer to 17 gates over 80 um;
+  r38 had kept +17.9 ps. `eco/credit_bypass_ends.txt` is still the list of
+  r33's trial, which holds those ends to 29 ps at most in the ECO rounds, so
+  ECO 1.2 left them no room. A credit trial on r41 and ECO rounds with its
+  list were not run (`signoff/pending` lists the two checks).
 - No release run: the fresh-clone `make signoff RELEASE=1` that rebuilds the
   three revisions, signs them off at the release bars and writes their views.
 - The spare flops come out of placement as RVT, since they are not
   dont_touch.
-- `eco/credit_bypass_ends.txt` is the list of r33's trial, with which the ECO
-  revision of r37 was built; r37's own trial slows only two of its ends.
 ## What is closed and what is open
 
 Closed in release 1.0 (r24): the specification, interface, microarchitecture
@@ -227,6 +251,16 @@ Weaknesses:
 - The reassembly mend's test is a run of the unit bench, since the case
   generator refuses fragments near a context's timeout; sign-off's bench check
   does not run it.
+- The core reset unit bench counts for coverage and mutants as an extra bench,
+  but sign-off's bench check runs only the locked bench, and at a release the
+  extra bench does not count.
+- That the AXI4-Lite slave never sees a core reset later than the core rests
+  on clock arrival (its first stages sample 165 ps after the core's at FF,
+  r40), which the port register check holds to 20 ps, not on timing analysis.
+  The 100 ps allowance on cfg_clk's duty cycle is not timed either.
+- A core reset pulse of one or two edges, shorter than the interface manual
+  allows, can let a core-bound transfer in two edges after the core enters
+  reset (DR-38, not tested).
 
 ## Using it
 
