@@ -33,7 +33,7 @@ deck checks, was not repeated on this database.
 Every functional path meets at every corner. The only misses are the removal
 checks of the cfg reset synchronizer's flops in shift mode, where the tester's
 cfg_rst_n releases them 28 to 36 ps too early (111 ps in r07). The layout times
-the resets in functional mode only. The miss stays in ``signoff/pending``.
+the resets in functional mode only. The miss stays in ``tb/pending``.
 
 The clock tree has 296 ps of latency and 44.6 ps of skew, registers on port
 paths lie within 29.2 ps of their clock's mean arrival (limit 30 ps), and the

@@ -30,5 +30,5 @@ base the credit operand drivers lie 30 to 120 um from the spares that the
 change can take (r38: 1.6 to 42.3 um), and r33's list of ends, which the ECO
 rounds used, allows 29 ps at most, so ECO 1.2 left those ends no room; r38 had
 kept +17.9 ps on the flow's extraction. Not run: a credit trial on r41 and ECO
-rounds with its list, which is the next step; `signoff/pending` lists the two
+rounds with its list, which is the next step; `tb/pending` lists the two
 checks. The frozen, equivalence, bench and mutant checks of metal 1.2 passed.

@@ -174,7 +174,7 @@ Open in release 1.2:
   r38 had kept +17.9 ps. `eco/credit_bypass_ends.txt` is still the list of
   r33's trial, which holds those ends to 29 ps at most in the ECO rounds, so
   ECO 1.2 left them no room. A credit trial on r41 and ECO rounds with its
-  list were not run (`signoff/pending` lists the two checks).
+  list were not run (`tb/pending` lists the two checks).
 - No release run: the fresh-clone `make signoff RELEASE=1` that rebuilds the
   three revisions, signs them off at the release bars and writes their views.
 - The spare flops come out of placement as RVT, since they are not
