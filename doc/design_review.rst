@@ -248,8 +248,8 @@ against the requirements and the project's manuals.
          a port register in shift mode, 264.6 ps          apart.
          from the mean against 250.
    DR-38 A core reset pulse of one or two edges  low      None: the interface manual requires a     none; the README lists it
-         can be seen at two edges by the core             pulse of three cycles, and shorter ones
-         and one by the slave, which samples              may be missed.
+         can be seen at two edges by the core             pulse of at least three cycles.
+         and one by the slave, which samples
          230 to 290 ps later, so a core-bound
          transfer can be taken at E+2.
    ===== ======================================= ======== ========================================= ===================================

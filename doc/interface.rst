@@ -621,9 +621,9 @@ Resets
 Each domain has its own reset port, asynchronous to every clock. Two flops of
 the domain's clock sample it, so the domain's logic enters reset at the third
 rising edge at which the port is low, and leaves it at the third at which the
-port is high. The clock must run while the port is low, and a pulse shorter
-than three cycles of the clock may be missed. No port accepts a transfer while
-the logic behind it is in reset.
+port is high. The clock must run while the port is low, and a pulse must last
+at least three cycles of the clock. No port accepts a transfer while the logic
+behind it is in reset.
 
 .. table:: A reset of one domain alone
 

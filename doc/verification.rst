@@ -142,9 +142,10 @@ where it failed. A run passes when its last line is ``BENCH PASS``.
 The reset windows are counted in rising edges of the domain's clock. The
 logic is in reset at each edge from the third with the port low to the second
 with the port high, and the core clears the table at the 256 edges after that.
-The logic runs as before at the first two edges with the port low. A pulse
-shorter than three edges may be missed, so no reset window is checked for it,
-and the logic counts as running again at the third edge with the port high.
+The logic runs as before at the first two edges with the port low. The
+interface manual requires a pulse of at least three cycles, so no reset window
+is checked for a shorter one, and the logic counts as running again at the
+third edge with the port high.
 Every RESET of the runs therefore holds its port low for at least three cycles
 of its domain's clock, and the generator stops with an error on a shorter one.
 
@@ -613,7 +614,7 @@ fault ``key_write_unwaited`` below).
                                     any earlier state, which the proof
                                     ``reasm_events_after_reset`` shows by induction.
                                     Only a pulse shorter than three cycles, which the
-                                    interface allows to be missed, can act at a
+                                    interface manual does not allow, can act at a
                                     single edge.
    ctx_engine_fifo, line 64: store  Reassembly sends a datagram's facts only after the
    2 of the datagram queue loaded   answer to the previous one, and that answer is
