@@ -9,8 +9,9 @@ ECO_ROUNDS := 1 2 3
 ECO_FINAL := $(ECO_BUILD)/final
 ECO_SCRIPTS := eco/timing.tcl $(FLOW_SCRIPTS)
 
-# ends that the metal revision's credit bypass will slow, with the delays that its trial measured (credit-trial)
-ECO_KNOWN_CHANGE := $(wildcard eco/credit_bypass_ends.txt)
+# a round's trial of the credit bypass: the metal revision's change made on a copy of the round's layout
+credit_trial = $(ECO_BUILD)/round$(1)/credit
+credit_spef = $(BUILD)/signoff/eco_round$(1)_credit/parasitics/$(2).spef
 
 # sign-off's own extraction of a round's DEF, one SPEF a corner
 eco_spef = $(BUILD)/signoff/eco_$(1)/parasitics/$(2).spef
@@ -23,7 +24,14 @@ eco_session = mkdir -p $(ECO_BUILD)/$(2) && set -o pipefail && FLOW_BUILD=$(CURD
 # a round meets when setup and hold pass at both corners on its own extraction
 eco_met = awk '/_wns_/ && $$2 < 0 { missed = 1 } END { exit missed }' $(ECO_BUILD)/$(1)/timing.txt
 
-.PRECIOUS: $(call eco_spef,round%,SS) $(ECO_BUILD)/round%/timing.txt $(ECO_BUILD)/round%/equivalence.txt
+# a round's trial meets when the layout with the bypass meets setup and hold at both corners and breaks no slew,
+# capacitance or fanout limit
+credit_met = awk '/_wns_/ { slacks++; if ($$2 < 0) missed = 1 } \
+                 /^electrical_violations [0-9]+$$/ { counted = 1; if ($$2 > 0) missed = 1 } \
+                 END { exit missed || slacks != 4 || !counted }' $(call credit_trial,$(1))/verdict.txt
+
+.PRECIOUS: $(call eco_spef,round%,SS) $(ECO_BUILD)/round%/timing.txt $(ECO_BUILD)/round%/equivalence.txt \
+           $(ECO_BUILD)/round%/credit/final/palmas_toe.odb $(ECO_BUILD)/round%/credit/verdict.txt
 .PHONY: eco-rounds eco-final eco-gds eco-paths
 
 eco-rounds: $(ECO_BUILD)/round0/report.txt eco-final
@@ -41,13 +49,43 @@ $(call eco_spef,round%,SS): $(ECO_BUILD)/round%/palmas_toe.odb
 $(ECO_BUILD)/round%/timing.txt: $(ECO_BUILD)/round%/palmas_toe.odb $(call eco_spef,round%,SS) eco/measure.tcl $(ECO_SCRIPTS)
 	$(call eco_session,measure,round$*,round$*)
 
-# a round repairs the failing ends of the round before it, timed on that round's extraction
+# The credit bypass of the metal revision tried on a round's layout, which is the next round's start and, if the
+# round is taken, the metal revision's: made in metal on a copy, timed on sign-off's extraction of the copy, and set
+# against the round's own slack at the same ends. The ends that it slows, with their delays, are the next round's
+# known change; the copy's setup, hold and electrical figures are its verdict.
+$(ECO_BUILD)/round%/credit/final/palmas_toe.odb: $(ECO_BUILD)/round%/palmas_toe.odb eco/metal.tcl $(ECO_SCRIPTS)
+	rm -rf $(call credit_trial,$*)
+	$(MAKE) --no-print-directory metal-layout METAL_BUILD=$(call credit_trial,$*) METAL_FROM=$(ECO_BUILD)/round$*
+
+$(ECO_BUILD)/round%/credit/verdict.txt: $(ECO_BUILD)/round%/credit/final/palmas_toe.odb $(call eco_spef,round%,SS) \
+                                       eco/measure.tcl eco/credit_ends.tcl eco/credit_ends.py
+	signoff run $(ECO_CONFIG) --only parasitics -j 4 -D eco_def=$(call credit_trial,$*)/final/palmas_toe.def \
+	  --out $(BUILD)/signoff/eco_round$*_credit
+	set -o pipefail; FLOW_BUILD=$(CURDIR)/$(call credit_trial,$*) CORE_PERIOD=$(ECO_PERIOD) ECO_ROUND=final \
+	  ECO_SPEF_SS=$(call credit_spef,$*,SS) ECO_SPEF_FF=$(call credit_spef,$*,FF) \
+	  $(call layout,eco/measure.tcl) 2>&1 | tee $(call credit_trial,$*)/measure.log > /dev/null
+	set -o pipefail; FLOW_BUILD=$(CURDIR)/$(call credit_trial,$*) CORE_PERIOD=$(ECO_PERIOD) ECO_ROUND=final \
+	  ECO_SPEF_SS=$(call credit_spef,$*,SS) ECO_SPEF_FF=$(call credit_spef,$*,FF) \
+	  CREDIT_OUT=$(call credit_trial,$*)/ends_trial.txt \
+	  $(call layout,eco/credit_ends.tcl) 2>&1 | tee $(call credit_trial,$*)/ends_trial.log > /dev/null
+	set -o pipefail; FLOW_BUILD=$(CURDIR)/$(ECO_BUILD) CORE_PERIOD=$(ECO_PERIOD) ECO_ROUND=round$* \
+	  ECO_SPEF_SS=$(call eco_spef,round$*,SS) ECO_SPEF_FF=$(call eco_spef,round$*,FF) \
+	  CREDIT_ENDS=$(call credit_trial,$*)/ends_trial.txt CREDIT_OUT=$(call credit_trial,$*)/ends_eco.txt \
+	  $(call layout,eco/credit_ends.tcl) 2>&1 | tee $(call credit_trial,$*)/ends_eco.log > /dev/null
+	python3 eco/credit_ends.py $(call credit_trial,$*)/ends_eco.txt $(call credit_trial,$*)/ends_trial.txt \
+	  --run "the layout of ECO round $*" -o $(call credit_trial,$*)/credit_bypass_ends.txt
+	count=$$(python3 eco/electrical.py $(call credit_trial,$*)/final/reports/electrical.txt) && \
+	  { cat $(call credit_trial,$*)/final/timing.txt; echo "electrical_violations $$count"; } > $@.tmp && mv $@.tmp $@
+	cat $@
+
+# a round repairs the failing ends of the round before it, timed on that round's extraction, with the ends that the
+# bypass slows on that round's layout held to their delays
 define eco_round
 $(ECO_BUILD)/round$(1)/palmas_toe.odb: $(ECO_BUILD)/round$(2)/palmas_toe.odb $(call eco_spef,round$(2),SS) \
-                                       eco/round.tcl $(ECO_SCRIPTS) $(ECO_KNOWN_CHANGE)
+                                       $(ECO_BUILD)/round$(2)/credit/verdict.txt eco/round.tcl $(ECO_SCRIPTS)
 	start=$$$$(date +%s); \
 	$(call eco_session,round,round$(1),round$(2),ECO_FROM=round$(2) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  ECO_KNOWN_CHANGE=$(ECO_KNOWN_CHANGE)) && \
+	  ECO_KNOWN_CHANGE=$(CURDIR)/$(ECO_BUILD)/round$(2)/credit/credit_bypass_ends.txt) && \
 	echo "round_seconds $$$$(( $$$$(date +%s) - start ))" > $(ECO_BUILD)/round$(1)/seconds.txt
 $(ECO_BUILD)/round$(1)/report.txt: $(ECO_BUILD)/round$(1)/equivalence.txt
 endef
@@ -70,13 +108,19 @@ $(ECO_BUILD)/round%/report.txt: $(ECO_BUILD)/round%/timing.txt eco/changes.py sc
 	  python3 scripts/check_vt.py $(ECO_BUILD)/round$*/palmas_toe.def; \
 	  cat $(wildcard $(ECO_BUILD)/round$*/seconds.txt $(ECO_BUILD)/round$*/equivalence.txt); } | tee $@
 
-# rounds run until one meets, and that round, its equivalence proved, is the ECO revision
+# rounds run until one meets and the bypass tried on it meets too, and that round, its equivalence proved, is the
+# ECO revision; a round that meets without room for the bypass gives the next round its trial's ends
 eco-final: $(ECO_FINAL)/palmas_toe.odb
 $(ECO_FINAL)/palmas_toe.odb: $(ECO_BUILD)/round$(firstword $(ECO_ROUNDS))/report.txt
 	@for round in $(ECO_ROUNDS); do \
 	  $(MAKE) --no-print-directory $(ECO_BUILD)/round$$round/report.txt || exit 1; \
 	  if $(call eco_met,round$$round); then \
-	    echo "eco: round $$round meets"; \
+	    $(MAKE) --no-print-directory $(ECO_BUILD)/round$$round/credit/verdict.txt || exit 1; \
+	    if ! $(call credit_met,$$round); then \
+	      echo "eco: round $$round meets, but not with the credit bypass"; \
+	      continue; \
+	    fi; \
+	    echo "eco: round $$round meets, with the credit bypass too"; \
 	    mkdir -p $(@D) $(ECO_BUILD)/logs; \
 	    cp $(foreach type,odb def v spef,$(ECO_BUILD)/round$$round/palmas_toe.$(type)) $(@D)/; \
 	    echo "round$$round" > $(@D)/round.txt; \
@@ -130,24 +174,12 @@ views: views-eco
 views-eco: $(ECO_FINAL)/palmas_toe.gds
 	$(call write_views,$(ECO_BUILD),$(VIEWS_BUILD)/eco,$(ECO_PERIOD))
 
-# The credit bypass tried on the ECO revision before it becomes the metal revision's start: made in metal on a copy,
-# timed on sign-off's extraction, and set against the ECO revision's own slack at the same ends. Its list of the ends
-# that it slows, committed as eco/credit_bypass_ends.txt, holds those ends to the delay in the ECO rounds.
-CREDIT_TRIAL := $(BUILD)/credit_trial
-CREDIT_RUN ?= an unnamed run
-
+# the credit bypass tried on each round up to the ECO revision, with the ends that it slows and its verdict
 .PHONY: credit-trial
-credit-trial: $(ECO_FINAL)/palmas_toe.odb eco/credit_ends.tcl eco/credit_ends.py
-	rm -rf $(CREDIT_TRIAL)
-	$(MAKE) --no-print-directory metal-layout metal-timing METAL_BUILD=$(CREDIT_TRIAL) METAL_FROM=$(ECO_FINAL)
-	set -o pipefail; FLOW_BUILD=$(CURDIR)/$(CREDIT_TRIAL) CORE_PERIOD=$(ECO_PERIOD) ECO_ROUND=final \
-	  ECO_SPEF_SS=$(BUILD)/signoff/credit_trial_parasitics/parasitics/SS.spef \
-	  ECO_SPEF_FF=$(BUILD)/signoff/credit_trial_parasitics/parasitics/FF.spef CREDIT_OUT=$(CREDIT_TRIAL)/ends_trial.txt \
-	  $(call layout,eco/credit_ends.tcl) 2>&1 | tee $(CREDIT_TRIAL)/ends_trial.log > /dev/null
-	set -o pipefail; round=$$(cat $(ECO_FINAL)/round.txt); FLOW_BUILD=$(CURDIR)/$(ECO_BUILD) CORE_PERIOD=$(ECO_PERIOD) \
-	  ECO_ROUND=final ECO_SPEF_SS=$(BUILD)/signoff/eco_$$round/parasitics/SS.spef \
-	  ECO_SPEF_FF=$(BUILD)/signoff/eco_$$round/parasitics/FF.spef CREDIT_ENDS=$(CREDIT_TRIAL)/ends_trial.txt \
-	  CREDIT_OUT=$(CREDIT_TRIAL)/ends_eco.txt $(call layout,eco/credit_ends.tcl) 2>&1 | tee $(CREDIT_TRIAL)/ends_eco.log > /dev/null
-	python3 eco/credit_ends.py $(CREDIT_TRIAL)/ends_eco.txt $(CREDIT_TRIAL)/ends_trial.txt --run "$(CREDIT_RUN)" \
-	  -o $(CREDIT_TRIAL)/credit_bypass_ends.txt
-	cat $(CREDIT_TRIAL)/credit_bypass_ends.txt
+credit-trial: $(ECO_FINAL)/palmas_toe.odb
+	@for round in 0 $(ECO_ROUNDS); do \
+	  if [ -f $(ECO_BUILD)/round$$round/credit/verdict.txt ]; then \
+	    echo "== round $$round"; cat $(ECO_BUILD)/round$$round/credit/verdict.txt \
+	      $(ECO_BUILD)/round$$round/credit/credit_bypass_ends.txt; \
+	  fi; \
+	done
