@@ -246,17 +246,53 @@ foreach item $bits {
   puts $report "bit $bit: $kept loads of the descriptor's length left on the operand"
 }
 
-# the select's buffer, nearest the gates
-set buffer [take_spare buf {*}[centroid $select_loads]]
-set select_buffered [odb::dbNet_create $block u_ctx_engine.no_credit_n]
-[$buffer findITerm A] connect $select_net
-[$buffer findITerm Y] connect $select_buffered
-dict set touched [$select_buffered getName] 1
-foreach iterm $select_loads {
-  $iterm connect $select_buffered
+# the select: the flop's QN is a weak output, so a spare buffer beside the flop takes it, and drives one spare
+# buffer for each group of gates, the groups no wider than select_span_um along the axis on which the gates spread
+# most, each buffer nearest its group's centre
+set select_span_um 40.0
+set spread {}
+foreach axis {0 1} {
+  set values [lmap iterm $select_loads { lindex [center [$iterm getInst]] $axis }]
+  lappend spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
 }
-lappend used $buffer
-puts $report "select [$select_net getName] from $select_flop, buffered by [$buffer getName]"
+set axis [expr {[lindex $spread 1] > [lindex $spread 0] ? 1 : 0}]
+set ordered [lsort -real -index 1 [lmap iterm $select_loads { list $iterm [lindex [center [$iterm getInst]] $axis] }]]
+set groups {}
+set group {}
+foreach item $ordered {
+  lassign $item iterm position
+  if {[llength $group] && $position - $group_start > $select_span_um} {
+    lappend groups $group
+    set group {}
+  }
+  if {![llength $group]} {
+    set group_start $position
+  }
+  lappend group $iterm
+}
+lappend groups $group
+
+set root [take_spare buf {*}[center $flop]]
+set select_root [odb::dbNet_create $block u_ctx_engine.no_credit_root]
+[$root findITerm A] connect $select_net
+[$root findITerm Y] connect $select_root
+dict set touched [$select_root getName] 1
+lappend used $root
+puts $report "select [$select_net getName] from $select_flop, buffered beside it by [$root getName]"
+set index 0
+foreach group $groups {
+  set buffer [take_spare buf {*}[centroid $group]]
+  set select_buffered [odb::dbNet_create $block u_ctx_engine.no_credit_n$index]
+  [$buffer findITerm A] connect $select_root
+  [$buffer findITerm Y] connect $select_buffered
+  dict set touched [$select_buffered getName] 1
+  foreach iterm $group {
+    $iterm connect $select_buffered
+  }
+  lappend used $buffer
+  puts $report "select group $index: [$buffer getName] to [llength $group] gates"
+  incr index
+}
 
 # the tie nets that the used spares left
 foreach inst $used {
