@@ -36,3 +36,25 @@ foreach path $paths {
 }
 close $report
 puts "credit ends: [llength $paths] ends written to $::env(CREDIT_OUT)"
+
+# on the trial, the nets with a pin over a slew or capacitance limit that the layout without the bypass has too:
+# the next round buffers them after their drivers, since the metal change can resize no cell
+if {[info exists ::env(CREDIT_NETS_OUT)]} {
+  set nets {}
+  set file [open $build_dir/$stage/reports/electrical.txt]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} {
+      set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+      if {![regexp {^u_ctx_engine\.(credit_length|no_credit)} $net]} {
+        lappend nets $net
+      }
+    }
+  }
+  close $file
+  set report [open $::env(CREDIT_NETS_OUT) w]
+  foreach net [lsort -unique $nets] {
+    puts $report $net
+  }
+  close $report
+  puts "credit ends: [llength [lsort -unique $nets]] nets over a limit written to $::env(CREDIT_NETS_OUT)"
+}

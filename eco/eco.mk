@@ -8,6 +8,9 @@ ECO_SETUP_MARGIN ?= 20
 ECO_ROUNDS := 1 2 3
 ECO_FINAL := $(ECO_BUILD)/final
 ECO_SCRIPTS := eco/timing.tcl $(FLOW_SCRIPTS)
+# the rounds, the trials and the metal stage run at one thread count whatever THREADS is, since the router's result
+# follows it, and the metal revision must be the layout that its trial timed
+ECO_THREADS := 6
 
 # a round's trial of the credit bypass: the metal revision's change made on a copy of the round's layout
 credit_trial = $(ECO_BUILD)/round$(1)/credit
@@ -18,6 +21,7 @@ eco_spef = $(BUILD)/signoff/eco_$(1)/parasitics/$(2).spef
 
 # $(call eco_session,SCRIPT,ROUND,SPEF_ROUND,SETTINGS)
 eco_session = mkdir -p $(ECO_BUILD)/$(2) && set -o pipefail && FLOW_BUILD=$(CURDIR)/$(ECO_BUILD) CORE_PERIOD=$(ECO_PERIOD) \
+              FLOW_THREADS=$(ECO_THREADS) \
               ECO_ROUND=$(2) ECO_SPEF_SS=$(call eco_spef,$(3),SS) ECO_SPEF_FF=$(call eco_spef,$(3),FF) $(4) \
               $(call layout,eco/$(1).tcl) 2>&1 | tee $(ECO_BUILD)/$(2)/$(1).log > /dev/null
 
@@ -66,7 +70,7 @@ $(ECO_BUILD)/round%/credit/verdict.txt: $(ECO_BUILD)/round%/credit/final/palmas_
 	  $(call layout,eco/measure.tcl) 2>&1 | tee $(call credit_trial,$*)/measure.log > /dev/null
 	set -o pipefail; FLOW_BUILD=$(CURDIR)/$(call credit_trial,$*) CORE_PERIOD=$(ECO_PERIOD) ECO_ROUND=final \
 	  ECO_SPEF_SS=$(call credit_spef,$*,SS) ECO_SPEF_FF=$(call credit_spef,$*,FF) \
-	  CREDIT_OUT=$(call credit_trial,$*)/ends_trial.txt \
+	  CREDIT_OUT=$(call credit_trial,$*)/ends_trial.txt CREDIT_NETS_OUT=$(call credit_trial,$*)/nets_trial.txt \
 	  $(call layout,eco/credit_ends.tcl) 2>&1 | tee $(call credit_trial,$*)/ends_trial.log > /dev/null
 	set -o pipefail; FLOW_BUILD=$(CURDIR)/$(ECO_BUILD) CORE_PERIOD=$(ECO_PERIOD) ECO_ROUND=round$* \
 	  ECO_SPEF_SS=$(call eco_spef,round$*,SS) ECO_SPEF_FF=$(call eco_spef,round$*,FF) \
@@ -85,7 +89,8 @@ $(ECO_BUILD)/round$(1)/palmas_toe.odb: $(ECO_BUILD)/round$(2)/palmas_toe.odb $(c
                                        $(ECO_BUILD)/round$(2)/credit/verdict.txt eco/round.tcl $(ECO_SCRIPTS)
 	start=$$$$(date +%s); \
 	$(call eco_session,round,round$(1),round$(2),ECO_FROM=round$(2) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  ECO_KNOWN_CHANGE=$(CURDIR)/$(ECO_BUILD)/round$(2)/credit/credit_bypass_ends.txt) && \
+	  ECO_KNOWN_CHANGE=$(CURDIR)/$(ECO_BUILD)/round$(2)/credit/credit_bypass_ends.txt \
+	  ECO_KNOWN_NETS=$(CURDIR)/$(ECO_BUILD)/round$(2)/credit/nets_trial.txt) && \
 	echo "round_seconds $$$$(( $$$$(date +%s) - start ))" > $(ECO_BUILD)/round$(1)/seconds.txt
 $(ECO_BUILD)/round$(1)/report.txt: $(ECO_BUILD)/round$(1)/equivalence.txt
 endef

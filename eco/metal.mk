@@ -25,7 +25,8 @@ $(METAL_BUILD)/start/palmas_toe.odb: $(METAL_FROM)/palmas_toe.odb $(METAL_FROM)/
 metal-layout: $(METAL_FINAL)/palmas_toe.odb
 $(METAL_FINAL)/palmas_toe.odb: $(METAL_BUILD)/start/palmas_toe.odb eco/metal.tcl $(ECO_SCRIPTS)
 	@mkdir -p $(@D)
-	set -o pipefail; FLOW_BUILD=$(CURDIR)/$(METAL_BUILD) CORE_PERIOD=$(ECO_PERIOD) $(call layout,eco/metal.tcl) 2>&1 \
+	set -o pipefail; FLOW_BUILD=$(CURDIR)/$(METAL_BUILD) CORE_PERIOD=$(ECO_PERIOD) FLOW_THREADS=$(ECO_THREADS) \
+	  $(call layout,eco/metal.tcl) 2>&1 \
 	  | tee $(@D)/metal.log > /dev/null
 
 metal-gds: $(METAL_FINAL)/palmas_toe.gds
@@ -48,7 +49,7 @@ metal-timing: $(METAL_FINAL)/palmas_toe.odb
 .PHONY: image-metal
 image-metal: $(METAL_FINAL)/palmas_toe.odb
 	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py $(METAL_FINAL)/palmas_toe.def $(METAL_FINAL)/palmas_toe_metal.png \
-	  --lef $(CELL_LEFS) --spares --nets 'u_ctx_engine.credit_length*' 'u_ctx_engine.no_credit_n' \
+	  --lef $(CELL_LEFS) --spares --nets 'u_ctx_engine.credit_length*' 'u_ctx_engine.no_credit*' \
 	  --changed $(METAL_FROM)/palmas_toe.def
 
 # the metal netlist proved equal to the patched RTL

@@ -55,6 +55,37 @@ if {[info exists ::eco_repair_config]} {
 }
 remove_fillers
 global_route -start_incremental
+
+# nets that the bypass's trial found over a slew or capacitance limit: a buffer beside the driver takes all the
+# net's loads, so that the branch that the metal change adds hangs on the buffer and not on the driver, which can be
+# a weak cell kept as synthesis made it; dont_touch keeps the repair from taking the buffer out again
+if {[info exists ::env(ECO_KNOWN_NETS)] && $::env(ECO_KNOWN_NETS) ne ""} {
+  set file [open $::env(ECO_KNOWN_NETS)]
+  set buffered 0
+  foreach name [split [string trim [read $file]] "\n"] {
+    if {$name eq ""} {
+      continue
+    }
+    set net [get_nets $name]
+    if {$net eq ""} {
+      error "eco: the trial names the net $name, which this layout lacks"
+    }
+    set loads {}
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] eq "input"} {
+        lappend loads $pin
+      }
+    }
+    set feed [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $loads -buffer_name credit_feed \
+                -net_name credit_feed]
+    $feed setDoNotTouch 1
+    puts "eco: $name buffered by [$feed getName] before its [llength $loads] loads"
+    incr buffered
+  }
+  close $file
+  puts "eco: $buffered nets of the known change buffered"
+}
+
 repair_timing -setup -sequence {vt_swap size} -setup_margin $::env(ECO_SETUP_MARGIN)
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -sequence {vt_swap size buffer} -setup_margin 0
