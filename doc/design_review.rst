@@ -196,18 +196,19 @@ against the requirements and the project's manuals.
                                                                                                     missing a cell, an input off its
                                                                                                     tie, a group in a macro, spares
                                                                                                     cleared from a corner
-   DR-31 The bypass lands on the update stage's  high     The change is tried before ECO 1.2 is     run r33: the trial on base 1.2 and
-         credit compare and subtract. Two spare           taken as the metal start, made in metal   its list of ends; run r34: the ECO
-         gates and 25 um of wire add about 45 to          on a copy and timed on sign-off's         rounds with the list; run r35:
-         55 ps at SS, the ECO rounds stop near a          extraction, and the ends that it slows    metal 1.2 on ECO 1.2, its credit
-         20 ps margin, and metal alone can                are written with their delays to          ends on sign-off's extraction and
-         resize or move no cell, so an end at             eco/credit_bypass_ends.txt (make          its whole sign-off at 0.840 ns
-         +25 ps in ECO 1.2 ends near -25 ps in            credit-trial). The ECO rounds add each
-         metal 1.2.                                       delay to the setup uncertainty at its
-                                                          end's clock pin, so that the repair
-                                                          leaves room for the change. The records
-                                                          say that ECO 1.2 was repaired with the
-                                                          change known.
+   DR-31 The bypass lands on the update stage's  high     The change is tried on the layout of each runs r33 to r35 and r37: the trial
+         credit compare and subtract. Two spare           ECO round, made in metal on a copy by the and the list of r33; run r43: the
+         gates and 25 um of wire add about 45 to          metal stage and timed on sign-off's       trial on each round of ECO 1.2, and
+         55 ps at SS, the ECO rounds stop near a          extraction. The next round adds the delay metal 1.2's whole sign-off at 0.840
+         20 ps margin, and metal alone can                of each end that it slows to the setup    ns
+         resize or move no cell, so an end at             uncertainty at the end's clock pin, so
+         +25 ps in ECO 1.2 ends near -25 ps in            that the repair leaves room for the
+         metal 1.2.                                       change, and buffers each net that the
+                                                          copy has over a slew or capacitance limit
+                                                          beside its driver. A round is the ECO
+                                                          revision only when the bypass tried on it
+                                                          meets too, so the metal start is a layout
+                                                          on which the change was timed.
    DR-32 80 groups put about two within 25 um of medium   A cluster of 36 cells beside the update   the CI floorplan check: count, mix,
          the credit adder, two to five usable             stage's credit registers for the known    ties and spacing (worst cell 3
          gates each, against the 16 gates of the          change. A grid on a 16.2 um pitch, with   groups within 25 um, mean 7.9); the

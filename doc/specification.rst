@@ -336,7 +336,7 @@ The credit bypass of metal 1.2 forces the credit check true and the subtracted
 length to zero for an entry with ``no_credit`` set. Both follow from gating the
 16 bits of the payload length at their loads in the update stage's compare and
 subtract with the complement of bit 2 of the context word, which the QN output
-of that bit's register gives: 16 AND2 gates and one BUFx4 for the select. Where
+of that bit's register gives: 16 AND2 gates and BUFx4s for the select. Where
 the routed netlist reads a bit through an inverter that also feeds the
 descriptor's length, the inverted loads take a NAND2 of the same inputs
 instead. The cluster holds 20 AND2, four BUFx4, four inverters and two each of
@@ -497,22 +497,25 @@ sign-off configuration holds this in its [frozen] table against the base's
 routed DEF.
 
 In 1.2 the rounds also leave room for the metal revision's credit bypass,
-because a metal-only change cannot repair the ends that it slows (DR-31).
-``make credit-trial`` makes the bypass of section Metal revision on a copy of
-the routed ECO revision, times it on sign-off's extraction of that copy, and
-sets each end's setup slack at SS against its slack in the ECO revision. The
-ends that it slows by 1 ps or more are written with their delays to
-``eco/credit_bypass_ends.txt``, which is committed with its generator. When
-that file is present, each round adds an end's delay to the 25 ps of setup
-uncertainty at the clock pin of the end's register, so that the repair leaves
-the bypass its room. In 1.2 the list came from a trial on base 1.2, timed at
-0.840 ns on sign-off's extraction of the base and of its copy with the bypass
-(run r33): twelve ends of the update stage, write_valid slowed most, by
-29.2 ps. The stop rule above times a round without those delays, and the
-metal revision's own timing shows whether the room was enough. The trial made
-again on the ECO revision of r36 (run r37) slows two ends, ``write_word[27]``
-by 21.1 ps and ``write_word[19]`` by 15.8 ps, which keep +25.3 ps and
-+52.1 ps, and the whole block keeps +2.5 ps at SS with the bypass.
+because a metal-only change cannot repair the ends that it slows (DR-31). The
+bypass is tried on the layout of each round, which is the next round's start
+and, if the round is taken, the metal revision's: the metal stage of section
+Metal revision makes it on a copy of the round, sign-off's extraction times
+the copy, and each end's setup slack at SS with the bypass is set against its
+slack in the round. The ends that it slows by 1 ps or more, with their delays,
+are the next round's known change: the round adds each delay to the 25 ps of
+setup uncertainty at the clock pin of the end's register, so that the repair
+leaves the bypass its room. The nets that the copy has over a slew or
+capacitance limit, bypass nets aside, get a BUFx4 beside their driver in the
+next round that takes all their loads, kept dont_touch, since the metal change
+can neither resize a cell nor add one, and a driver of the operand is kept as
+synthesis made it (section Cluster). The lists are build files
+(``build/eco/roundN/credit/``), made again whenever the round's layout or the
+scripts change, so a new base cannot leave them stale. A round is the ECO
+revision only when it meets setup and hold at SS and FF on its own extraction
+and the bypass tried on it meets them too and breaks no slew, capacitance or
+fanout limit; a round that meets alone passes its trial's lists to the next.
+``make credit-trial`` prints each round's trial.
 
 On base 1.2 of r36, round 1 meets 0.840 ns (run r37): +2.3 ps at SS on
 sign-off's extraction, from -22.2 ps on the base, with 101 cells resized, 9 of
@@ -584,7 +587,12 @@ and sorts them by the registers that they reach. Loads of the descriptor's
 length (``u_ctx_engine.dsc[15:0]`` and ``u_ctx_engine.done_length``) stay on
 the net. Loads of the credit check move to the nearest free AND2 spare, whose
 other input is the QN of ``u_ctx_engine.entry[0][2]``, bit 2 of the old
-context word, through a spare BUFx4 (net ``u_ctx_engine.no_credit_n``). Where
+context word, through two levels of spare BUFx4: the QN output of the
+register's SDFHx1 is weak, so the spare nearest the register takes it (net
+``u_ctx_engine.no_credit_root``) and drives one spare for each group of gates,
+the gates cut into groups no wider than 40 um along the axis on which they
+spread most, each spare nearest its group's centre (nets
+``u_ctx_engine.no_credit_nK``). Where
 an inverter feeds both the descriptor's length and the credit check, its
 credit loads take a NAND2 of the same inputs instead. The gated nets are
 ``u_ctx_engine.credit_length[N]`` and ``u_ctx_engine.credit_length_n[N]``. The
