@@ -29,10 +29,8 @@ eco_session = mkdir -p $(ECO_BUILD)/$(2) && set -o pipefail && FLOW_BUILD=$(CURD
 eco_met = awk '/_wns_/ && $$2 < 0 { missed = 1 } END { exit missed }' $(ECO_BUILD)/$(1)/timing.txt
 
 # a round's trial meets when the layout with the bypass meets setup and hold at both corners and breaks no slew,
-# capacitance or fanout limit
-credit_met = awk '/_wns_/ { slacks++; if ($$2 < 0) missed = 1 } \
-                 /^electrical_violations [0-9]+$$/ { counted = 1; if ($$2 > 0) missed = 1 } \
-                 END { exit missed || slacks != 4 || !counted }' $(call credit_trial,$(1))/verdict.txt
+# capacitance or fanout limit (exit 0; 1 when it misses, 2 when its verdict cannot be read)
+credit_met = python3 eco/trial_verdict.py $(call credit_trial,$(1))/verdict.txt
 
 .PRECIOUS: $(call eco_spef,round%,SS) $(ECO_BUILD)/round%/timing.txt $(ECO_BUILD)/round%/equivalence.txt \
            $(ECO_BUILD)/round%/credit/final/palmas_toe.odb $(ECO_BUILD)/round%/credit/verdict.txt
@@ -121,7 +119,9 @@ $(ECO_FINAL)/palmas_toe.odb: $(ECO_BUILD)/round$(firstword $(ECO_ROUNDS))/report
 	  $(MAKE) --no-print-directory $(ECO_BUILD)/round$$round/report.txt || exit 1; \
 	  if $(call eco_met,round$$round); then \
 	    $(MAKE) --no-print-directory $(ECO_BUILD)/round$$round/credit/verdict.txt || exit 1; \
-	    if ! $(call credit_met,$$round); then \
+	    verdict=0; $(call credit_met,$$round) || verdict=$$?; \
+	    if [ $$verdict -gt 1 ]; then exit 1; fi; \
+	    if [ $$verdict -eq 1 ]; then \
 	      echo "eco: round $$round meets, but not with the credit bypass"; \
 	      continue; \
 	    fi; \
@@ -188,3 +188,8 @@ credit-trial: $(ECO_FINAL)/palmas_toe.odb
 	      $(ECO_BUILD)/round$$round/credit/credit_bypass_ends.txt; \
 	  fi; \
 	done
+
+# the scripts that judge a trial of the bypass, on good and bad inputs
+.PHONY: ci-eco-scripts
+ci-eco-scripts:
+	python3 tests/eco_trial_faults.py

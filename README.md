@@ -271,15 +271,15 @@ machine, and Verilator, OpenROAD, KLayout, Yosys and Python 3.
 
 | Command | Does |
 |---|---|
-| `make ci` | the CI test: sign-off's lock, design, bench, mutant and coverage checks, the flow through global placement and scan, equivalence, the early sign-off run and the floorplan check |
+| `make ci` | the CI test: sign-off's lock, design, bench, mutant and coverage checks, the flow through global placement and scan, equivalence, the early sign-off run, the floorplan check and the fault cases of the scripts that judge the bypass's trial in the ECO rounds |
 | `make bench` | the testbench runs in Verilator |
 | `make unit-hash`, `make unit-hash-faults` | the flow hash's unit tests, and the broken hashes that they must catch; `unit-front`, `unit-lookup`, `unit-egress`, `unit-top` and `unit-reasm` test the other units, and `unit-fbus-faults` the pass-through bench on broken stages |
 | `make cases` | regenerates the test cases from the reference model |
 | `make model` | the Murphi models (needs the `rumur` package) |
 | `make place`, `make gds` | the base's flow to placement, or to GDS |
-| `make eco-gds` | the ECO revision: rounds on the routed base, each proved equivalent, to GDS |
+| `make eco-gds` | the ECO revision: rounds on the routed base, each proved equivalent and each with the credit bypass tried on a copy of it, to GDS |
 | `make metal-source`, `make metal-bench`, `make metal-bench-unpatched`, `make metal-line-rate` | the credit bypass patched into copies of the RTL and model, the locked bench on the patched RTL with the metal design file's runs, the no_credit runs on the unpatched RTL (each must fail), and the line rate of the no_credit case |
-| `make metal-gds`, `make metal-equivalence`, `make credit-trial` | the metal revision: spares rewired on the routed ECO revision, to GDS; its netlist proved equal to the patched RTL; the bypass tried on a copy of the ECO revision, with the ends it slows |
+| `make metal-gds`, `make metal-equivalence`, `make credit-trial` | the metal revision: spares rewired on the routed ECO revision, to GDS; its netlist proved equal to the patched RTL; the trial of the bypass on each ECO round, with the ends it slows and its verdict |
 | `make checks` | the project's own sign-off scripts on the base |
 | `make signoff` | the three revisions to GDS (the ECO and metal layouts built beside the base's sign-off), each one's whole sign-off with `--record` (the ECO and metal ones side by side), the own scripts and the port register check on each, then the hand-off views; `RELEASE=1` runs the release bars instead |
 | `make views` | the hand-off views of each revision in `build/views/base`, `build/views/eco` and `build/views/metal` |
