@@ -81,7 +81,7 @@ $(ECO_BUILD)/round%/credit/verdict.txt: $(ECO_BUILD)/round%/credit/final/palmas_
 	cat $@
 
 # a round repairs the failing ends of the round before it, timed on that round's extraction, with the ends that the
-# bypass slows on that round's layout held to their delays
+# bypass slows on that round's layout held to their delays and the nets that it leaves over a limit buffered
 define eco_round
 $(ECO_BUILD)/round$(1)/palmas_toe.odb: $(ECO_BUILD)/round$(2)/palmas_toe.odb $(call eco_spef,round$(2),SS) \
                                        $(ECO_BUILD)/round$(2)/credit/verdict.txt eco/round.tcl $(ECO_SCRIPTS)
