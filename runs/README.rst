@@ -46,6 +46,8 @@ SRAMs' typical-only Liberty are estimates.
    r40   1cf76b3 routed, sign-off  +5.5      0          +1.9    0        0     99,522   15,747
    r41   1cf76b3 ECO, sign-off     +13.7     0          +1.1    0        0     99,523   \-
    r42   1cf76b3 metal, sign-off   -40.4     -233.7     +1.1    0        0     99,523   \-
+   r43   1cf76b3 ECO, sign-off     +10.5     0          +1.2    0        0     99,524   \-
+   r44   1cf76b3 metal, sign-off   +10.5     0          +1.2    0        0     99,524   \-
    ===== ======= ================= ========= ========== ======= ======== ===== ======== ==========
 
 From r05 on, WNS, TNS and hold are the flow's own figures on its last
@@ -133,6 +135,10 @@ The records:
   ``r40_signoff.txt`` and the picture ``layout_spares_r40.png``
 - ``r41_r42_eco_metal.rst``: the ECO rounds on r40 and the ECO revision's
   sign-off, and metal 1.2 on it, which misses setup, with ``r41_r42_signoff.txt``
+- ``r43_r44_eco_metal.rst``: the ECO rounds on r40 with the credit bypass
+  tried on each round, the ECO revision's sign-off, and metal 1.2 on it,
+  signed off, with ``r43_r44_signoff.txt`` and the picture
+  ``layout_metal_r44.png``
 
 r11, r14, r16, r18 and r20 are sign-off runs on the databases of r09, r13,
 r15, r17 and r19, and make no database of their own. r24 rebuilt the
@@ -152,4 +158,7 @@ each revision's whole sign-off.
 r39 to r42 come from a separate checkout: r39 at 635a853, whose setup figure
 and cells were not kept (its hold is sign-off's), r40 at 96bd4a1, r41 and r42
 at b7741d3; their rows give each revision's whole sign-off, and r42's TNS is
-sign-off's sum over its 12 missing ends.
+sign-off's sum over its 12 missing ends. r43 and r44 come from a separate
+checkout at d51fd95 on r40's base (built again, the same flow); their rows
+give each revision's whole sign-off, and their cells count the two buffers
+that ECO round 1 added.
