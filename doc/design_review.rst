@@ -199,8 +199,8 @@ against the requirements and the project's manuals.
    DR-31 The bypass lands on the update stage's  high     The change is tried on the layout of each runs r33 to r35 and r37: the trial
          credit compare and subtract. Two spare           ECO round, made in metal on a copy by the and the list of r33; run r43: the
          gates and 25 um of wire add about 45 to          metal stage and timed on sign-off's       trial on each round of ECO 1.2, and
-         55 ps at SS, the ECO rounds stop near a          extraction. The next round adds the delay metal 1.2's whole sign-off at 0.840
-         20 ps margin, and metal alone can                of each end that it slows to the setup    ns
+         55 ps at SS, the ECO rounds stop near a          extraction. The next round adds the delay r44: metal 1.2's whole sign-off at
+         20 ps margin, and metal alone can                of each end that it slows to the setup    0.840 ns
          resize or move no cell, so an end at             uncertainty at the end's clock pin, so
          +25 ps in ECO 1.2 ends near -25 ps in            that the repair leaves room for the
          metal 1.2.                                       change, and buffers each net that the
@@ -360,17 +360,15 @@ Results
          and tests/floorplan_faults.py fails each of its four spare faults
          with its own message. Run r36: base 1.2 with the RTL mends passes
          its whole sign-off, with 339 spare flops counted apart
-   DR-31 run r33: the trial on base 1.2 slowed twelve update-stage ends,
-         write_valid most (29.2 ps at SS, +38.0 to +8.8 ps at 0.840 ns).
-         Run r34: the ECO rounds took that list but stopped 27.5 ps short
-         of 0.840 ns on lookup paths, so ECO 1.2 is open and left the
-         credit ends as they were. Run r35: metal 1.2 on ECO 1.2 gives the
-         same twelve ends the same slack on sign-off's extraction, worst
-         +8.8 ps at write_valid, so the bypass meets where it lands; the
-         review's 45 to 55 ps was 29 ps here. Run r37: on the ECO revision
-         of the base of r36 (round 1 met with r33's list held), the trial
-         slows two ends, write_word[27] most (21.1 ps, +25.3 ps left), and
-         the whole block keeps +2.5 ps at SS; run r38's sign-off passes
+   DR-31 run r43, on base 1.2 of r40: the trial on the base slows 13
+         update-stage ends by up to 79.0 ps and leaves one operand net over
+         the slew limit; round 1 meets alone at +1.1 ps but its trial
+         misses by 7.8 ps; round 2, holding that trial's 13 ends, meets at
+         +10.4 ps with and without the bypass (worst credit end +20.7 ps,
+         largest delay 76.5 ps) and is the ECO revision. Run r44: metal 1.2
+         is that trial's layout (the same DEF) and its whole sign-off
+         passes. Runs r33 to r38 held the ends to r33's list, up to 29.2
+         ps, which r42 showed stale on the base of r40
    DR-32 the CI floorplan check on base 1.2: every functional cell has at
          least 3 grid groups within 25 um, 7.9 on average. Run r35: the
          metal stage used 17 spares (13 AND2 and a BUFx4 of the cluster, and

@@ -124,11 +124,11 @@ revision on new masks of those layers alone.
 The change gates the payload length at the update stage's credit compare and
 subtract with the complement of context bit 2, through spare AND2 gates (a
 NAND2 where an inverter feeds both the credit check and the descriptor's
-length) and a spare buffer for the select. The descriptor's length field is
-unchanged. The metal revision uses 17 spares and routes 41 nets again (run
-r38). At 0.840 ns the credit check's ends keep +25.3 ps or more at SS (the
-trial of r37), and the revision's worst setup slack, +3.7 ps at SS, is on the
-ECO revision's lookup paths.
+length) and two levels of spare buffers for the select. The descriptor's
+length field is unchanged. The metal revision uses 20 spares and routes 55
+nets again (run r44). At 0.840 ns the credit check's ends keep +20.7 ps or
+more at SS (the trial on ECO round 2, r43), and the revision's worst setup
+slack is +10.5 ps at SS (r44).
 
 For the host stack, bit 2 of the context word means ``no_credit`` in the metal
 revision only (interface manual, Credit bypass). A stack that posts its own

@@ -478,7 +478,7 @@ unchanged) on the routed base, which is frozen: its RTL, flow scripts and
 constraints stay, so that ``make`` rebuilds it exactly, and the ECO is the
 scripts in ``eco/`` that ``make eco-gds`` runs on its database. The frozen
 base of 1.2 is base 1.2, the routed base of the release 1.2 RTL with its spare
-cells (run r36). That of revision 1.1 was the routed base of RTL freeze 1.1 without
+cells (run r40). That of revision 1.1 was the routed base of RTL freeze 1.1 without
 spares (run r29), and that of release 1.0 the database of run r22 (RTL
 9dd3208). The functional
 constraints take the period from the variable ``core_period``, so the port
@@ -517,14 +517,19 @@ and the bypass tried on it meets them too and breaks no slew, capacitance or
 fanout limit; a round that meets alone passes its trial's lists to the next.
 ``make credit-trial`` prints each round's trial.
 
-On base 1.2 of r36, round 1 meets 0.840 ns (run r37): +2.3 ps at SS on
-sign-off's extraction, from -22.2 ps on the base, with 101 cells resized, 9 of
-them also moved, and none added.
+On base 1.2 of r40 (run r43), the trial on the base slows 13 ends by up to
+79.0 ps and leaves ``payload_length[14]`` over the slew limit. Round 1 holds
+those ends, buffers that net and meets 0.840 ns alone (+1.1 ps), but its
+trial misses by 7.8 ps at ``write_word[30]``. Round 2 holds the 13 ends of
+that trial and meets with the bypass too: +10.4 ps at SS on sign-off's
+extraction with and without it, from -24.0 ps on the base, with 366
+instances changed over both rounds (two buffers added, 359 resized, 69
+moved).
 
 The changed instances are counted over all rounds against the base: an
 instance added, resized or moved. The count covers standard cells and the 20
 macros, and leaves out fill, tap and end cells. It must stay within 3% of the
-base's such instances: 2,815 of 93,855 in 1.1, 2,994 of 99,811 in 1.2, and
+base's such instances: 2,815 of 93,855 in 1.1, 2,986 of 99,542 in 1.2, and
 3,129 of 104,322 in release 1.0.
 
 .. table:: ECO rounds on the frozen base (flow timing on sign-off's extraction)
@@ -532,9 +537,11 @@ base's such instances: 2,815 of 93,855 in 1.1, 2,994 of 99,811 in 1.2, and
    ======= ===== ========= ========= ======== ========= ======= =====================
    Base    Round Setup SS  TNS SS    Hold FF  Changed   SLVT    Equivalence
    ======= ===== ========= ========= ======== ========= ======= =====================
-   1.2     0     -22.2 ps  -243.3 ps +3.9 ps  0         11.96%  base
-   1.2     1     +2.3 ps   0         +3.7 ps  101       11.99%  RTL and base netlist:
-                                              (0.101%)          proved
+   1.2     0     -24.0 ps  -420.0 ps +1.9 ps  0         12.17%  base
+   1.2     1     +1.1 ps   0         +1.7 ps  167       12.20%  RTL and base netlist:
+                                              (0.168%)          proved
+   1.2     2     +10.4 ps  0         +1.1 ps  366       12.25%  RTL and base netlist:
+                                              (0.368%)          proved
    1.1     0     -7.2 ps   -31.5 ps  +5.0 ps  0         10.09%  base
    1.1     1     +17.0 ps  0         +5.0 ps  176       10.17%  RTL and base netlist:
                                               (0.19%)           proved
@@ -556,11 +563,11 @@ change of logic, pins, outline or grid against the base. Release 1.0's ECO
 revision signed off in r23 and in its release run r24 (+20.7 ps, +3.1 ps,
 161.9 mW, 1.03%).
 
-The whole sign-off of ECO 1.2, round 1 (run r37), ended SIGNOFF PASS with 29
-checks: setup +3.5 ps at SS, hold +3.1 ps at FF in both modes, power 161.9 mW
-on the sustained run at 0.840 ns, drop 1.38% on VDD and 0.90% on VSS, 0.110%
-changed in the configuration's count, and the frozen check passing against
-base 1.2 (logic, pins, pin order, outline, M8 and M9).
+The whole sign-off of ECO 1.2, round 2 (run r43), ended SIGNOFF PASS with 29
+checks: setup +10.5 ps at SS, hold +1.2 ps at FF in both modes, power
+161.7 mW on the sustained run at 0.840 ns, drop 1.36% on VDD and 0.94% on
+VSS, 0.432% changed in the configuration's count, and the frozen check
+passing against base 1.2 (logic, pins, pin order, outline, M8 and M9).
 
 Metal revision
 --------------
@@ -608,25 +615,26 @@ patched RTL's synthesis (``make metal-synth``), which is the configuration's
 reference netlist. Timing at 0.840 ns must be met at SS and FF in both modes
 with the spares and the rerouting alone.
 
-.. table:: Metal 1.2 on ECO 1.2 (runs r37 and r38)
+.. table:: Metal 1.2 on ECO 1.2 (run r44)
 
-   ===================================== ===============
+   ===================================== ===============================
    Figure                                Metal 1.2
-   ===================================== ===============
-   spares used                           17, 11 of them in the cluster
-   nets routed again                     41
+   ===================================== ===============================
+   spares used                           20, 5 of them in the cluster
+   nets routed again                     55
    cells added, removed, resized, moved  none
    router violations                     0
-   largest delay at a credit end, SS     21.1 ps
-   worst credit end at 0.840 ns, SS      +25.3 ps
-   setup at SS, both modes               +3.7 ps
-   hold at FF, both modes                +3.0 ps
+   largest delay at a credit end, SS     76.5 ps
+   worst credit end at 0.840 ns, SS      +20.7 ps
+   setup at SS, both modes               +10.5 ps
+   hold at FF, both modes                +1.2 ps
    equivalence with the patched RTL      proved
-   ===================================== ===============
+   ===================================== ===============================
 
-The credit ends' figures are the trial's on sign-off's extraction (r37), whose
-worst end is ``write_word[27]`` of the update stage. The whole sign-off of
-metal 1.2 (run r38) ended SIGNOFF PASS with 29 checks, the frozen check
+The credit ends' figures are those of the trial on ECO round 2, on sign-off's
+extraction (r43); the metal revision's DEF is that trial's, byte for byte.
+The worst end is ``dsc[109]`` of the update stage. The whole sign-off of
+metal 1.2 (run r44) ended SIGNOFF PASS with 29 checks, the frozen check
 passing against ECO 1.2 (base layers, pins, pin order, outline, M8 and M9),
 both equivalence checks proved, and the bench passing with the no_credit runs.
 

@@ -22,10 +22,9 @@ to GDS, ran the whole sign-off of each with the release bars, the own scripts
 and the port register check, and wrote both revisions' hand-off views: both
 ended SIGNOFF PASS and every script passed (run r32,
 `runs/r32_release_1_1.rst`). The figures below come from that run.
-Release 1.2 is in progress at this commit: its base and ECO revision passed
-their whole sign-offs with `--record` and its metal revision failed its own on
-setup (section Release 1.2, in progress), and its release run has not been
-made.
+Release 1.2 is in progress at this commit: its base, ECO and metal revisions
+passed their whole sign-offs with `--record` (section Release 1.2, in
+progress), and its release run has not been made.
 
 Release 1.0, commit 0cc7b6b (RTL 9dd3208), stays buildable from its commit,
 and its release record is run r24. It is signed off against the limits of its
@@ -92,33 +91,37 @@ readies at a core reset), and the bypass is a patch in `eco/metal` that make
 applies to a copy.
 
 Each revision was laid out again from that RTL and ran its whole sign-off
-with `--record`, with the own scripts and the port register check, by `make
-signoff` in a separate checkout: the base at 96bd4a1 (run r40), the ECO and
-metal revisions at b7741d3 (r41, r42), which changes only the ECO rounds and
-manuals. The figures below come from those runs, and `runs/signoff.csv` holds
-them. The base and the ECO revision are signed off; metal 1.2 is not (setup
--40.4 ps at SS, see Open). Release 1.2 is not released: its one fresh-clone
+with `--record`, with the own scripts and the port register check, in a
+separate checkout: the base by `make signoff` at 96bd4a1 (run r40), the ECO
+and metal revisions by `make signoff-eco` and `make signoff-metal` at d51fd95
+(r43, r44), whose ECO rounds try the credit bypass on each round's layout.
+The figures below come from those runs, and `runs/signoff.csv` holds them.
+All three are signed off. Release 1.2 is not released: its one fresh-clone
 `make signoff RELEASE=1` with the views has not been run. The layouts of
 r36 to r38 (RTL dd828ba) are superseded; their scripts are the ones in the
-tree at 136c712.
+tree at 136c712. The ECO and metal layouts of r41 and r42 are superseded too;
+their scripts, and the committed list of bypass ends that their ECO rounds
+read (`eco/credit_bypass_ends.txt`, from r33's trial, which the build no
+longer reads), are the ones in the tree at a27545e.
 
-| Target | Limit | Base 1.2 (r40) | ECO 1.2 (r41) | Metal 1.2 (r42) |
+| Target | Limit | Base 1.2 (r40) | ECO 1.2 (r43) | Metal 1.2 (r44) |
 |---|---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF FAIL: slack, electrical |
-| Setup at SS | 0 | +5.5 ps | +13.7 ps | -40.4 ps, 12 ends of the credit update |
-| Hold at FF, both modes | 0 | +1.9 ps | +1.1 ps | +1.1 ps |
-| Port registers from mean arrival, SS | 5% of the period | 20.3 of 43.5 ps | 19.0 of 42.0 ps | 19.9 of 42.0 ps |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
+| Setup at SS | 0 | +5.5 ps | +10.5 ps | +10.5 ps |
+| Hold at FF, both modes | 0 | +1.9 ps | +1.2 ps | +1.2 ps |
+| Port registers from mean arrival, SS | 5% of the period | 20.3 of 43.5 ps | 20.4 of 42.0 ps | 20.4 of 42.0 ps |
 | AXI4-Lite readies from the reset's falling-edge flop, SS | 45% output budget | +165.9 ps (flow's extraction) | same cells | same cells |
 | Sustained throughput, 64-byte frames | 4 cycles a packet | 4.00 | 4.00 | 4.00 |
 | Descriptor latency from last beat | at most 12 cycles | 10 | 10 | 10 |
-| Changed instances against the start | at most 3% (ECO) | \- | 334, 0.336% (round 2) | none: 17 spares rewired, 51 nets rerouted |
+| Changed instances against the start | at most 3% (ECO) | \- | 366, 0.368% (round 2) | none: 20 spares rewired, 55 nets rerouted |
 | Frozen against the start | as configured | \- | pass (logic, pins, pin order, outline, M8 and M9) | pass (base layers, pins, pin order, outline, M8 and M9) |
 | Equivalence | proved | \- | RTL and base, proved | patched RTL, proved |
-| SLVT share of cells | at most 32% | 12.17% | 12.22% | 12.22% |
+| Credit bypass tried on the revision, SS | met, no pin over a limit | \- | +10.4 ps, worst credit end +20.7 ps (trial of round 2) | the same layout |
+| SLVT share of cells | at most 32% | 12.17% | 12.25% | 12.25% |
 | Power of the sustained run (estimate) | none | 158.6 mW | 161.7 mW | 161.7 mW |
 | Static IR drop (estimate) | at most 3% a rail | 1.31% VDD, 0.91% VSS | 1.36% VDD, 0.94% VSS | 1.36% VDD, 0.94% VSS |
-| Spare cells | a 30-gate fix within 25 um | 5,055 cells in 337 groups and the cluster of 36 | same | 17 used |
-| Cells as placed | about 94,000 (plan as measured) | 99,522 | 99,523 | 99,523 |
+| Spare cells | a 30-gate fix within 25 um | 5,055 cells in 337 groups and the cluster of 36 | same | 20 used |
+| Cells as placed | about 94,000 (plan as measured) | 99,522 | 99,524 | 99,524 |
 | Line and branch coverage | at least 90% | 99.7%, 99.1% | 99.7%, 99.1% | 99.7%, 99.1% |
 | Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
 | DRC, router violations | 0 | 0, 0 | 0, 0 | 0, 0 |
@@ -134,10 +137,19 @@ Closed in release 1.2:
   generator, with three no_credit case folders that the metal design file
   names in place of the runs they extend; every no_credit run and case fails
   on the unpatched RTL (DR-33).
-- The metal stage (`eco/metal.tcl`): 17 spares rewired and 51 nets rerouted
-  on ECO 1.2 with no router violation, dont_touch cleared on exactly the
-  spares used (DR-34), the netlist proved equal to the patched RTL, and
-  sign-off's frozen check passing against ECO 1.2 (r42).
+- The metal stage (`eco/metal.tcl`): 20 spares rewired and 55 nets rerouted
+  on ECO 1.2 with no router violation, the select through a spare buffer
+  beside its register and one for each group of gates, dont_touch cleared on
+  exactly the spares used (DR-34), the netlist proved equal to the patched
+  RTL, and sign-off's frozen check passing against ECO 1.2 (r44).
+- Room for the bypass in the ECO rounds (DR-31): the bypass is tried on the
+  layout of each round (made in metal on a copy, timed on sign-off's
+  extraction), and the next round holds the ends that it slows to their
+  delays and buffers the nets that it leaves over a limit. A round is the ECO
+  revision only when the bypass tried on it meets too, so metal 1.2 is the
+  layout that its trial timed (the same DEF). On r40's base, round 1 met
+  alone but its trial missed by 7.8 ps, and round 2 meets with the bypass at
+  +10.4 ps (r43). `make ci` runs the verdict scripts' fault cases.
 - The base's port registers: the clock tree stage gives a feed net at most two
   SRAM clock buffers and a BUFx12f driver at least (r33, r39); 20.3 ps in r40.
 - The three RTL faults: a reassembly context that timed out while its
@@ -166,19 +178,11 @@ Closed in release 1.2:
 
 Open in release 1.2:
 
-- Metal 1.2 misses setup at 0.840 ns by 40.4 ps on 12 ends of the credit
-  update (`write_word`, `dsc`), and three spare inputs exceed the slew limit
-  (327.8 ps against 320) (r42). In base r40 the update stage's operands lie
-  30 to 120 um from the spares that the change can take, and `no_credit`
-  leaves a slow flop output through one spare buffer to 17 gates over 80 um;
-  r38 had kept +17.9 ps. `eco/credit_bypass_ends.txt` is still the list of
-  r33's trial, which holds those ends to 29 ps at most in the ECO rounds, so
-  ECO 1.2 left them no room. A credit trial on r41 and ECO rounds with its
-  list were not run (`tb/pending` lists the two checks).
 - No release run: the fresh-clone `make signoff RELEASE=1` that rebuilds the
   three revisions, signs them off at the release bars and writes their views.
 - The spare flops come out of placement as RVT, since they are not
   dont_touch.
+
 ## What is closed and what is open
 
 Closed in release 1.0 (r24): the specification, interface, microarchitecture
@@ -261,6 +265,17 @@ Weaknesses:
 - A core reset pulse of one or two edges, shorter than the interface manual
   allows, can let a core-bound transfer in two edges after the core enters
   reset (DR-38, not tested).
+- A round's trial is judged by the flow's timer on sign-off's extraction of
+  the trial copy, not by the sign-off command; the metal revision's whole
+  sign-off is the judge: on round 2 the trial read +10.4 ps at SS and
+  sign-off +10.5 ps (r43, r44).
+- Each trial costs a sign-off extraction of its copy (about 20 minutes), so
+  the ECO rounds on r40's base, with three trials, took 97 minutes.
+- A net that a trial finds over a limit is buffered in the next round and the
+  buffer stays dont_touch in later rounds (one net, `payload_length[14]`, in
+  r43). A bypass net of its own over a limit cannot be mended by a round: its
+  trial then misses in every round and the rounds end without an ECO
+  revision.
 
 ## Using it
 
