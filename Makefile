@@ -23,7 +23,7 @@ include eco/metal_source.mk
 include eco/metal.mk
 
 # ci: every step runs, and the summary line counts them
-CI_STEPS ?= ci-function ci-flow ci-equivalence ci-early ci-floorplan ci-eco-scripts
+CI_STEPS ?= ci-function ci-flow ci-equivalence ci-early ci-floorplan ci-eco-scripts ci-core-reset
 
 ci:
 	@mkdir -p $(BUILD)/ci

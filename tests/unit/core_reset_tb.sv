@@ -241,6 +241,22 @@ module core_reset_tb;
   int scenarios = 0;
   bit trace;
 
+  // the RTL leaves scan_in unread and ties scan_out low, as the interface manual's port table says; the
+  // chains drive scan_out only after stitching. scan_in takes a new value of a 16-bit LFSR at every falling
+  // core_clk edge, and scan_out is read before every core edge.
+  int scan_out_errors = 0;
+
+  always @(negedge core_clk)
+    scan_in <= scan_in == '0 ? 16'hACE1 : {scan_in[14:0], scan_in[15] ^ scan_in[13] ^ scan_in[12] ^ scan_in[10]};
+
+  always @(posedge sample) begin
+    if (scan_out !== '0) begin
+      if (scan_out_errors == 0)
+        $display("ERROR cycle %0d: scan_out is 0x%04h, not low (scan_in 0x%04h)", sample_edge, scan_out, scan_in);
+      scan_out_errors++;
+    end
+  end
+
   function automatic string response_name(logic [1:0] response);
     case (response)
       2'd0: return "OKAY";
@@ -614,6 +630,10 @@ module core_reset_tb;
     end
 
     $display("core_reset %s: %0d scenarios, %0d core cycles", selected, scenarios, core_edge);
+    if (scan_out_errors > 0) begin
+      $display("ERROR: scan_out was not low before %0d of %0d core edges", scan_out_errors, core_edge);
+      errors++;
+    end
     if (errors == 0)
       $display("BENCH PASS");
     else
