@@ -828,9 +828,19 @@ zero counters, a READ's zero RESULT or the INSTALLed entry. One taken before E
 is judged by the catch rule of the interface manual's Registers section, and a
 cfg register transfer must be taken within a cfg_clk cycle of being offered,
 inside the reset where it is offered there, and be answered OKAY with the
-right data. The sign-off configurations name the bench under ``[[extra_bench]]``,
-so that its runs count for coverage and catch mutants, but the sign-off's bench
-check runs only the top-level bench.
+right data. Throughout every run the bench also drives ``scan_in`` from a
+16-bit LFSR, a new value at every falling core_clk edge, and reads
+``scan_out`` before every core edge: the RTL leaves ``scan_in`` unread and ties
+``scan_out`` low (interface manual, Ports), and one edge with any bit high
+fails the run. The top-level bench cannot hold this, since sign-off runs it
+on the stitched netlist too, where ``scan_out`` carries the last flop of each
+chain in functional mode. ``make unit-core-reset-faults`` applies
+``tests/unit/faults/scan_out_high.patch`` (``scan_out`` tied high) to a copy
+of the RTL, and passes only when the run ``counter`` fails with the
+``scan_out`` message. The sign-off configurations name the bench under
+``[[extra_bench]]``, so that its runs count for coverage and catch mutants,
+but the sign-off's bench check runs only the top-level bench; ``make ci``
+runs the bench and its fault in the step ``ci-core-reset``.
 
 The pass-through bench drives ``fab_rst_n`` through the reset synchronizer
 into ``fbus_stage`` and judges ``fbus_out`` after every rising edge by the

@@ -175,6 +175,11 @@ Closed in release 1.2:
   waits, descriptor latency, resets, pages, the timeout window, the readies at
   a core reset and more), with the microarchitecture manual and the
   specification in line.
+- `scan_out` low in the RTL: the core reset unit bench drives `scan_in` from
+  an LFSR and fails at any edge at which `scan_out` is not low, `make
+  unit-core-reset-faults` shows it failing on a copy of the RTL that ties
+  `scan_out` high, and `make ci` runs both (step `ci-core-reset`), where
+  before no test in CI read the port.
 
 Open in release 1.2:
 
@@ -257,7 +262,10 @@ Weaknesses:
   does not run it.
 - The core reset unit bench counts for coverage and mutants as an extra bench,
   but sign-off's bench check runs only the locked bench, and at a release the
-  extra bench does not count.
+  extra bench does not count. It is the one test that holds `scan_out` low in
+  the RTL: the locked bench does not read the port, and could not hold it low,
+  since sign-off runs it on the stitched netlist too, where `scan_out` carries
+  each chain's last flop in functional mode.
 - That the AXI4-Lite slave never sees a core reset later than the core rests
   on clock arrival (its first stages sample 165 ps after the core's at FF,
   r40), which the port register check holds to 20 ps, not on timing analysis.
@@ -286,9 +294,9 @@ machine, and Verilator, OpenROAD, KLayout, Yosys and Python 3.
 
 | Command | Does |
 |---|---|
-| `make ci` | the CI test: sign-off's lock, design, bench, mutant and coverage checks, the flow through global placement and scan, equivalence, the early sign-off run, the floorplan check and the fault cases of the scripts that judge the bypass's trial in the ECO rounds |
+| `make ci` | the CI test: sign-off's lock, design, bench, mutant and coverage checks, the flow through global placement and scan, equivalence, the early sign-off run, the floorplan check, the fault cases of the scripts that judge the bypass's trial in the ECO rounds, and the core reset unit bench with its fault |
 | `make bench` | the testbench runs in Verilator |
-| `make unit-hash`, `make unit-hash-faults` | the flow hash's unit tests, and the broken hashes that they must catch; `unit-front`, `unit-lookup`, `unit-egress`, `unit-top` and `unit-reasm` test the other units, and `unit-fbus-faults` the pass-through bench on broken stages |
+| `make unit-hash`, `make unit-hash-faults` | the flow hash's unit tests, and the broken hashes that they must catch; `unit-front`, `unit-lookup`, `unit-egress`, `unit-top`, `unit-reasm` and `unit-core-reset` test the other units and the core reset, `unit-fbus-faults` the pass-through bench on broken stages, and `unit-core-reset-faults` the core reset bench on RTL that ties `scan_out` high |
 | `make cases` | regenerates the test cases from the reference model |
 | `make model` | the Murphi models (needs the `rumur` package) |
 | `make place`, `make gds` | the base's flow to placement, or to GDS |
