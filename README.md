@@ -178,8 +178,7 @@ Closed in release 1.2:
 - `scan_out` low in the RTL: the core reset unit bench drives `scan_in` from
   an LFSR and fails at any edge at which `scan_out` is not low, `make
   unit-core-reset-faults` shows it failing on a copy of the RTL that ties
-  `scan_out` high, and `make ci` runs both (step `ci-core-reset`), where
-  before no test in CI read the port.
+  `scan_out` high, and `make ci` runs both (step `ci-core-reset`).
 
 Open in release 1.2:
 
